@@ -138,8 +138,9 @@ The header is checked when it is accepted. The page is dropped, and counted in
 PAGES_DROPPED, when level_count is 0 or over 65,536, level_width is 3,
 level_bytes is over 1,024, or max_level is 0 or does not fit in level_width
 bits (EVENTS.DROP_HEADER); or when the dictionary is not valid
-(EVENTS.DROP_NO_DICT). The beats of a dropped page's level and index sections
-are accepted and discarded, and nothing of it leaves the east port.
+(EVENTS.DROP_NO_DICT). A dropped page's beats are accepted and discarded up to and
+including the last beat of its index section, and nothing of it leaves the east
+port.
 
 A header waits with ``s_axis_tready`` low while CTRL.BITMAP_READY is 0.
 
@@ -170,7 +171,9 @@ bytes.
   (h/2) x width bytes.
 
 A run header of more than three bytes ends its section and sets
-EVENTS.MALFORMED. A run of zero values is allowed.
+EVENTS.MALFORMED. A run of zero values is allowed. A run must end within its
+section; the values of a run that the section's end cuts short are undefined,
+but later pages are not affected.
 
 The page uses exactly level_count levels. Levels left over at the end of the
 level section (the padding of a last bit-packed group, for instance) are
@@ -242,7 +245,10 @@ it is accepted (a core reset aside).
 
 A beat never holds values of two pages. The last beat of every page that is
 not dropped has ``m_axis_tlast``; a page with no value to send gives one beat
-with ``m_axis_tkeep`` all zero and ``m_axis_tlast`` high.
+with ``m_axis_tkeep`` all zero and ``m_axis_tlast`` high. A page whose last sent
+value is followed by nulls, or which ends early, may also end with such an
+empty beat, because its last value has to leave within the latency bound
+before the page's end is known.
 
 A beat is sent with fewer than four values only at a page's end, or when its
 oldest value would otherwise wait beyond the latency bound. With
@@ -294,7 +300,7 @@ by a request and acknowledge handshake, so ``apb_pready`` stays low for several
 APB cycles. ``apb_prdata`` and ``apb_pslverr`` are 0 except in the cycle in
 which ``apb_pready`` is high. ``apb_paddr`` bits 1:0 are ignored. An address
 with no register reads 0 and ignores writes, with no error; so do writes to
-read-only registers.
+read-only registers. Register bits that the tables below do not list read 0.
 
 ``apb_irq`` is high while any bit of EVENTS & IRQ_ENABLE is 1, a few
 ``apb_clk`` cycles behind the registers.

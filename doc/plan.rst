@@ -1,0 +1,322 @@
+=====================
+Rastatt-PQD block plan
+=====================
+
+Rastatt-PQD decodes and filters dictionary-encoded Parquet data pages of flat
+columns. Page bytes arrive on a 64-bit AXI4-Stream at the west edge and are
+written into two page buffers. A prepass finds the run headers of both hybrid
+streams, two run decoders deliver eight definition levels and four dictionary
+indices a cycle, and null alignment pairs each present level with an index.
+Four gather lanes look each index up in their own copy of the dictionary and of
+the filter bitmap. Compaction packs the values that are present and selected
+into 256-bit beats, which leave at the east edge with a 16-bit page offset for
+each value. Firmware loads the bitmap over APB.
+
+The block is one flat level, ``pqd``, in ASAP7, timed at 909 ps (1.1 GHz) at
+SS, 0.63 V, 100 C, with hold also checked at FF. What is seen at the ports and
+registers is specified in the interface document (Rastatt-PQD interface); this
+plan gives the structure behind it.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+     - clock
+   * - ``pqd``
+     - top level, wiring only
+     - both
+   * - ``pqd_in_stream``
+     - west skid buffer, section decode, header checks, page-buffer and
+       dictionary write addresses, pages in flight
+     - core_clk
+   * - ``pqd_prepass`` (x2)
+     - hybrid run-header parser and its descriptor queue
+     - core_clk
+   * - ``pqd_level_decoder``
+     - eight levels a cycle from at most two runs
+     - core_clk
+   * - ``pqd_index_decoder``
+     - four indices a cycle from at most two runs
+     - core_clk
+   * - ``pqd_null_align``
+     - one index to each present level, page offsets, issue to the lanes
+     - core_clk
+   * - ``pqd_dict_broadcast``
+     - register slices that carry dictionary writes and bitmap loads along
+       the strip
+     - core_clk
+   * - ``pqd_gather_lane`` (x LANES)
+     - address register, two dictionary macros, 512-bit bitmap, read register
+     - core_clk
+   * - ``pqd_compact``
+     - drops nulls and filtered values, packs four values a beat
+     - core_clk
+   * - ``pqd_out_stream``
+     - east output register and two-entry skid buffer
+     - core_clk
+   * - ``pqd_apb_slave``
+     - APB3 slave, request and acknowledge handshake to the core domain
+     - apb_clk
+   * - ``pqd_core_regs``
+     - control, status, events and counters in the core domain
+     - core_clk
+   * - ``pqd_sram_1r1w_128x64``
+     - wrapper of ``fakeregfile_128x64``
+     - core_clk
+   * - ``pqd_sram_1rw_256x64``
+     - wrapper of ``fakeram_256x64``
+     - core_clk
+   * - ``pqd_clock_gate``
+     - wrapper of ``ICGx1_ASAP7_75t_L``, test enable on scan_en
+     -
+   * - ``pqd_sync``
+     - two-flop synchronizer
+     -
+   * - ``pqd_reset_sync``
+     - reset synchronizer and port gate, with scan bypass
+     -
+
+LANES is 4. Three lanes would be taken only if the four-lane block, placed,
+were more than 25% over 50,000 instances and three lanes came nearer; the
+first synthesis counts both (see the runs record).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - use
+   * - ``u_level_buf``
+     - fakeregfile_128x64 (1R1W)
+     - 128 x 64
+     - definition-level ring, 1 KB
+   * - ``u_index_buf``
+     - fakeregfile_128x64 (1R1W)
+     - 128 x 64
+     - index ring, 1 KB
+   * - ``u_lane[n].u_dict_lo``, ``u_lane[n].u_dict_hi``
+     - fakeram_256x64 (1RW)
+     - 256 x 64 each
+     - dictionary entries 0 to 255 and 256 to 511
+
+Both macros have one typical-only Liberty view (218 ps clock to output, 50 ps
+setup and hold), so every figure that depends on them is an estimate, and
+their cells are derated by 10% in timing. The kit's simulation model of
+fakeregfile_128x64 has the wrong ports, and the kit's fakeram_256x64 model ORs
+writes into the array, so the project keeps its own models of both. The write
+mask of the 1R1W macro is tied high, and its read port reads only words written
+at least one cycle earlier. The fakeram read data holds while ``ce_in`` is low,
+which the stall relies on.
+
+Dataflow
+========
+
+Input and page buffers
+----------------------
+
+``pqd_in_stream`` registers each accepted beat, decodes its section from
+``s_axis_tuser`` and checks the page header. Level and index bytes go to their
+page buffer, which is a ring of 128 words with write and read pointers. The
+input stalls only while the buffer that a beat is for is full, and a decoder
+reads only words written at least one cycle earlier. A page's level section may
+be written into words that the previous page's level decoder has released.
+This cannot deadlock, because every index of the previous page is already
+written when the next page's levels arrive, and a page's level section is at
+most 1 KB, which the header checks before the page is accepted.
+
+Dictionary beats are written to every lane through the broadcast slices, one
+entry a cycle, and wait while any page is in flight.
+
+Prepass
+-------
+
+Each stream has a prepass that parses the run headers and queues a descriptor
+for each run: kind, bit offset in the buffer, value count, and the RLE value,
+with marks for the start and end of a section. Neither prepass stalls the
+input. A prepass reads its stream through the page buffer's read port in the
+cycles that its decoder leaves free, so when its queue is full it simply falls
+behind the writer and catches up later. An earlier form of the plan let the
+index prepass stall the input on a full queue of 16; at each page change the
+lanes then starved for about a hundred cycles while the next page's header and
+level section came in (see the design review).
+
+The queue needs to cover only the prepass's own read latency at the decoder's
+highest run rate. The level decoder takes up to two runs a cycle, and a
+prepass needs three cycles from its read request to a queued descriptor, so
+six entries keep the decoder busy; the queue has 16 to absorb header bursts.
+
+Decoders and null alignment
+---------------------------
+
+The level decoder delivers eight levels a cycle and the index decoder four
+indices a cycle, each from at most two runs, into small queues of decoded
+groups. A group that would span three runs is delivered short, so four values a
+cycle hold for runs of four or more. Each decoder passes on its section's end
+mark after the last element.
+
+A value is present when its definition level equals the header's max_level;
+with a level width of 0 every value is present. Null alignment keeps a
+16-level window and an 8-index window. Its one-cycle loop is only the window
+advance: the present count of the first levels, the shift, and the refill from
+the queues. It stops a page at the header's level count and then discards
+what is left of both sections up to their end marks, which removes the padding
+of the last bit-packed group. When the level section ends before the level
+count, or a present level meets the end of the index section, the page ends
+early: its values up to that point stand, the page gets its page-end group and
+``m_axis_tlast``, and an event is set. Each issue group carries a page-end bit,
+and a page that ends on nulls issues an empty group with that bit set.
+
+Gather lanes, compaction and output
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - register at its end
+   * - issue
+     - null alignment, west third
+     - issue register (index, offset, valid per lane)
+   * - transport
+     - along the strip
+     - lane input slice, not counted in the latency
+   * - G0
+     - lane
+     - gather address register
+   * - G1
+     - lane
+     - macro read (inside the macro), bitmap bit register
+   * - G2
+     - lane
+     - read register: value chosen by index bit 8, keep bit, offset
+   * - G3
+     - east end
+     - compaction input register
+   * - G4
+     - east end
+     - packed beat register
+   * - G5
+     - east end
+     - output register, which drives the east port
+
+From the gather address register to the east port is five cycles, or six for a
+value that waits one cycle in the remainder, against the limit of six.
+Compaction emits a beat when it holds four values of one page, when its oldest
+value has waited one cycle, or at a page end, so no value waits longer. The
+remainder holds up to four values, and compaction raises the stall when the
+next group could overflow it.
+
+Flow control is a registered stall that holds every stage from issue to G4 at
+once and holds each macro's read by dropping its chip enable.
+``m_axis_tready`` reaches only the output skid buffer, whose two entries cover
+the cycle that the registered stall takes to act.
+
+A page is in flight from the acceptance of its header until its page-end group
+has left the lanes, because a held read waits at a macro's output. Dictionary
+writes wait until no page is in flight. Every dictionary section clears the
+bitmap-ready flag, and the next page header waits until firmware has loaded the
+bitmap and set the flag again. Firmware can also clear the flag itself before
+it changes the bitmap of the same dictionary, so that no page is filtered with
+part of an old bitmap and part of a new one. Bitmap writes are accepted only
+while the flag is clear and no page is in flight.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in func
+     - period in shift
+     - source
+   * - core_clk
+     - 909 ps
+     - 10 ns
+     - north edge, mid-length
+   * - apb_clk
+     - 10 ns
+     - 10 ns
+     - north edge, west end
+
+The clocks are asynchronous. APB accesses cross by a four-phase request and
+acknowledge handshake through ``pqd_sync``, with address and data held stable
+while the request is high, and the core's interrupt level crosses through a
+synchronizer.
+
+Each clock has its own active-low reset. ``pqd_reset_sync`` passes the raw
+reset through two plain flip-flops, and the functional registers use that
+copy, which is asserted and released on the clock. An asynchronous assertion
+therefore never reaches part of a register bank inside its setup window. The
+ports are gated by the raw reset ANDed with a third flip-flop that releases one
+cycle after the functional reset, so they close at once and open last. The
+core reset also has its own synchronizer in the APB domain, through which any
+access that overlaps a core reset ends with PSLVERR. ASAP7's scan flip-flops
+have no asynchronous reset, so no register uses one.
+
+After a core reset the input stays closed until firmware sets CTRL.ENABLE.
+Firmware knows whether the reset cut a section, which the block cannot tell
+once its state is cleared, so it chooses between a start at a section
+boundary and a discard through the next ``s_axis_tlast`` (CTRL.RESYNC).
+
+Modes are ``func`` and ``shift``. In ``shift`` scan_en and scan_mode are 1, both
+clocks run at 10 ns, and the reset synchronizers are bypassed. Clock gates are
+ICGs with their test enable on scan_en. There are nine chains: eight on
+core_clk and one on apb_clk.
+
+Floorplan
+=========
+
+The outline is 4:1 with the long edges north and south, and data flows west to
+east. The core area is the first synthesis's cell area plus the macros'
+6,180 um2, over 0.52. The region edges of the plan's first drawing scale with
+the measured width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - contents
+   * - first tenth
+     - the two page buffers against the south edge, facing each other across
+       a shared pin channel; input stream logic and the APB slave above them
+   * - up to about a quarter, full height
+     - prepasses, decoders, null alignment, core registers
+   * - up to about seven eighths
+     - four lane pairs of dictionary macros against the south edge, lane 0
+       westmost; lane logic and bitmaps in the band above its pair
+   * - east end, full height
+     - compaction and the output stream
+
+In a lane pair the west macro is mirrored (MY) so that both pin edges face a
+shared channel of about 10 um, which holds the address and read registers.
+Pairs are 2 um apart back to back. Macros keep R0 or MY, sit on the
+manufacturing grid, and have a 1 um halo. Nothing is pinned on the south edge.
+
+Signals use M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps, which also
+reach the macros' M4 pins, and M8 and M9 straps, which carry the block's supply
+pins on M9. Static drop is held to 3% with 2.5 mW per dictionary macro and
+2.0 mW per page buffer.
+
+The block is flat, so there is one level and no flat timing across a hierarchy
+to run.
+
+Timing
+======
+
+Placed timing at SS is judged with scan flip-flops, clock gates, 5% OCV and
+27 ps of setup uncertainty. The risks are the null alignment loop, the
+lane-to-east transport (lane 0 is about 180 um from the compaction input), the
+read path from a macro through the index-bit-8 select, the stall fan-out along
+the strip, and the hold of every macro input (50 ps at every corner). The
+broadcasts are cut by register slices, so none of them spans the strip in one
+cycle. SLVT is held to 35% of instances.
