@@ -33,13 +33,15 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+                 "+test=directed", "+test=limits", "+test=dict", "+test=apb", "+test=resets", "+test=apbcore",
+                 "+test=latency", "+test=backpressure"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pqd_model.py",
   "macros": ["fakeregfile_128x64", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pqd_func.sdc", "constraints/pqd_shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/pqd_func.sdc", "constraints/pqd_shift.sdc"]},
   "goal": {"figure": "bench_values_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,569 @@
+module pqd_prepass #(
+  parameter bit INDEX = 1'b1,
+  parameter int WORDS = 8,
+  parameter int DEPTH = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   record_valid,
+  input  logic                   record_complete,
+  input  logic [7:0]             record_start,
+  input  logic [10:0]            record_end,
+  input  logic [16:0]            record_count,
+  input  logic [1:0]             record_width,
+  input  logic [1:0]             record_max_level,
+  output logic                   record_pop,
+
+  input  logic [7:0]             write_pointer,
+  output logic [7:0]             read_pointer,
+  output logic                   buffer_read,
+  output logic [6:0]             buffer_address,
+  input  logic [63:0]            buffer_data,
+
+  output logic [WORDS-1:0][63:0] word_data,
+  output logic [7:0]             word_tail,
+  input  logic [7:0]             word_release,
+
+  output logic [1:0]             desc_valid,
+  output logic [1:0][1:0]        desc_kind,
+  output logic [1:0][16:0]       desc_count,
+  output logic [1:0][8:0]        desc_value,
+  output logic [1:0][10:0]       desc_offset,
+  output logic [1:0][3:0]        desc_width,
+  output logic [1:0][1:0]        desc_max_level,
+  output logic [1:0]             desc_short,
+  input  logic [1:0]             desc_pop,
+
+  output logic                   ev_malformed
+);
+
+  localparam int WB = $clog2(WORDS);
+  localparam int QB = $clog2(DEPTH);
+
+  localparam logic [1:0] KIND_RLE = 2'd0;
+  localparam logic [1:0] KIND_BITS = 2'd1;
+  localparam logic [1:0] KIND_END = 2'd2;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    START,
+    RUNS,
+    BITS,
+    SKIP
+  } state_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [16:0] count;
+    logic [8:0]  value;
+    logic [10:0] offset;
+    logic [3:0]  width;
+    logic [1:0]  max_level;
+    logic        short_section;
+  } desc_t;
+
+  typedef struct packed {
+    logic        bad;
+    logic        rle;
+    logic [1:0]  length;
+    logic [19:0] count;
+    logic [8:0]  value;
+    logic [2:0]  need;
+  } header_t;
+
+  // ring reader and word window
+
+  logic [7:0]            fetch;
+  logic [7:0]            tail;
+  logic                  pending;
+  logic [WORDS-1:0][63:0] slot;
+  logic [7:0]            held;
+  logic                  release_ahead;
+
+  assign held = tail - word_release;
+  assign release_ahead = held[7];
+  assign buffer_read = !release_ahead && fetch != write_pointer && ({1'b0, held} + {8'd0, pending}) < 9'(WORDS);
+  assign buffer_address = fetch[6:0];
+  assign read_pointer = fetch;
+  assign word_data = slot;
+  assign word_tail = tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch <= '0;
+      tail <= '0;
+      pending <= 1'b0;
+    end else begin
+      pending <= buffer_read;
+      if (buffer_read) begin
+        fetch <= fetch + 8'd1;
+      end
+      if (pending) begin
+        tail <= tail + 8'd1;
+      end else if (release_ahead) begin
+        tail <= word_release;
+        fetch <= word_release;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending) begin
+      slot[tail[WB-1:0]] <= buffer_data;
+    end
+  end
+
+  // parser state
+
+  state_t      state;
+  logic [10:0] position;
+  logic [16:0] remaining;
+  logic [3:0]  width;
+  logic [1:0]  max_level;
+  logic [19:0] groups_left;
+
+  logic [7:0]       position_word;
+  logic [2:0]       offset;
+  logic [7:0]       words_ahead;
+  logic [127:0]     window;
+  logic [4:0]       present_end;
+  logic [10:0]      limit;
+  logic [10:0]      section_left;
+  logic [4:0]       available_end;
+  logic             section_in_window;
+  logic [8:0]       value_mask;
+  logic             wide_value;
+  logic [7:0][6:0]  multiple;
+
+  assign position_word = position[10:3];
+  assign offset = position[2:0];
+  assign words_ahead = tail - position_word;
+  assign window = {slot[WB'(position_word + 8'd1)], slot[position_word[WB-1:0]]};
+  assign limit = record_complete ? record_end : {write_pointer, 3'b000};
+  assign section_left = limit - position;
+  assign wide_value = INDEX && width == 4'd9;
+  assign value_mask = 9'((10'd1 << width) - 10'd1);
+
+  always_comb begin
+    if (words_ahead[7] || words_ahead == 8'd0) begin
+      present_end = 5'd0;
+    end else if (words_ahead == 8'd1) begin
+      present_end = 5'd8;
+    end else begin
+      present_end = 5'd16;
+    end
+  end
+
+  always_comb begin
+    logic [11:0] section_end;
+    section_end = {1'b0, section_left} + {9'd0, offset};
+    if (section_end < {7'd0, present_end}) begin
+      available_end = section_end[4:0];
+    end else begin
+      available_end = present_end;
+    end
+    section_in_window = record_complete && section_end <= {7'd0, present_end};
+  end
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      multiple[g] = 7'(width * (g + 1));
+    end
+  end
+
+  // run headers at every byte position of the window
+
+  function automatic header_t decode(input logic [39:0] bytes, input logic wide);
+    header_t header;
+    logic [7:0] value_low;
+    logic [7:0] value_high;
+    header.bad = bytes[7] && bytes[15] && bytes[23];
+    if (!bytes[7]) begin
+      header.length = 2'd1;
+      header.count = {14'd0, bytes[6:1]};
+      header.rle = !bytes[0];
+      value_low = bytes[15:8];
+      value_high = bytes[23:16];
+    end else if (!bytes[15]) begin
+      header.length = 2'd2;
+      header.count = {7'd0, bytes[14:8], bytes[6:1]};
+      header.rle = !bytes[0];
+      value_low = bytes[23:16];
+      value_high = bytes[31:24];
+    end else begin
+      header.length = 2'd3;
+      header.count = {bytes[22:16], bytes[14:8], bytes[6:1]};
+      header.rle = !bytes[0];
+      value_low = bytes[31:24];
+      value_high = bytes[39:32];
+    end
+    header.value = {value_high[0], value_low};
+    if (header.rle) begin
+      header.need = {1'b0, header.length} + (wide ? 3'd2 : 3'd1);
+    end else begin
+      header.need = {1'b0, header.length};
+    end
+    return header;
+  endfunction
+
+  logic [167:0] window_padded;
+  header_t      headers [13];
+
+  assign window_padded = {40'd0, window};
+
+  always_comb begin
+    for (int p = 0; p < 13; p++) begin
+      headers[p] = decode(window_padded[p*8 +: 40], wide_value);
+    end
+  end
+
+  function automatic logic [3:0] chunk_groups(input logic [10:0] available, input logic [19:0] groups,
+                                              input logic [7:0][6:0] sizes);
+    logic [3:0] chunk;
+    chunk = 4'd0;
+    for (int g = 1; g <= 8; g++) begin
+      if ({4'd0, sizes[g-1]} <= available && groups >= 20'(g)) begin
+        chunk = 4'(g);
+      end
+    end
+    return chunk;
+  endfunction
+
+  function automatic logic [16:0] clip_count(input logic [19:0] count);
+    if (count > 20'h10000) begin
+      return 17'h10000;
+    end
+    return count[16:0];
+  endfunction
+
+  // parse step
+
+  header_t     first;
+  header_t     second;
+  logic [3:0]  second_position;
+  logic        first_fits;
+  logic        second_fits;
+  logic        queue_room;
+
+  logic        push_a;
+  logic        push_b;
+  desc_t       entry_a;
+  desc_t       entry_b;
+  logic        pop_record;
+  logic        malformed;
+  state_t      state_next;
+  logic [10:0] position_next;
+  logic [16:0] remaining_next;
+  logic [19:0] groups_next;
+  logic [3:0]  width_next;
+  logic [1:0]  max_level_next;
+
+  logic [10:0] resume;
+
+  assign resume = {limit[10:3] + {7'd0, limit[2:0] != 3'd0}, 3'b000};
+
+  always_comb begin
+    logic [16:0] count_a;
+    logic [16:0] count_b;
+    logic [16:0] left_a;
+    logic [10:0] after_a;
+    logic [10:0] data_start;
+    logic [10:0] data_left;
+    logic [3:0]  chunk;
+    logic [6:0]  chunk_bytes;
+    logic        first_done;
+    logic        first_empty;
+    logic [7:0]  width_byte;
+    logic [8:0]  level_value;
+
+    first = headers[{1'b0, offset}];
+    second_position = {1'b0, offset} + {1'b0, first.need};
+    second = headers[second_position];
+    first_fits = {2'd0, offset} + {2'd0, first.need} <= available_end;
+    second_fits = {1'b0, second_position} + {2'd0, second.need} <= available_end;
+
+    push_a = 1'b0;
+    push_b = 1'b0;
+    entry_a = '0;
+    entry_b = '0;
+    pop_record = 1'b0;
+    malformed = 1'b0;
+    state_next = state;
+    position_next = position;
+    remaining_next = remaining;
+    groups_next = groups_left;
+    width_next = width;
+    max_level_next = max_level;
+
+    entry_a.width = width;
+    entry_a.max_level = max_level;
+    entry_b.width = width;
+    entry_b.max_level = max_level;
+    entry_b.kind = KIND_END;
+    entry_b.offset = resume;
+    entry_b.short_section = !INDEX && remaining != 17'd0;
+
+    count_a = '0;
+    count_b = '0;
+    left_a = remaining;
+    after_a = position;
+    data_start = position;
+    data_left = section_left;
+    chunk = 4'd0;
+    chunk_bytes = 7'd0;
+    first_done = 1'b0;
+    first_empty = 1'b0;
+    width_byte = window[7:0];
+    level_value = '0;
+
+    case (state)
+      IDLE: begin
+        if (record_valid) begin
+          position_next = {record_start, 3'b000};
+          state_next = START;
+        end
+      end
+
+      START: begin
+        if (!INDEX) begin
+          width_next = {2'd0, record_width};
+          max_level_next = record_max_level;
+          remaining_next = record_count;
+          if (record_width == 2'd0) begin
+            push_a = 1'b1;
+            entry_a.kind = KIND_RLE;
+            entry_a.count = record_count;
+            entry_a.value = 9'd1;
+            entry_a.offset = position;
+            entry_a.width = 4'd0;
+            push_b = 1'b1;
+            entry_b.offset = position;
+            entry_b.short_section = 1'b0;
+            pop_record = 1'b1;
+            state_next = IDLE;
+          end else begin
+            state_next = RUNS;
+          end
+        end else if (record_complete && section_left == 11'd0) begin
+          push_a = 1'b1;
+          entry_a.kind = KIND_END;
+          entry_a.offset = position;
+          pop_record = 1'b1;
+          state_next = IDLE;
+        end else if (available_end != 5'd0) begin
+          position_next = position + 11'd1;
+          if (width_byte == 8'd0) begin
+            push_a = 1'b1;
+            entry_a.kind = KIND_RLE;
+            entry_a.count = 17'h10000;
+            entry_a.value = 9'd0;
+            entry_a.offset = position + 11'd1;
+            entry_a.width = 4'd0;
+            state_next = SKIP;
+          end else if (width_byte > 8'd9) begin
+            state_next = SKIP;
+          end else begin
+            width_next = width_byte[3:0];
+            state_next = RUNS;
+          end
+        end
+      end
+
+      RUNS: begin
+        if (record_complete && section_left == 11'd0) begin
+          push_a = 1'b1;
+          entry_a = entry_b;
+          pop_record = 1'b1;
+          state_next = IDLE;
+        end else if (first_fits && !first.bad) begin
+          // first header, with the first chunk of a bit-packed run
+          first_empty = first.count == 20'd0;
+          if (first.rle) begin
+            count_a = INDEX ? clip_count(first.count) : (first.count > {3'd0, remaining} ? remaining : first.count[16:0]);
+            after_a = position + {8'd0, first.need};
+            level_value = first.value & value_mask;
+            entry_a.kind = KIND_RLE;
+            entry_a.count = count_a;
+            entry_a.value = INDEX ? level_value : {8'd0, level_value[1:0] == max_level};
+            entry_a.offset = after_a;
+            push_a = !first_empty;
+            first_done = 1'b1;
+          end else begin
+            data_start = position + {9'd0, first.length};
+            data_left = section_left - {9'd0, first.length};
+            chunk = chunk_groups(data_left, first.count, multiple);
+            chunk_bytes = chunk == 4'd0 ? 7'd0 : multiple[chunk - 4'd1];
+            count_a = {10'd0, chunk, 3'b000};
+            if (!INDEX && count_a > remaining) begin
+              count_a = remaining;
+            end
+            entry_a.kind = KIND_BITS;
+            entry_a.count = count_a;
+            entry_a.offset = data_start;
+            push_a = chunk != 4'd0;
+            after_a = data_start + {4'd0, chunk_bytes};
+            if (first_empty || 20'(chunk) == first.count) begin
+              first_done = 1'b1;
+            end else begin
+              groups_next = first.count - 20'(chunk);
+              state_next = BITS;
+            end
+          end
+          left_a = INDEX ? remaining : remaining - count_a;
+          position_next = after_a;
+          remaining_next = left_a;
+
+          if (!INDEX && left_a == 17'd0) begin
+            // level count reached, the rest of the section is discarded
+            entry_b.short_section = 1'b0;
+            if (record_complete) begin
+              push_b = 1'b1;
+              pop_record = 1'b1;
+              state_next = IDLE;
+            end else begin
+              state_next = SKIP;
+            end
+          end else if (first_done && record_complete && after_a == limit) begin
+            push_b = 1'b1;
+            entry_b.short_section = !INDEX && left_a != 17'd0;
+            pop_record = 1'b1;
+            state_next = IDLE;
+          end else if (first_done && first.rle && second.rle && !second.bad && second_fits) begin
+            count_b = INDEX ? clip_count(second.count) : (second.count > {3'd0, left_a} ? left_a : second.count[16:0]);
+            level_value = second.value & value_mask;
+            entry_b.kind = KIND_RLE;
+            entry_b.count = count_b;
+            entry_b.value = INDEX ? level_value : {8'd0, level_value[1:0] == max_level};
+            entry_b.offset = after_a + {8'd0, second.need};
+            entry_b.short_section = 1'b0;
+            push_b = second.count != 20'd0;
+            position_next = entry_b.offset;
+            remaining_next = INDEX ? remaining : left_a - count_b;
+            if (!INDEX && left_a == count_b) begin
+              state_next = SKIP;
+            end
+          end
+        end else if (first.bad && {2'd0, offset} + 5'd3 <= available_end) begin
+          malformed = 1'b1;
+          state_next = SKIP;
+        end else if (section_in_window) begin
+          // the section ends inside a run header
+          state_next = SKIP;
+        end
+      end
+
+      BITS: begin
+        chunk = chunk_groups(section_left, groups_left, multiple);
+        chunk_bytes = chunk == 4'd0 ? 7'd0 : multiple[chunk - 4'd1];
+        count_a = {10'd0, chunk, 3'b000};
+        if (!INDEX && count_a > remaining) begin
+          count_a = remaining;
+        end
+        entry_a.kind = KIND_BITS;
+        entry_a.count = count_a;
+        entry_a.offset = position;
+        left_a = INDEX ? remaining : remaining - count_a;
+        if (chunk != 4'd0) begin
+          push_a = 1'b1;
+          position_next = position + {4'd0, chunk_bytes};
+          groups_next = groups_left - 20'(chunk);
+          remaining_next = left_a;
+          if (!INDEX && left_a == 17'd0) begin
+            entry_b.short_section = 1'b0;
+            if (record_complete) begin
+              push_b = 1'b1;
+              pop_record = 1'b1;
+              state_next = IDLE;
+            end else begin
+              state_next = SKIP;
+            end
+          end else if (groups_left == 20'(chunk)) begin
+            state_next = RUNS;
+          end
+        end else if (record_complete) begin
+          state_next = SKIP;
+        end
+      end
+
+      SKIP: begin
+        if (record_complete) begin
+          push_a = 1'b1;
+          entry_a = entry_b;
+          pop_record = 1'b1;
+          state_next = IDLE;
+        end
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // descriptor queue
+
+  desc_t         queue [DEPTH];
+  logic [QB:0]   queue_write;
+  logic [QB:0]   queue_read;
+  logic [QB:0]   queue_count;
+
+  assign queue_count = queue_write - queue_read;
+  assign queue_room = queue_count <= (QB + 1)'(DEPTH - 2);
+
+  logic advance;
+
+  assign advance = queue_room;
+  assign record_pop = advance && pop_record;
+  assign ev_malformed = advance && malformed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      position <= '0;
+      remaining <= '0;
+      width <= '0;
+      max_level <= '0;
+      groups_left <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
+    end else begin
+      if (advance) begin
+        state <= state_next;
+        position <= position_next;
+        remaining <= remaining_next;
+        width <= width_next;
+        max_level <= max_level_next;
+        groups_left <= groups_next;
+      end
+      queue_write <= queue_write + (QB + 1)'(advance && push_a) + (QB + 1)'(advance && push_b);
+      queue_read <= queue_read + (QB + 1)'(desc_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && push_a) begin
+      queue[queue_write[QB-1:0]] <= entry_a;
+    end
+    if (advance && push_b) begin
+      queue[QB'(queue_write + (QB + 1)'(push_a))] <= entry_b;
+    end
+  end
+
+  // queue head
+
+  desc_t head;
+  desc_t next;
+
+  assign head = queue[queue_read[QB-1:0]];
+  assign next = queue[QB'(queue_read + (QB + 1)'(1))];
+  assign desc_valid = {queue_count >= (QB + 1)'(2), queue_count != '0};
+  assign desc_kind = {next.kind, head.kind};
+  assign desc_count = {next.count, head.count};
+  assign desc_value = {next.value, head.value};
+  assign desc_offset = {next.offset, head.offset};
+  assign desc_width = {next.width, head.width};
+  assign desc_max_level = {next.max_level, head.max_level};
+  assign desc_short = {next.short_section, head.short_section};
+
+endmodule
