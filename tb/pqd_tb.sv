@@ -11,7 +11,7 @@ module pqd_tb;
   localparam real APB_PERIOD = 10.0;
   localparam real CORE_DRIVE = 0.1;
   localparam real APB_DRIVE = 1.0;
-  localparam real OVERLAP_MARGIN = 50.0;
+  localparam real OVERLAP_MARGIN = 35.0;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEAT = 8'h01;
@@ -32,6 +32,7 @@ module pqd_tb;
   localparam logic [7:0] OP_APB_CORE_RESET = 8'h10;
   localparam logic [7:0] OP_APB_ABANDON = 8'h11;
   localparam logic [7:0] OP_STEP = 8'h12;
+  localparam logic [7:0] OP_SCAN_RESET = 8'h13;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -68,6 +69,7 @@ module pqd_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         apb_irq;
+  logic         scan_mode = 1'b0;
   logic [8:0]   scan_out;
 
   pqd dut (
@@ -96,7 +98,7 @@ module pqd_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .apb_irq       (apb_irq),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_en       (1'b0),
     .scan_in       (9'd0),
     .scan_out      (scan_out)
@@ -731,6 +733,10 @@ module pqd_tb;
     logic [31:0] read_data;
     bit error;
     bit abandoned;
+    logic [31:0] first_data;
+    bit first_error;
+    real first_setup;
+    real first_done;
     real reset_start;
     real reset_end;
     bit must_fail;
@@ -747,7 +753,21 @@ module pqd_tb;
         #(APB_DRIVE);
         apb_now = 1'b1;
         apb_now_time = $realtime;
-        apb_transfer(write, address, data, read_data, error, abandoned);
+        // back-to-back: psel stays high from this access through the STATUS reads
+        apb_chain = record[70];
+        apb_transfer(write, address, data, first_data, first_error, abandoned);
+        first_setup = apb_setup_time;
+        first_done = apb_done_time;
+        for (int tries = 0; tries < 8; tries++) begin
+          apb_chain = 1'b1;
+          apb_transfer(1'b0, 12'h008, '0, read_data, error, abandoned);
+          if (read_data !== '0) begin
+            fail($sformatf("STATUS read after a core reset gave %h, pslverr %b", read_data, error));
+          end
+          if (!error) begin
+            break;
+          end
+        end
       end
       begin
         #(2.0 * APB_PERIOD + APB_DRIVE + (delay - 16) * APB_PERIOD / 8.0);
@@ -760,29 +780,19 @@ module pqd_tb;
         reset_end = $realtime;
       end
     join
-    must_pass = reset_start > apb_done_time;
-    must_fail = reset_start <= apb_done_time - OVERLAP_MARGIN && reset_end >= apb_setup_time;
-    if (must_pass && error) begin
+    must_pass = reset_start > first_done;
+    must_fail = reset_start <= first_done - OVERLAP_MARGIN && reset_end >= first_setup;
+    if (must_pass && first_error) begin
       fail($sformatf("access to %h ended with apb_pslverr before the core reset", address));
     end
-    if (must_fail && !error) begin
+    if (must_fail && !first_error) begin
       fail($sformatf("access to %h that overlapped a core reset ended without apb_pslverr", address));
     end
-    if (!write && error && read_data !== '0) begin
-      fail($sformatf("read of %h ended with apb_pslverr and data %h", address, read_data));
+    if (!write && first_error && first_data !== '0) begin
+      fail($sformatf("read of %h ended with apb_pslverr and data %h", address, first_data));
     end
-    if (!write && !error && read_data !== data && !(record[69] && read_data === '0)) begin
-      fail($sformatf("read of %h around a core reset gave %h", address, read_data));
-    end
-    for (int tries = 0; tries < 8; tries++) begin
-      apb_chain = 1'b1;
-      apb_transfer(1'b0, 12'h008, '0, read_data, error, abandoned);
-      if (read_data !== '0) begin
-        fail($sformatf("STATUS read after a core reset gave %h, pslverr %b", read_data, error));
-      end
-      if (!error) begin
-        break;
-      end
+    if (!write && !first_error && first_data !== data && !(record[69] && first_data === '0)) begin
+      fail($sformatf("read of %h around a core reset gave %h", address, first_data));
     end
     if (error) begin
       fail("APB accesses still end with apb_pslverr long after a core reset");
@@ -797,6 +807,70 @@ module pqd_tb;
       if (error || (read_data !== '0 && read_data !== data)) begin
         fail($sformatf("after a write that met a core reset, %h reads %h", address, read_data));
       end
+    end
+  endtask
+
+  // scan_mode = 1 bypasses the reset synchronizers, so the same reset and access must end sooner than in
+  // functional use; scan_en stays 0 because the RTL has no chains
+  task automatic scan_apb_release(int length, output real latency);
+    logic [31:0] read_data;
+    bit error;
+    bit abandoned;
+    real release_time;
+    apb_reset_pulse(length);
+    release_time = $realtime;
+    apb_now = 1'b1;
+    apb_now_time = $realtime;
+    apb_transfer(1'b0, 12'h000, '0, read_data, error, abandoned);
+    if (error || read_data !== 32'h5051_4401) begin
+      fail($sformatf("ID read at the APB reset release gave %h, pslverr %b (scan_mode %b)", read_data, error, scan_mode));
+    end
+    latency = apb_done_time - release_time;
+  endtask
+
+  task automatic scan_core_hold(int length, output real latency);
+    logic [31:0] read_data;
+    bit error;
+    bit abandoned;
+    real reset_start;
+    @(posedge apb_clk);
+    #(APB_DRIVE);
+    core_rst_n = 1'b0;
+    reset_start = $realtime;
+    core_reset_asserted(page_number);
+    apb_now = 1'b1;
+    apb_now_time = $realtime;
+    apb_transfer(1'b0, 12'h000, '0, read_data, error, abandoned);
+    if (!error || read_data !== '0) begin
+      fail($sformatf("ID read while the core is in reset gave %h, pslverr %b (scan_mode %b)", read_data, error, scan_mode));
+    end
+    latency = apb_done_time - reset_start;
+    while ($realtime - reset_start < length * core_period) begin
+      @(posedge core_clk);
+    end
+    #(CORE_DRIVE);
+    core_rst_n = 1'b1;
+    repeat (40) @(posedge apb_clk);
+  endtask
+
+  task automatic do_scan_reset(logic [127:0] record);
+    real functional;
+    real bypassed;
+    scan_apb_release(int'(record[7:0]), functional);
+    scan_mode = 1'b1;
+    scan_apb_release(int'(record[7:0]), bypassed);
+    scan_mode = 1'b0;
+    if (bypassed >= functional) begin
+      fail($sformatf("APB reset release: ID read took %0.1f ns in scan mode and %0.1f ns in functional use",
+                     bypassed, functional));
+    end
+    scan_core_hold(int'(record[31:16]), functional);
+    scan_mode = 1'b1;
+    scan_core_hold(int'(record[31:16]), bypassed);
+    scan_mode = 1'b0;
+    if (bypassed >= functional) begin
+      fail($sformatf("core reset: ID read ended with apb_pslverr after %0.1f ns in scan mode and %0.1f ns in functional use",
+                     bypassed, functional));
     end
   endtask
 
@@ -860,6 +934,7 @@ module pqd_tb;
         end
         OP_APB_CORE_RESET: do_apb_core_reset(record);
         OP_APB_ABANDON: do_apb_abandon(record);
+        OP_SCAN_RESET: do_scan_reset(record);
         OP_STEP: current_step = int'(record[31:0]);
         default: fail($sformatf("unknown script record %h", record));
       endcase

@@ -35,6 +35,7 @@ OP_WAIT_OPEN = 0x0F
 OP_APB_CORE_RESET = 0x10
 OP_APB_ABANDON = 0x11
 OP_STEP = 0x12
+OP_SCAN_RESET = 0x13
 OP_HEAD = 0xFE
 
 # expected records
@@ -184,13 +185,21 @@ class Case:
             fields |= 1 << 32 | probe_address << 33 | expect << 45
         self.op(OP_APB_RESET, fields)
 
-    def apb_core_reset(self, address, write, data, delay_eighths, length, zero_allowed=False):
+    def apb_core_reset(self, address, write, data, delay_eighths, length, zero_allowed=False, chain=False):
         self.op(OP_APB_CORE_RESET, (address & 0xFFF) | int(write) << 12 | data << 13
-                | delay_eighths << 45 | length << 53 | int(zero_allowed) << 69)
+                | delay_eighths << 45 | length << 53 | int(zero_allowed) << 69 | int(chain) << 70)
         resume = len(self.model.pages)
         self.model.reset()
         self.synced = self.model.accepted
         return resume
+
+    def scan_reset(self, apb_length, core_length):
+        self.sync_model()
+        self.op(OP_SCAN_RESET, apb_length | core_length << 16)
+        self.model.reset()
+        self.model.gate = None
+        self.synced = self.model.accepted
+        self.idle = True
 
     def apb_abandon(self, address, delay, length):
         self.op(OP_APB_ABANDON, (address & 0xFFF) | delay << 12 | length << 20)
@@ -476,7 +485,7 @@ def case_random(seed):
 
 
 def case_directed():
-    case = Case("directed", 301, 200000)
+    case = Case("directed", 301, 300000)
     rng = case.rng
     entries = random_entries(rng, 512)
     start(case, entries, random_bitmap(rng, 0.8))
@@ -515,6 +524,47 @@ def case_directed():
     for level_count in range(1, 21):
         case.page(build_page(rng, 512, level_count, rng.choice([0, 1]), None, 0.3))
     finish(case)
+    case.step("bit-packed level runs apart by empty runs with three-byte headers")
+    empty = model.leb128(1, 3)
+    for level_width, max_level in ((1, 1), (2, 3), (2, 2)):
+        top = 1 << level_width
+        levels = model.rle_run(600, max_level, level_width)
+        values = [max_level] * 600
+        for _ in range(12):
+            lead = rng.randint(9, 15)
+            first = [rng.randrange(top) for _ in range(16)]
+            second = [rng.randrange(top) for _ in range(16)]
+            levels += (model.rle_run(lead, max_level, level_width) + model.packed_run(first, level_width)
+                       + empty * rng.randint(1, 4) + model.packed_run(second, level_width, 3))
+            values += [max_level] * lead + first + second
+        present = sum(1 for value in values if value == max_level)
+        indices = bytes([9]) + model.packed_run([rng.randrange(512) for _ in range((present + 7) // 8 * 8)], 9)
+        case.page(((len(values), level_width, max_level, len(levels)), levels, indices))
+    finish(case)
+    case.step("level sections that trickle in, mostly nulls")
+    case.tvalid(92)
+    for _ in range(6):
+        values = []
+        levels = bytearray()
+        for run in range(60):
+            level = 1 if run == 59 else 0
+            length = rng.choice([4, 12, 20, 5, 3])
+            levels += model.rle_run(length, level, 1, rng.choice([None, None, 2, 3]))
+            values += [level] * length
+        indices = bytes([9]) + model.rle_run(sum(values), rng.randrange(512), 9)
+        case.page(((len(values), 1, 1, len(levels)), bytes(levels), indices))
+    finish(case)
+    case.step("index section short with 60,000 levels left; the next index section trickles in")
+    for _ in range(4):
+        levels = model.rle_run(60000, 1, 1)
+        case.page(((60000, 1, 1, len(levels)), levels, bytes([9]) + model.rle_run(10, 3, 9)))
+        # the first beat holds the width and one run of five; the next run's value is in the second beat
+        indices = (bytes([9]) + model.rle_run(5, rng.randrange(512), 9) + model.rle_run(20, rng.randrange(512), 9, 3)
+                   + model.rle_run(30, rng.randrange(512), 9))
+        case.page(((55, 0, 0, 0), None, indices))
+        case.page(build_page(rng, 512, 40, 0, None, 0.0, width=9))
+    finish(case)
+    case.tvalid(0)
     case.step("one-entry dictionary, index width 0")
     case.load_dictionary(random_entries(rng, 1), [True] * 512)
     for level_count in (1001, 5, 64):
@@ -569,6 +619,16 @@ def case_limits():
         ((8, 0, 0, 0), None, bytes([9]) + model.leb128(16, 3) + bytes([4, 0])),
         ((16, 1, 1, 7), model.rle_run(4, 1, 1) + long_header + bytes([1]), bytes([9]) + model.rle_run(16, 4, 9)),
         ((16, 0, 0, 0), None, bytes([9]) + model.rle_run(5, 6, 9) + long_header + bytes([0, 0]))])
+    long_packed = model.packed_run([rng.randrange(512) for _ in range(200)], 9)
+    group("long index sections whose rest is discarded", [
+        ((8, 0, 0, 0), None, bytes([0]) + bytes(rng.getrandbits(8) for _ in range(300))),
+        build_page(rng, 512, 40, 0, None, 0.0, width=9),
+        ((8, 1, 1, 2), levels8, bytes([10]) + bytes(rng.getrandbits(8) for _ in range(300))),
+        build_page(rng, 512, 40, 1, None, 0.3, width=9),
+        ((8, 0, 0, 0), None, bytes([9]) + model.rle_run(8, 5, 9) + long_packed),
+        build_page(rng, 512, 40, 0, None, 0.0, width=9),
+        ((300, 1, 1, 5), levels8 + model.rle_run(292, 0, 1), bytes([9]) + model.rle_run(8, 300, 9) + long_packed),
+        build_page(rng, 512, 40, 2, 3, 0.3, width=9)])
     group("zero-length runs and an empty index section", [
         ((12, 1, 1, 8), bytes([0, 1, 1]) + model.rle_run(12, 1, 1) + bytes([0x81, 0x80, 0x00]),
          bytes([9, 1]) + model.rle_run(12, 9, 9)),
@@ -579,13 +639,23 @@ def case_limits():
         ((8, 0, 0, 0), None, None),
         ((20, 1, 1, 2), None, bytes([9]) + model.rle_run(20, 8, 9)),
         build_page(rng, 512, 50, 2, 2, 0.3)])
-    group("stray sections", [
+    group("an index section after a complete page", [
         build_page(rng, 512, 60, 1, None, 0.3),
-        model.section_beats(KIND_INDICES, bytes([9]) + model.rle_run(3, 1, 9), rng),
+        model.section_beats(KIND_INDICES, bytes([9]) + model.rle_run(3, 1, 9), rng)])
+    group("a level section after a complete page", [
+        build_page(rng, 512, 60, 1, None, 0.3),
         model.section_beats(KIND_LEVELS, levels8, rng),
         ((8, 0, 0, 0), None, index9),
         model.section_beats(KIND_LEVELS, levels8, rng),
         build_page(rng, 512, 30, 0, None, 0.0)])
+    group("a level section where a page of level width 0 expects its index section", [
+        ((8, 0, 0, 0), None, None),
+        model.section_beats(KIND_LEVELS, levels8, rng),
+        build_page(rng, 512, 30, 1, None, 0.3)])
+    group("a second level section where the index section is expected", [
+        ((8, 1, 1, 2), levels8, None),
+        model.section_beats(KIND_LEVELS, levels8, rng),
+        build_page(rng, 512, 30, 2, 2, 0.3)])
     case.step("a dictionary where a level section is expected")
     case.page(((10, 1, 1, 2), None, None))
     case.push(model.dictionary_beats(entries, rng))
@@ -933,6 +1003,14 @@ def case_resets():
     case.expect_irq()
     case.write(ADDRESS["IRQ_ENABLE"], 0)
     finish(case)
+
+    case.step("scan_mode with scan_en 0: resets act and release without the synchronizers")
+    case.scan_reset(3, 400)
+    case.check_state()
+    entries = random_entries(rng, 200)
+    start(case, entries, random_bitmap(rng, 0.5))
+    case.page(build_page(rng, 200, 300, 1, None, 0.3))
+    finish(case)
     return case
 
 
@@ -945,6 +1023,15 @@ def case_apbcore():
         case.apb_core_reset(ADDRESS["ID"], False, model.ID_VALUE, delay, length)
         case.apb_core_reset(ADDRESS["IRQ_ENABLE"], True, 0x3C5, delay + 1, length)
         case.write(ADDRESS["IRQ_ENABLE"], 0)
+    case.step("core reset while psel stays high through back-to-back accesses")
+    for delay in range(1, 96, 4):
+        length = 2 + (delay * 5) % 23
+        case.apb_core_reset(ADDRESS["ID"], False, model.ID_VALUE, delay, length, chain=True)
+        case.apb_core_reset(ADDRESS["IRQ_ENABLE"], True, 0x2A7, delay + 2, length, chain=True)
+        case.write(ADDRESS["IRQ_ENABLE"], 0)
+    case.step("short core resets late in a read, after the core has answered")
+    for delay in range(40, 72):
+        case.apb_core_reset(ADDRESS["ID"], False, model.ID_VALUE, delay, 2 + delay % 2)
     case.step("read of CTRL that meets a core reset")
     case.write(ADDRESS["CTRL"], CTRL_READY)
     for delay in range(0, 60, 5):
@@ -1020,10 +1107,22 @@ def case_backpressure():
     return case
 
 
+def case_leftover():
+    case = Case("leftover", 1101, 200000)
+    rng = case.rng
+    start(case, random_entries(rng, 512), random_bitmap(rng, 0.8))
+    case.step("indices left over after the last present value: a bit-packed run of 64 and an RLE run of 5")
+    leftover = model.packed_run([rng.randrange(512) for _ in range(64)], 9) + model.rle_run(5, 3, 9)
+    case.page(((8, 0, 0, 0), None, bytes([9]) + model.rle_run(8, 17, 9) + leftover))
+    case.page(build_page(rng, 512, 40, 0, None, 0.0, width=9))
+    finish(case)
+    return case
+
+
 def main():
     builders = [case_workload, lambda: case_random(1), lambda: case_random(2), lambda: case_random(3),
                 case_directed, case_limits, case_dict, case_apb, case_resets, case_apbcore, case_latency,
-                case_backpressure]
+                case_backpressure, case_leftover]
     for builder in builders:
         case = builder()
         case.write_file()
