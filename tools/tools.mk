@@ -1,0 +1,20 @@
+# synthesis, place and route, equivalence and simulation, named for the Makefile
+
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+
+# synthesis: script, output folder, LANES, then the sources
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# a layout stage: one Tcl script, run from the repository's root
+PNR_RUN = $(PNR) -exit
+
+# pictures come from OpenROAD, which draws and reads DEF
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+# equivalence of the placed netlist, scan disabled, against the RTL
+EQUIV_REF = $(SYNTH) ref --top pqd --remove-port scan_out
+EQUIV_RUN = $(EQUIV) --config
+EQUIV_JOB = tools/eqcheck.yaml
