@@ -1,0 +1,128 @@
+# Rastatt-PQD build: synthesis, floorplan and placement, with the project's checks
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.ONESHELL:
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.PRECIOUS: build/stamps/%.sha build/flow/%.odb
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+LANES ?= 4
+TECH := build/tech
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+STAMPS := build/stamps
+
+.PHONY: all tech synth lanes floorplan place flow-ci eqcheck early check-floorplan check-floorplan-test picture \
+        tools-check ci FORCE
+
+all: place
+
+# stages are redone when the content of their inputs changes, not their dates: each stage depends on a stamp
+# that holds the inputs' hashes and is rewritten only when they differ
+$(STAMPS)/%.sha: $$($$*_inputs) FORCE
+	@mkdir -p $(@D)
+	sha256sum $($*_inputs) <(echo "$($*_settings)") | sed 's#/dev/fd/[0-9]*#settings#' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# technology set-up from the installed kit
+tech_inputs := flow/techsetup.py $(wildcard flow/cells/*.txt)
+$(TECH)/tech.tcl: $(STAMPS)/tech.sha
+	python3 flow/techsetup.py $(TECH)
+tech: $(TECH)/tech.tcl
+
+# synthesis at LANES = 4, the planned size
+synth_inputs := tools/synth.tcl $(RTL) constraints/pqd_func.sdc $(TECH)/tech.tcl
+synth_settings := LANES=$(LANES)
+$(SYNTH_DIR)/pqd.v: $(STAMPS)/synth.sha
+	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|^area" $(SYNTH_DIR)/synth.log
+synth: $(SYNTH_DIR)/pqd.v
+
+# instance counts at both lane settings, for the choice of LANES
+lanes: $(SYNTH_DIR)/lanes3/pqd.v $(SYNTH_DIR)/lanes4/pqd.v
+lanes3_inputs := $(synth_inputs)
+lanes3_settings := LANES=3
+lanes4_inputs := $(synth_inputs)
+lanes4_settings := LANES=4
+$(SYNTH_DIR)/lanes%/pqd.v: $(STAMPS)/lanes%.sha
+	$(SYNTH_RUN) $(SYNTH_DIR)/lanes$* $* $(RTL) > $(SYNTH_DIR)/lanes$*.log 2>&1 || { tail -20 $(SYNTH_DIR)/lanes$*.log; exit 1; }
+	grep -E "FLOW-040|^area" $(SYNTH_DIR)/lanes$*.log
+
+# layout stages, each from the database of the one before
+libraries := flow/libraries.tcl $(TECH)/tech.tcl
+floorplan_inputs := flow/floorplan.tcl $(libraries) $(TECH)/tracks.tcl $(SYNTH_DIR)/pqd.v
+macros_inputs := flow/macros.tcl $(libraries) $(FLOW_DIR)/floorplan.odb
+pins_inputs := flow/pins.tcl $(libraries) $(FLOW_DIR)/macros.odb constraints/pqd_func.sdc
+taps_inputs := flow/taps.tcl $(libraries) $(FLOW_DIR)/pins.odb
+pdn_inputs := flow/pdn.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/taps.odb
+scan_inputs := flow/scan.tcl $(libraries) $(FLOW_DIR)/pdn.odb
+global_place_inputs := flow/global_place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+                       $(FLOW_DIR)/scan.odb constraints/pqd_func.sdc
+stitch_inputs := flow/stitch.tcl $(libraries) $(FLOW_DIR)/global_place.odb
+place_inputs := flow/place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+                $(FLOW_DIR)/stitch.odb constraints/pqd_func.sdc
+
+$(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
+	mkdir -p $(FLOW_DIR)
+	$(PNR_RUN) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
+	grep -E "^(floorplan|macros|scan|stitch|worst|tns|Design area|vt)" $(FLOW_DIR)/$*.log || true
+
+floorplan: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/place.odb
+include flow/backend.mk
+
+# continuous integration: through global placement and the scan chains, then the flow's own checks of that
+# database
+ci_check_inputs := flow/ci_check.tcl $(libraries) $(FLOW_DIR)/stitch.odb constraints/pqd_func.sdc \
+                   constraints/pqd_shift.sdc
+$(FLOW_DIR)/ci_check.ok: $(STAMPS)/ci_check.sha
+	for mode in func shift; do
+	  CHECK_SDC=constraints/pqd_$$mode.sdc $(PNR_RUN) flow/ci_check.tcl > $(FLOW_DIR)/ci_check_$$mode.log 2>&1 \
+	    || { grep "^ci:" $(FLOW_DIR)/ci_check_$$mode.log; exit 1; }
+	  grep "^ci:" $(FLOW_DIR)/ci_check_$$mode.log
+	done
+	touch $@
+flow-ci: $(FLOW_DIR)/ci_check.ok
+
+# equivalence of the placed netlist, scan held off, against the RTL
+eqcheck: $(FLOW_DIR)/place.odb
+	$(MAKE) -f tools/eqcheck.mk EQUIV_NETLIST=$(FLOW_DIR)/place.v RTL="$(RTL)"
+
+# sign-off's early checks of constraints and taps on the placed layout
+early: $(FLOW_DIR)/place.odb
+	signoff run signoff/pqd.toml --early $(FLOW_DIR)/place.def --out build/signoff/pqd.early
+
+# the placed design held to the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/place.odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
+
+# the check must fail on a layout that breaks the targets
+check-floorplan-test:
+	if python3 scripts/check_floorplan.py tests/floorplan/bad_place.def > build/check_floorplan_test.log 2>&1; then
+	  echo "check_floorplan passed a bad layout"; exit 1
+	fi
+	for miss in "orientation" "south edge" "halo"; do
+	  grep -q "$$miss" build/check_floorplan_test.log || { echo "check_floorplan missed: $$miss"; exit 1; }
+	done
+	echo "check_floorplan fails the bad layout as it should"
+
+# a small picture of the placed layout, for runs/; cells are drawn only at a fine resolution, so the picture is
+# made large and then scaled down
+RUN ?= latest
+picture: $(FLOW_DIR)/place.odb
+	mkdir -p runs/$(RUN)
+	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$(FLOW_DIR)/placed.png $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	convert $(FLOW_DIR)/placed.png -resize 800x -colors 32 runs/$(RUN)/placed.png
+	ls -l runs/$(RUN)/placed.png
+
+tools-check:
+	for tool in $(SYNTH) $(PNR) $(EQUIV) openroad signoff python3; do command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; done
+
+ci: flow-ci eqcheck early check-floorplan check-floorplan-test
+	signoff run signoff/pqd.toml --only lock,design,bench
+
+FORCE:

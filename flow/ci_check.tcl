@@ -1,0 +1,131 @@
+source flow/libraries.tcl
+read_db build/flow/stitch.odb
+
+# constraints that match nothing: every pattern of every query in the SDC is counted as it is read
+set unmatched {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $query ::ci_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set patterns [lindex $args end]
+    set options [lrange $args 0 end-1]
+    if {"-quiet" ni $args && [llength $args] && ![string match -* $patterns]} {
+      foreach pattern $patterns {
+        if {![llength [::ci_QUERY {*}$options -quiet $pattern]]} {
+          lappend ::unmatched "QUERY $pattern"
+        }
+      }
+    }
+    return [::ci_QUERY {*}$args]
+  }]
+}
+set sdc $::env(CHECK_SDC)
+read_sdc $sdc
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $query {}
+  rename ::ci_$query $query
+}
+set failures 0
+foreach miss $unmatched {
+  puts "ci: FAIL $sdc: constraint matches nothing: $miss"
+  incr failures
+}
+
+# unconstrained endpoints; a scan input fed only from a scan_in port counts as excepted, since the SDC declares
+# those ports false in the functional mode
+source build/tech/rc.tcl
+estimate_parasitics -placement
+sta::with_output_to_variable setup_report {
+  check_setup -verbose
+}
+set excepted 0
+foreach line [split $setup_report "\n"] {
+  if {[regexp {^\s+(\S+/SI)$} $line -> endpoint]} {
+    set starts [lmap start [get_fanin -to [get_pins $endpoint] -startpoints_only -flat] { get_full_name $start }]
+    if {[llength $starts] && [lsearch -not -glob $starts scan_in*] < 0} {
+      incr excepted
+      continue
+    }
+  }
+  if {[regexp {^Warning: There (?:are|is) (\d+)} $line -> count] && $count > 0} {
+    set heading $line
+  } elseif {[regexp {^\s+\S} $line]} {
+    puts "ci: FAIL $sdc: unconstrained or unchecked: [string trim $line] ($heading)"
+    incr failures
+  }
+}
+puts "ci: $excepted scan inputs fed from scan_in are excepted"
+
+# macros: placed, fixed, inside the core, on the grid, apart, in R0 or MY
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [expr {int(round($tech_grid * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    puts "ci: FAIL macro $name is not fixed"
+    incr failures
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    puts "ci: FAIL macro $name is [$inst getOrient], not R0 or MY"
+    incr failures
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "ci: FAIL macro $name lies outside the core"
+    incr failures
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    puts "ci: FAIL macro $name is off the manufacturing grid"
+    incr failures
+  }
+  foreach {other other_box} $boxes {
+    if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+        [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+      puts "ci: FAIL macro $name overlaps $other"
+      incr failures
+    }
+  }
+  lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "ci: [expr {[llength $boxes] / 2}] macros checked"
+
+# supplies: every supply pin on its net, and both grids whole; cells are not yet legal, so the grid is judged
+# as at the floorplan
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $want} {
+      if {$open_supplies < 10} {
+        puts "ci: FAIL [$inst getName]/[[$iterm getMTerm] getName] is not on $want"
+      }
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  puts "ci: FAIL $open_supplies supply pins are not connected"
+  incr failures
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    puts "ci: FAIL grid $net: $message"
+    incr failures
+  }
+}
+
+if {$failures} {
+  puts "ci: $failures failures"
+  exit 1
+}
+puts "ci: $sdc: constraints, endpoints, macros and supplies pass"

@@ -1,0 +1,10 @@
+source build/tech/tech.tcl
+set_thread_count 8
+
+# every corner, macros last
+define_corners {*}$tech_corners
+foreach corner $tech_corners {
+  foreach lib [concat $tech_libs($corner) $tech_macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}

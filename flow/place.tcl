@@ -1,0 +1,44 @@
+source flow/libraries.tcl
+read_db build/flow/stitch.odb
+read_sdc constraints/pqd_func.sdc
+source build/tech/rc.tcl
+set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
+set_wire_rc -clock -layer M5
+set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+estimate_parasitics -placement
+
+# slew, load and fanout; repair leaves the nets of held ports alone, so the test controls are freed for it, which
+# gives scan_en its buffer tree
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# setup at the slow corner, aiming past zero for the wires still to come
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+
+# legal rows
+detailed_placement
+check_placement
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+write_db build/flow/place.odb
+write_def build/flow/place.def
+write_verilog -remove_cells [list $tech_tap_cell] build/flow/place.v
+
+# reports at the slow corner for setup and the fast one for hold
+estimate_parasitics -placement
+file mkdir build/flow/reports
+report_checks -path_delay max -corner SS -group_path_count 20 -format end > build/flow/reports/place_setup_end.rpt
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/place_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/place_hold.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+foreach tag $tech_vt_tags {
+  set count [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$tag"]]
+  puts "vt $tag: $count"
+}
