@@ -74,6 +74,7 @@ module pqd_in_stream (
     logic        good;
     logic        dict_write;
     logic [8:0]  dict_address;
+    logic        waited;
   } beat_t;
 
   // west port
@@ -101,15 +102,22 @@ module pqd_in_stream (
   assign s_axis_tready = port_open && !held_back;
   assign accept = s_axis_tvalid && s_axis_tready;
 
-  // a dictionary waiting at the port ends the open page's missing sections, since the page must end before the
-  // dictionary is accepted
-  logic dict_waiting;
+  // a header or dictionary presented at the port ends the open page's missing sections, even while it waits, and
+  // the beat carries the mark into the skid so that a resync that discards it still ends the page in order
+  logic start_waiting;
+  logic start_taken;
+
+  // the port gate is left out to keep the reset-to-tready path unloaded; it closes only around a core reset,
+  // which clears the mark
+  assign start_taken = s_axis_tvalid && cfg_enable && skid_count != 2'd2 && !held_back;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dict_waiting <= 1'b0;
+      start_waiting <= 1'b0;
     end else begin
-      dict_waiting <= s_axis_tvalid && port_open && at_start && !discarding && s_axis_tuser == USER_DICT;
+      start_waiting <= (start_waiting || (s_axis_tvalid && cfg_enable && at_start && !discarding
+                                          && (s_axis_tuser == USER_HEADER || s_axis_tuser == USER_DICT)))
+                       && !start_taken;
     end
   end
 
@@ -219,6 +227,7 @@ module pqd_in_stream (
     beat_in.good = header_good;
     beat_in.dict_write = dict_accept && dict_next != 10'd512;
     beat_in.dict_address = dict_next[8:0];
+    beat_in.waited = start_waiting;
   end
 
   always_ff @(posedge clk) begin
@@ -375,12 +384,17 @@ module pqd_in_stream (
     stall = 1'b0;
 
     if (!beat_valid) begin
-      if (dict_waiting && page != PAGE_NONE) begin
+      if (start_waiting && page != PAGE_NONE) begin
         close_level = page == PAGE_LEVEL && !page_drop;
         close_index = !page_drop;
         page_next = PAGE_NONE;
       end
     end else if (beat.discard) begin
+      if (beat.first && beat.waited && page != PAGE_NONE) begin
+        close_level = page == PAGE_LEVEL && !page_drop;
+        close_index = !page_drop;
+        page_next = PAGE_NONE;
+      end
       // a resync cuts the open section where it stands
       if (!beat.first && section == SECTION_LEVEL && level_open) begin
         finish_level = 1'b1;

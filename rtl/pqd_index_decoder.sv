@@ -105,6 +105,23 @@ module pqd_index_decoder #(
     limit = need_valid ? need_left : 3'd4;
   end
 
+  // ends of the current run and of the two head descriptors, for the words that a skip releases
+
+  logic [7:0]      run_end_word;
+  logic [1:0][7:0] desc_end_word;
+
+  always_comb begin
+    logic [13:0] run_end;
+    logic [10:0] desc_end;
+    // a bit-packed run or descriptor holds at most eight groups, so its count fits in seven bits
+    run_end = run_position + (run_rle ? 14'd0 : 14'(run_left[6:0] * run_width));
+    run_end_word = run_end[13:6];
+    for (int k = 0; k < 2; k++) begin
+      desc_end = desc_offset[k] + (desc_kind[k] == KIND_RLE ? 11'd0 : 11'(desc_count[k][6:3] * desc_width[k]));
+      desc_end_word[k] = desc_end[10:3];
+    end
+  end
+
   // first stage: choose up to four indices from at most two runs
 
   logic        head_end;
@@ -229,8 +246,10 @@ module pqd_index_decoder #(
         skipping_next = 1'b0;
       end else if (desc_valid[1]) begin
         pop = 2'd2;
+        release_next = desc_end_word[1];
       end else if (desc_valid[0]) begin
         pop = 2'd1;
+        release_next = desc_end_word[0];
       end
     end else begin
       fire = room && data_ready;
@@ -263,7 +282,13 @@ module pqd_index_decoder #(
           pop = pop + 2'd1;
           release_next = use_b ? desc_offset[1][10:3] : desc_offset[0][10:3];
         end else begin
+          // release the cut run too, since the prepass may need words past it to find the section end
           skipping_next = 1'b1;
+          if (use_b) begin
+            release_next = desc_end_word[0];
+          end else if (run_valid) begin
+            release_next = run_end_word;
+          end
         end
       end else if ((!run_valid || done_a) && !use_b && head_end) begin
         section_end = 1'b1;
@@ -275,7 +300,8 @@ module pqd_index_decoder #(
         release_next = desc_offset[1][10:3];
       end
 
-      if (!section_end && (take_a != '0 || take_b != '0)) begin
+      // an empty run also releases, so a row of them never outgrows the prepass window
+      if (!section_end && (take_a != '0 || use_b)) begin
         release_next = consumed_end[13:6];
       end
     end

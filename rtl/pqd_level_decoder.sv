@@ -227,7 +227,8 @@ module pqd_level_decoder #(
       release_next = desc_offset[1][10:3];
     end
 
-    if (!section_end && (take_a != '0 || take_b != '0)) begin
+    // an empty run also releases, so a row of them never outgrows the prepass window
+    if (!section_end && (take_a != '0 || use_b)) begin
       release_next = consumed_end[13:6];
     end
   end

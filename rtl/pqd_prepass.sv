@@ -245,6 +245,7 @@ module pqd_prepass #(
   logic        first_fits;
   logic        second_fits;
   logic        queue_room;
+  logic        queue_empty;
 
   logic        push_a;
   logic        push_b;
@@ -387,7 +388,7 @@ module pqd_prepass #(
             entry_a.count = count_a;
             entry_a.value = INDEX ? level_value : {8'd0, level_value[1:0] == max_level};
             entry_a.offset = after_a;
-            push_a = !first_empty;
+            push_a = 1'b1;
             first_done = 1'b1;
           end else begin
             data_start = position + {9'd0, first.length};
@@ -398,10 +399,11 @@ module pqd_prepass #(
             if (!INDEX && count_a > remaining) begin
               count_a = remaining;
             end
-            entry_a.kind = KIND_BITS;
+            // an empty run is still queued, as a release point for the decoder
+            entry_a.kind = first_empty ? KIND_RLE : KIND_BITS;
             entry_a.count = count_a;
             entry_a.offset = data_start;
-            push_a = chunk != 4'd0;
+            push_a = chunk != 4'd0 || first_empty;
             after_a = data_start + {4'd0, chunk_bytes};
             if (first_empty || 20'(chunk) == first.count) begin
               first_done = 1'b1;
@@ -437,7 +439,7 @@ module pqd_prepass #(
             entry_b.value = INDEX ? level_value : {8'd0, level_value[1:0] == max_level};
             entry_b.offset = after_a + {8'd0, second.need};
             entry_b.short_section = 1'b0;
-            push_b = second.count != 20'd0;
+            push_b = 1'b1;
             position_next = entry_b.offset;
             remaining_next = INDEX ? remaining : left_a - count_b;
             if (!INDEX && left_a == count_b) begin
@@ -492,6 +494,13 @@ module pqd_prepass #(
           entry_a = entry_b;
           pop_record = 1'b1;
           state_next = IDLE;
+        end else if (INDEX && queue_empty && limit[10:3] != position_word) begin
+          // an index section has no length limit, so the decoder is given the written words to release while
+          // the rest of the section arrives
+          push_a = 1'b1;
+          entry_a.kind = KIND_RLE;
+          entry_a.offset = {limit[10:3], 3'b000};
+          position_next = {limit[10:3], 3'b000};
         end
       end
 
@@ -510,6 +519,7 @@ module pqd_prepass #(
 
   assign queue_count = queue_write - queue_read;
   assign queue_room = queue_count <= (QB + 1)'(DEPTH - 2);
+  assign queue_empty = queue_count == '0;
 
   logic advance;
 
