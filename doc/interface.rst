@@ -190,7 +190,10 @@ A page ends early when its level section ends before level_count levels
 (EVENTS.INDICES_SHORT). The values decoded up to that point are sent, the page
 gets ``m_axis_tlast`` as usual, and beats already sent stand. A section that
 arrives where the page expects another kind ends the page's missing sections
-as empty, so the page ends early. A level or index section outside a page is
+as empty, so the page ends early. This happens when the section's first beat
+is presented, even while that beat waits (a dictionary beat behind a page in
+flight, for instance), and the page stays ended if CTRL.RESYNC then discards
+the beat. A level or index section outside a page is
 discarded (EVENTS.MALFORMED).
 
 Filtering

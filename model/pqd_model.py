@@ -337,6 +337,8 @@ class Block:
         self.accepted = 0
         self.queue = []
         self.gate = None
+        # set while the bench holds the east port low, so a page stays in flight and a dictionary waits
+        self.pages_held = False
         self.reset()
 
     def reset(self):
@@ -370,11 +372,24 @@ class Block:
             return False
         if self.section is None and beat.kind == KIND_HEADER and not self.bitmap_ready:
             return True
+        if self.section is None and beat.kind == KIND_DICT and self.pages_held:
+            return True
         return False
 
     def advance(self):
         while not self.blocked():
             self.accept(self.queue.pop(0))
+        self.present()
+
+    def present(self):
+        # a header or dictionary that waits at the input already ends the page's missing sections, and a
+        # later RESYNC that discards it leaves the page ended
+        if not self.queue or not self.enable or self.resync or self.section is not None:
+            return
+        if self.gate is not None and self.accepted >= self.gate:
+            return
+        if self.page is not None and self.queue[0].kind in (KIND_HEADER, KIND_DICT):
+            self.close_page()
 
     def accept(self, beat):
         self.accepted += 1
@@ -581,6 +596,19 @@ def selftest():
     block.advance()
     assert [(offset, value) for offset, value, _ in block.pages[0].values] == [(0, 6), (1, 5)]
     assert block.write(ADDRESS["BITMAP"], 0) and block.events & EVENT["BITMAP_REJECTED"]
+    # a dictionary waits behind a page that expects its index section; RESYNC discards it
+    block.pages_held = True
+    block.queue = [header_beat(8, 1, 1, 2)] + section_beats(KIND_LEVELS, packed_run([1] * 8, 1), _Fixed())
+    block.queue += dictionary_beats([1, 2, 3], _Fixed())
+    block.advance()
+    assert len(block.queue) == 3 and block.page is None and len(block.pages) == 2
+    assert block.pages[1].early and block.events & EVENT["INDICES_SHORT"]
+    block.write(ADDRESS["CTRL"], 7)
+    block.advance()
+    assert not block.queue and not block.resync and block.dict_size == 2 and block.bitmap_ready
+    block.queue = section_beats(KIND_INDICES, bytes([9]) + rle_run(8, 1, 9), _Fixed())
+    block.advance()
+    assert len(block.pages) == 2 and block.events & EVENT["MALFORMED"]
     return True
 
 

@@ -116,6 +116,11 @@ class Case:
     def tvalid(self, gap_percent):
         self.op(OP_TVALID, gap_percent)
 
+    def hold_east(self, held):
+        self.tready(READY_LOW if held else READY_HIGH)
+        self.model.pages_held = held
+        self.sync_model()
+
     def write(self, address, data, in_flight=False, err=None):
         if address == ADDRESS["CTRL"] or address >= ADDRESS["BITMAP"]:
             if self.model.accepted != self.synced:
@@ -577,6 +582,9 @@ def case_directed():
         case.page(build_page(rng, 100, 400, 1, None, 0.2, width=7, range_rate=0.3))
     case.page(build_page(rng, 100, 64, 0, None, 0.0, width=9, range_rate=1.0))
     finish(case)
+    # kept last, so a hang on the leftover indices cuts no other step short
+    case.load_dictionary(random_entries(rng, 512), random_bitmap(rng, 0.8))
+    leftover_pages(case)
     return case
 
 
@@ -667,6 +675,26 @@ def case_limits():
         model.section_beats(KIND_LEVELS, levels8, rng),
         model.section_beats(KIND_INDICES, index9, rng),
         build_page(rng, 512, 40, 2, 1, 0.3)])
+    few_runs = Style(rle=1.0, min_rle=500, max_rle=900)
+    for missing, waiting in (("index", ((8, 1, 1, 2), levels8, None)), ("level", ((8, 1, 1, 0), None, None))):
+        case.step(f"a dictionary waits behind a page that expects its {missing} section; RESYNC discards it")
+        case.hold_east(True)
+        held = build_page(rng, 512, 4000, 0, None, 0.0, width=9, index_style=few_runs)
+        case.page(held)
+        if len(case.model.pages[-1].values) < 100:
+            raise model.ModelError("the page that holds the east port sends too few values")
+        case.page(waiting)
+        case.push(model.dictionary_beats(random_entries(rng, 64), rng))
+        case.wait_beats()
+        case.wait_cycles(300)
+        case.read(ADDRESS["STATUS"], 2, 2)
+        case.read(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+        case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY | CTRL_RESYNC)
+        case.wait_beats()
+        case.read(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+        case.hold_east(False)
+        case.push(model.section_beats(KIND_INDICES, index9, rng))
+        finish(case)
     body = model.packed_run([1, 0, 1, 1, 1, 1, 1, 1] * 2, 1)
     extra = model.rle_run(40, 1, 1)
     group("level section longer and shorter than level_bytes", [
@@ -1107,15 +1135,20 @@ def case_backpressure():
     return case
 
 
-def case_leftover():
-    case = Case("leftover", 1101, 200000)
+def leftover_pages(case):
     rng = case.rng
-    start(case, random_entries(rng, 512), random_bitmap(rng, 0.8))
     case.step("indices left over after the last present value: a bit-packed run of 64 and an RLE run of 5")
     leftover = model.packed_run([rng.randrange(512) for _ in range(64)], 9) + model.rle_run(5, 3, 9)
     case.page(((8, 0, 0, 0), None, bytes([9]) + model.rle_run(8, 17, 9) + leftover))
     case.page(build_page(rng, 512, 40, 0, None, 0.0, width=9))
     finish(case)
+
+
+def case_leftover():
+    case = Case("leftover", 1101, 200000)
+    rng = case.rng
+    start(case, random_entries(rng, 512), random_bitmap(rng, 0.8))
+    leftover_pages(case)
     return case
 
 
