@@ -39,6 +39,7 @@ module pqd #(
   // resets
   logic core_rst_n_sync;
   logic port_enable;
+  logic port_ready;
   logic apb_rst_sync_n;
   logic apb_port_enable;
   logic core_rst_apb_n;
@@ -48,7 +49,8 @@ module pqd #(
     .rst_n_in(core_rst_n),
     .scan_mode(scan_mode),
     .rst_n_out(core_rst_n_sync),
-    .port_enable(port_enable)
+    .port_enable(port_enable),
+    .port_ready(port_ready)
   );
 
   pqd_reset_sync u_apb_reset_sync (
@@ -56,7 +58,8 @@ module pqd #(
     .rst_n_in(apb_rst_n),
     .scan_mode(scan_mode),
     .rst_n_out(apb_rst_sync_n),
-    .port_enable(apb_port_enable)
+    .port_enable(apb_port_enable),
+    .port_ready()
   );
 
   pqd_reset_sync u_core_reset_apb_sync (
@@ -64,7 +67,8 @@ module pqd #(
     .rst_n_in(core_rst_n),
     .scan_mode(scan_mode),
     .rst_n_out(core_rst_apb_n),
-    .port_enable()
+    .port_enable(),
+    .port_ready()
   );
 
   // control and status
@@ -187,6 +191,7 @@ module pqd #(
     .clk                    (core_clk),
     .rst_n                  (core_rst_n_sync),
     .port_enable            (port_enable),
+    .port_ready             (port_ready),
     .s_axis_tvalid          (s_axis_tvalid),
     .s_axis_tready          (s_axis_tready),
     .s_axis_tdata           (s_axis_tdata),

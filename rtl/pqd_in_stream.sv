@@ -2,6 +2,7 @@ module pqd_in_stream (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_enable,
+  input  logic        port_ready,
 
   input  logic        s_axis_tvalid,
   output logic        s_axis_tready,
@@ -95,12 +96,14 @@ module pqd_in_stream (
 
   // a resync written in the same cycle as ENABLE already discards the first beat
   assign discarding = resync || cmd_resync;
-  assign port_open = port_enable && cfg_enable && skid_count != 2'd2;
+  assign port_open = port_ready && cfg_enable && skid_count != 2'd2;
   assign held_back = !discarding && at_start
                      && ((s_axis_tuser == USER_HEADER && !cfg_bitmap_ready)
                          || (s_axis_tuser == USER_DICT && pages_in_flight != 8'd0));
-  assign s_axis_tready = port_open && !held_back;
-  assign accept = s_axis_tvalid && s_axis_tready;
+  // the raw reset closes the port at once but reaches no register: a beat taken while it falls is cleared by the
+  // synchronized reset two cycles later
+  assign s_axis_tready = port_enable && port_open && !held_back;
+  assign accept = s_axis_tvalid && port_open && !held_back;
 
   // a header or dictionary presented at the port ends the open page's missing sections, even while it waits, and
   // the beat carries the mark into the skid so that a resync that discards it still ends the page in order

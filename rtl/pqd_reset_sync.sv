@@ -3,7 +3,8 @@ module pqd_reset_sync (
   input  logic rst_n_in,
   input  logic scan_mode,
   output logic rst_n_out,
-  output logic port_enable
+  output logic port_enable,
+  output logic port_ready
 );
 
   logic stage_first;
@@ -23,5 +24,8 @@ module pqd_reset_sync (
   // before port_open falls
   assign rst_n_out = scan_mode ? rst_n_in : stage_second;
   assign port_enable = scan_mode ? rst_n_in : (rst_n_in & stage_second & port_open);
+
+  // the registered part of the gate, for logic that must not see the raw reset
+  assign port_ready = scan_mode ? rst_n_in : (stage_second & port_open);
 
 endmodule
