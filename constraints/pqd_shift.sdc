@@ -50,12 +50,13 @@ set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 3000 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
-# apb port and reset keep their functional 5.0 ns
+# apb port and reset: 3.0 ns like every other port in shift, because apb_rst_n also gates the apb outputs
+# through logic, and the functional 5.0 ns on both sides would leave that path no time
 set apb_in [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
-set_input_delay {*}$apb_outside -max 5000 $apb_in
+set_input_delay {*}$apb_outside -max 3000 $apb_in
 set_input_delay {*}$apb_outside -min 0 $apb_in
-set_output_delay {*}$apb_outside -max 5000 $apb_out
+set_output_delay {*}$apb_outside -max 3000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # chain 8 shifts on the apb clock
