@@ -16,7 +16,7 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 STAMPS := build/stamps
 
-.PHONY: all tech synth lanes floorplan place flow-ci eqcheck early check-floorplan check-floorplan-test picture \
+.PHONY: all tech synth lanes floorplan place flow-ci equivalence early check-floorplan check-floorplan-test picture \
         tools-check ci FORCE
 
 all: place
@@ -74,6 +74,7 @@ $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
 floorplan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
 include flow/backend.mk
+include scripts/checks.mk
 
 # continuous integration: through global placement and the scan chains, then the flow's own checks of that
 # database
@@ -89,7 +90,7 @@ $(FLOW_DIR)/ci_check.ok: $(STAMPS)/ci_check.sha
 flow-ci: $(FLOW_DIR)/ci_check.ok
 
 # equivalence of the placed netlist, scan held off, against the RTL
-eqcheck: $(FLOW_DIR)/place.odb
+equivalence: $(FLOW_DIR)/place.odb
 	$(MAKE) -f tools/eqcheck.mk EQUIV_NETLIST=$(FLOW_DIR)/place.v RTL="$(RTL)"
 
 # sign-off's early checks of constraints and taps on the placed layout
@@ -122,7 +123,7 @@ picture: $(FLOW_DIR)/place.odb
 tools-check:
 	for tool in $(SYNTH) $(PNR) $(EQUIV) openroad signoff python3; do command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; done
 
-ci: flow-ci eqcheck early check-floorplan check-floorplan-test
+ci: flow-ci equivalence early check-floorplan check-floorplan-test
 	signoff run signoff/pqd.toml --only lock,design,bench
 
 FORCE:

@@ -1,0 +1,69 @@
+# clock tree, routing, ECO and GDS, each stage from the database of the one before
+
+cts_inputs := flow/cts.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use \
+              $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb constraints/pqd_func.sdc
+groute_inputs := flow/groute.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+                 $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb constraints/pqd_func.sdc
+route_inputs := flow/route.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/groute.odb constraints/pqd_func.sdc
+eco_inputs := flow/eco.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use \
+              $(FLOW_DIR)/route.odb constraints/pqd_func.sdc
+
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
+
+# the ECO stage writes the database that sign-off reads, whether or not it had anything to mend
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb
+	test -s $@
+
+# the routed layout with the kit's cell layouts
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(TECH)/tech.tcl
+	python3 flow/gds.py $< $@ > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
+	tail -1 $(FLOW_DIR)/gds.log
+gds: $(FLOW_DIR)/final.gds
+final: gds
+
+# the project's own checks of the routed layout
+BACKEND_CHECKS := $(FLOW_DIR)/checks
+$(BACKEND_CHECKS)/clock_latency.tsv: $(FLOW_DIR)/final.def scripts/clock_latency.tcl constraints/pqd_func.sdc
+	mkdir -p $(BACKEND_CHECKS)
+	LATENCY_DB=$(FLOW_DIR)/final.odb LATENCY_TSV=$@ $(PNR_RUN) scripts/clock_latency.tcl > $(BACKEND_CHECKS)/clock_latency.log 2>&1 \
+	  || { tail -20 $(BACKEND_CHECKS)/clock_latency.log; exit 1; }
+check-clocks: $(BACKEND_CHECKS)/clock_latency.tsv
+	python3 scripts/check_clocks.py $<
+check-cells: $(FLOW_DIR)/final.def
+	python3 scripts/check_cells.py $<
+backend-checks: check-clocks check-cells
+
+# each check must fail on its bad input, for the reason that the input was made to show
+backend-checks-test:
+	mkdir -p $(BACKEND_CHECKS)
+	for case in "check_clocks.py skewed_latency.tsv:port register" "check_clocks.py skewed_latency.tsv:has no tree" \
+	            "check_cells.py slvt_heavy.def:SLVT is" "check_cells.py crowded.def:utilization"; do
+	  check=$${case%%:*}
+	  if python3 scripts/$${check% *} tests/cases/backend/$${check#* } > $(BACKEND_CHECKS)/test.log 2>&1; then
+	    echo "scripts/$$check passed a bad input"; exit 1
+	  fi
+	  grep "^FAIL.*$${case#*:}" $(BACKEND_CHECKS)/test.log || { echo "scripts/$$check missed: $${case#*:}"; exit 1; }
+	done
+	echo "the back-end checks fail their bad inputs as they should"
+
+# a small picture of the routed layout, for runs/
+routed-picture: $(FLOW_DIR)/final.def
+	mkdir -p runs/$(RUN)
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/routed.png $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	convert $(FLOW_DIR)/routed.png -resize 800x -colors 32 runs/$(RUN)/routed.png
+	ls -l runs/$(RUN)/routed.png
+
+# from a clean checkout to GDS, then sign-off in both modes and the project's own checks; sign-off's verdict is
+# judged last, so that the checks run even where it fails, and what it leaves open stands in signoff/pending
+SIGNOFF_OUT := build/signoff_full
+signoff-run: $(FLOW_DIR)/final.gds
+	signoff run signoff/pqd.toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || true
+	grep -E "^ *fail|^SIGNOFF" $(SIGNOFF_OUT).log || true
+signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test
+	tail -1 $(SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
+
+.PHONY: cts groute route eco gds final check-clocks check-cells backend-checks backend-checks-test routed-picture \
+        signoff-run signoff

@@ -1,0 +1,70 @@
+source flow/libraries.tcl
+read_db build/flow/cts.odb
+set ::clock_tree_built 1
+set_mode func
+read_sdc constraints/pqd_func.sdc
+set_propagated_clock [all_clocks]
+source build/tech/rc.tcl
+set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+
+# signals on M2 to M7 above the M1 rails, clocks on M4 to M7; M8 and M9 carry only the supply
+set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
+set_global_routing_layer_adjustment $tech_signal_layers 0.25
+
+file mkdir build/flow/reports
+global_route -congestion_report_file build/flow/reports/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "groute: before repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# repair on the global routes, then route the changed nets again
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_opt_config -close_reachable 1
+repair_timing -setup -setup_margin 5
+
+# hold in both modes, with scan_en also freed in the functional one
+read_sdc -mode shift constraints/pqd_shift.sdc
+foreach corner {SS FF} {
+  define_scene shift_$corner -mode shift -liberty [concat $tech_libs($corner) $tech_macro_libs]
+}
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file build/flow/reports/groute_congestion_final.rpt
+
+write_db build/flow/groute.odb
+write_def build/flow/groute.def
+
+# reports at the slow corner for setup and the fast one for hold
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/groute_setup.rpt
+report_checks -path_delay max -corner SS -group_path_count 200 -format end > build/flow/reports/groute_setup_end.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/groute_hold.rpt
+report_clock_skew -setup -corner SS
+report_clock_skew -hold -corner FF
+puts "groute: after repair"
+foreach scene [get_scenes] {
+  set name [get_name $scene]
+  puts [format "slack %s: setup %.1f, hold %.1f" $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+foreach tag $tech_vt_tags {
+  set count [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$tag"]]
+  puts "vt $tag: $count"
+}

@@ -1,0 +1,132 @@
+# project checks beyond sign-off, each with a run on a bad input that must fail
+
+include tools/check_sim.mk
+
+CHECKS_DIR := build/checks
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MACROS := models/fakeregfile_128x64.sv models/fakeram_256x64.sv
+CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
+XPROP_NETLISTS ?= build/synth/pqd.v build/flow/place.v
+SCAN_NETLIST ?= build/flow/place.v
+
+.PHONY: checks check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad
+
+checks: check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad
+
+# the placed netlist is written with the placed database
+build/flow/place.v: build/flow/place.odb ;
+
+$(CHECK_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py $@
+
+# latency from the gather address register to the east port, m_axis_tready high
+
+LATENCY_DIR := $(CHECKS_DIR)/latency
+LATENCY_SOURCES = $(CHECK_RTL) $(CHECK_MACROS) tb/cell_models.sv tests/latency/latency_tb.sv
+LATENCY_BAD_SOURCES = $(filter-out rtl/pqd_out_stream.sv,$(LATENCY_SOURCES)) $(LATENCY_DIR)/bad/rtl/pqd_out_stream.sv
+
+$(LATENCY_DIR)/expected.json: scripts/check_latency.py model/pqd_model.py tests/cases/gen_cases.py
+	python3 scripts/check_latency.py stimulus $(LATENCY_DIR)
+
+$(LATENCY_DIR)/rtl/Vlatency_tb: $(LATENCY_SOURCES)
+	mkdir -p $(@D)
+	$(call CHECK_VERILATE,latency_tb,$(@D),$(LATENCY_SOURCES)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+check-latency: $(LATENCY_DIR)/rtl/Vlatency_tb $(LATENCY_DIR)/expected.json
+	$(LATENCY_DIR)/rtl/Vlatency_tb $(CHECK_VERILATED_PLUSARGS) +stimulus=$(LATENCY_DIR)/stimulus.hex \
+	  > $(LATENCY_DIR)/rtl.log 2>&1 || true
+	python3 scripts/check_latency.py report $(LATENCY_DIR)/rtl.log $(LATENCY_DIR)/expected.json
+
+# bad input: an output stage that sends every beat through its skid buffer, one cycle late
+$(LATENCY_DIR)/bad/rtl/pqd_out_stream.sv: rtl/pqd_out_stream.sv tests/latency/east_through_skid.patch
+	mkdir -p $(@D)
+	cp rtl/pqd_out_stream.sv $@
+	git apply --unsafe-paths --directory=$$(realpath $(LATENCY_DIR)/bad) tests/latency/east_through_skid.patch
+
+$(LATENCY_DIR)/bad/Vlatency_tb: $(LATENCY_BAD_SOURCES)
+	$(call CHECK_VERILATE,latency_tb,$(@D),$(LATENCY_BAD_SOURCES)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+check-latency-bad: $(LATENCY_DIR)/bad/Vlatency_tb $(LATENCY_DIR)/expected.json
+	$(LATENCY_DIR)/bad/Vlatency_tb $(CHECK_VERILATED_PLUSARGS) +stimulus=$(LATENCY_DIR)/stimulus.hex \
+	  > $(LATENCY_DIR)/bad.log 2>&1 || true
+	if python3 scripts/check_latency.py report $(LATENCY_DIR)/bad.log $(LATENCY_DIR)/expected.json \
+	     > $(LATENCY_DIR)/bad_report.log; then
+	  cat $(LATENCY_DIR)/bad_report.log; echo "the latency check passed the late output stage"; exit 1
+	fi
+	cat $(LATENCY_DIR)/bad_report.log
+	for percent in 100 25 1; do
+	  grep -q "^FAIL $$percent%: worst latency [0-9]* cycles above the limit" $(LATENCY_DIR)/bad_report.log \
+	    || { echo "the latency check missed the late output stage at $$percent%"; exit 1; }
+	done
+	echo "the latency check fails the late output stage as it should"
+
+# control outputs known after both resets, four-state from an all-X start, on the RTL and the netlists
+
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_SOURCES := $(CHECK_RTL) $(CHECK_MACROS) tb/cell_models.sv tests/xprop/xprop_tb.sv
+
+# every run with a log suffix and plusargs, listed as label=log in $(XPROP_DIR)/runs$(1)
+define xprop_runs
+	mkdir -p $(XPROP_DIR)
+	printf '%s\n' $(XPROP_SOURCES) > $(XPROP_DIR)/rtl.f
+	$(call CHECK_FOUR_STATE,$(XPROP_DIR)/rtl.f,xprop_tb,$(2)) > $(XPROP_DIR)/rtl$(1).log 2>&1 || true
+	echo "rtl=$(XPROP_DIR)/rtl$(1).log" > $(XPROP_DIR)/runs$(1)
+	for netlist in $(XPROP_NETLISTS); do
+	  label=$$(echo $${netlist%.v} | sed 's#^build/##; s#/#_#g')
+	  printf '%s\n' $(CHECK_CELLS) $$netlist $(CHECK_MACROS) tests/xprop/xprop_tb.sv > $(XPROP_DIR)/$$label.f
+	  $(call CHECK_FOUR_STATE_GATES,$(XPROP_DIR)/$$label.f,xprop_tb,$(2)) > $(XPROP_DIR)/$${label}$(1).log 2>&1 || true
+	  echo "$$label=$(XPROP_DIR)/$${label}$(1).log" >> $(XPROP_DIR)/runs$(1)
+	done
+endef
+
+check-xprop: $(XPROP_SOURCES) $(CHECK_CELLS) $(XPROP_NETLISTS)
+	$(call xprop_runs,,)
+	python3 scripts/check_xprop.py $$(cat $(XPROP_DIR)/runs)
+
+# bad input: a run whose core reset never asserts
+check-xprop-bad: $(XPROP_SOURCES) $(CHECK_CELLS) $(XPROP_NETLISTS) tests/xprop/no_core_reset.plusargs
+	$(call xprop_runs,_bad,$$(cat tests/xprop/no_core_reset.plusargs))
+	for run in $$(cat $(XPROP_DIR)/runs_bad); do
+	  label=$${run%%=*}
+	  if python3 scripts/check_xprop.py $$run > $(XPROP_DIR)/$${label}_bad_report.log; then
+	    cat $(XPROP_DIR)/$${label}_bad_report.log; echo "the X check passed $$label without a core reset"; exit 1
+	  fi
+	  head -1 $(XPROP_DIR)/$${label}_bad_report.log
+	  grep -q "^FAIL $$label: error: .*m_axis_tvalid=x" $(XPROP_DIR)/$${label}_bad_report.log \
+	    || { echo "the X check failed $$label for another reason"; exit 1; }
+	done
+	echo "the X check fails every run without a core reset as it should"
+
+# scan shift through every chain of the stitched netlist
+
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+define scan_run
+	mkdir -p $(2)
+	python3 scripts/check_scan.py trace $(1) $(2)/chains.json > $(2)/trace.log || true
+	cat $(2)/trace.log
+	printf '%s\n' $(CHECK_CELLS) $(1) $(CHECK_MACROS) tests/scan/scan_tb.sv > $(2)/scan.f
+	$(call CHECK_FOUR_STATE_GATES,$(2)/scan.f,scan_tb,$$(python3 scripts/check_scan.py plusargs $(2)/chains.json)) \
+	  > $(2)/run.log 2>&1 || true
+endef
+
+check-scan: $(SCAN_NETLIST) $(CHECK_CELLS) $(CHECK_MACROS) tests/scan/scan_tb.sv
+	$(call scan_run,$(SCAN_NETLIST),$(SCAN_DIR)/netlist)
+	python3 scripts/check_scan.py report $(SCAN_DIR)/netlist/run.log $(SCAN_DIR)/netlist/chains.json
+
+# bad input: a small netlist with an unclocked flop, a flop out of shift, a chain on a constant and one cut short
+check-scan-bad: tests/scan/bad_chains.v $(CHECK_CELLS) tests/scan/scan_tb.sv
+	$(call scan_run,tests/scan/bad_chains.v,$(SCAN_DIR)/bad)
+	if python3 scripts/check_scan.py report $(SCAN_DIR)/bad/run.log $(SCAN_DIR)/bad/chains.json > $(SCAN_DIR)/bad/report.log; then
+	  cat $(SCAN_DIR)/bad/report.log; echo "the scan check passed the faulty chains"; exit 1
+	fi
+	cat $(SCAN_DIR)/bad/report.log
+	for chain in 0 1 2 4 7; do
+	  grep -q "^chain $$chain: 4 flops.*: pass$$" $(SCAN_DIR)/bad/report.log \
+	    || { echo "the scan check failed the sound chain $$chain"; exit 1; }
+	done
+	for miss in "chain 3: 0 mismatches, [1-9]" "chain 5: c5_f2 has SE from TIELO" "chain 6 does not reach" \
+	            "chain 8 does not reach"; do
+	  grep -q "^FAIL $$miss" $(SCAN_DIR)/bad/report.log || { echo "the scan check missed: $$miss"; exit 1; }
+	done
+	echo "the scan check fails the faulty chains as it should"
