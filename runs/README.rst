@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run that decided something has a record below. Up to r04, figures are from the placed database at the slow corner
+(SS, 0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% derates and 27 ps of setup uncertainty;
+hold is read at the fast corner (FF) before the clock tree. The macros have a typical view only, so every figure
+that passes through them is an estimate.
+
+Instances count placed standard cells without taps and endcaps (3,400) and without the ten macros. Area is the
+layout's cell area with macros. The placements have no overflow or DRC count.
+
+====================  =========  ========  =========  =========  ========  =====  ==========  =========
+Run                   Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)  Instances
+====================  =========  ========  =========  =========  ========  =====  ==========  =========
+r00-first-synthesis   synthesis  (-38)     n/a        n/a        n/a       n/a    11,635      36,862
+r00, LANES = 3        synthesis  (-28)     n/a        n/a        n/a       n/a    9,974       35,732
+r01-first-placement   placement  -65.6     -70,687    -5.3       not run   n/a    13,093      43,451
+r02-synthesis-effort  placement  -20.8     -217       +0.1       not run   n/a    12,902      41,242
+r03-current-rtl       placement  +15.6     0          -4.9       not run   n/a    12,888      40,980
+r04-latest-rtl        placement  +19.6     0          -5.4       not run   n/a    12,950      41,475
+r05-route-bring-up    route      +6.3      0          +7.0       0         0      13,245      44,475
+r06-first-signoff     sign-off   +17.6     0          -40.3      0         161    13,183      43,849
+r07-signoff           sign-off   -7.0      -7.7       +6.0       0         152    13,378      45,769
+====================  =========  ========  =========  =========  ========  =====  ==========  =========
+
+Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
+worst of both modes at FF, as sign-off's extraction reads them (r05: the router's extraction). Shift-mode setup,
+which its constraints leave no time on ``apb_rst_n`` to ``apb_prdata``, is in the records. Overflow counts gcell
+edges beyond the real tracks at the end of global routing, and DRC the router's markers plus the markers of the
+kit's deck in the windows that sign-off checked.
+
+The synthesis row gives the synthesis estimate of the miss in brackets; its instance count includes the macros
+and the 9,391 registers, and its area is Liberty's. The target for placement is a worst setup slack of -45 ps or
+better at SS. r01 and r02 placed one revision of the RTL, r00 and r03 the next, whose decoders were revised, and r04 the
+latest.
+
+Equivalence of the placed netlist with the RTL has not been proved: every attempt ended without an answer
+(e01-equivalence).
