@@ -17,7 +17,7 @@ FLOW_DIR := build/flow
 STAMPS := build/stamps
 
 .PHONY: all tech synth lanes floorplan place flow-ci equivalence early check-floorplan check-floorplan-test picture \
-        tools-check ci FORCE
+        tools-check ci function FORCE
 
 all: place
 
@@ -121,9 +121,22 @@ picture: $(FLOW_DIR)/place.odb
 	ls -l runs/$(RUN)/placed.png
 
 tools-check:
-	for tool in $(SYNTH) $(PNR) $(EQUIV) openroad signoff python3; do command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; done
+	for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM) openroad verilator signoff python3; do
+	  command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }
+	done
 
-ci: flow-ci equivalence early check-floorplan check-floorplan-test
-	signoff run signoff/pqd.toml --only lock,design,bench
+# the test command of continuous integration: the bench, coverage and mutants, the flow through global placement
+# with its own checks, equivalence of its netlist, sign-off's early run, and the project's checks, each of which
+# is also seen to fail on its bad input; make stops at the first step that fails
+CI_STEPS := function flow-ci equivalence early check-floorplan check-floorplan-test checks
+ci: tools-check
+	for step in $(CI_STEPS); do
+	  echo "ci: $$step"
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }
+	done
+	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+function:
+	signoff run signoff/pqd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/pqd.function
 
 FORCE:
