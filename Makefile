@@ -23,7 +23,10 @@ all: place
 
 # stages are redone when the content of their inputs changes, not their dates: each stage depends on a stamp
 # that holds the inputs' hashes and is rewritten only when they differ
-$(STAMPS)/%.sha: $$($$*_inputs) FORCE
+# (static pattern rules, since make uses an implicit rule only once in a chain and a clean build chains them all)
+FLOW_STAGES := floorplan macros pins taps pdn scan global_place stitch place cts groute route eco
+STAMPED := tech synth lanes3 lanes4 ci_check $(FLOW_STAGES)
+$(STAMPED:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
 	sha256sum $($*_inputs) <(echo "$($*_settings)") | sed 's#/dev/fd/[0-9]*#settings#' > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -33,6 +36,11 @@ tech_inputs := flow/techsetup.py $(wildcard flow/cells/*.txt)
 $(TECH)/tech.tcl: $(STAMPS)/tech.sha
 	python3 flow/techsetup.py $(TECH)
 tech: $(TECH)/tech.tcl
+
+# the set-up writes these beside tech.tcl
+TECH_PARTS := $(TECH)/tracks.tcl $(TECH)/rc.tcl $(addprefix $(TECH)/cells/,synthesis.dont_use repair.dont_use \
+              hold.dont_use clock.dont_use synthesis.txt repair.txt hold.txt clock.txt)
+$(TECH_PARTS): $(TECH)/tech.tcl ;
 
 # synthesis at LANES = 4, the planned size
 synth_inputs := tools/synth.tcl $(RTL) constraints/pqd_func.sdc $(TECH)/tech.tcl
@@ -66,7 +74,7 @@ stitch_inputs := flow/stitch.tcl $(libraries) $(FLOW_DIR)/global_place.odb
 place_inputs := flow/place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
                 $(FLOW_DIR)/stitch.odb constraints/pqd_func.sdc
 
-$(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
+$(FLOW_STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
 	mkdir -p $(FLOW_DIR)
 	$(PNR_RUN) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
 	grep -E "^(floorplan|macros|scan|stitch|worst|tns|Design area|vt)" $(FLOW_DIR)/$*.log || true
