@@ -17,4 +17,4 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 # equivalence of the placed netlist, scan disabled, against the RTL
 EQUIV_REF = $(SYNTH) ref --top pqd --remove-port scan_out
 EQUIV_RUN = $(EQUIV) --config
-EQUIV_JOB = tools/eqcheck.yaml
+EQUIV_JOB = tools/equivalence.yaml

@@ -1,5 +1,5 @@
 # equivalence of a layout netlist against the RTL, with scan held off and the scan outputs left out
-# make -f tools/eqcheck.mk EQUIV_NETLIST=build/flow/place.v RTL="..."
+# make -f tools/equivalence.mk EQUIV_NETLIST=build/flow/place.v RTL="..."
 
 include tools/tools.mk
 
