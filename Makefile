@@ -99,7 +99,7 @@ flow-ci: $(FLOW_DIR)/ci_check.ok
 
 # equivalence of the placed netlist, scan held off, against the RTL
 equivalence: $(FLOW_DIR)/place.odb
-	$(MAKE) -f tools/eqcheck.mk EQUIV_NETLIST=$(FLOW_DIR)/place.v RTL="$(RTL)"
+	$(MAKE) -f tools/equivalence.mk EQUIV_NETLIST=$(FLOW_DIR)/place.v RTL="$(RTL)"
 
 # sign-off's early checks of constraints and taps on the placed layout
 early: $(FLOW_DIR)/place.odb
