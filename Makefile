@@ -46,6 +46,7 @@ $(TECH_PARTS): $(TECH)/tech.tcl ;
 synth_inputs := tools/synth.tcl $(RTL) constraints/pqd_func.sdc $(TECH)/tech.tcl
 synth_settings := LANES=$(LANES)
 $(SYNTH_DIR)/pqd.v: $(STAMPS)/synth.sha
+	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|^area" $(SYNTH_DIR)/synth.log
 synth: $(SYNTH_DIR)/pqd.v
@@ -57,6 +58,7 @@ lanes3_settings := LANES=3
 lanes4_inputs := $(synth_inputs)
 lanes4_settings := LANES=4
 $(SYNTH_DIR)/lanes%/pqd.v: $(STAMPS)/lanes%.sha
+	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR)/lanes$* $* $(RTL) > $(SYNTH_DIR)/lanes$*.log 2>&1 || { tail -20 $(SYNTH_DIR)/lanes$*.log; exit 1; }
 	grep -E "FLOW-040|^area" $(SYNTH_DIR)/lanes$*.log
 
