@@ -57,9 +57,10 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # resets
 # both resets are asserted asynchronously and read only by reset synchronizers and the port gates, so they get a
-# bound in place of a clocked check, and no hold check. core_rst_n has no budget of its own, so it is left
-# unclocked and its bound runs from the pin; timed from the clock's mean arrival it lost 214 ps that no source of
-# an asynchronous reset has to spend
+# bound in place of a clocked check, and no hold check. core_rst_n has no budget of its own, so its delay counts
+# from the ideal clock edge: timed from the clock's mean arrival it lost 214 ps that no source of an asynchronous
+# reset has to spend
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
