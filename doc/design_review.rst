@@ -36,7 +36,7 @@ names the bench run or flow run that covers it.
        indices are discarded up to each section's end mark. A short section
        ends the page early (see R2-2). Index width 0 gives index 0, and level
        width 0 makes every value present.
-     - bench ``test=random``, ``test=limits``
+     - bench ``test=random``, ``test=directed``, ``test=limits``
    * - DR-3
      - high
      - A bitmap load takes about 1 us of APB writes, and nothing held the
@@ -61,7 +61,8 @@ names the bench run or flow run that covers it.
        first survivor wait eight cycles from the gather address register.
      - Compaction emits at four values, when its oldest value has waited a
        cycle, or at a page end.
-     - latency assertion in the RTL, exercised by the bench's filtered runs
+     - bench ``test=latency``; ``make check-latency`` measures 6 cycles at
+       keep rates of 100%, 25% and 1%
    * - DR-6
      - high
      - LANES was chosen by whichever count lay nearer the estimate.
@@ -106,7 +107,7 @@ names the bench run or flow run that covers it.
      - The core reset reaches the APB domain through its own synchronizer, and
        any access that overlaps it ends with PSLVERR; such a write may or may
        not have taken effect.
-     - bench ``test=resets``
+     - bench ``test=apbcore``
    * - R2-1
      - high
      - A 16-entry index descriptor queue that stalls the input starves the
@@ -126,14 +127,14 @@ names the bench run or flow run that covers it.
      - Each decoder passes an end mark after its section. A present level that
        meets the index end mark ends the page with tlast and sets
        INDICES_SHORT; beats already sent stand.
-     - bench ``test=limits``
+     - bench ``test=directed``
    * - R2-3
      - high
      - The header did not say which definition level means present, so a
        width of 2 could not tell a maximum of 2 from 3.
      - The header carries max_level, and a value is present when its level
        equals it.
-     - bench ``test=random``
+     - bench ``test=directed``, ``test=random``
    * - R2-4
      - medium
      - Firmware changing the bitmap of the same dictionary could have a page
@@ -157,4 +158,6 @@ names the bench run or flow run that covers it.
      - Functional registers take a copy of the reset that is asserted and
        released through two flip-flops; only the port gates use the raw
        reset, and they release last.
-     - crossings check at sign-off; bench ``test=resets``
+     - crossings check at sign-off (r07 found the raw reset still reaching
+       the input's registers through the gated ready; mended, to be re-run);
+       bench ``test=resets``
