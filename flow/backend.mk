@@ -67,3 +67,17 @@ signoff: signoff-run backend-checks backend-checks-test check-floorplan check-fl
 
 .PHONY: cts groute route eco gds final check-clocks check-cells backend-checks backend-checks-test routed-picture \
         signoff-run signoff
+
+# hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist, and the constraints of both modes
+HANDOFF := build/handoff
+handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	for corner in SS TT FF; do
+	  HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF)/pqd.gds
+	cp constraints/pqd_func.sdc constraints/pqd_shift.sdc $(HANDOFF)/
+	ls $(HANDOFF)
+
+.PHONY: handoff

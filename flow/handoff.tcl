@@ -1,0 +1,37 @@
+source build/tech/tech.tcl
+set_thread_count 4
+
+# one corner a session: with several loaded, each view takes the slow corner's clock-to-output
+set corner $::env(HANDOFF_CORNER)
+set out build/handoff
+foreach lib [concat $tech_libs($corner) $tech_macro_libs] {
+  read_liberty $lib
+}
+read_db build/flow/final.odb
+
+# the views' constraints leave out the input drivers, which write_timing_model would count into every arc
+set constraints [open constraints/pqd_func.sdc]
+set text [read $constraints]
+close $constraints
+set views_sdc [open $out/pqd_func_views.sdc w]
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell*" $line]} {
+    puts $views_sdc $line
+  }
+}
+close $views_sdc
+set ::clock_tree_built 1
+read_sdc $out/pqd_func_views.sdc
+set_propagated_clock [all_clocks]
+
+# parasitics and timing view of this corner
+source build/tech/rc.tcl
+extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
+write_spef $out/pqd_$corner.spef
+write_timing_model -library_name pqd_$corner $out/pqd_$corner.lib
+
+# abstract and netlist, once
+if {$corner eq "TT"} {
+  write_abstract_lef $out/pqd.lef
+  write_verilog -remove_cells [list $tech_tap_cell] $out/pqd.v
+}
