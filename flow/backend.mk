@@ -62,7 +62,10 @@ SIGNOFF_OUT := build/signoff_full
 signoff-run: $(FLOW_DIR)/final.gds
 	signoff run signoff/pqd.toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || true
 	grep -E "^ *fail|^SIGNOFF" $(SIGNOFF_OUT).log || true
-signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test
+check-scan-routed: handoff
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/pqd.v
+
+signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed
 	tail -1 $(SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
 .PHONY: cts groute route eco gds final check-clocks check-cells backend-checks backend-checks-test routed-picture \
@@ -80,4 +83,4 @@ handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
 	cp constraints/pqd_func.sdc constraints/pqd_shift.sdc $(HANDOFF)/
 	ls $(HANDOFF)
 
-.PHONY: handoff
+.PHONY: handoff check-scan-routed

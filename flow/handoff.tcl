@@ -33,5 +33,12 @@ write_timing_model -library_name pqd_$corner $out/pqd_$corner.lib
 # abstract and netlist, once
 if {$corner eq "TT"} {
   write_abstract_lef $out/pqd.lef
-  write_verilog -remove_cells [list $tech_tap_cell] $out/pqd.v
+  set physical [list $tech_tap_cell]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $name] && [lsearch -exact $physical $name] < 0} {
+      lappend physical $name
+    }
+  }
+  write_verilog -remove_cells $physical $out/pqd.v
 }

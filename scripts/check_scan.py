@@ -54,6 +54,8 @@ class Netlist:
             if current in seen:
                 continue
             seen.add(current)
+            if current != net and current.startswith("scan_out"):
+                reached.append(("port", current, inversion))
             for alias in self.aliases.get(current, []):
                 reached.append(("port", alias, inversion))
                 stack.append((alias, inversion))
