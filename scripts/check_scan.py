@@ -54,7 +54,7 @@ class Netlist:
             if current in seen:
                 continue
             seen.add(current)
-            if current != net and current.startswith("scan_out"):
+            if current != net and current.startswith("scan_out") and ("port", current, inversion) not in reached:
                 reached.append(("port", current, inversion))
             for alias in self.aliases.get(current, []):
                 reached.append(("port", alias, inversion))
