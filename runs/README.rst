@@ -21,6 +21,8 @@ r04-latest-rtl        placement  +19.6     0          -5.4       not run   n/a  
 r05-route-bring-up    route      +6.3      0          +7.0       0         0      13,245      44,475
 r06-first-signoff     sign-off   +17.6     0          -40.3      0         161    13,183      43,849
 r07-signoff           sign-off   -7.0      -7.7       +6.0       0         152    13,378      45,769
+r08-supply-grid       sign-off   +9.8      0          +6.6       0         0      13,312      45,438
+r09-signoff           sign-off   +12.5     0          +6.1       0         0      13,261      44,514
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
@@ -28,6 +30,10 @@ worst of both modes at FF, as sign-off's extraction reads them (r05: the router'
 which its constraints leave no time on ``apb_rst_n`` to ``apb_prdata``, is in the records. Overflow counts gcell
 edges beyond the real tracks at the end of global routing, and DRC the router's markers plus the markers of the
 kit's deck in the windows that sign-off checked.
+
+r08 and r09 place the current RTL. r08 chose the supply grid: its row is a layout whose grid has M7 straps, which
+the floorplan check refuses, built before ``core_rst_n`` was timed from the ideal clock edge. r09 is the design on
+the grid that was kept and the current constraints, and passed sign-off.
 
 The synthesis row gives the synthesis estimate of the miss in brackets; its instance count includes the macros
 and the 9,391 registers, and its area is Liberty's. The target for placement is a worst setup slack of -45 ps or
