@@ -21,11 +21,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 set utilization 0.52
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# outline 4:1, long edges north and south, on whole rows and sites
+# outline 4:1, long edges north and south, on whole rows and sites; fixed at RTL freeze, where the synthesis
+# gave 5,631.8 um2 of cells and the rule above gave these counts
 set row_height 0.270
 set site_width 0.054
-set rows [expr {int(ceil(sqrt($core_area / 4.0) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set rows 280
+set sites 5564
+puts [format "floorplan: %.1f%% of the core for the synthesized cells and macros (%.0f um2 by the rule at 52%%)" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($rows * $row_height * $sites * $site_width)}] $core_area]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows of %d sites)" \
