@@ -277,9 +277,12 @@ Floorplan
 =========
 
 The outline is 4:1 with the long edges north and south, and data flows west to
-east. The core area is the first synthesis's cell area plus the macros'
-6,180 um2, over 0.52. The region edges of the plan's first drawing scale with
-the measured width.
+east. The core area is the synthesis's cell area plus the macros' area, over
+0.52. For the frozen RTL that is (5,631.8 + 6,179.7) um2 / 0.52 = 22,714 um2,
+which on whole rows and sites of ASAP7 (0.270 um by 0.054 um) gives 280 rows of
+5,564 sites, a core of 300.46 x 75.60 um. Four rows of margin on each side for
+the pins and the strap ends make a die of 302.62 x 77.76 um (23,531 um2). The
+region edges of the plan's first drawing scale with the measured width.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +323,13 @@ read path from a macro through the index-bit-8 select, the stall fan-out along
 the strip, and the hold of every macro input (50 ps at every corner). The
 broadcasts are cut by register slices, so none of them spans the strip in one
 cycle. SLVT is held to 35% of instances.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit cc7aabc. The whole sign-off run r09 passed on it,
+and none of its reports called for a further RTL change. The outline is fixed
+with it: a die of 302.62 x 77.76 um (23,531 um2) and a core of 300.46 x 75.60 um,
+derived at 52% utilization from that RTL's synthesis, which reaches 58.4% once
+routed. A later RTL change needs a reason from a report, a review finding or a
+failing test.
