@@ -159,5 +159,5 @@ names the bench run or flow run that covers it.
        released through two flip-flops; only the port gates use the raw
        reset, and they release last.
      - crossings check at sign-off (r07 found the raw reset still reaching
-       the input's registers through the gated ready; mended, to be re-run);
-       bench ``test=resets``
+       the input's registers through the gated ready; mended, and r09
+       passes); bench ``test=resets``
