@@ -8,10 +8,16 @@ set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "scan: no net scan_en"
 }
+# the reset synchronizers stay plain flops, out of the chains: scan_mode bypasses them in test, so their state
+# reaches nothing that a test observes, and shifting through them would pulse the functional reset
+set reset_sync {^u_\w*reset\w*sync\.}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+    continue
+  }
+  if {[regexp $reset_sync [$inst getName]]} {
     continue
   }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -40,9 +46,9 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# no plain flop may stay
+# no other plain flop may stay
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![regexp $reset_sync [$inst getName]]} {
     error "scan: [$inst getName] is still a plain flop"
   }
 }

@@ -171,12 +171,19 @@ if re.search(r"add_pdn_stripe .*-layer M7", pdn):
 passed(f"signal layers {signal_layers}, supply pins on M9")
 
 # scan: every flop a scan flop, chains of one until stitched, then nine chains from scan_in to scan_out
-flops = [c for c in cells if re.match(r"(DFF|SDF)", c[1])]
+# the reset synchronizers alone stay plain flops, out of the chains
+reset_sync = re.compile(r"^u_\w*reset\w*sync\.")
+every_flop = [c for c in cells if re.match(r"(DFF|SDF)", c[1])]
+synchronizers = [c for c in every_flop if reset_sync.match(c[0].replace("\\", ""))]
+flops = [c for c in every_flop if c not in synchronizers]
 plain = [c for c in flops if c[1].startswith("DFF")]
+chained_synchronizers = [c for c in synchronizers if c[1].startswith("SDF")]
 if plain:
     fail(f"{len(plain)} flops are not scan flops, such as {plain[0][0]}")
+elif chained_synchronizers:
+    fail(f"reset synchronizer {chained_synchronizers[0][0]} is a scan flop")
 else:
-    passed(f"{len(flops)} flops are scan flops")
+    passed(f"{len(flops)} flops are scan flops, {len(synchronizers)} reset synchronizer flops are not")
 # chains: from scan_in[n] through SI and QN of each flop to scan_out[n], every flop on exactly one
 netlist = nets.group(1) if nets else ""
 pins_of, net_of = {}, {}
