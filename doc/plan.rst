@@ -271,7 +271,11 @@ boundary and a discard through the next ``s_axis_tlast`` (CTRL.RESYNC).
 Modes are ``func`` and ``shift``. In ``shift`` scan_en and scan_mode are 1, both
 clocks run at 10 ns, and the reset synchronizers are bypassed. Clock gates are
 ICGs with their test enable on scan_en. There are nine chains: eight on
-core_clk and one on apb_clk.
+core_clk and one on apb_clk, stitched by location after the first global
+placement, and no chain ends on a synchronizer's first stage. The reset
+synchronizers stay plain flip-flops outside the chains, because scan_mode
+bypasses them, so their state reaches nothing that a test observes, and
+shifting through them would pulse the functional reset.
 
 Floorplan
 =========
