@@ -1,7 +1,7 @@
 e01: equivalence of the placed netlist
 ======================================
 
-``make eqcheck`` compares the placed netlist (``build/flow/place.v``: placed, repaired and scan-stitched, scan
+``make equivalence`` compares the placed netlist (``build/flow/place.v``: placed, repaired and scan-stitched, scan
 outputs taken off, ``scan_en`` held at 0) with a reference written from the RTL, guided by the inner stages of
 synthesis. Both resets are held for 8 cycles at the start, registers are matched by behaviour rather than one to
 one, and the two clock domains are compared without judging glitches or crossings.
@@ -28,7 +28,7 @@ Cause and fix
 Every earlier attempt treated the reference's x as a value that the netlist had to match whatever it held. The
 netlist holds one chosen value at each of these points, so no relation between the registers could exist and
 the search ran until its budget was spent. The checker's hint about registers left unset by the reset was a
-false lead: it did not help on its own, and was not needed once x was taken as don't care. The job's time
+wrong turn: it did not help on its own, and was not needed once x was taken as don't care. The job's time
 budget went from 1,800 s to 300 s, which also bounds CI when a netlist is wrong.
 
 =================================================  ==================  ====================================
