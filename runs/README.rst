@@ -23,6 +23,7 @@ r06-first-signoff     sign-off   +17.6     0          -40.3      0         161  
 r07-signoff           sign-off   -7.0      -7.7       +6.0       0         152    13,378      45,769
 r08-supply-grid       sign-off   +9.8      0          +6.6       0         0      13,312      45,438
 r09-signoff           sign-off   +12.5     0          +6.1       0         0      13,261      44,514
+r10-clean-rebuild     sign-off   +16.5     0          +6.8       0         0      13,207      44,078
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
@@ -31,7 +32,8 @@ which its constraints leave no time on ``apb_rst_n`` to ``apb_prdata``, is in th
 edges beyond the real tracks at the end of global routing, and DRC the router's markers plus the markers of the
 kit's deck in the windows that sign-off checked.
 
-r08 and r09 place the current RTL. r08 chose the supply grid: its row is a layout whose grid has M7 straps, which
+r10 is ``make signoff`` from a clean checkout of the frozen RTL, with the outline fixed and the reset synchronizers
+out of the scan chains; it passed sign-off in 16 minutes. r08 and r09 place the same RTL. r08 chose the supply grid: its row is a layout whose grid has M7 straps, which
 the floorplan check refuses, built before ``core_rst_n`` was timed from the ideal clock edge. r09 is the design on
 the grid that was kept and the current constraints, and passed sign-off.
 
@@ -40,5 +42,4 @@ and the 9,391 registers, and its area is Liberty's. The target for placement is 
 better at SS. r01 and r02 placed one revision of the RTL, r00 and r03 the next, whose decoders were revised, and r04 the
 latest.
 
-Equivalence of the placed netlist with the RTL has not been proved: every attempt ended without an answer
-(e01-equivalence).
+Equivalence of the placed netlist with the RTL is proved in every CI run (e01-equivalence records how).
