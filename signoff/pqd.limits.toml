@@ -80,3 +80,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_values_per_cycle"
 min = 4.0
+
+# outline fixed at RTL freeze: die 302.62 x 77.76 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 23531
+max = 23532
