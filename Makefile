@@ -63,7 +63,7 @@ $(SYNTH_DIR)/lanes%/pqd.v: $(STAMPS)/lanes%.sha
 	grep -E "FLOW-040|^area" $(SYNTH_DIR)/lanes$*.log
 
 # layout stages, each from the database of the one before
-libraries := flow/libraries.tcl $(TECH)/tech.tcl
+libraries := flow/libraries.tcl $(TECH)/tech.tcl flow/endpoint_slacks.tcl
 floorplan_inputs := flow/floorplan.tcl $(libraries) $(TECH)/tracks.tcl $(SYNTH_DIR)/pqd.v
 macros_inputs := flow/macros.tcl $(libraries) $(FLOW_DIR)/floorplan.odb
 pins_inputs := flow/pins.tcl $(libraries) $(FLOW_DIR)/macros.odb constraints/pqd_func.sdc

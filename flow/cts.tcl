@@ -165,6 +165,8 @@ estimate_parasitics -placement
 file mkdir build/flow/reports
 report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/cts_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/cts_hold.rpt
+source flow/endpoint_slacks.tcl
+write_endpoint_slacks build/flow/reports/cts_endpoints.tsv
 report_clock_skew -setup -corner SS
 report_clock_skew -hold -corner FF
 foreach scene [get_scenes] {

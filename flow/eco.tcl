@@ -72,6 +72,8 @@ write_def build/flow/final.def
 extract_parasitics -for_timing -ext_model_file $rules
 report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/eco_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/eco_hold.rpt
+source flow/endpoint_slacks.tcl
+write_endpoint_slacks build/flow/reports/final_endpoints.tsv
 foreach scene [get_scenes] {
   set name [get_name $scene]
   puts [format "slack %s: setup %.1f, hold %.1f" $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]]

@@ -6,6 +6,12 @@ foreach lef [concat $tech_cell_lefs $tech_macro_lefs] {
 read_verilog build/synth/pqd.v
 link_design pqd
 
+# the synthesized netlist's own timing, no wires and ideal clocks, for the stage margins
+read_sdc constraints/pqd_func.sdc
+source flow/endpoint_slacks.tcl
+file mkdir build/flow/reports
+write_endpoint_slacks build/flow/reports/synthesis_endpoints.tsv
+
 # core area from the synthesized cells and the macros at 52% utilization
 set cell_area 0.0
 set macro_area 0.0

@@ -53,6 +53,8 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/groute_setup.rpt
 report_checks -path_delay max -corner SS -group_path_count 200 -format end > build/flow/reports/groute_setup_end.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/groute_hold.rpt
+source flow/endpoint_slacks.tcl
+write_endpoint_slacks build/flow/reports/groute_endpoints.tsv
 report_clock_skew -setup -corner SS
 report_clock_skew -hold -corner FF
 puts "groute: after repair"

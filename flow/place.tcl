@@ -34,6 +34,8 @@ file mkdir build/flow/reports
 report_checks -path_delay max -corner SS -group_path_count 20 -format end > build/flow/reports/place_setup_end.rpt
 report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/place_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/place_hold.rpt
+source flow/endpoint_slacks.tcl
+write_endpoint_slacks build/flow/reports/place_endpoints.tsv
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

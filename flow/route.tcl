@@ -48,6 +48,8 @@ extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
 report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/route_setup.rpt
 report_checks -path_delay max -corner SS -group_path_count 200 -format end > build/flow/reports/route_setup_end.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/route_hold.rpt
+source flow/endpoint_slacks.tcl
+write_endpoint_slacks build/flow/reports/route_endpoints.tsv
 report_clock_skew -setup -corner SS
 report_clock_skew -hold -corner FF
 report_worst_slack -max -digits 1
