@@ -113,7 +113,7 @@ check-floorplan: $(FLOW_DIR)/place.odb
 
 # the check must fail on a layout that breaks the targets
 check-floorplan-test:
-	if python3 scripts/check_floorplan.py tests/floorplan/bad_place.def > build/check_floorplan_test.log 2>&1; then
+	if python3 scripts/check_floorplan.py tests/cases/floorplan/bad_place.def > build/check_floorplan_test.log 2>&1; then
 	  echo "check_floorplan passed a bad layout"; exit 1
 	fi
 	for miss in "orientation" "south edge" "halo"; do

@@ -38,10 +38,10 @@ check-latency: $(LATENCY_DIR)/rtl/Vlatency_tb $(LATENCY_DIR)/expected.json
 	python3 scripts/check_latency.py report $(LATENCY_DIR)/rtl.log $(LATENCY_DIR)/expected.json
 
 # bad input: an output stage that sends every beat through its skid buffer, one cycle late
-$(LATENCY_DIR)/bad/rtl/pqd_out_stream.sv: rtl/pqd_out_stream.sv tests/latency/east_through_skid.patch
+$(LATENCY_DIR)/bad/rtl/pqd_out_stream.sv: rtl/pqd_out_stream.sv tests/cases/latency/east_through_skid.patch
 	mkdir -p $(@D)
 	cp rtl/pqd_out_stream.sv $@
-	git apply --unsafe-paths --directory=$$(realpath $(LATENCY_DIR)/bad) tests/latency/east_through_skid.patch
+	git apply --unsafe-paths --directory=$$(realpath $(LATENCY_DIR)/bad) tests/cases/latency/east_through_skid.patch
 
 $(LATENCY_DIR)/bad/Vlatency_tb: $(LATENCY_BAD_SOURCES)
 	$(call CHECK_VERILATE,latency_tb,$(@D),$(LATENCY_BAD_SOURCES)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
@@ -84,8 +84,8 @@ check-xprop: $(XPROP_SOURCES) $(CHECK_CELLS) $(XPROP_NETLISTS)
 	python3 scripts/check_xprop.py $$(cat $(XPROP_DIR)/runs)
 
 # bad input: a run whose core reset never asserts
-check-xprop-bad: $(XPROP_SOURCES) $(CHECK_CELLS) $(XPROP_NETLISTS) tests/xprop/no_core_reset.plusargs
-	$(call xprop_runs,_bad,$$(cat tests/xprop/no_core_reset.plusargs))
+check-xprop-bad: $(XPROP_SOURCES) $(CHECK_CELLS) $(XPROP_NETLISTS) tests/cases/xprop/no_core_reset.plusargs
+	$(call xprop_runs,_bad,$$(cat tests/cases/xprop/no_core_reset.plusargs))
 	for run in $$(cat $(XPROP_DIR)/runs_bad); do
 	  label=$${run%%=*}
 	  if python3 scripts/check_xprop.py $$run > $(XPROP_DIR)/$${label}_bad_report.log; then
@@ -115,8 +115,8 @@ check-scan: $(SCAN_NETLIST) $(CHECK_CELLS) $(CHECK_MACROS) tests/scan/scan_tb.sv
 	python3 scripts/check_scan.py report $(SCAN_DIR)/netlist/run.log $(SCAN_DIR)/netlist/chains.json
 
 # bad input: a small netlist with an unclocked flop, a flop out of shift, a chain on a constant and one cut short
-check-scan-bad: tests/scan/bad_chains.v $(CHECK_CELLS) tests/scan/scan_tb.sv
-	$(call scan_run,tests/scan/bad_chains.v,$(SCAN_DIR)/bad)
+check-scan-bad: tests/cases/scan/bad_chains.v $(CHECK_CELLS) tests/scan/scan_tb.sv
+	$(call scan_run,tests/cases/scan/bad_chains.v,$(SCAN_DIR)/bad)
 	if python3 scripts/check_scan.py report $(SCAN_DIR)/bad/run.log $(SCAN_DIR)/bad/chains.json > $(SCAN_DIR)/bad/report.log; then
 	  cat $(SCAN_DIR)/bad/report.log; echo "the scan check passed the faulty chains"; exit 1
 	fi
