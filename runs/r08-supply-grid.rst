@@ -7,7 +7,15 @@ grid and signal wires removed and the grid drawn again. The drop of each variant
 the project, a copy of the drop script that the r07 sign-off run had generated, with its layer resistances, the
 instance power of the r07 sign-off (77.6 mW, 60.9 mW of it in the macros) and the bump points of ``signoff/pqd.toml``.
 That copy is not part of the project and its figures are estimates, not sign-off results; the kept grid was judged
-by the whole sign-off run r09. The unchanged grid read the same 8.42% and 10.24% there as in sign-off. The
+by the whole sign-off run r09.
+
+That way of judging a grid is withdrawn: a script generated in a sign-off run's build folder is not a tool of the
+project. Grid variants are judged with the router's own power-grid analysis, or with ``signoff run --only ir`` into
+a folder of their own. In those terms the kept grid was chosen as follows. Sign-off's ir item read 8.4% and 10.2% on
+the r07 grid (r07), 1.78% and 2.42% on the mesh through M7 (a layout built with it, then dropped because the
+floorplan check refuses supply straps on M7), and 2.01% and 2.68% on the kept grid (r09 and r10). The choices among
+the narrower variants below (strap widths and pitches of M5 and M9) rest on the withdrawn estimates alone and have
+not been judged again; the table is kept only as the record of what was tried. The unchanged grid read the same 8.42% and 10.24% there as in sign-off. The
 deck was run on each kept grid alone, over the whole die.
 
 Causes
@@ -62,8 +70,8 @@ wide keep M3 tracks free under the wide M5 straps and changed the drop by less t
 On the kept grid alone the deck marks only V4.M5.AUX.2, V5.M6.AUX.2 and V7.M8.AUX.2, which stock blocks break too and
 sign-off does not judge.
 
-Drop by variant
----------------
+Drop by variant (withdrawn estimates)
+-------------------------------------
 
 ==================================================  ========  ========  ===============  ===============
 Grid (r07 database and power)                       VDD       VSS       Cells, average   Macro pins, max
