@@ -118,21 +118,27 @@ def encode_runs(runs, width):
     return bytes(out)
 
 
-def decode_hybrid(data, width, limit):
+def decode_hybrid(data, width, limit, whole=False):
     """Decode up to limit values; returns (values, malformed).
 
-    The section ends at the end of data, at limit values, or at a run header
-    of more than three bytes. A run cut by the end of its section is not
+    The section ends at the end of data, at a run header of more than three
+    bytes, and at limit values unless whole is set. With whole set the runs
+    after the limit are still parsed, header by header, as the index section's
+    are; a run there that the end of data cuts short sets nothing, since its
+    values are unused. A cut run that holds values within the limit is not
     defined by the specification, so the model refuses it.
     """
     values = []
     position = 0
-    while len(values) < limit and position < len(data):
+    while position < len(data) and (whole or len(values) < limit):
+        used = len(values) < limit
         header = 0
         header_bytes = 0
         while True:
             if position >= len(data):
-                raise ModelError("section ends inside a run header")
+                if used:
+                    raise ModelError("section ends inside a run header")
+                return values[:limit], False
             byte = data[position]
             position += 1
             header |= (byte & 0x7F) << (7 * header_bytes)
@@ -142,30 +148,23 @@ def decode_hybrid(data, width, limit):
             if header_bytes == 3:
                 return values[:limit], True
         count = header >> 1
+        length = count * width if header & 1 else (width + 7) // 8
+        if position + length > len(data):
+            if used:
+                raise ModelError("section ends inside a run")
+            return values[:limit], False
+        run = data[position:position + length]
+        position += length
+        if not used:
+            continue
         if header & 1:
-            length = count * width
-            if position + length > len(data):
-                raise ModelError("section ends inside a bit-packed run")
-            values += bit_unpack(data[position:position + length], width, count * 8)
-            position += length
+            values += bit_unpack(run, width, count * 8)
         else:
-            length = (width + 7) // 8
-            if position + length > len(data):
-                raise ModelError("section ends inside an RLE run")
-            value = int.from_bytes(data[position:position + length], "little")
+            value = int.from_bytes(run, "little")
             if value >> width:
                 raise ModelError("RLE value wider than the section's width")
             values += [value] * count
-            position += length
     return values[:limit], False
-
-
-def check_leftover(data, width):
-    """The bytes after the values a page uses must hold whole, well-formed runs."""
-    values, malformed = decode_hybrid(data, width, 1 << 30)
-    if malformed:
-        raise ModelError("malformed run header among leftover runs")
-    return len(values)
 
 
 # beats
@@ -291,7 +290,7 @@ def decode_page(header, level_data, index_data, dictionary, dict_size, bitmap):
         result.events |= EVENT["INDEX_WIDTH"]
         indices = []
     else:
-        indices, malformed = decode_hybrid(data[1:], data[0], present_count)
+        indices, malformed = decode_hybrid(data[1:], data[0], present_count, whole=True)
         if malformed:
             result.events |= EVENT["MALFORMED"]
 
@@ -547,6 +546,22 @@ def selftest():
     assert decode_hybrid(bytes([0x88, 0x80, 0x00, 0x02]), 2, 10) == ([2, 2, 2, 2], False)
     assert decode_hybrid(bytes([0x88, 0x80, 0x80, 0x00, 0x02]), 2, 10) == ([], True)
     assert decode_hybrid(bytes([0x04, 0x01, 0x88, 0x80, 0x80, 0x00]), 1, 10) == ([1, 1], True)
+    # a four-byte header after the limit counts only when the rest is parsed
+    leftover = bytes([0x04, 0x01, 0x03, 0xFF, 0x88, 0x80, 0x80, 0x00, 0x01])
+    assert decode_hybrid(leftover, 1, 2) == ([1, 1], False)
+    assert decode_hybrid(leftover, 1, 2, whole=True) == ([1, 1], True)
+    assert decode_hybrid(leftover, 1, 0, whole=True) == ([], True)
+    # runs after the limit cut short in their header or their values
+    assert decode_hybrid(bytes([0x04, 0x01, 0x05, 0x01]), 1, 2, whole=True) == ([1, 1], False)
+    assert decode_hybrid(bytes([0x04, 0x01, 0x81]), 1, 2, whole=True) == ([1, 1], False)
+    assert decode_hybrid(bytes([0x04, 0x01, 0x81, 0x80, 0x80]), 1, 2, whole=True) == ([1, 1], True)
+    for cut in (bytes([0x05, 0x01]), bytes([0x81]), bytes([0x04])):
+        try:
+            decode_hybrid(cut, 1, 3, whole=True)
+        except ModelError:
+            pass
+        else:
+            raise AssertionError("a cut run within the limit must be refused")
     # a zero-length run of each kind
     assert decode_hybrid(bytes([0x00, 0x01, 0x01, 0x04, 0x01]), 1, 10) == ([1, 1], False)
     # levels 2,1,2 at width 2 with max_level 2: offsets 0 and 2 are present
@@ -563,6 +578,16 @@ def selftest():
     header = Header(header_word(3, 2, 3, len(levels)))
     result = decode_page(header, levels, bytes([2]), dictionary, 3, bitmap)
     assert result.values == [] and result.events == EVENT["PAGE_DONE"]
+    # a four-byte header among leftover indices sets MALFORMED, among leftover levels nothing
+    header = Header(header_word(3, 2, 2, len(levels)))
+    indices = bytes([2]) + rle_run(1, 1, 2) + rle_run(2, 0, 2) + leb128(2, 4) + bytes([1])
+    result = decode_page(header, levels, indices, dictionary, 3, bitmap)
+    assert [(offset, value) for offset, value, _ in result.values] == [(0, 0x2222), (2, 0x1111)]
+    assert result.events == EVENT["PAGE_DONE"] | EVENT["MALFORMED"]
+    long_levels = rle_run(3, 2, 2) + leb128(2, 4) + bytes([1])
+    header = Header(header_word(3, 2, 2, len(long_levels)))
+    result = decode_page(header, long_levels, bytes([2]) + rle_run(3, 0, 2), dictionary, 3, bitmap)
+    assert len(result.values) == 3 and result.events == EVENT["PAGE_DONE"]
     # 1,001 values with an index width of 0 and one dictionary entry
     header = Header(header_word(1001, 0, 0, 0))
     result = decode_page(header, None, bytes([0, 0xFF]), [7] + [0] * 511, 1, [True] + [False] * 511)
