@@ -1143,6 +1143,42 @@ def leftover_pages(case):
     case.page(build_page(rng, 512, 40, 0, None, 0.0, width=9))
     finish(case)
 
+    # EVENTS is read after each pair of pages, so an event is tied to the page that set it
+    long_header = model.leb128(16, 4)
+    after_run = bytes([9]) + model.rle_run(8, 17, 9) + long_header + bytes([5, 0])
+    levels = model.packed_run([1, 0, 1, 1, 0, 0, 1, 0] * 2, 1)
+    across_beats = (bytes([9]) + model.packed_run([rng.randrange(512) for _ in range(16)], 9)
+                    + model.rle_run(100000, 3, 9) + model.packed_run([rng.randrange(512) for _ in range(8)], 9))
+    across_beats += bytes([1]) * ((6 - len(across_beats)) % 8) + long_header + bytes([2, 0, 0x81])
+    null_levels = model.rle_run(8, 1, 2)
+    no_present = bytes([9]) + model.rle_run(4, 7, 9) + model.leb128(6, 5)
+    case.step("a four-byte run header among leftover indices sets MALFORMED; the values stand")
+    for spec in (((8, 0, 0, 0), None, after_run),
+                 ((16, 1, 1, len(levels)), levels, across_beats),
+                 ((8, 2, 3, len(null_levels)), null_levels, no_present)):
+        case.page(spec)
+        case.page(build_page(rng, 512, 40, 1, None, 0.3, width=9))
+        finish(case)
+
+    after_levels = model.rle_run(8, 1, 1) + long_header + bytes([1])
+    straddle = model.packed_run([3, 3, 0, 3, 3, 1, 2, 0], 2) + model.leb128(2, 4) + bytes([3])
+    cut_levels = model.rle_run(8, 1, 1) + model.leb128(11)
+    case.step("a four-byte run header or a cut run among leftover levels sets no event")
+    for spec in (((8, 1, 1, len(after_levels)), after_levels, bytes([9]) + model.rle_run(8, 4, 9)),
+                 ((5, 2, 3, len(straddle)), straddle, bytes([9]) + model.rle_run(4, 21, 9)),
+                 ((8, 1, 1, len(cut_levels)), cut_levels, bytes([9]) + model.rle_run(8, 4, 9))):
+        case.page(spec)
+        case.page(build_page(rng, 512, 40, 1, None, 0.3, width=9))
+        finish(case)
+
+    case.step("leftover indices cut short inside a run or a run header set no event")
+    cut_run = model.leb128(11) + bytes(rng.getrandbits(8) for _ in range(10))
+    for spec in (((8, 0, 0, 0), None, bytes([9]) + model.rle_run(8, 17, 9) + cut_run),
+                 ((8, 0, 0, 0), None, bytes([9]) + model.rle_run(8, 17, 9) + bytes([0x81]))):
+        case.page(spec)
+        case.page(build_page(rng, 512, 40, 1, None, 0.3, width=9))
+        finish(case)
+
 
 def case_leftover():
     case = Case("leftover", 1101, 200000)
