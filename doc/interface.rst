@@ -180,7 +180,8 @@ level section (the padding of a last bit-packed group, for instance) are
 discarded, and so are indices left over after the last present value. The
 index section's run headers are parsed as its bytes arrive, before the page's
 present count is known, so a run header of more than three bytes among the
-indices left over after the last present value also sets EVENTS.MALFORMED.
+indices left over after the last present value (the whole index section of a
+page without present values) also sets EVENTS.MALFORMED.
 Levels after the page's last level are not parsed and set no event. An index
 width of 0 gives index 0 to every present value, and the rest of the section is
 ignored. An index width over 9 discards the rest of the index section and sets
