@@ -115,11 +115,11 @@ module pqd_null_align #(
   logic [15:0]      here_shifted;
   logic [15:0]      here_kept;
   logic             level_room;
-  logic [11:0][8:0] index_joined;
+  logic [15:0][8:0] index_joined;
   logic [7:0][8:0]  index_shifted;
-  logic [4:0][3:0]  keep_by_taken;
-  logic [4:0]       room_by_taken;
-  logic [4:0][3:0]  fill_by_taken;
+  logic [7:0][3:0]  keep_by_taken;
+  logic [7:0]       room_by_taken;
+  logic [7:0][3:0]  fill_by_taken;
   logic [3:0]       index_fill_next;
   logic [15:0]      offset_next;
 
@@ -159,6 +159,8 @@ module pqd_null_align #(
     end
     level_room = !here_kept[8];
 
+    // at most four values are taken, so the entries past 11 are never read
+    index_joined = '0;
     for (int j = 0; j < 12; j++) begin
       if (4'(j) < index_fill) begin
         index_joined[j] = index_window[j[2:0]];
@@ -173,7 +175,7 @@ module pqd_null_align #(
     end
 
     // fill after each possible number of values taken, chosen once that number is known
-    for (int n = 0; n <= 4; n++) begin
+    for (int n = 0; n < 8; n++) begin
       keep_by_taken[n] = index_fill - 4'(n);
       room_by_taken[n] = keep_by_taken[n] <= 4'd4 && !keep_by_taken[n][3];
       fill_by_taken[n] = keep_by_taken[n] + (index_valid && !index_last && room_by_taken[n] ? {1'b0, index_count} : 4'd0);

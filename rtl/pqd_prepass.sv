@@ -208,11 +208,13 @@ module pqd_prepass #(
   endfunction
 
   logic [167:0] window_padded;
-  header_t      headers [13];
+  header_t      headers [16];
 
   assign window_padded = {40'd0, window};
 
+  // a header and its value take at most five bytes, so no header is read past position 12
   always_comb begin
+    headers = '{default: '0};
     for (int p = 0; p < 13; p++) begin
       headers[p] = decode(window_padded[p*8 +: 40], wide_value);
     end
@@ -394,7 +396,7 @@ module pqd_prepass #(
             data_start = position + {9'd0, first.length};
             data_left = section_left - {9'd0, first.length};
             chunk = chunk_groups(data_left, first.count, multiple);
-            chunk_bytes = chunk == 4'd0 ? 7'd0 : multiple[chunk - 4'd1];
+            chunk_bytes = chunk == 4'd0 ? 7'd0 : multiple[3'(chunk - 4'd1)];
             count_a = {10'd0, chunk, 3'b000};
             if (!INDEX && count_a > remaining) begin
               count_a = remaining;
@@ -457,7 +459,7 @@ module pqd_prepass #(
 
       BITS: begin
         chunk = chunk_groups(section_left, groups_left, multiple);
-        chunk_bytes = chunk == 4'd0 ? 7'd0 : multiple[chunk - 4'd1];
+        chunk_bytes = chunk == 4'd0 ? 7'd0 : multiple[3'(chunk - 4'd1)];
         count_a = {10'd0, chunk, 3'b000};
         if (!INDEX && count_a > remaining) begin
           count_a = remaining;
