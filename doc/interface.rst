@@ -184,7 +184,8 @@ indices left over after the last present value also sets EVENTS.MALFORMED.
 Levels after the page's last level are not parsed and set no event. An index
 width of 0 gives index 0 to every present value, and the rest of the section is
 ignored. An index width over 9 discards the rest of the index section and sets
-EVENTS.INDEX_WIDTH.
+EVENTS.INDEX_WIDTH. In both cases the rest of the section is not parsed and
+sets no EVENTS.MALFORMED.
 
 A level section longer than level_bytes has its extra bytes discarded
 (EVENTS.LEVEL_LENGTH; a shorter one sets it too).
