@@ -49,10 +49,12 @@ Boundary
      -
 
 Budgets count from the mean clock arrival at the block's registers, and every
-input is assumed to be driven by ``BUFx4_ASAP7_75t_L``. ``s_axis_tready``
-depends on ``s_axis_tuser`` in the same cycle, because headers and dictionary
-beats are held at the port while they must wait; the source must therefore
-drive a stable ``s_axis_tuser`` from the start of each cycle.
+input is assumed to be driven by ``BUFx4_ASAP7_75t_L``. ``s_axis_tready`` comes
+from a register, gated only by the raw ``core_rst_n``, and the input-stream
+ports go straight to the registers of a two-entry input buffer. No input
+reaches an output without a register in func mode, apart from the two resets
+to their port gates, so the Liberty view has no combinational arc between the
+streams and the source may drive ``s_axis_tuser`` anywhere within its budget.
 
 Signals use M1 to M7. The supplies VDD and VSS are pinned on M9 straps; M8 and
 M9 carry power only. The static drop inside the block is held to 3% of the

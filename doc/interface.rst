@@ -47,7 +47,8 @@ Core reset alone
    bitmap contents are undefined until reloaded. After the reset the input
    stays closed until firmware writes CTRL.ENABLE, and firmware chooses there
    whether the input starts at a section boundary or first discards beats up to
-   and including the next ``s_axis_tlast`` (CTRL.RESYNC).
+   and including the next ``s_axis_tlast`` (CTRL.RESYNC). Beats that were
+   accepted into the input buffer and not yet taken are lost with the rest.
 APB reset alone
    The APB slave returns to idle and ``apb_pready``, ``apb_pslverr``,
    ``apb_irq`` and ``apb_prdata`` are low. Decoding goes on undisturbed, and
@@ -103,6 +104,59 @@ may drop ``s_axis_tvalid`` between beats.
 A page is a header followed by its level section (only when its level width is
 not 0) and its index section. A dictionary section may come between pages.
 
+Flow control
+------------
+
+An accepted beat enters a two-entry input buffer, and the block takes beats
+from the head of the buffer in order. ``s_axis_tready`` is driven from
+registers and never depends on the other input-stream ports. It is high in
+every cycle in which all of the following hold:
+
+- the core is out of reset and the port gate is open (see Clocks and resets),
+- CTRL.ENABLE is 1,
+- the input buffer holds at most one beat.
+
+A beat that has to wait does so at the head of the buffer, not at the port.
+The port therefore accepts the waiting beat and at most one beat after it,
+and ``s_axis_tready`` is low from the cycle after that second acceptance until
+the waiting beat is taken. It is high again in the cycle after the take. In a
+stream without waits the buffer holds one beat and ``s_axis_tready`` stays
+high, including at every section change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - ``s_axis_tready``
+   * - section change whose first beat need not wait
+     - unchanged
+   * - header at the head while CTRL.BITMAP_READY is 0
+     - low once the beat after the header is accepted; the header is taken in
+       the first cycle in which the flag reads 1, and ``s_axis_tready`` rises
+       in the cycle after
+   * - first dictionary beat at the head while a page is in flight
+     - low once the beat after it is accepted; the beat is taken in the first
+       cycle in which no page is in flight, and ``s_axis_tready`` rises in the
+       cycle after
+   * - beat at the head held by a full page buffer behind it
+     - low once the buffer holds two beats, high in the cycle after the head
+       is taken
+   * - CTRL.ENABLE written 0
+     - low from the cycle in which CTRL reads the new value; no beat is taken
+       from the buffer until ENABLE is 1 again
+   * - CTRL.ENABLE written 1
+     - high from the cycle in which CTRL reads the new value, if the buffer
+       holds at most one beat
+   * - core reset asserted
+     - low in the same cycle, without a clock edge; the buffer is emptied
+   * - core reset released
+     - low until firmware sets CTRL.ENABLE, because the reset clears it
+
+CTRL.RESYNC acts on beats as they are taken, so it also discards a beat that
+was accepted before the write and still waits in the buffer. The rules below
+for a beat that waits, for the checks of a header, and for a section that ends
+a page apply to the beat at the head of the buffer.
+
 Page header
 -----------
 
@@ -134,15 +188,15 @@ A value is present when its definition level equals max_level. With a level
 width of 0 the page has no level section and every value is present
 (max_level and level_bytes are then ignored).
 
-The header is checked when it is accepted. The page is dropped, and counted in
-PAGES_DROPPED, when level_count is 0 or over 65,536, level_width is 3,
-level_bytes is over 1,024, or max_level is 0 or does not fit in level_width
-bits (EVENTS.DROP_HEADER); or when the dictionary is not valid
+The header is checked when it is taken from the input buffer. The page is
+dropped, and counted in PAGES_DROPPED, when level_count is 0 or over 65,536,
+level_width is 3, level_bytes is over 1,024, or max_level is 0 or does not fit
+in level_width bits (EVENTS.DROP_HEADER); or when the dictionary is not valid
 (EVENTS.DROP_NO_DICT). A dropped page's beats are accepted and discarded up to and
 including the last beat of its index section, and nothing of it leaves the east
 port.
 
-A header waits with ``s_axis_tready`` low while CTRL.BITMAP_READY is 0.
+A header waits at the head of the input buffer while CTRL.BITMAP_READY is 0.
 
 Dictionary section
 ------------------
@@ -152,8 +206,8 @@ ignored). A dictionary has 1 to 512 entries. Its first beat clears
 CTRL.BITMAP_READY and makes the dictionary invalid; its last beat makes it
 valid, with STATUS.DICT_SIZE set to the number of entries. A section of more
 than 512 beats writes the first 512, discards the rest, and leaves the
-dictionary invalid (EVENTS.DICT_LARGE). Dictionary beats wait with
-``s_axis_tready`` low while a page is in flight.
+dictionary invalid (EVENTS.DICT_LARGE). The first beat of a dictionary
+section waits at the head of the input buffer while a page is in flight.
 
 Level and index sections
 ------------------------
@@ -196,10 +250,10 @@ A page ends early when its level section ends before level_count levels
 gets ``m_axis_tlast`` as usual, and beats already sent stand. A section that
 arrives where the page expects another kind ends the page's missing sections
 as empty, so the page ends early. This happens when the section's first beat
-is presented, even while that beat waits (a dictionary beat behind a page in
-flight, for instance), and the page stays ended if CTRL.RESYNC then discards
-the beat. A level or index section outside a page is
-discarded (EVENTS.MALFORMED).
+reaches the head of the input buffer, even while that beat waits there (a
+dictionary beat behind a page in flight, for instance), and the page stays
+ended if CTRL.RESYNC then discards the beat. A level or index section outside a
+page is discarded (EVENTS.MALFORMED).
 
 Filtering
 ---------
@@ -396,8 +450,9 @@ Every register but ID is in the core domain and is cleared by the core reset.
      - DICT_SIZE
      - entries of the valid dictionary, 0 while invalid
 
-A page is in flight from the acceptance of its header until its last value has
-left the gather lanes. A dropped page is never in flight.
+A page is in flight from the cycle in which its header is taken from the input
+buffer until its last value has left the gather lanes. A dropped page is never
+in flight.
 
 .. list-table:: EVENTS (write 1 to clear)
    :header-rows: 1
@@ -454,12 +509,13 @@ Requests that meet
    * - bitmap write while a page is in flight, or while BITMAP_READY is 1
      - refused with ``apb_pslverr``; the bitmap is unchanged
    * - dictionary section while a page is in flight
-     - its beats wait until no page is in flight
+     - its first beat waits at the head of the input buffer until no page is
+       in flight
    * - page header while BITMAP_READY is 0
-     - the header waits; it is accepted in the first cycle in which the flag
-       reads 1
+     - the header waits at the head of the input buffer; it is taken in the
+       first cycle in which the flag reads 1
    * - firmware clears BITMAP_READY while a header waits
-     - the header keeps waiting; pages accepted earlier keep the old bitmap
+     - the header keeps waiting; pages taken earlier keep the old bitmap
    * - first dictionary beat and a firmware write of BITMAP_READY = 1 in the
        same core cycle
      - the flag ends cleared

@@ -30,7 +30,7 @@ Units
      - top level, wiring only
      - both
    * - ``pqd_in_stream``
-     - west skid buffer, section decode, header checks, page-buffer and
+     - west input buffer, section decode, header checks, page-buffer and
        dictionary write addresses, pages in flight
      - core_clk
    * - ``pqd_prepass`` (x2)
@@ -122,11 +122,19 @@ Dataflow
 Input and page buffers
 ----------------------
 
-``pqd_in_stream`` registers each accepted beat, decodes its section from
-``s_axis_tuser`` and checks the page header. Level and index bytes go to their
-page buffer, which is a ring of 128 words with write and read pointers. The
-input stalls only while the buffer that a beat is for is full, and a decoder
-reads only words written at least one cycle earlier. A page's level section may
+``pqd_in_stream`` takes the west port into a two-entry input buffer whose
+ready is a register, so no path runs from an input port to ``s_axis_tready``.
+A beat that has to wait (a header while the bitmap is not ready, a dictionary
+beat while a page is in flight) waits at the head of this buffer, and the port
+closes once the beat behind it has arrived. In steady streaming the buffer
+holds one beat and adds one cycle ahead of the section decode, outside the
+latency bound. A beat taken from the head has its header checked or its
+dictionary entry counted, and enters a second two-entry skid buffer, which
+keeps the page-buffer stall away from the head. The section decode follows
+that skid buffer. Level and index bytes go to their page buffer, which is a
+ring of 128 words with write and read pointers. The input stalls only while
+the buffer that a beat is for is full, and a decoder reads only words written
+at least one cycle earlier. A page's level section may
 be written into words that the previous page's level decoder has released.
 This cannot deadlock, because every index of the previous page is already
 written when the next page's levels arrive, and a page's level section is at
@@ -337,3 +345,9 @@ with it: a die of 302.62 x 77.76 um (23,531 um2) and a core of 300.46 x 75.60 um
 derived at 52% utilization from that RTL's synthesis, which reaches 58.4% once
 routed. A later RTL change needs a reason from a report, a review finding or a
 failing test.
+
+The input buffer at the west port and the bounded array reads in the prepass
+and null alignment came after the freeze. Synthesis of the RTL just before
+them (commit f0fdaf6) gave 37,124 cells, 9,393 of them registers, and
+11,685.9 um2. With them it gives 38,001 cells, 9,548 of them registers, and
+11,765.3 um2, which is 51.8% of the fixed core.

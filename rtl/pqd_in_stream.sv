@@ -80,6 +80,30 @@ module pqd_in_stream (
 
   // west port
 
+  typedef struct packed {
+    logic [63:0] data;
+    logic [7:0]  keep;
+    logic        last;
+    logic [1:0]  user;
+  } port_beat_t;
+
+  port_beat_t  port_buffer [2];
+  port_beat_t  head;
+  logic        head_valid;
+  logic [1:0]  port_count;
+  logic        port_write;
+  logic        port_read;
+  logic        port_room;
+  logic        port_push;
+
+  // tready is kept off every input path, so a beat that has to wait is taken and waits at the head of the buffer.
+  // The raw reset closes the port at once but reaches no register, and a beat taken while it falls is cleared by
+  // the synchronized reset two cycles later.
+  assign s_axis_tready = port_enable && cfg_enable && port_room;
+  assign port_push = s_axis_tvalid && port_ready && cfg_enable && port_room;
+  assign head = port_buffer[port_read];
+  assign head_valid = port_count != 2'd0;
+
   logic        at_start;
   logic        resync;
   logic        discarding;
@@ -98,29 +122,49 @@ module pqd_in_stream (
   assign discarding = resync || cmd_resync;
   assign port_open = port_ready && cfg_enable && skid_count != 2'd2;
   assign held_back = !discarding && at_start
-                     && ((s_axis_tuser == USER_HEADER && !cfg_bitmap_ready)
-                         || (s_axis_tuser == USER_DICT && pages_in_flight != 8'd0));
-  // the raw reset closes the port at once but reaches no register: a beat taken while it falls is cleared by the
-  // synchronized reset two cycles later
-  assign s_axis_tready = port_enable && port_open && !held_back;
-  assign accept = s_axis_tvalid && port_open && !held_back;
+                     && ((head.user == USER_HEADER && !cfg_bitmap_ready)
+                         || (head.user == USER_DICT && pages_in_flight != 8'd0));
+  assign accept = head_valid && port_open && !held_back;
 
-  // a header or dictionary presented at the port ends the open page's missing sections, even while it waits, and
-  // the beat carries the mark into the skid so that a resync that discards it still ends the page in order
+  logic [1:0] port_count_next;
+
+  assign port_count_next = port_count + 2'(port_push) - 2'(accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_count <= '0;
+      port_write <= 1'b0;
+      port_read <= 1'b0;
+      port_room <= 1'b1;
+    end else begin
+      port_count <= port_count_next;
+      port_room <= port_count_next != 2'd2;
+      if (port_push) begin
+        port_write <= !port_write;
+      end
+      if (accept) begin
+        port_read <= !port_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_push) begin
+      port_buffer[port_write] <= {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser};
+    end
+  end
+
+  // a header or dictionary at the head of the buffer ends the open page's missing sections, even while it waits,
+  // and the beat carries the mark into the skid so that a resync that discards it still ends the page in order
   logic start_waiting;
-  logic start_taken;
-
-  // the port gate is left out to keep the reset-to-tready path unloaded; it closes only around a core reset,
-  // which clears the mark
-  assign start_taken = s_axis_tvalid && cfg_enable && skid_count != 2'd2 && !held_back;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_waiting <= 1'b0;
     end else begin
-      start_waiting <= (start_waiting || (s_axis_tvalid && cfg_enable && at_start && !discarding
-                                          && (s_axis_tuser == USER_HEADER || s_axis_tuser == USER_DICT)))
-                       && !start_taken;
+      start_waiting <= (start_waiting || (head_valid && cfg_enable && at_start && !discarding
+                                          && (head.user == USER_HEADER || head.user == USER_DICT)))
+                       && !accept;
     end
   end
 
@@ -139,10 +183,10 @@ module pqd_in_stream (
   logic [1:0]  field_max_level;
   logic [10:0] field_level_bytes;
 
-  assign field_count = s_axis_tdata[16:0];
-  assign field_width = s_axis_tdata[18:17];
-  assign field_max_level = s_axis_tdata[20:19];
-  assign field_level_bytes = s_axis_tdata[31:21];
+  assign field_count = head.data[16:0];
+  assign field_width = head.data[18:17];
+  assign field_max_level = head.data[20:19];
+  assign field_level_bytes = head.data[31:21];
 
   always_comb begin
     header_bad = field_count == 17'd0 || (field_count[16] && field_count[15:0] != 16'd0) || field_width == 2'd3;
@@ -156,7 +200,7 @@ module pqd_in_stream (
     end
   end
 
-  assign header_accept = accept && at_start && !discarding && s_axis_tuser == USER_HEADER;
+  assign header_accept = accept && at_start && !discarding && head.user == USER_HEADER;
   assign header_good = !header_bad && dict_valid;
 
   // dictionary count at acceptance
@@ -164,7 +208,7 @@ module pqd_in_stream (
   logic dict_accept;
   logic dict_first;
 
-  assign dict_accept = accept && !discarding && s_axis_tuser == USER_DICT;
+  assign dict_accept = accept && !discarding && head.user == USER_DICT;
   assign dict_first = dict_accept && at_start;
   assign dict_next = dict_first ? 10'd0 : dict_beats;
   assign bitmap_ready_clear = dict_first;
@@ -183,14 +227,14 @@ module pqd_in_stream (
     end else begin
       ev_drop_header <= header_accept && header_bad;
       ev_drop_no_dict <= header_accept && !header_bad && !dict_valid;
-      ev_dict_large <= dict_accept && s_axis_tlast && dict_next == 10'd512;
+      ev_dict_large <= dict_accept && head.last && dict_next == 10'd512;
 
       if (accept) begin
-        at_start <= s_axis_tlast;
+        at_start <= head.last;
       end
 
       // a new request during the beat that ends an earlier one arms again
-      if (accept && s_axis_tlast) begin
+      if (accept && head.last) begin
         resync <= resync && cmd_resync;
       end else if (cmd_resync) begin
         resync <= 1'b1;
@@ -205,7 +249,7 @@ module pqd_in_stream (
           dict_valid <= 1'b0;
           dict_size <= '0;
         end
-        if (s_axis_tlast && dict_next != 10'd512) begin
+        if (head.last && dict_next != 10'd512) begin
           dict_valid <= 1'b1;
           dict_size <= dict_next + 10'd1;
         end
@@ -221,10 +265,10 @@ module pqd_in_stream (
   logic  skid_write;
 
   always_comb begin
-    beat_in.data = s_axis_tdata;
-    beat_in.keep = s_axis_tkeep;
-    beat_in.last = s_axis_tlast;
-    beat_in.user = s_axis_tuser;
+    beat_in.data = head.data;
+    beat_in.keep = head.keep;
+    beat_in.last = head.last;
+    beat_in.user = head.user;
     beat_in.first = at_start;
     beat_in.discard = discarding;
     beat_in.good = header_good;
