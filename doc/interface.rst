@@ -119,9 +119,12 @@ every cycle in which all of the following hold:
 A beat that has to wait does so at the head of the buffer, not at the port.
 The port therefore accepts the waiting beat and at most one beat after it,
 and ``s_axis_tready`` is low from the cycle after that second acceptance until
-the waiting beat is taken. It is high again in the cycle after the take. In a
-stream without waits the buffer holds one beat and ``s_axis_tready`` stays
-high, including at every section change.
+the waiting beat is taken. It is high again in the cycle after the take. A
+beat at the head is also held while the stage behind the buffer is full: a
+page buffer that is full, or a queue of four page records that the decoders
+have not finished. In a stream with neither waits nor such holds the buffer
+holds one beat and ``s_axis_tready`` stays high, including at every section
+change.
 
 .. list-table::
    :header-rows: 1
@@ -132,13 +135,14 @@ high, including at every section change.
      - unchanged
    * - header at the head while CTRL.BITMAP_READY is 0
      - low once the beat after the header is accepted; the header is taken in
-       the first cycle in which the flag reads 1, and ``s_axis_tready`` rises
-       in the cycle after
+       the first cycle in which the flag reads 1 and the stage behind the
+       buffer has room, and ``s_axis_tready`` rises in the cycle after
    * - first dictionary beat at the head while a page is in flight
      - low once the beat after it is accepted; the beat is taken in the first
-       cycle in which no page is in flight, and ``s_axis_tready`` rises in the
-       cycle after
-   * - beat at the head held by a full page buffer behind it
+       cycle in which no page is in flight and the stage behind the buffer has
+       room, and ``s_axis_tready`` rises in the cycle after
+   * - beat at the head held by a full page buffer, or by four page records
+       still queued for the decoders
      - low once the buffer holds two beats, high in the cycle after the head
        is taken
    * - CTRL.ENABLE written 0

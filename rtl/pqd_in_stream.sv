@@ -162,7 +162,7 @@ module pqd_in_stream (
     if (!rst_n) begin
       start_waiting <= 1'b0;
     end else begin
-      start_waiting <= (start_waiting || (head_valid && cfg_enable && at_start && !discarding
+      start_waiting <= (start_waiting || (head_valid && at_start && !discarding
                                           && (head.user == USER_HEADER || head.user == USER_DICT)))
                        && !accept;
     end
