@@ -32,7 +32,7 @@ $(STAMPED:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # technology set-up from the installed kit
-tech_inputs := flow/techsetup.py $(wildcard flow/cells/*.txt)
+tech_inputs := flow/techsetup.py $(wildcard flow/cells/*.txt) $(wildcard flow/tables/layer_rc.tsv)
 $(TECH)/tech.tcl: $(STAMPS)/tech.sha
 	python3 flow/techsetup.py $(TECH)
 tech: $(TECH)/tech.tcl
@@ -85,6 +85,7 @@ floorplan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/rc.mk
 
 # continuous integration: through global placement and the scan chains, then the flow's own checks of that
 # database
