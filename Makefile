@@ -16,6 +16,13 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 STAMPS := build/stamps
 
+# the block's own settings, as the layout stages read them
+block_setting = $(shell echo 'source block/block.tcl; puts [concat $(1)]' | tclsh)
+DESIGN := $(call block_setting,$$block_design)
+SDC := $(call block_setting,$$block_sdc)
+MODES := $(call block_setting,$$block_mode [dict keys $$block_hold_modes])
+MODE_SDCS := $(call block_setting,$$block_sdc [dict values $$block_hold_modes])
+
 .PHONY: all tech synth lanes floorplan place flow-ci equivalence early check-floorplan check-floorplan-test picture \
         tools-check ci function FORCE
 
@@ -43,38 +50,39 @@ TECH_PARTS := $(TECH)/tracks.tcl $(TECH)/rc.tcl $(addprefix $(TECH)/cells/,synth
 $(TECH_PARTS): $(TECH)/tech.tcl ;
 
 # synthesis at LANES = 4, the planned size
-synth_inputs := tools/synth.tcl $(RTL) constraints/pqd_func.sdc $(TECH)/tech.tcl
+synth_inputs := tools/synth.tcl $(RTL) $(SDC) $(TECH)/tech.tcl
 synth_settings := LANES=$(LANES)
-$(SYNTH_DIR)/pqd.v: $(STAMPS)/synth.sha
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|^area" $(SYNTH_DIR)/synth.log
-synth: $(SYNTH_DIR)/pqd.v
+synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # instance counts at both lane settings, for the choice of LANES
-lanes: $(SYNTH_DIR)/lanes3/pqd.v $(SYNTH_DIR)/lanes4/pqd.v
+lanes: $(SYNTH_DIR)/lanes3/$(DESIGN).v $(SYNTH_DIR)/lanes4/$(DESIGN).v
 lanes3_inputs := $(synth_inputs)
 lanes3_settings := LANES=3
 lanes4_inputs := $(synth_inputs)
 lanes4_settings := LANES=4
-$(SYNTH_DIR)/lanes%/pqd.v: $(STAMPS)/lanes%.sha
+$(SYNTH_DIR)/lanes%/$(DESIGN).v: $(STAMPS)/lanes%.sha
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR)/lanes$* $* $(RTL) > $(SYNTH_DIR)/lanes$*.log 2>&1 || { tail -20 $(SYNTH_DIR)/lanes$*.log; exit 1; }
 	grep -E "FLOW-040|^area" $(SYNTH_DIR)/lanes$*.log
 
 # layout stages, each from the database of the one before
-libraries := flow/libraries.tcl $(TECH)/tech.tcl flow/endpoint_slacks.tcl
-floorplan_inputs := flow/floorplan.tcl $(libraries) $(TECH)/tracks.tcl $(SYNTH_DIR)/pqd.v
-macros_inputs := flow/macros.tcl $(libraries) $(FLOW_DIR)/floorplan.odb
-pins_inputs := flow/pins.tcl $(libraries) $(FLOW_DIR)/macros.odb constraints/pqd_func.sdc
+libraries := flow/libraries.tcl $(TECH)/tech.tcl block/block.tcl flow/endpoint_slacks.tcl
+floorplan_inputs := flow/floorplan.tcl block/floorplan.tcl $(libraries) $(TECH)/tracks.tcl $(SYNTH_DIR)/$(DESIGN).v \
+                    $(SDC)
+macros_inputs := flow/macros.tcl block/macros.tcl $(libraries) $(FLOW_DIR)/floorplan.odb
+pins_inputs := flow/pins.tcl block/pins.tcl $(libraries) $(FLOW_DIR)/macros.odb $(SDC)
 taps_inputs := flow/taps.tcl $(libraries) $(FLOW_DIR)/pins.odb
-pdn_inputs := flow/pdn.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/taps.odb
+pdn_inputs := flow/pdn.tcl block/pdn.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/taps.odb
 scan_inputs := flow/scan.tcl $(libraries) $(FLOW_DIR)/pdn.odb
 global_place_inputs := flow/global_place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
-                       $(FLOW_DIR)/scan.odb constraints/pqd_func.sdc
+                       $(FLOW_DIR)/scan.odb $(SDC)
 stitch_inputs := flow/stitch.tcl $(libraries) $(FLOW_DIR)/global_place.odb
 place_inputs := flow/place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
-                $(FLOW_DIR)/stitch.odb constraints/pqd_func.sdc
+                $(FLOW_DIR)/stitch.odb $(SDC)
 
 $(FLOW_STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
 	mkdir -p $(FLOW_DIR)
@@ -88,11 +96,10 @@ include scripts/checks.mk
 
 # continuous integration: through global placement and the scan chains, then the flow's own checks of that
 # database
-ci_check_inputs := flow/ci_check.tcl $(libraries) $(FLOW_DIR)/stitch.odb constraints/pqd_func.sdc \
-                   constraints/pqd_shift.sdc
+ci_check_inputs := flow/ci_check.tcl $(libraries) $(FLOW_DIR)/stitch.odb $(MODE_SDCS)
 $(FLOW_DIR)/ci_check.ok: $(STAMPS)/ci_check.sha
-	for mode in func shift; do
-	  CHECK_SDC=constraints/pqd_$$mode.sdc $(PNR_RUN) flow/ci_check.tcl > $(FLOW_DIR)/ci_check_$$mode.log 2>&1 \
+	for mode in $(MODES); do
+	  CHECK_MODE=$$mode $(PNR_RUN) flow/ci_check.tcl > $(FLOW_DIR)/ci_check_$$mode.log 2>&1 \
 	    || { grep "^ci:" $(FLOW_DIR)/ci_check_$$mode.log; exit 1; }
 	  grep "^ci:" $(FLOW_DIR)/ci_check_$$mode.log
 	done
@@ -105,7 +112,7 @@ equivalence: $(FLOW_DIR)/place.odb
 
 # sign-off's early checks of constraints and taps on the placed layout
 early: $(FLOW_DIR)/place.odb
-	signoff run signoff/pqd.toml --early $(FLOW_DIR)/place.def --out build/signoff/pqd.early
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place.def --out build/signoff/$(DESIGN).early
 
 # the placed design held to the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/place.odb
@@ -147,6 +154,6 @@ ci: tools-check
 	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 function:
-	signoff run signoff/pqd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/pqd.function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(DESIGN).function
 
 FORCE:

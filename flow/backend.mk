@@ -1,12 +1,12 @@
 # clock tree, routing, ECO and GDS, each stage from the database of the one before
 
 cts_inputs := flow/cts.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use \
-              $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb constraints/pqd_func.sdc
+              $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb $(MODE_SDCS)
 groute_inputs := flow/groute.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
-                 $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb constraints/pqd_func.sdc
-route_inputs := flow/route.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/groute.odb constraints/pqd_func.sdc
+                 $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb $(MODE_SDCS)
+route_inputs := flow/route.tcl $(wildcard block/route.tcl) $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/groute.odb $(SDC)
 eco_inputs := flow/eco.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use \
-              $(FLOW_DIR)/route.odb constraints/pqd_func.sdc
+              $(FLOW_DIR)/route.odb $(MODE_SDCS)
 
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
@@ -18,15 +18,16 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb
 	test -s $@
 
 # the routed layout with the kit's cell layouts
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(TECH)/tech.tcl
-	python3 flow/gds.py $< $@ > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(TECH)/tech.tcl block/block.tcl
+	python3 flow/gds.py $< $@ $(call block_setting,$$block_black_boxes) > $(FLOW_DIR)/gds.log 2>&1 \
+	  || { cat $(FLOW_DIR)/gds.log; exit 1; }
 	tail -1 $(FLOW_DIR)/gds.log
 gds: $(FLOW_DIR)/final.gds
 final: gds
 
 # the project's own checks of the routed layout
 BACKEND_CHECKS := $(FLOW_DIR)/checks
-$(BACKEND_CHECKS)/clock_latency.tsv: $(FLOW_DIR)/final.def scripts/clock_latency.tcl constraints/pqd_func.sdc
+$(BACKEND_CHECKS)/clock_latency.tsv: $(FLOW_DIR)/final.def scripts/clock_latency.tcl $(SDC)
 	mkdir -p $(BACKEND_CHECKS)
 	LATENCY_DB=$(FLOW_DIR)/final.odb LATENCY_TSV=$@ $(PNR_RUN) scripts/clock_latency.tcl > $(BACKEND_CHECKS)/clock_latency.log 2>&1 \
 	  || { tail -20 $(BACKEND_CHECKS)/clock_latency.log; exit 1; }
@@ -60,10 +61,10 @@ routed-picture: $(FLOW_DIR)/final.def
 # judged last, so that the checks run even where it fails, and what it leaves open stands in signoff/pending
 SIGNOFF_OUT := build/signoff_full
 signoff-run: $(FLOW_DIR)/final.gds
-	signoff run signoff/pqd.toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || true
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || true
 	grep -E "^ *fail|^SIGNOFF" $(SIGNOFF_OUT).log || true
 check-scan-routed: handoff
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/pqd.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(DESIGN).v
 
 signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed
 	tail -1 $(SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
@@ -79,8 +80,8 @@ handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
 	  HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }
 	done
-	cp $(FLOW_DIR)/final.gds $(HANDOFF)/pqd.gds
-	cp constraints/pqd_func.sdc constraints/pqd_shift.sdc $(HANDOFF)/
+	cp $(FLOW_DIR)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(MODE_SDCS) $(HANDOFF)/
 	ls $(HANDOFF)
 
 .PHONY: handoff check-scan-routed

@@ -18,7 +18,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     return [::ci_QUERY {*}$args]
   }]
 }
-set sdc $::env(CHECK_SDC)
+set mode $::env(CHECK_MODE)
+set sdc [expr {$mode eq $block_mode ? $block_sdc : [dict get $block_hold_modes $mode]}]
 read_sdc $sdc
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query {}
@@ -30,7 +31,7 @@ foreach miss $unmatched {
   incr failures
 }
 
-# unconstrained endpoints; a scan input fed only from a scan_in port counts as excepted, since the SDC declares
+# unconstrained endpoints; a scan input fed only from a scan input port counts as excepted, since the SDC declares
 # those ports false in the functional mode
 source build/tech/rc.tcl
 estimate_parasitics -placement
@@ -41,7 +42,7 @@ set excepted 0
 foreach line [split $setup_report "\n"] {
   if {[regexp {^\s+(\S+/SI)$} $line -> endpoint]} {
     set starts [lmap start [get_fanin -to [get_pins $endpoint] -startpoints_only -flat] { get_full_name $start }]
-    if {[llength $starts] && [lsearch -not -glob $starts scan_in*] < 0} {
+    if {[llength $starts] && [lsearch -not -glob $starts ${block_scan_in}*] < 0} {
       incr excepted
       continue
     }
@@ -53,7 +54,7 @@ foreach line [split $setup_report "\n"] {
     incr failures
   }
 }
-puts "ci: $excepted scan inputs fed from scan_in are excepted"
+puts "ci: $excepted scan inputs fed from $block_scan_in are excepted"
 
 # macros: placed, fixed, inside the core, on the grid, apart, in R0 or MY
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 read_db build/flow/place.odb
-set_mode func
-read_sdc constraints/pqd_func.sdc
+set_mode $block_mode
+read_sdc $block_sdc
 source build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 set_wire_rc -clock -layer M5
@@ -67,8 +67,8 @@ proc ungated_leaves {block port} {
 # each macro gets a buffer of its own beside its clock pins, as a sibling of the leaf buffer whose registers lie
 # nearest, so that it is clocked with the registers of its channel; a macro clock pin loads as much as fifty flops,
 # which on a shared leaf slowed the edge to over 100 ps
-set leaves [ungated_leaves $block core_clk]
-puts "cts: [llength $leaves] ungated leaf nets on core_clk"
+set leaves [ungated_leaves $block $block_macro_clock]
+puts "cts: [llength $leaves] ungated leaf nets on $block_macro_clock"
 set macro_pins {}
 foreach iterm $macro_clock_pins {
   dict lappend macro_pins [$iterm getInst] $iterm
@@ -115,16 +115,16 @@ repair_clock_tree -max_skew 30 -max_slew 50
 
 # port budgets now follow the tree
 set ::clock_tree_built 1
-read_sdc constraints/pqd_func.sdc
+read_sdc $block_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -corner SS
 report_clock_skew -hold -corner FF
 
-# slew, load and fanout; the test controls are freed, so that scan_en keeps its buffer tree
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# slew, load and fanout; the test controls are freed, so that the scan enable keeps its buffer tree
+unset_case_analysis [get_ports $block_test_controls]
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports $block_test_controls]
 detailed_placement
 
 # setup at the slow corner; the raw-reset paths to the port gates lie far behind the rest after the tree, and the
@@ -133,23 +133,25 @@ estimate_parasitics -placement
 set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin 10
 
-# scan shift as a second mode for hold: the scan ports and the chains are timed only there
-read_sdc -mode shift constraints/pqd_shift.sdc
-foreach corner {SS FF} {
-  define_scene shift_$corner -mode shift -liberty [concat $tech_libs($corner) $tech_macro_libs]
+# the further modes for hold, in which the scan ports and chains are timed
+dict for {mode sdc} $block_hold_modes {
+  read_sdc -mode $mode $sdc
+  foreach corner {SS FF} {
+    define_scene ${mode}_$corner -mode $mode -liberty [concat $tech_libs($corner) $tech_macro_libs]
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
 }
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
+set_mode $block_mode
 
-# hold in both modes, with scan_en also freed in the functional one, since held at 1 it stops the clock gates'
+# hold in every mode, with the scan enable also freed in the functional one, since held at 1 it stops the clock gates'
 # edges in this timer and leaves the chains behind them untimed in shift; delay cells and small buffers only, and
 # every macro input gets its 50 ps with a little to spare
 set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $block_scan_enable]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 8 -max_buffer_percent 30
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $block_scan_enable]
 set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
 
 # legal rows

@@ -1,8 +1,8 @@
 source flow/libraries.tcl
 read_db build/flow/route.odb
 set ::clock_tree_built 1
-set_mode func
-read_sdc constraints/pqd_func.sdc
+set_mode $block_mode
+read_sdc $block_sdc
 set_propagated_clock [all_clocks]
 source build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
@@ -27,14 +27,16 @@ if {$setup_slack < 0 || [limit_misses] > 0} {
   puts [format "eco: functional setup %.1f ps after repair" [worst_slack -max]]
 }
 
-# hold in both modes
-read_sdc -mode shift constraints/pqd_shift.sdc
-foreach corner {SS FF} {
-  define_scene shift_$corner -mode shift -liberty [concat $tech_libs($corner) $tech_macro_libs]
+# hold in every mode
+dict for {mode sdc} $block_hold_modes {
+  read_sdc -mode $mode $sdc
+  foreach corner {SS FF} {
+    define_scene ${mode}_$corner -mode $mode -liberty [concat $tech_libs($corner) $tech_macro_libs]
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
 }
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
+set_mode $block_mode
 set hold_slack [worst_slack -min]
 puts [format "eco: hold %.1f ps in both modes" $hold_slack]
 if {$hold_slack < 0} {

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Stream a routed DEF to GDS with the kit's cell layouts, keeping each cell as an instance.
 
-Usage: gds.py ROUTED.def OUT.gds
+Usage: gds.py ROUTED.def OUT.gds [BLACK_BOX_MASTER..]
 """
 
 import re
@@ -10,11 +10,12 @@ from pathlib import Path
 
 import klayout.db as db
 
-# macros that the kit ships without a layout; they stay empty cells, which sign-off reads as black boxes by their LEF
-EMPTY_ALLOWED = re.compile(r"fake(ram|regfile)_\d+x\d+$")
-
 root = Path(__file__).resolve().parent.parent
 def_path, gds_path = Path(sys.argv[1]), Path(sys.argv[2])
+
+# macros that the kit ships without a layout, as the block names them; they stay empty cells, which sign-off reads
+# as black boxes by their LEF
+black_boxes = set(sys.argv[3:])
 
 # the kit's files, as the technology set-up found them
 tech_text = (root / "build" / "tech" / "tech.tcl").read_text()
@@ -63,7 +64,7 @@ for cell in out.each_cell():
     if cell.cell_index() == top.cell_index():
         continue
     if cell.is_empty() and cell.name in masters:
-        if EMPTY_ALLOWED.match(cell.name):
+        if cell.name in black_boxes:
             print(f"gds: {cell.name} has no layout in the kit and stays a black box")
         else:
             print(f"gds: ERROR {cell.name} has no layout")

@@ -1,8 +1,8 @@
 source flow/libraries.tcl
 read_db build/flow/cts.odb
 set ::clock_tree_built 1
-set_mode func
-read_sdc constraints/pqd_func.sdc
+set_mode $block_mode
+read_sdc $block_sdc
 set_propagated_clock [all_clocks]
 source build/tech/rc.tcl
 set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
@@ -21,24 +21,26 @@ report_worst_slack -min -digits 1
 
 # repair on the global routes, then route the changed nets again
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports $block_test_controls]
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports $block_test_controls]
 set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin 5
 
-# hold in both modes, with scan_en also freed in the functional one
-read_sdc -mode shift constraints/pqd_shift.sdc
-foreach corner {SS FF} {
-  define_scene shift_$corner -mode shift -liberty [concat $tech_libs($corner) $tech_macro_libs]
+# hold in every mode, with the scan enable also freed in the functional one
+dict for {mode sdc} $block_hold_modes {
+  read_sdc -mode $mode $sdc
+  foreach corner {SS FF} {
+    define_scene ${mode}_$corner -mode $mode -liberty [concat $tech_libs($corner) $tech_macro_libs]
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
 }
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
+set_mode $block_mode
 set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $block_scan_enable]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $block_scan_enable]
 set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
 detailed_placement
 check_placement

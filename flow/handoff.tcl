@@ -1,4 +1,5 @@
 source build/tech/tech.tcl
+source block/block.tcl
 set_thread_count 4
 
 # one corner a session: with several loaded, each view takes the slow corner's clock-to-output
@@ -10,10 +11,10 @@ foreach lib [concat $tech_libs($corner) $tech_macro_libs] {
 read_db build/flow/final.odb
 
 # the views' constraints leave out the input drivers, which write_timing_model would count into every arc
-set constraints [open constraints/pqd_func.sdc]
+set constraints [open $block_sdc]
 set text [read $constraints]
 close $constraints
-set views_sdc [open $out/pqd_func_views.sdc w]
+set views_sdc [open $out/${block_design}_${block_mode}_views.sdc w]
 foreach line [split $text "\n"] {
   if {![string match "set_driving_cell*" $line]} {
     puts $views_sdc $line
@@ -21,18 +22,18 @@ foreach line [split $text "\n"] {
 }
 close $views_sdc
 set ::clock_tree_built 1
-read_sdc $out/pqd_func_views.sdc
+read_sdc $out/${block_design}_${block_mode}_views.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics and timing view of this corner
 source build/tech/rc.tcl
 extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
-write_spef $out/pqd_$corner.spef
-write_timing_model -library_name pqd_$corner $out/pqd_$corner.lib
+write_spef $out/${block_design}_$corner.spef
+write_timing_model -library_name ${block_design}_$corner $out/${block_design}_$corner.lib
 
 # abstract and netlist, once
 if {$corner eq "TT"} {
-  write_abstract_lef $out/pqd.lef
+  write_abstract_lef $out/$block_design.lef
   set physical [list $tech_tap_cell]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
@@ -40,5 +41,5 @@ if {$corner eq "TT"} {
       lappend physical $name
     }
   }
-  write_verilog -remove_cells $physical $out/pqd.v
+  write_verilog -remove_cells $physical $out/$block_design.v
 }

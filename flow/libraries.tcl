@@ -1,4 +1,5 @@
 source build/tech/tech.tcl
+source block/block.tcl
 set_thread_count 8
 
 # every corner, macros last

@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 read_db build/flow/stitch.odb
-read_sdc constraints/pqd_func.sdc
+read_sdc $block_sdc
 source build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 set_wire_rc -clock -layer M5
@@ -8,10 +8,10 @@ set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]]
 estimate_parasitics -placement
 
 # slew, load and fanout; repair leaves the nets of held ports alone, so the test controls are freed for it, which
-# gives scan_en its buffer tree
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# gives the scan enable its buffer tree
+unset_case_analysis [get_ports $block_test_controls]
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports $block_test_controls]
 
 # setup at the slow corner, aiming past zero for the wires still to come
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 read_db build/flow/groute.odb
 set ::clock_tree_built 1
-read_sdc constraints/pqd_func.sdc
+read_sdc $block_sdc
 set_propagated_clock [all_clocks]
 source build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
@@ -11,25 +11,9 @@ filler_placement $tech_fill_cells
 global_connect
 check_placement
 
-# the page buffers' M4 pins stand 24 nm from the ends of their M4 supply pins, and a via dropped from an M5 track
-# onto such a pin breaks the spacing to them (420 markers on the mirrored buffer); M5 is kept off the pin column, so
-# that the router enters these pins along M4
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set pin_column [expr {int(0.1 * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
-    set edge_x [$box xMax]
-    set from_x [expr {$edge_x - $pin_column}]
-  } else {
-    set from_x [$box xMin]
-    set edge_x [expr {$from_x + $pin_column}]
-  }
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] $from_x [$box yMin] $edge_x [$box yMax]
+# the block's own preparation, such as keep-outs at macro pins
+if {[file exists block/route.tcl]} {
+  source block/route.tcl
 }
 
 # detailed route on M2 to M7

@@ -4,20 +4,17 @@ read_db build/flow/pdn.odb
 # every flop becomes its scan twin of the same drive and Vt; chains are stitched by location after global placement
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [$block findNet scan_en]
+set scan_enable [$block findNet $block_scan_enable]
 if {$scan_enable eq "NULL"} {
-  error "scan: no net scan_en"
+  error "scan: no net $block_scan_enable"
 }
-# the reset synchronizers stay plain flops, out of the chains: scan_mode bypasses them in test, so their state
-# reaches nothing that a test observes, and shifting through them would pulse the functional reset
-set reset_sync {^u_\w*reset\w*sync\.}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
     continue
   }
-  if {[regexp $reset_sync [$inst getName]]} {
+  if {[regexp $block_scan_exclude [$inst getName]]} {
     continue
   }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -48,7 +45,7 @@ foreach inst [$block getInsts] {
 
 # no other plain flop may stay
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]] && ![regexp $reset_sync [$inst getName]]} {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![regexp $block_scan_exclude [$inst getName]]} {
     error "scan: [$inst getName] is still a plain flop"
   }
 }

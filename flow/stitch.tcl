@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 read_db build/flow/global_place.odb
 
-# scan chains by location: eight on core_clk cut along the strip, one on apb_clk
+# scan chains by location, as many on each clock as the block's plan gives
 set block [ord::get_db_block]
 
 # the clock port that reaches a flop, through clock gates and buffers
@@ -35,7 +35,7 @@ proc clock_port {iterm} {
   return ""
 }
 
-set flops {core_clk {} apb_clk {}}
+set flops [dict map {port count} $block_scan_chains { list }]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   dict lappend flops $port [list $x $y $inst]
 }
 
-# core flops in eight runs along the strip, each run walked in columns of 5 um, up and down in turn
+# each clock's flops in runs along the strip, each run walked in columns of 5 um, up and down in turn
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set column [expr {5 * $dbu}]
 proc walk {members column} {
@@ -61,17 +61,23 @@ proc walk {members column} {
   }
   return [lmap member [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $member 2 }]
 }
-set core [lsort -integer -index 0 [dict get $flops core_clk]]
-set length [expr {int(ceil([llength $core] / 8.0))}]
 set chains {}
-for {set chain 0} {$chain < 8} {incr chain} {
-  lappend chains [walk [lrange $core [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] $column]
-}
-lappend chains [walk [dict get $flops apb_clk] $column]
+dict for {port count} $block_scan_chains {
+  set members [dict get $flops $port]
 
-# a chain must not end on a synchronizer's first flop, which would then drive scan_out straight
+  # several chains of one clock are cut from its flops in order of x
+  if {$count > 1} {
+    set members [lsort -integer -index 0 $members]
+  }
+  set length [expr {int(ceil([llength $members] / double($count)))}]
+  for {set run 0} {$run < $count} {incr run} {
+    lappend chains [walk [lrange $members [expr {$run * $length}] [expr {($run + 1) * $length - 1}]] $column]
+  }
+}
+
+# a chain must not end on a synchronizer's first flop, which would then drive the scan output straight
 set chains [lmap chain $chains {
-  if {[string match *stage_first* [[lindex $chain end] getName]]} {
+  if {[string match $block_sync_first [[lindex $chain end] getName]]} {
     set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
   }
   set chain
@@ -90,7 +96,7 @@ proc output_net {block inst} {
 
 set index 0
 foreach chain $chains {
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous [[$block findBTerm "$block_scan_in\[$index\]"] getNet]
   foreach inst $chain {
     set pin [$inst findITerm SI]
     $pin disconnect
@@ -98,8 +104,8 @@ foreach chain $chains {
     set previous [output_net $block $inst]
   }
 
-  # scan_out leaves its constant, whose tie cell and buffers then drive nothing and go
-  set port [$block findBTerm "scan_out\[$index\]"]
+  # the scan output leaves its constant, whose tie cell and buffers then drive nothing and go
+  set port [$block findBTerm "$block_scan_out\[$index\]"]
   set old [$port getNet]
   $port disconnect
   $port connect $previous

@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 read_db $::env(LATENCY_DB)
 set ::clock_tree_built 1
-read_sdc constraints/pqd_func.sdc
+read_sdc $block_sdc
 set_propagated_clock [all_clocks]
 source build/tech/rc.tcl
 extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules

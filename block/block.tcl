@@ -1,0 +1,33 @@
+# design
+set block_design pqd
+
+# functional mode, in which the repairs close setup
+set block_mode func
+set block_sdc constraints/pqd_func.sdc
+
+# further modes, timed for hold beside it
+set block_hold_modes {shift constraints/pqd_shift.sdc}
+
+# the clock whose register tree the macros join
+set block_macro_clock core_clk
+
+# test controls, held by case analysis in the functional mode; the repairs free them, so that scan_en gets its
+# buffer tree
+set block_scan_enable scan_en
+set block_test_controls {scan_en scan_mode}
+
+# scan chains: the count on each clock port, cut along the strip, on ports scan_in[n] and scan_out[n] in this order
+set block_scan_chains {core_clk 8 apb_clk 1}
+set block_scan_in scan_in
+set block_scan_out scan_out
+
+# the reset synchronizers stay plain flops, out of the chains: scan_mode bypasses them in test, so their state
+# reaches nothing that a test observes, and shifting through them would pulse the functional reset
+set block_scan_exclude {^u_\w*reset\w*sync\.}
+
+# a chain must not end on a synchronizer's first flop, which would then drive scan_out straight
+set block_sync_first *stage_first*
+
+# macros that the kit ships without a layout; they stay empty cells in the GDS, which sign-off reads as black boxes
+# by their LEF
+set block_black_boxes {fakeram_256x64 fakeregfile_128x64}
