@@ -71,6 +71,7 @@ $(SYNTH_DIR)/lanes%/$(DESIGN).v: $(STAMPS)/lanes%.sha
 
 # layout stages, each from the database of the one before
 libraries := flow/libraries.tcl $(TECH)/tech.tcl block/block.tcl flow/endpoint_slacks.tcl
+margins := flow/stage_margin.tcl flow/tables/stage_margins.tsv
 floorplan_inputs := flow/floorplan.tcl block/floorplan.tcl $(libraries) $(TECH)/tracks.tcl $(SYNTH_DIR)/$(DESIGN).v \
                     $(SDC)
 macros_inputs := flow/macros.tcl block/macros.tcl $(libraries) $(FLOW_DIR)/floorplan.odb
@@ -81,7 +82,7 @@ scan_inputs := flow/scan.tcl $(libraries) $(FLOW_DIR)/pdn.odb
 global_place_inputs := flow/global_place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
                        $(FLOW_DIR)/scan.odb $(SDC)
 stitch_inputs := flow/stitch.tcl $(libraries) $(FLOW_DIR)/global_place.odb
-place_inputs := flow/place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+place_inputs := flow/place.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
                 $(FLOW_DIR)/stitch.odb $(SDC)
 
 $(FLOW_STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha

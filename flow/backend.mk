@@ -1,8 +1,8 @@
 # clock tree, routing, ECO and GDS, each stage from the database of the one before
 
-cts_inputs := flow/cts.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use \
-              $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb $(MODE_SDCS)
-groute_inputs := flow/groute.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+cts_inputs := flow/cts.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+              $(TECH)/cells/hold.dont_use $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb $(MODE_SDCS)
+groute_inputs := flow/groute.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
                  $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb $(MODE_SDCS)
 route_inputs := flow/route.tcl $(wildcard block/route.tcl) $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/groute.odb $(SDC)
 eco_inputs := flow/eco.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use \

@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/stage_margin.tcl
 read_db build/flow/place.odb
 set_mode $block_mode
 read_sdc $block_sdc
@@ -131,7 +132,7 @@ detailed_placement
 # repair is told to close the other ends too rather than stop at those
 estimate_parasitics -placement
 set_opt_config -close_reachable 1
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [stage_margin clock_tree]
 
 # the further modes for hold, in which the scan ports and chains are timed
 dict for {mode sdc} $block_hold_modes {

@@ -22,7 +22,10 @@ if {$setup_slack < 0 || [limit_misses] > 0} {
   remove_fillers
   set edited 1
   set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
-  repair_routed_timing -setup_margin 2 -skip_hold -all_gains -extract_args [list -ext_model_file $rules] \
+
+  # the wires are final, so the stage margins' allowance for wires to come does not apply here
+  set eco_setup_margin 2
+  repair_routed_timing -setup_margin $eco_setup_margin -skip_hold -all_gains -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer]
   puts [format "eco: functional setup %.1f ps after repair" [worst_slack -max]]
 }

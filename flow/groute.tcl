@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/stage_margin.tcl
 read_db build/flow/cts.odb
 set ::clock_tree_built 1
 set_mode $block_mode
@@ -25,7 +26,7 @@ unset_case_analysis [get_ports $block_test_controls]
 repair_design
 set_case_analysis 0 [get_ports $block_test_controls]
 set_opt_config -close_reachable 1
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin [stage_margin global_route]
 
 # hold in every mode, with the scan enable also freed in the functional one
 dict for {mode sdc} $block_hold_modes {

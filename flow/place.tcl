@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/stage_margin.tcl
 read_db build/flow/stitch.odb
 read_sdc $block_sdc
 source build/tech/rc.tcl
@@ -15,7 +16,7 @@ set_case_analysis 0 [get_ports $block_test_controls]
 
 # setup at the slow corner, aiming past zero for the wires still to come
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [stage_margin placement]
 
 # legal rows
 detailed_placement
