@@ -11,6 +11,9 @@ set block_hold_modes {shift constraints/pqd_shift.sdc}
 # the clock whose register tree the macros join
 set block_macro_clock core_clk
 
+# raw resets, the only inputs that may reach an output in the functional mode, through the port gates
+set block_reset_ports {core_rst_n apb_rst_n}
+
 # test controls, held by case analysis in the functional mode; the repairs free them, so that scan_en gets its
 # buffer tree
 set block_scan_enable scan_en

@@ -56,6 +56,33 @@ foreach line [split $setup_report "\n"] {
 }
 puts "ci: $excepted scan inputs fed from $block_scan_in are excepted"
 
+# in the functional mode no input may reach an output through logic alone, save the raw resets through the port
+# gates; unconstrained paths count too, so that a false path hides none
+if {$mode eq $block_mode} {
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set reset_paths 0
+  set inputs 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    incr inputs
+    set paths [find_timing_paths -from $port -to [all_outputs] -unconstrained -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+      set output [get_full_name [get_property $path endpoint]]
+      if {$name in $block_reset_ports} {
+        incr reset_paths
+      } else {
+        puts "ci: FAIL $sdc: input $name reaches output $output through logic"
+        incr failures
+      }
+    }
+  }
+  puts "ci: $inputs inputs traced to the outputs, $reset_paths reset paths to the port gates allowed"
+}
+
 # macros: placed, fixed, inside the core, on the grid, apart, in R0 or MY
 set block [ord::get_db_block]
 set core [$block getCoreArea]
