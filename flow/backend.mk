@@ -72,16 +72,23 @@ signoff: signoff-run backend-checks backend-checks-test check-floorplan check-fl
 .PHONY: cts groute route eco gds final check-clocks check-cells backend-checks backend-checks-test routed-picture \
         signoff-run signoff
 
-# hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist, and the constraints of both modes
+# hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist, and the constraints of every mode, which
+# stand alone; the timing views are written from the functional mode's
 HANDOFF := build/handoff
-handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
-	mkdir -p $(HANDOFF)
+handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF)/views
+	for mode in $(MODES); do
+	  HANDOFF_MODE=$$mode $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }
+	  if grep -n "^\s*source\b" $(HANDOFF)/$(DESIGN)_$$mode.sdc; then
+	    echo "$(HANDOFF)/$(DESIGN)_$$mode.sdc sources a file"; exit 1
+	  fi
+	done
 	for corner in SS TT FF; do
 	  HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }
 	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(MODE_SDCS) $(HANDOFF)/
 	ls $(HANDOFF)
 
 .PHONY: handoff check-scan-routed

@@ -9,25 +9,25 @@ foreach lib [concat $tech_libs($corner) $tech_macro_libs] {
   read_liberty $lib
 }
 read_db build/flow/final.odb
+source build/tech/rc.tcl
+extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
 
-# the views' constraints leave out the input drivers, which write_timing_model would count into every arc
-set constraints [open $block_sdc]
+# the views' constraints are the hand-off's without the input drivers, which write_timing_model would count into
+# every arc
+set constraints [open $out/${block_design}_$block_mode.sdc]
 set text [read $constraints]
 close $constraints
-set views_sdc [open $out/${block_design}_${block_mode}_views.sdc w]
+set views_sdc [open $out/views/${block_design}_$block_mode.sdc w]
 foreach line [split $text "\n"] {
   if {![string match "set_driving_cell*" $line]} {
     puts $views_sdc $line
   }
 }
 close $views_sdc
-set ::clock_tree_built 1
-read_sdc $out/${block_design}_${block_mode}_views.sdc
+read_sdc $out/views/${block_design}_$block_mode.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics and timing view of this corner
-source build/tech/rc.tcl
-extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
 write_spef $out/${block_design}_$corner.spef
 write_timing_model -library_name ${block_design}_$corner $out/${block_design}_$corner.lib
 
