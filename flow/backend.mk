@@ -66,7 +66,8 @@ signoff-run: $(FLOW_DIR)/final.gds
 check-scan-routed: handoff
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(DESIGN).v
 
-signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed
+signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed \
+         check-liberty-arcs check-liberty-arcs-test
 	tail -1 $(SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
 .PHONY: cts groute route eco gds final check-clocks check-cells backend-checks backend-checks-test routed-picture \
@@ -91,4 +92,20 @@ handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl
 	cp $(FLOW_DIR)/final.gds $(HANDOFF)/$(DESIGN).gds
 	ls $(HANDOFF)
 
-.PHONY: handoff check-scan-routed
+# no combinational arc from an input to an output in the slow view, save from the raw resets
+check-liberty-arcs: handoff
+	python3 scripts/check_liberty_arcs.py $(HANDOFF)/$(DESIGN)_SS.lib $(call block_setting,$$block_reset_ports)
+
+# the check must fail on a view with such an arc, and pass the reset's arc
+check-liberty-arcs-test:
+	mkdir -p $(HANDOFF)
+	if python3 scripts/check_liberty_arcs.py tests/cases/handoff/through_arc.lib reset_n > $(HANDOFF)/arcs_test.log; then
+	  cat $(HANDOFF)/arcs_test.log; echo "check_liberty_arcs passed a view with an arc from an input"; exit 1
+	fi
+	cat $(HANDOFF)/arcs_test.log
+	grep -q "^FAIL tuser\[1\] -> tready: combinational arc" $(HANDOFF)/arcs_test.log \
+	  || { echo "check_liberty_arcs missed the arc from tuser[1]"; exit 1; }
+	if grep -q "reset_n ->" $(HANDOFF)/arcs_test.log; then echo "check_liberty_arcs failed the reset's arc"; exit 1; fi
+	echo "check_liberty_arcs fails the view with an arc from an input as it should"
+
+.PHONY: handoff check-scan-routed check-liberty-arcs check-liberty-arcs-test
