@@ -108,4 +108,20 @@ check-liberty-arcs-test:
 	if grep -q "reset_n ->" $(HANDOFF)/arcs_test.log; then echo "check_liberty_arcs failed the reset's arc"; exit 1; fi
 	echo "check_liberty_arcs fails the view with an arc from an input as it should"
 
-.PHONY: handoff check-scan-routed check-liberty-arcs check-liberty-arcs-test
+# the views read afresh as chip integration reads them: the block as one cell of a top by its abstract and Liberty,
+# and flat by its netlist, the kit's Liberty, its SPEF and the hand-off constraints, at each corner
+HANDOFF_READ := $(HANDOFF)/read
+handoff-read: handoff
+	mkdir -p $(HANDOFF_READ)
+	for corner in SS TT FF; do
+	  READ_CORNER=$$corner openroad -no_init -exit scripts/handoff_cell.tcl > $(HANDOFF_READ)/cell_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_READ)/cell_$$corner.log; exit 1; }
+	  grep "^read:" $(HANDOFF_READ)/cell_$$corner.log
+	  for mode in $(MODES); do
+	    READ_CORNER=$$corner READ_MODE=$$mode sta -no_splash -exit scripts/handoff_flat.tcl \
+	      > $(HANDOFF_READ)/flat_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_READ)/flat_$${mode}_$$corner.log; exit 1; }
+	    grep "^read:" $(HANDOFF_READ)/flat_$${mode}_$$corner.log
+	  done
+	done
+
+.PHONY: handoff handoff-read check-scan-routed check-liberty-arcs check-liberty-arcs-test
