@@ -11,11 +11,93 @@ north edge. Nothing is pinned on the south edge.
 Views
 =====
 
-``make handoff`` builds the views from a clean checkout into ``build/handoff``:
-the GDS, the LEF abstract, Liberty timing views for SS, TT and FF, the routed
-netlist, SPEF for each corner, and the SDC of each mode. The SRAM macros have
-only typical timing views, so every timing view that passes through them is an
-estimate.
+``make handoff`` builds the views from a clean checkout into
+``build/handoff``, from the routed and signed-off layout. None of them is
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+     - corners and modes
+   * - layout
+     - ``pqd.gds``
+     - the routed DEF streamed with the kit's cell layouts
+     - one
+   * - abstract
+     - ``pqd.lef``
+     - ``write_abstract_lef`` on the routed database
+     - one
+   * - timing
+     - ``pqd_SS.lib``, ``pqd_TT.lib``, ``pqd_FF.lib``
+     - ``write_timing_model`` on extracted wires, one corner to a session
+     - each corner, func
+   * - netlist
+     - ``pqd.v``
+     - the routed netlist without fill, decap and tap cells
+     - one
+   * - parasitics
+     - ``pqd_SS.spef``, ``pqd_TT.spef``, ``pqd_FF.spef``
+     - extraction with the kit's rules
+     - each corner
+   * - constraints
+     - ``pqd_func.sdc``, ``pqd_shift.sdc``
+     - the project's constraints with the budgets' reference registers
+       written in
+     - each mode
+
+Each timing view is written in a session that holds that corner's libraries
+alone, because with several corners loaded every view takes the slow corner's
+clock-to-output. The views are written from the functional constraints without
+``set_driving_cell``, since the timing model would otherwise count the driver
+of the clock ports into every arc. The timing model also leaves out the path
+exceptions that have ``-to`` or ``-through``, so where such an exception
+relaxes a port's path in the block (the bound on ``apb_psel`` and
+``apb_penable`` into the core synchronizers, for one), the view may be tighter
+than the block. The kit has one set of extraction rules for every corner, so
+the three SPEF files agree to within rounding.
+
+The project's own constraints measure each budget from the mean clock
+arrival at the block's registers through the sign-off command's helper. The
+hand-off constraints are the same text with the helper's result written in:
+the register nearest the mean at all three corners is named as the reference
+pin of each budget, so the files read in any OpenSTA session that has the
+netlist, and contain no ``source``.
+
+Both macros have one typical-only Liberty view, which every corner uses with
+the 10% derate of the constraints. Every arc of the SS and FF views that
+passes through a macro (its clock-to-output, setup and hold), and every
+internal path that starts or ends at one, is therefore an estimate. The GDS
+holds the macros as empty cells, because the kit ships no layout for them,
+and the macros' own layouts must be merged in at chip level.
+
+``make handoff-read`` reads the views into fresh sessions as chip integration
+would. At each corner the block is linked as one cell of a top by its
+abstract and its Liberty view, the abstract's pins are compared with the
+view's, and the view's arcs are counted and timed with every port at the
+clock edge. The routed netlist is also timed flat, in each mode, with the
+kit's libraries, the SPEF and the hand-off constraints. In the shift mode a
+plain OpenSTA session leaves the registers behind the clock gates untimed,
+because a clock gate whose test enable is held at 1 passes no clock edge in
+that timer. Sign-off times them.
+
+``make check-liberty-arcs`` fails on any combinational arc of the SS view from
+an input to an output, other than from ``core_rst_n`` and ``apb_rst_n``
+through the port gates.
+
+The hand-off also contains the design and the means to rebuild it:
+
+* the RTL, listed in ``design.json``;
+* the flow scripts in ``flow/`` and the block's settings and design scripts
+  in ``block/``;
+* the technology set-up, which is derived from the installed ASAP7 kit, and
+  the cell lists in ``flow/cells/``;
+* the RC and stage margin tables, ``flow/tables/layer_rc.tsv`` and
+  ``flow/tables/stage_margins.tsv``;
+* the signed-off GDS, which ``make signoff`` builds as
+  ``build/flow/final.gds``.
 
 Boundary
 ========
