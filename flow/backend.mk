@@ -1,12 +1,12 @@
 # clock tree, routing, ECO and GDS, each stage from the database of the one before
 
-cts_inputs := flow/cts.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use \
-              $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb constraints/pqd_func.sdc
-groute_inputs := flow/groute.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
-                 $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb constraints/pqd_func.sdc
-route_inputs := flow/route.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/groute.odb constraints/pqd_func.sdc
+cts_inputs := flow/cts.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+              $(TECH)/cells/hold.dont_use $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb $(MODE_SDCS)
+groute_inputs := flow/groute.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+                 $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb $(MODE_SDCS)
+route_inputs := flow/route.tcl $(wildcard block/route.tcl) $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/groute.odb $(SDC)
 eco_inputs := flow/eco.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use \
-              $(FLOW_DIR)/route.odb constraints/pqd_func.sdc
+              $(FLOW_DIR)/route.odb $(MODE_SDCS)
 
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
@@ -18,15 +18,16 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb
 	test -s $@
 
 # the routed layout with the kit's cell layouts
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(TECH)/tech.tcl
-	python3 flow/gds.py $< $@ > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(TECH)/tech.tcl block/block.tcl
+	python3 flow/gds.py $< $@ $(call block_setting,$$block_black_boxes) > $(FLOW_DIR)/gds.log 2>&1 \
+	  || { cat $(FLOW_DIR)/gds.log; exit 1; }
 	tail -1 $(FLOW_DIR)/gds.log
 gds: $(FLOW_DIR)/final.gds
 final: gds
 
 # the project's own checks of the routed layout
 BACKEND_CHECKS := $(FLOW_DIR)/checks
-$(BACKEND_CHECKS)/clock_latency.tsv: $(FLOW_DIR)/final.def scripts/clock_latency.tcl constraints/pqd_func.sdc
+$(BACKEND_CHECKS)/clock_latency.tsv: $(FLOW_DIR)/final.def scripts/clock_latency.tcl $(SDC)
 	mkdir -p $(BACKEND_CHECKS)
 	LATENCY_DB=$(FLOW_DIR)/final.odb LATENCY_TSV=$@ $(PNR_RUN) scripts/clock_latency.tcl > $(BACKEND_CHECKS)/clock_latency.log 2>&1 \
 	  || { tail -20 $(BACKEND_CHECKS)/clock_latency.log; exit 1; }
@@ -60,27 +61,67 @@ routed-picture: $(FLOW_DIR)/final.def
 # judged last, so that the checks run even where it fails, and what it leaves open stands in signoff/pending
 SIGNOFF_OUT := build/signoff_full
 signoff-run: $(FLOW_DIR)/final.gds
-	signoff run signoff/pqd.toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || true
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || true
 	grep -E "^ *fail|^SIGNOFF" $(SIGNOFF_OUT).log || true
 check-scan-routed: handoff
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/pqd.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(DESIGN).v
 
-signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed
+signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed \
+         check-liberty-arcs check-liberty-arcs-test
 	tail -1 $(SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
 .PHONY: cts groute route eco gds final check-clocks check-cells backend-checks backend-checks-test routed-picture \
         signoff-run signoff
 
-# hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist, and the constraints of both modes
+# hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist, and the constraints of every mode, which
+# stand alone; the timing views are written from the functional mode's
 HANDOFF := build/handoff
-handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
-	mkdir -p $(HANDOFF)
+handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF)/views
+	for mode in $(MODES); do
+	  HANDOFF_MODE=$$mode $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }
+	  if grep -n "^\s*source\b" $(HANDOFF)/$(DESIGN)_$$mode.sdc; then
+	    echo "$(HANDOFF)/$(DESIGN)_$$mode.sdc sources a file"; exit 1
+	  fi
+	done
 	for corner in SS TT FF; do
 	  HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }
 	done
-	cp $(FLOW_DIR)/final.gds $(HANDOFF)/pqd.gds
-	cp constraints/pqd_func.sdc constraints/pqd_shift.sdc $(HANDOFF)/
+	cp $(FLOW_DIR)/final.gds $(HANDOFF)/$(DESIGN).gds
 	ls $(HANDOFF)
 
-.PHONY: handoff check-scan-routed
+# no combinational arc from an input to an output in the slow view, save from the raw resets
+check-liberty-arcs: handoff
+	python3 scripts/check_liberty_arcs.py $(HANDOFF)/$(DESIGN)_SS.lib $(call block_setting,$$block_reset_ports)
+
+# the check must fail on a view with such an arc, and pass the reset's arc
+check-liberty-arcs-test:
+	mkdir -p $(HANDOFF)
+	if python3 scripts/check_liberty_arcs.py tests/cases/handoff/through_arc.lib reset_n > $(HANDOFF)/arcs_test.log; then
+	  cat $(HANDOFF)/arcs_test.log; echo "check_liberty_arcs passed a view with an arc from an input"; exit 1
+	fi
+	cat $(HANDOFF)/arcs_test.log
+	grep -q "^FAIL tuser\[1\] -> tready: combinational arc" $(HANDOFF)/arcs_test.log \
+	  || { echo "check_liberty_arcs missed the arc from tuser[1]"; exit 1; }
+	if grep -q "reset_n ->" $(HANDOFF)/arcs_test.log; then echo "check_liberty_arcs failed the reset's arc"; exit 1; fi
+	echo "check_liberty_arcs fails the view with an arc from an input as it should"
+
+# the views read afresh as chip integration reads them: the block as one cell of a top by its abstract and Liberty,
+# and flat by its netlist, the kit's Liberty, its SPEF and the hand-off constraints, at each corner
+HANDOFF_READ := $(HANDOFF)/read
+handoff-read: handoff
+	mkdir -p $(HANDOFF_READ)
+	for corner in SS TT FF; do
+	  READ_CORNER=$$corner openroad -no_init -exit scripts/handoff_cell.tcl > $(HANDOFF_READ)/cell_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_READ)/cell_$$corner.log; exit 1; }
+	  grep "^read:" $(HANDOFF_READ)/cell_$$corner.log
+	  for mode in $(MODES); do
+	    READ_CORNER=$$corner READ_MODE=$$mode sta -no_splash -exit scripts/handoff_flat.tcl \
+	      > $(HANDOFF_READ)/flat_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_READ)/flat_$${mode}_$$corner.log; exit 1; }
+	    grep "^read:" $(HANDOFF_READ)/flat_$${mode}_$$corner.log
+	  done
+	done
+
+.PHONY: handoff handoff-read check-scan-routed check-liberty-arcs check-liberty-arcs-test

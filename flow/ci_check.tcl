@@ -18,7 +18,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     return [::ci_QUERY {*}$args]
   }]
 }
-set sdc $::env(CHECK_SDC)
+set mode $::env(CHECK_MODE)
+set sdc [expr {$mode eq $block_mode ? $block_sdc : [dict get $block_hold_modes $mode]}]
 read_sdc $sdc
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query {}
@@ -30,7 +31,7 @@ foreach miss $unmatched {
   incr failures
 }
 
-# unconstrained endpoints; a scan input fed only from a scan_in port counts as excepted, since the SDC declares
+# unconstrained endpoints; a scan input fed only from a scan input port counts as excepted, since the SDC declares
 # those ports false in the functional mode
 source build/tech/rc.tcl
 estimate_parasitics -placement
@@ -41,7 +42,7 @@ set excepted 0
 foreach line [split $setup_report "\n"] {
   if {[regexp {^\s+(\S+/SI)$} $line -> endpoint]} {
     set starts [lmap start [get_fanin -to [get_pins $endpoint] -startpoints_only -flat] { get_full_name $start }]
-    if {[llength $starts] && [lsearch -not -glob $starts scan_in*] < 0} {
+    if {[llength $starts] && [lsearch -not -glob $starts ${block_scan_in}*] < 0} {
       incr excepted
       continue
     }
@@ -53,7 +54,34 @@ foreach line [split $setup_report "\n"] {
     incr failures
   }
 }
-puts "ci: $excepted scan inputs fed from scan_in are excepted"
+puts "ci: $excepted scan inputs fed from $block_scan_in are excepted"
+
+# in the functional mode no input may reach an output through logic alone, save the raw resets through the port
+# gates; unconstrained paths count too, so that a false path hides none
+if {$mode eq $block_mode} {
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set reset_paths 0
+  set inputs 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    incr inputs
+    set paths [find_timing_paths -from $port -to [all_outputs] -unconstrained -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+      set output [get_full_name [get_property $path endpoint]]
+      if {$name in $block_reset_ports} {
+        incr reset_paths
+      } else {
+        puts "ci: FAIL $sdc: input $name reaches output $output through logic"
+        incr failures
+      }
+    }
+  }
+  puts "ci: $inputs inputs traced to the outputs, $reset_paths reset paths to the port gates allowed"
+}
 
 # macros: placed, fixed, inside the core, on the grid, apart, in R0 or MY
 set block [ord::get_db_block]

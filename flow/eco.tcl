@@ -1,8 +1,8 @@
 source flow/libraries.tcl
 read_db build/flow/route.odb
 set ::clock_tree_built 1
-set_mode func
-read_sdc constraints/pqd_func.sdc
+set_mode $block_mode
+read_sdc $block_sdc
 set_propagated_clock [all_clocks]
 source build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
@@ -22,19 +22,24 @@ if {$setup_slack < 0 || [limit_misses] > 0} {
   remove_fillers
   set edited 1
   set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
-  repair_routed_timing -setup_margin 2 -skip_hold -all_gains -extract_args [list -ext_model_file $rules] \
+
+  # the wires are final, so the stage margins' allowance for wires to come does not apply here
+  set eco_setup_margin 2
+  repair_routed_timing -setup_margin $eco_setup_margin -skip_hold -all_gains -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer]
   puts [format "eco: functional setup %.1f ps after repair" [worst_slack -max]]
 }
 
-# hold in both modes
-read_sdc -mode shift constraints/pqd_shift.sdc
-foreach corner {SS FF} {
-  define_scene shift_$corner -mode shift -liberty [concat $tech_libs($corner) $tech_macro_libs]
+# hold in every mode
+dict for {mode sdc} $block_hold_modes {
+  read_sdc -mode $mode $sdc
+  foreach corner {SS FF} {
+    define_scene ${mode}_$corner -mode $mode -liberty [concat $tech_libs($corner) $tech_macro_libs]
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
 }
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
+set_mode $block_mode
 set hold_slack [worst_slack -min]
 puts [format "eco: hold %.1f ps in both modes" $hold_slack]
 if {$hold_slack < 0} {
