@@ -1,10 +1,12 @@
-# synthesis of pqd: gatesyn tools/synth.tcl OUT_DIR LANES RTL_FILES..
+# synthesis: gatesyn tools/synth.tcl OUT_DIR LANES RTL_FILES..
 set out [lindex $argv 0]
 set lanes [lindex $argv 1]
 set sources [lrange $argv 2 end]
 file mkdir $out
 
 source build/tech/tech.tcl
+source block/block.tcl
+source flow/stage_margin.tcl
 set_thread_count 8
 
 # registers stay as written, under their own polarity, so that sign-off's rtl check and eqcheck pair them by name
@@ -20,15 +22,24 @@ read_lef -tech $tech_lef
 read_lef -library [concat $tech_cell_lefs $tech_macro_lefs]
 set_tie_cells -high $tech_tie_high -low $tech_tie_low
 
-read_rtl -top pqd -parameter LANES=$lanes {*}$sources
-read_sdc -read_dir /opt/signoff constraints/pqd_func.sdc
+read_rtl -top $block_design -parameter LANES=$lanes {*}$sources
+read_sdc -read_dir /opt/signoff $block_sdc
+
+# the synthesis margin of the stage table is taken off the period of the clock that the macros share
+set margin [stage_margin synthesis]
+if {$margin > 0} {
+  set period [get_property [get_clocks $block_macro_clock] period]
+  set_layout_estimate -figures [list aim [expr {1.0 - $margin / $period}]]
+}
+puts "synthesis: setup margin $margin ps"
 
 # medium effort gave the clock up as out of reach (313 ps short by its estimate); high effort comes within 38 ps
 synthesize -effort high -stages $out/stages
-write_netlist $out/pqd.v
+write_netlist $out/$block_design.v
 report_design_area
 report_cell_usage -flat > $out/cells.rpt
 report_checks -path_count 20 -format end > $out/timing.rpt
 report_checks -path_count 3 >> $out/timing.rpt
+report_checks -path_count 1000000 -format end > $out/endpoints.rpt
 report_wns
 report_tns

@@ -8,6 +8,9 @@ SIM := poppy
 # synthesis: script, output folder, LANES, then the sources
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
+# synthesis's own slack of every endpoint, in the table form of the layout stages
+SYNTH_ENDPOINTS = python3 tools/synth_endpoints.py
+
 # a layout stage: one Tcl script, run from the repository's root
 PNR_RUN = $(PNR) -exit
 
