@@ -50,12 +50,14 @@ TECH_PARTS := $(TECH)/tracks.tcl $(TECH)/rc.tcl $(addprefix $(TECH)/cells/,synth
 $(TECH_PARTS): $(TECH)/tech.tcl ;
 
 # synthesis at LANES = 4, the planned size
-synth_inputs := tools/synth.tcl $(RTL) $(SDC) $(TECH)/tech.tcl
+synth_inputs := tools/synth.tcl tools/synth_endpoints.py $(RTL) $(SDC) $(TECH)/tech.tcl block/block.tcl \
+                flow/stage_margin.tcl flow/tables/stage_margins.tsv
 synth_settings := LANES=$(LANES)
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-040|^area" $(SYNTH_DIR)/synth.log
+	$(SYNTH_ENDPOINTS) $(SYNTH_DIR)/endpoints.rpt $(SYNTH_DIR)/endpoints.tsv
+	grep -E "FLOW-040|^area|^synthesis:" $(SYNTH_DIR)/synth.log
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # instance counts at both lane settings, for the choice of LANES
