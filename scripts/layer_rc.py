@@ -2,7 +2,7 @@
 """Layer RC of the global-route estimate against OpenRCX on the routed block.
 
 Usage:
-  layer_rc.py fit RCX_DIR ROUTE_DIR KIT_RC.tcl TABLE.tsv SOURCE
+  layer_rc.py fit KIT_RC.tcl TABLE.tsv SOURCE RCX_DIR ROUTE_DIR [RCX_DIR ROUTE_DIR ..]
   layer_rc.py compare RCX_DIR ROUTE_DIR RC.tcl REPORT
 """
 
@@ -152,13 +152,25 @@ def extracted(layers, net, layer):
     return layers[net].get(layer, (0.0, 0, 0.0, 0.0))
 
 
-def fit(rcx_dir, route_dir, kit_path, table_path, source):
-    layers, kinds, macros = read_rcx(rcx_dir)
-    lengths, via_counts = read_groute(route_dir)
+def fit(kit_path, table_path, source, *runs):
+    # the nets of several routed builds are pooled, each under the number of its build
+    if not runs or len(runs) % 2:
+        raise Unreadable("the fit takes pairs of extraction and global-route folders")
+    layers, kinds, macros = {}, {}, {}
+    lengths = {metal: {} for metal in METALS}
+    for number in range(len(runs) // 2):
+        run_layers, run_kinds, run_macros = read_rcx(runs[2 * number])
+        run_lengths, run_vias = read_groute(runs[2 * number + 1])
+        for net in run_layers:
+            if net not in run_lengths["M2"]:
+                raise Unreadable(f"{net} of {runs[2 * number]} has no global route")
+            key = f"{number}:{net}"
+            layers[key] = run_layers[net]
+            kinds[key] = run_kinds[net]
+            macros[key] = run_macros[net]
+            for metal in METALS:
+                lengths[metal][key] = run_lengths[metal].get(net, 0.0)
     kit = read_rc_tcl(kit_path)
-    for net in layers:
-        if net not in lengths["M2"]:
-            raise Unreadable(f"{net} has no global route")
 
     # routed signal and clock nets, without those on macro pins, whose pin shapes are far from a routed wire
     nets = sorted(net for net in layers if not macros[net])
@@ -367,7 +379,7 @@ def compare(rcx_dir, route_dir, rc_path, report_path):
 
 def main():
     try:
-        if len(sys.argv) == 7 and sys.argv[1] == "fit":
+        if len(sys.argv) >= 7 and sys.argv[1] == "fit":
             fit(*sys.argv[2:])
             return 0
         if len(sys.argv) == 6 and sys.argv[1] == "compare":

@@ -5,7 +5,7 @@ RC_TCL ?= $(TECH)/rc.tcl
 RCX_RUN = openroad -exit -no_init
 rc_platform = $(shell sed -n 's/^set tech_platform //p' $(TECH)/tech.tcl)
 
-.PHONY: layer-rc check-rc-correlation check-rc-correlation-test
+.PHONY: layer-rc layer-rc-save check-rc-correlation check-rc-correlation-test
 
 # OpenRCX with the kit's rules, by layer, and its SPEF; OpenROAD reads the DEF, since the router's database is
 # closed to it
@@ -14,13 +14,27 @@ $(RC_DIR)/rcx_layers.tsv: $(FLOW_DIR)/final.def scripts/rcx_layers.tcl $(TECH)/t
 	RC_DEF=$< RC_DIR=$(@D) $(RCX_RUN) scripts/rcx_layers.tcl > $(@D)/rcx.log 2>&1 || { tail -20 $(@D)/rcx.log; exit 1; }
 $(RC_DIR)/rcx.spef $(RC_DIR)/rcx_unwired.txt: $(RC_DIR)/rcx_layers.tsv ;
 
-# the fit routes with the platform's values, so that the table does not depend on itself
-layer-rc: $(RC_DIR)/rcx_layers.tsv scripts/fit_layer_rc.tcl scripts/layer_rc.py
-	mkdir -p $(RC_DIR)/fit
-	RC_DB=$(FLOW_DIR)/final.odb RC_TCL=$(rc_platform)/setRC.tcl RC_DIR=$(RC_DIR)/fit $(PNR_RUN) scripts/fit_layer_rc.tcl \
-	  > $(RC_DIR)/fit/fit.log 2>&1 || { tail -20 $(RC_DIR)/fit/fit.log; exit 1; }
-	python3 scripts/layer_rc.py fit $(RC_DIR) $(RC_DIR)/fit $(rc_platform)/setRC.tcl flow/tables/layer_rc.tsv \
-	  "$(FLOW_DIR)/final.odb and final.def (OpenRCX, rcx_patterns.rules)"
+# each routed build that the fit pools keeps its extraction and its global routes under build/rc_runs/NAME
+RC_RUNS_DIR := build/rc_runs
+LAYER_RC_RUNS ?= $(notdir $(wildcard $(RC_RUNS_DIR)/*))
+
+# the current build's extraction and global routes, saved for the fit as RUN; the fit routes with the platform's
+# values, so that the table does not depend on itself
+layer-rc-save: $(RC_DIR)/rcx_layers.tsv scripts/fit_layer_rc.tcl
+	test -n "$(RUN)" || { echo "name the build: make layer-rc-save RUN=name"; exit 1; }
+	rm -rf $(RC_RUNS_DIR)/$(RUN)
+	mkdir -p $(RC_RUNS_DIR)/$(RUN)/fit
+	cp $(RC_DIR)/rcx_layers.tsv $(RC_RUNS_DIR)/$(RUN)/
+	RC_DB=$(FLOW_DIR)/final.odb RC_TCL=$(rc_platform)/setRC.tcl RC_DIR=$(RC_RUNS_DIR)/$(RUN)/fit $(PNR_RUN) \
+	  scripts/fit_layer_rc.tcl > $(RC_RUNS_DIR)/$(RUN)/fit/fit.log 2>&1 || { tail -20 $(RC_RUNS_DIR)/$(RUN)/fit/fit.log; exit 1; }
+	git log -1 --format=%h > $(RC_RUNS_DIR)/$(RUN)/commit
+
+# the table from the saved builds together
+layer-rc: scripts/layer_rc.py
+	test -n "$(LAYER_RC_RUNS)" || { echo "no saved build in $(RC_RUNS_DIR): make layer-rc-save RUN=name first"; exit 1; }
+	python3 scripts/layer_rc.py fit $(rc_platform)/setRC.tcl flow/tables/layer_rc.tsv \
+	  "the final databases of builds $(LAYER_RC_RUNS) (OpenRCX, rcx_patterns.rules)" \
+	  $(foreach run,$(LAYER_RC_RUNS),$(RC_RUNS_DIR)/$(run) $(RC_RUNS_DIR)/$(run)/fit)
 
 # per-layer wire capacitance within 5% and the 500 worst setup slacks within 25 ps of extraction
 define rc_correlation
