@@ -19,7 +19,7 @@ FINAL = "final_endpoints.tsv"
 TARGET_STAGE = "clock_tree"
 
 # drift is taken over endpoints that end within this slack of failing at sign-off, because endpoints further out
-# are never repaired and their drift says little about a path that is critical
+# are seldom repaired and their drift says little about a path that is critical
 WINDOW_PS = 100.0
 
 COLUMNS = ["stage", "margin_ps", "runs", "endpoints", "unmatched", "drift_p50_ps", "drift_p99_ps", "drift_p99.9_ps",
