@@ -4,7 +4,7 @@
 # endpoint slacks that build/flow/reports held after that build; override both on the command line to refit, e.g.
 # make stage-margins MARGIN_RUNS="b0 b1 b2"
 MARGIN_ARCHIVE ?= /var/cache/pqd_drift
-MARGIN_RUNS ?= b0 b1
+MARGIN_RUNS ?= b0 b1 b2
 MARGIN_TABLE := flow/tables/stage_margins.tsv
 MARGIN_CHECK_DIR := build/checks/margins
 
