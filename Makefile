@@ -97,6 +97,7 @@ place: $(FLOW_DIR)/place.odb
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/rc.mk
+include scripts/margins.mk
 
 # continuous integration: through global placement and the scan chains, then the flow's own checks of that
 # database

@@ -43,8 +43,11 @@ define rc_correlation
 	  scripts/check_rc_correlation.tcl > $(RC_DIR)/$(1)/check.log 2>&1 || { tail -20 $(RC_DIR)/$(1)/check.log; exit 1; }
 endef
 
-check-rc-correlation: $(RC_DIR)/rcx_layers.tsv $(RC_TCL) scripts/check_rc_correlation.tcl scripts/fit_layer_rc.tcl
+$(RC_DIR)/check/endpoints_openrcx.tsv: $(RC_DIR)/rcx_layers.tsv $(RC_TCL) scripts/check_rc_correlation.tcl \
+                                       scripts/fit_layer_rc.tcl
 	$(call rc_correlation,check,$(RC_TCL))
+
+check-rc-correlation: $(RC_DIR)/check/endpoints_openrcx.tsv
 	python3 scripts/layer_rc.py compare $(RC_DIR) $(RC_DIR)/check $(RC_TCL) $(BACKEND_CHECKS)/rc_correlation.rpt
 
 # bad input: the fitted values with M4 capacitance a fifth too high

@@ -15,12 +15,12 @@ STAGES = {
     "clock_tree": "cts_endpoints.tsv",
     "global_route": "groute_endpoints.tsv",
 }
-FINAL = "final_endpoints.tsv"
+FINAL = "extracted_endpoints.tsv"
 TARGET_STAGE = "clock_tree"
 
-# drift is taken over endpoints that end within this slack of failing at sign-off, because endpoints further out
-# are seldom repaired and their drift says little about a path that is critical
-WINDOW_PS = 100.0
+# drift is taken over endpoints that end within this slack of failing at sign-off, about a twentieth of the period,
+# because endpoints further out are seldom repaired and their drift says little about a path that is critical
+WINDOW_PS = 50.0
 
 COLUMNS = ["stage", "margin_ps", "runs", "endpoints", "unmatched", "drift_p50_ps", "drift_p99_ps", "drift_p99.9_ps",
            "drift_max_ps", "worst_run", "worst_endpoint", "window_ps"]
