@@ -18,15 +18,16 @@ $(RC_DIR)/rcx.spef $(RC_DIR)/rcx_unwired.txt: $(RC_DIR)/rcx_layers.tsv ;
 RC_RUNS_DIR := build/rc_runs
 LAYER_RC_RUNS ?= $(notdir $(wildcard $(RC_RUNS_DIR)/*))
 
-# the current build's extraction and global routes, saved for the fit as RUN; the fit routes with the platform's
-# values, so that the table does not depend on itself
-layer-rc-save: $(RC_DIR)/rcx_layers.tsv scripts/fit_layer_rc.tcl
+# the current build's extraction, and the global routes that the correlation check made with the layer RC in use,
+# saved for the fit as RUN; the router picks layers by their resistance, so the fit takes the lengths that the
+# flow's own table gives, not those of the platform's values
+layer-rc-save: $(RC_DIR)/check/endpoints_openrcx.tsv
 	test -n "$(RUN)" || { echo "name the build: make layer-rc-save RUN=name"; exit 1; }
 	rm -rf $(RC_RUNS_DIR)/$(RUN)
 	mkdir -p $(RC_RUNS_DIR)/$(RUN)/fit
 	cp $(RC_DIR)/rcx_layers.tsv $(RC_RUNS_DIR)/$(RUN)/
-	RC_DB=$(FLOW_DIR)/final.odb RC_TCL=$(rc_platform)/setRC.tcl RC_DIR=$(RC_RUNS_DIR)/$(RUN)/fit $(PNR_RUN) \
-	  scripts/fit_layer_rc.tcl > $(RC_RUNS_DIR)/$(RUN)/fit/fit.log 2>&1 || { tail -20 $(RC_RUNS_DIR)/$(RUN)/fit/fit.log; exit 1; }
+	cp $(RC_DIR)/check/groute_M*_SS.spef $(RC_RUNS_DIR)/$(RUN)/fit/
+	cp $(RC_TCL) $(RC_RUNS_DIR)/$(RUN)/rc.tcl
 	git log -1 --format=%h > $(RC_RUNS_DIR)/$(RUN)/commit
 
 # the table from the saved builds together
