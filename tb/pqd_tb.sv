@@ -12,6 +12,7 @@ module pqd_tb;
   localparam real CORE_DRIVE = 0.1;
   localparam real APB_DRIVE = 1.0;
   localparam real OVERLAP_MARGIN = 35.0;
+  localparam real PROBE_STEP = 0.1;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEAT = 8'h01;
@@ -25,7 +26,7 @@ module pqd_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h09;
   localparam logic [7:0] OP_APB_RESET = 8'h0A;
   localparam logic [7:0] OP_HOLD = 8'h0B;
-  localparam logic [7:0] OP_EXPECT_ACCEPT = 8'h0C;
+  localparam logic [7:0] OP_EXPECT_RISE = 8'h0C;
   localparam logic [7:0] OP_EXPECT_IRQ = 8'h0D;
   localparam logic [7:0] OP_GATE = 8'h0E;
   localparam logic [7:0] OP_WAIT_OPEN = 8'h0F;
@@ -33,6 +34,13 @@ module pqd_tb;
   localparam logic [7:0] OP_APB_ABANDON = 8'h11;
   localparam logic [7:0] OP_STEP = 8'h12;
   localparam logic [7:0] OP_SCAN_RESET = 8'h13;
+  localparam logic [7:0] OP_STEADY = 8'h14;
+
+  localparam int HOLD_HEADER = 0;
+  localparam int HOLD_DICT = 1;
+  localparam int HOLD_OPEN = 2;
+  localparam int HOLD_OFF = 3;
+  localparam int DICT_RELEASE = 4;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -168,7 +176,14 @@ module pqd_tb;
   int           gate_beat = -1;
   bit           reset_go = 1'b0;
   bit           reset_apply = 1'b0;
-  int           hold_limit = -1;
+  int           hold_beat = -1;
+  int           hold_kind = HOLD_HEADER;
+  int           hold_page = 0;
+  bit           hold_open = 1'b0;
+  longint       hold_due = -1;
+  int           steady_first = -1;
+  int           steady_last = -1;
+  bit           port_empty = 1'b1;
   int           gap_percent = 0;
   longint       last_input_progress = 0;
 
@@ -182,6 +197,7 @@ module pqd_tb;
 
   bit           enable_shadow = 1'b0;
   bit           enable_known = 1'b1;
+  bit           enable_done = 1'b0;
 
   bit           out_pending = 1'b0;
   logic [255:0] held_data = '0;
@@ -353,12 +369,33 @@ module pqd_tb;
       if (enable_known && !enable_shadow && s_axis_tready) begin
         fail("s_axis_tready high while CTRL.ENABLE is 0");
       end
+      if (core_rst_n && enable_done && port_empty && !s_axis_tready) begin
+        fail("s_axis_tready low with CTRL.ENABLE set and the input buffer empty");
+      end
+      if (core_rst_n && steady_first >= 0 && accepted >= steady_first && accepted < steady_last
+          && enable_done && !s_axis_tready) begin
+        fail($sformatf("s_axis_tready low at input beat %0d, where no beat waits", accepted));
+      end
+    end
+
+    // a waiting beat and the one after it fill the input buffer until the waiting beat is taken
+    if (hold_beat >= 0 && core_rst_n) begin
+      if (!hold_open && accepted >= hold_beat + 2 && s_axis_tready) begin
+        if (transfer) begin
+          fail($sformatf("input beat %0d accepted while beat %0d waits at the head", accepted, hold_beat));
+        end
+        fail($sformatf("s_axis_tready high while beat %0d waits and the input buffer is full", hold_beat));
+      end
+      if (hold_open && s_axis_tready) begin
+        hold_beat = -1;
+        hold_due = -1;
+      end else if (hold_due >= 0 && cycle >= hold_due) begin
+        fail($sformatf("s_axis_tready did not rise by cycle %0d after beat %0d could be taken", hold_due, hold_beat));
+      end
     end
     if (transfer) begin
-      if (hold_limit >= 0 && accepted >= hold_limit) begin
-        fail($sformatf("input beat %0d accepted while it must wait", accepted));
-      end
       accepted++;
+      port_empty = 1'b0;
       driver_valid = 1'b0;
       last_input_progress = cycle;
     end
@@ -417,6 +454,9 @@ module pqd_tb;
         end
       end
     end
+    if (hold_beat >= 0 && hold_kind == HOLD_DICT && hold_open && hold_due < 0 && page_number > hold_page) begin
+      hold_due = cycle + DICT_RELEASE;
+    end
     if (m_axis_tready && core_rst_n) begin
       ready_high_run++;
     end else begin
@@ -461,6 +501,30 @@ module pqd_tb;
     end
   end
 
+  // s_axis_tready comes from registers, so other input changes between two edges must not move it. Inputs move
+  // only while s_axis_tvalid is low, and tvalid is back low before the next edge.
+  always @(negedge core_clk) begin
+    logic ready_before;
+    #(PROBE_STEP);
+    if (core_armed && core_rst_n && !s_axis_tvalid) begin
+      ready_before = s_axis_tready;
+      s_axis_tuser = ~s_axis_tuser;
+      s_axis_tlast = ~s_axis_tlast;
+      s_axis_tkeep = ~s_axis_tkeep;
+      s_axis_tdata = ~s_axis_tdata;
+      #(PROBE_STEP);
+      if (core_rst_n && s_axis_tready !== ready_before) begin
+        fail("s_axis_tready moved when s_axis_tuser, tlast, tkeep and tdata changed between clock edges");
+      end
+      s_axis_tvalid = 1'b1;
+      #(PROBE_STEP);
+      if (core_rst_n && s_axis_tready !== ready_before) begin
+        fail("s_axis_tready moved when s_axis_tvalid rose between clock edges");
+      end
+      s_axis_tvalid = 1'b0;
+    end
+  end
+
   // APB monitor
   int           irq_enable_shadow = 0;
   bit           irq_known = 1'b1;
@@ -489,7 +553,11 @@ module pqd_tb;
     irq_known = 1'b1;
     irq_quiet = 0;
     out_pending = 1'b0;
-    hold_limit = -1;
+    enable_done = 1'b0;
+    hold_beat = -1;
+    hold_due = -1;
+    steady_first = -1;
+    port_empty = 1'b1;
     if (resume > page_number || page_beats != 0) begin
       load_page(resume > page_number ? resume : page_number);
     end
@@ -519,8 +587,11 @@ module pqd_tb;
     apb_paddr = address;
     apb_pwdata = data;
     apb_setup_time = $realtime;
-    if (write && address[11:2] == ADDRESS_CTRL[11:2] && data[0]) begin
-      enable_shadow = 1'b1;
+    if (write && address[11:2] == ADDRESS_CTRL[11:2]) begin
+      enable_done = 1'b0;
+      if (data[0]) begin
+        enable_shadow = 1'b1;
+      end
     end
     if (write && address[11:2] == ADDRESS_IRQ_ENABLE[11:2]) begin
       irq_known = 1'b0;
@@ -578,6 +649,7 @@ module pqd_tb;
       end else begin
         enable_known = 1'b1;
         enable_shadow = data[0];
+        enable_done = data[0];
       end
     end
     if (write && address[11:2] == ADDRESS_IRQ_ENABLE[11:2] && !error) begin
@@ -906,14 +978,30 @@ module pqd_tb;
         OP_TVALID: gap_percent = int'(record[7:0]);
         OP_CORE_RESET: do_core_reset(record);
         OP_APB_RESET: do_apb_reset(record);
-        OP_HOLD: hold_limit = record[32] ? -1 : int'(record[31:0]);
-        OP_EXPECT_ACCEPT: begin
-          for (int waited = 0; waited <= int'(record[63:32]) && accepted < int'(record[31:0]); waited++) begin
+        OP_HOLD: begin
+          case (int'(record[35:32]))
+            HOLD_OPEN: hold_open = 1'b1;
+            HOLD_OFF: hold_beat = -1;
+            default: begin
+              hold_beat = int'(record[31:0]);
+              hold_kind = int'(record[35:32]);
+              hold_page = int'(record[63:40]);
+              hold_open = 1'b0;
+              hold_due = -1;
+            end
+          endcase
+        end
+        OP_EXPECT_RISE: begin
+          if (hold_beat >= 0) begin
+            hold_due = cycle + longint'(record[31:0]);
+          end
+          while (hold_beat >= 0) begin
             @(negedge core_clk);
           end
-          if (accepted < int'(record[31:0])) begin
-            fail($sformatf("beat %0d not accepted in time after BITMAP_READY was set", record[31:0]));
-          end
+        end
+        OP_STEADY: begin
+          steady_first = int'(record[31:0]);
+          steady_last = int'(record[63:32]);
         end
         OP_EXPECT_IRQ: begin
           repeat (12) @(negedge apb_clk);

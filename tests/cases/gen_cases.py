@@ -28,7 +28,7 @@ OP_TVALID = 0x08
 OP_CORE_RESET = 0x09
 OP_APB_RESET = 0x0A
 OP_HOLD = 0x0B
-OP_EXPECT_ACCEPT = 0x0C
+OP_EXPECT_RISE = 0x0C
 OP_EXPECT_IRQ = 0x0D
 OP_GATE = 0x0E
 OP_WAIT_OPEN = 0x0F
@@ -36,6 +36,7 @@ OP_APB_CORE_RESET = 0x10
 OP_APB_ABANDON = 0x11
 OP_STEP = 0x12
 OP_SCAN_RESET = 0x13
+OP_STEADY = 0x14
 OP_HEAD = 0xFE
 
 # expected records
@@ -48,6 +49,12 @@ READY_LOW = 1
 READY_RANDOM = 2
 READY_BURSTS = 3
 READY_HOLD_WHEN_OPEN = 4
+
+# waiting beats
+HOLD_HEADER = 0
+HOLD_DICT = 1
+HOLD_OPEN = 2
+HOLD_OFF = 3
 
 ERR_OK = 0
 ERR_SET = 1
@@ -121,8 +128,8 @@ class Case:
         self.model.pages_held = held
         self.sync_model()
 
-    def write(self, address, data, in_flight=False, err=None):
-        if address == ADDRESS["CTRL"] or address >= ADDRESS["BITMAP"]:
+    def write(self, address, data, in_flight=False, err=None, sync=True):
+        if sync and (address == ADDRESS["CTRL"] or address >= ADDRESS["BITMAP"]):
             if self.model.accepted != self.synced:
                 self.wait_beats()
         accepted = self.model.accepted
@@ -156,14 +163,25 @@ class Case:
     def clear_events(self):
         self.write(ADDRESS["EVENTS"], model.EVENT_MASK)
 
-    def hold(self, limit=None):
-        if limit is None:
-            self.op(OP_HOLD, 1 << 32)
-        else:
-            self.op(OP_HOLD, limit)
+    def hold_header(self, beat=None):
+        beat = self.model.accepted if beat is None else beat
+        self.op(OP_HOLD, beat | HOLD_HEADER << 32)
+        return beat
 
-    def expect_accept(self, count, within):
-        self.op(OP_EXPECT_ACCEPT, count | within << 32)
+    def hold_dictionary(self, beat, page):
+        self.op(OP_HOLD, beat | HOLD_DICT << 32 | page << 40)
+
+    def hold_open(self):
+        self.op(OP_HOLD, HOLD_OPEN << 32)
+
+    def expect_rise(self, within=2):
+        self.op(OP_EXPECT_RISE, within)
+
+    def steady(self, first=None, last=None):
+        if first is None:
+            self.op(OP_STEADY, (1 << 32) - 1)
+        else:
+            self.op(OP_STEADY, first | last << 32)
 
     def gate(self, beat=None):
         if beat is None:
@@ -182,6 +200,12 @@ class Case:
         self.model.gate = None
         self.synced = self.model.accepted
         self.idle = True
+
+    def drop_buffered(self, count):
+        # beats that the port accepted and the core reset then emptied from the input buffer
+        del self.model.queue[:count]
+        self.model.accepted += count
+        self.synced = self.model.accepted
 
     def apb_reset(self, length, probe_address=None):
         fields = length
@@ -228,14 +252,17 @@ class Case:
         if ready:
             self.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
 
-    def page(self, spec):
+    def page_beats(self, spec):
         header, levels, indices = spec
         beats = [model.header_beat(*header, reserved=self.rng.getrandbits(32))]
         if levels is not None:
             beats += model.section_beats(KIND_LEVELS, levels, self.rng)
         if indices is not None:
             beats += model.section_beats(KIND_INDICES, indices, self.rng)
-        self.push(beats)
+        return beats
+
+    def page(self, spec):
+        self.push(self.page_beats(spec))
 
     # output
 
@@ -752,14 +779,14 @@ def case_dict():
     case.push(model.dictionary_beats(second, rng))
     after_dict = case.model.accepted
     case.page(build_page(rng, 400, 500, 2, 2, 0.3))
-    case.wait_beats(after_dict)
-    case.hold(after_dict)
+    case.hold_header(after_dict)
+    case.wait_beats(after_dict + 2)
     case.read(ADDRESS["CTRL"], CTRL_ENABLE)
     bitmap = random_bitmap(rng, 0.5)
     case.load_bitmap(bitmap)
-    case.hold()
+    case.hold_open()
     case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
-    case.expect_accept(after_dict + 1, 12)
+    case.expect_rise()
     finish(case)
     case.step("bitmap write while BITMAP_READY is 1")
     case.write(ADDRESS["BITMAP"] + 8, 0xFFFF_FFFF)
@@ -774,9 +801,9 @@ def case_dict():
     case.wait_cycles(400)
     case.read(ADDRESS["STATUS"], 2, 2)
     case.write(ADDRESS["CTRL"], CTRL_ENABLE)
-    held = case.model.accepted
+    held = case.hold_header()
     case.page(build_page(rng, 400, 700, 1, None, 0.3))
-    case.hold(held)
+    case.wait_beats(held + 2)
     case.write(ADDRESS["BITMAP"], 0x1234_5678, in_flight=True)
     case.write(ADDRESS["BITMAP"] + 4, 0, in_flight=True)
     case.wait_cycles(300)
@@ -785,23 +812,23 @@ def case_dict():
     case.wait_cycles(64)
     bitmap = random_bitmap(rng, 0.3)
     case.load_bitmap(bitmap)
-    case.hold()
+    case.hold_open()
     case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
-    case.expect_accept(held + 1, 12)
+    case.expect_rise()
     case.tready(READY_HIGH)
     finish(case)
     case.step("dictionary arriving while a page drains under backpressure")
     case.tready(READY_LOW)
     case.page(build_page(rng, 400, 4000, 1, None, 0.05, width=9, level_style=few_runs, index_style=few_runs))
     before_dict = case.model.accepted
+    case.hold_dictionary(before_dict, len(case.model.pages) - 1)
     third = random_entries(rng, 512)
     case.push(model.dictionary_beats(third, rng))
-    case.wait_beats(before_dict)
-    case.hold(before_dict)
+    case.wait_beats(before_dict + 2)
     case.wait_cycles(600)
     case.read(ADDRESS["STATUS"], 2, 2)
     case.wait_cycles(600)
-    case.hold()
+    case.hold_open()
     case.tready(READY_BURSTS, 40, 200)
     case.wait_beats()
     case.wait_idle()
@@ -814,6 +841,53 @@ def case_dict():
     case.load_dictionary(random_entries(rng, 20), [True] * 512)
     case.page(build_page(rng, 20, 300, 0, None, 0.0, width=9, range_rate=0.2))
     case.page(build_page(rng, 20, 300, 1, None, 0.3, width=5, range_rate=0.5))
+    finish(case)
+
+    case.step("ENABLE written 0 while a header and the beat after it wait in the input buffer")
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+    waiting = case.hold_header()
+    case.page(build_page(rng, 20, 200, 1, None, 0.3, width=5))
+    case.wait_beats(waiting + 2)
+    case.write(ADDRESS["CTRL"], CTRL_READY)
+    case.wait_cycles(40)
+    # the header must still wait, so no page is in flight
+    case.read(ADDRESS["STATUS"], 0, 2)
+    case.read(ADDRESS["CTRL"], CTRL_READY)
+    case.hold_open()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+    case.expect_rise()
+    finish(case)
+
+    case.step("ENABLE written 0 and 1 again while level and index beats stream in")
+    case.tvalid(30)
+    packed = Style(rle=0.1, max_groups=8)
+    first = case.model.accepted
+    beats = case.page_beats(build_page(rng, 20, 3000, 2, 3, 0.2, width=5, level_style=packed, index_style=packed))
+    case.push(beats)
+    for share in (10, 45, 80):
+        case.op(OP_WAIT_BEATS, first + len(beats) * share // 100)
+        case.write(ADDRESS["CTRL"], CTRL_READY, sync=False)
+        case.wait_cycles(60)
+        case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY, sync=False)
+    case.tvalid(0)
+    finish(case)
+
+    case.step("RESYNC discards a header that waits in the input buffer")
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+    waiting = case.hold_header()
+    case.page(((8, 0, 0, 0), None, bytes([5]) + model.rle_run(8, 3, 5)))
+    case.page(build_page(rng, 20, 100, 1, None, 0.3, width=5))
+    case.wait_beats(waiting + 2)
+    case.hold_open()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_RESYNC)
+    case.expect_rise()
+    case.wait_beats()
+    second = case.hold_header()
+    case.wait_beats(second + 2)
+    case.load_bitmap([True] * 512)
+    case.hold_open()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+    case.expect_rise()
     finish(case)
     return case
 
@@ -1006,6 +1080,19 @@ def case_resets():
     case.page(build_page(rng, 512, 100, 1, None, 0.3))
     finish(case)
 
+    case.step("core reset while a header and the beat after it wait in the input buffer, then ENABLE without RESYNC")
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+    waiting = case.hold_header()
+    case.page(((8, 0, 0, 0), None, bytes([9]) + model.rle_run(8, 3, 9)))
+    case.wait_beats(waiting + 2)
+    case.core_reset(4, probe=True)
+    case.drop_buffered(2)
+    case.check_state()
+    entries = random_entries(rng, 512)
+    case.load_dictionary(entries, bitmap, wait=False)
+    case.page(build_page(rng, 512, 150, 1, None, 0.3))
+    finish(case)
+
     case.step("APB reset alone while pages decode")
     case.write(ADDRESS["IRQ_ENABLE"], EVENT["PAGE_DONE"])
     case.tready(READY_RANDOM, 70)
@@ -1131,6 +1218,21 @@ def case_backpressure():
     case.step("random pages under random stalls on both sides")
     for _ in range(12):
         case.page(random_page_spec(rng, 512))
+    finish(case)
+    case.step("section changes with the east port held low keep s_axis_tready high")
+    case.tvalid(30)
+    case.hold_east(True)
+    beats = []
+    for level_width in (1, 0, 2):
+        beats += case.page_beats(build_page(rng, 512, 40, level_width, None, 0.3, width=9))
+    first = case.model.accepted
+    case.steady(first, first + len(beats))
+    case.push(beats)
+    case.wait_beats()
+    case.wait_cycles(50)
+    case.steady()
+    case.hold_east(False)
+    case.tvalid(0)
     finish(case)
     return case
 
