@@ -596,6 +596,16 @@ def case_directed():
         case.page(((55, 0, 0, 0), None, indices))
         case.page(build_page(rng, 512, 40, 0, None, 0.0, width=9))
     finish(case)
+    case.step("index sections that trickle in and go on past the page's last value, inside a long RLE run")
+    case.tvalid(90)
+    for number in range(16):
+        # the long run ends with the first word, so the rest of the section arrives after the page has its values
+        indices = bytes([9]) + model.rle_run(1, rng.randrange(512), 9) + model.rle_run(300, rng.randrange(512), 9)
+        for _ in range(2 + number % 3):
+            indices += model.packed_run([rng.randrange(512) for _ in range(16)], 9)
+        case.page(((8, 0, 0, 0), None, indices))
+        case.page(build_page(rng, 512, 24, 0, None, 0.0, width=9))
+    finish(case)
     case.tvalid(0)
     case.step("one-entry dictionary, index width 0")
     case.load_dictionary(random_entries(rng, 1), [True] * 512)
