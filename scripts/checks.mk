@@ -11,7 +11,7 @@ SCAN_NETLIST ?= build/flow/place.v
 
 .PHONY: checks check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad
 
-checks: check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad
+checks: check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad check-invariants
 
 # the placed netlist is written with the placed database
 build/flow/place.v: build/flow/place.odb ;
@@ -130,3 +130,27 @@ check-scan-bad: tests/cases/scan/bad_chains.v $(CHECK_CELLS) tests/scan/scan_tb.
 	  grep -q "^FAIL $$miss" $(SCAN_DIR)/bad/report.log || { echo "the scan check missed: $$miss"; exit 1; }
 	done
 	echo "the scan check fails the faulty chains as it should"
+
+# every run of the testbench again, with the checks on signals inside the block that pqd_invariants adds; sign-off
+# runs pqd_tb alone, since it also runs it on netlists, where these names do not exist
+INVARIANT_DIR := $(CHECKS_DIR)/invariants
+INVARIANT_SOURCES := $(CHECK_RTL) $(CHECK_MACROS) tb/cell_models.sv tb/pqd_tb.sv tb/pqd_invariants.sv
+
+$(INVARIANT_DIR)/Vpqd_invariants: $(INVARIANT_SOURCES)
+	mkdir -p $(@D)
+	verilator --binary --timing -j 4 --top-module pqd_invariants --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ZERODLY -Wno-UNOPTFLAT --x-initial unique --x-assign unique -Mdir $(@D) $(INVARIANT_SOURCES) \
+	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+check-invariants: $(INVARIANT_DIR)/Vpqd_invariants
+	rm -f $(INVARIANT_DIR)/run_*.log
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  | xargs -P 4 -I RUN sh -c 'name=$$(echo "RUN" | tr -d "+" | tr " =" ",-"); \
+	      $(INVARIANT_DIR)/Vpqd_invariants +verilator+seed+1 RUN > $(INVARIANT_DIR)/run_$$name.log 2>&1; true'
+	failed=0
+	for log in $(INVARIANT_DIR)/run_*.log; do
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "^error" $$log; then echo "pass $$(basename $$log .log)"; \
+	  else echo "FAIL $$(basename $$log .log): $$(grep -m1 '^error' $$log)"; failed=1; fi
+	done
+	[ $$(ls $(INVARIANT_DIR)/run_*.log | wc -l) -eq 12 ] || { echo "FAIL not every run left a log"; exit 1; }
+	exit $$failed
