@@ -161,3 +161,108 @@ names the bench run or flow run that covers it.
      - crossings check at sign-off (r07 found the raw reset still reaching
        the input's registers through the gated ready; mended, and r09
        passes); bench ``test=resets``
+
+Review of the frozen design
+===========================
+
+The design frozen at RTL freeze was read again after its first full sign-off
+(r10): RTL, constraints, flow scripts, run records, pictures and documents.
+No flow was run for the review. The findings R3-1 to R3-8 follow. R3-1
+changed the architecture at the west port, so the change was reviewed once
+more by a reviewer who had only the requirements, the plan and the interface
+document. That review worked the cases below through the RTL and a unit
+testbench of the input stream, and found R3-1a and R3-1b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R3-1
+     - high
+     - ``s_axis_tready`` was combinational from ``s_axis_tuser``. At chip
+       integration the path from the decompressor's register through the
+       section decode and back crosses two blocks, the timing view carried a
+       combinational arc, and the integration notes asked for a
+       ``s_axis_tuser`` stable from the start of each cycle, against the
+       360 ps input budget.
+     - A two-entry input buffer at the west port; ``s_axis_tready`` comes from
+       a register, gated only by the raw reset and CTRL.ENABLE. A beat that
+       waits does so at the head of the buffer. The interface document gives
+       the new flow control cycle by cycle.
+     - bench ``test=dict``, ``test=resets``, ``test=backpressure``
+       (4.000 values a cycle on ``test=workload``); the CI flow's check of
+       input-to-output paths and the timing view's arc check, both seen to
+       fail on the old RTL
+   * - R3-1a
+     - low
+     - A header or dictionary beat that reached the head of the buffer while
+       CTRL.ENABLE was 0 did not end the open page, and after RESYNC and
+       ENABLE the page never ended.
+     - The mark that ends the page no longer depends on ENABLE.
+     - unit testbench of the review; bench ``test=dict``
+   * - R3-1b
+     - low
+     - ``s_axis_tready`` also fell while the stage behind the buffer was full
+       (a full page buffer, or four page records queued), which the flow
+       control table did not list.
+     - The interface document lists the hold and qualifies when a waiting
+       beat is taken.
+     - bench ``test=backpressure``
+   * - R3-2
+     - medium
+     - Five array reads (prepass, null alignment) could pass their array's
+       end. RTL simulation gave x there, synthesis any value, and the
+       equivalence proof took them as don't-cares.
+     - Each index is in range by its width, a padded array or a masked
+       index; the bounds that rest on invariants (run header length, chunk
+       size, values taken a cycle) are asserted inside the block.
+     - synthesis log without range warnings; equivalence with the
+       reference's x free (every compare point proved); ``make
+       check-invariants``
+   * - R3-3
+     - medium
+     - The third mutant draw (``--seed 3``) caught 24 of 30.
+     - The one survivor that can change a port under allowed inputs (an
+       index decoder release word) is caught by a new directed step. Eight
+       survivors cannot change a port; each is listed with its reason in
+       the run record. The draw now catches 25 of 30, below the bar of 26.
+     - r11 record; default draws at 100%
+   * - R3-4
+     - low
+     - A run header of more than three bytes among leftover indices set
+       MALFORMED in the RTL but not in the model.
+     - The interface document settles it: the index section is parsed as it
+       arrives, so such a header sets MALFORMED; leftover levels are not
+       parsed. The model follows the RTL.
+     - bench ``test=directed`` (steps 12 to 14)
+   * - R3-5
+     - medium
+     - The RC correlation and stage margin targets were unmeasured but not
+       on the open list.
+     - Each had a row in the open list until its script passed.
+     - ``make check-rc-correlation``, ``make check-stage-margins``
+   * - R3-6
+     - low
+     - Test inputs written by the project stood outside ``tests/cases``.
+     - Moved there; the harnesses stay beside their checks.
+     - ``make check-floorplan-test``, ``make checks``
+   * - R3-7
+     - low
+     - The power and drop figures did not say that the macros count twice.
+     - Where power and drop are reported, the composition is stated: the
+       macros' typical-only Liberty power plus the specification's macro
+       power, so the drop figure is pessimistic.
+     - README, r13 record
+   * - R3-8
+     - low
+     - Grid variants were judged with a copy of a script from a sign-off
+       run's build folder.
+     - That estimate is withdrawn; the kept grid's choice is recorded in
+       terms of sign-off's ir item, and the narrower variants are marked as
+       not judged again.
+     - r08 record
