@@ -75,7 +75,7 @@ if unplaced:
     fail(f"{unplaced} instances are not placed")
 
 # utilization: the core was sized for 52% of the synthesized cells and macros
-floorplan = root / "flow" / "floorplan.tcl"
+floorplan = root / "block" / "floorplan.tcl"
 if tcl_value(floorplan, "utilization") != "0.52":
     fail("floorplan.tcl no longer sizes the core for 52% utilization")
 core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -163,7 +163,7 @@ if not signal_layers or not re.fullmatch(r"M[1-7]-M[1-7]", signal_layers):
 nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
 if nets and re.search(r"\b(?:ROUTED|NEW) M[89]\b", nets.group(1)):
     fail("signal wires on M8 or M9")
-pdn = (root / "flow" / "pdn.tcl").read_text()
+pdn = (root / "block" / "pdn.tcl").read_text()
 if not re.search(r"define_pdn_grid -name core .*-pins M9", pdn):
     fail("the supply pins are not on M9")
 if re.search(r"add_pdn_stripe .*-layer M7", pdn):
