@@ -24,6 +24,9 @@ r07-signoff           sign-off   -7.0      -7.7       +6.0       0         152  
 r08-supply-grid       sign-off   +9.8      0          +6.6       0         0      13,312      45,438
 r09-signoff           sign-off   +12.5     0          +6.1       0         0      13,261      44,514
 r10-clean-rebuild     sign-off   +16.5     0          +6.8       0         0      13,207      44,078
+r11-review-changes    route      +3.0      0          +7.7       0         0      13,354      45,382
+r12-layer-rc (b7)     route      +24.6     0          +7.7       0         0      13,350      45,021
+r13-signoff           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
@@ -31,6 +34,9 @@ worst of both modes at FF, as sign-off's extraction reads them (r05: the router'
 which its constraints leave no time on ``apb_rst_n`` to ``apb_prdata``, is in the records. Overflow counts gcell
 edges beyond the real tracks at the end of global routing, and DRC the router's markers plus the markers of the
 kit's deck in the windows that sign-off checked.
+
+r11 lays out the review changes on the flow as it stood, and r12 the builds b2 to b7 that fitted the layer RC and
+set the stage margins; their route rows give the flow's own extraction. r13 is the whole sign-off of b7.
 
 r10 is ``make signoff`` from a clean checkout of the frozen RTL, with the outline fixed and the reset synchronizers
 out of the scan chains; it passed sign-off in 16 minutes. r08 and r09 place the same RTL. r08 chose the supply grid: its row is a layout whose grid has M7 straps, which
