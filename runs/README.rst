@@ -25,7 +25,7 @@ r08-supply-grid       sign-off   +9.8      0          +6.6       0         0    
 r09-signoff           sign-off   +12.5     0          +6.1       0         0      13,261      44,514
 r10-clean-rebuild     sign-off   +16.5     0          +6.8       0         0      13,207      44,078
 r11-review-changes    route      +3.0      0          +7.7       0         0      13,354      45,382
-r12-layer-rc (b7)     route      +24.6     0          +7.7       0         0      13,350      45,021
+r12 (build b7)        route      +24.6     0          +7.7       0         0      13,350      45,021
 r13-signoff           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
