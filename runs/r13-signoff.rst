@@ -9,22 +9,36 @@ Sign-off passed every check but ``record``, whose figures had moved with the rev
 37,982 against 37,114 recorded, and 1,142 endpoints under exceptions against 1,150. The figures were then renewed
 with ``--record`` (r14 runs on them).
 
-=========================  ================================================================  ==============
-Figure                     b7                                                                r10
-=========================  ================================================================  ==============
-setup slack, func SS       +26.8 ps (shift SS +641 ps)                                       +16.5 ps
-hold slack, FF             +5.4 ps                                                           +6.8 ps
-static drop                2.05% (14.3 mV) on VDD, 2.72% (19.1 mV) on VSS, at the level      2.01%, 2.68%
-                           buffer
-power (workload, TT)       77.9 mW: cells 17.0, macros 60.9 (36.9 from their Liberty views    77.0 mW
-                           and 24.0 from the specification)
-synthesized cells          37,982 (37,744 without buffers and ties)                          37,114
-clock tree                 196 ps insertion, 19.2 ps skew, 6.7 ps port-register skew (core    193, 25.5,
-                           clock at SS), 40.3 ps slew                                        7.7, 34.1 ps
-equivalence with the RTL   every output, register and macro input proved; none rests on      4 points on
-                           random cycles                                                     random cycles
-coverage, mutants          97.4% lines, 97.3% branches; 30 of 30 and 20 of 20                97.1%, 97.0%
-=========================  ================================================================  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b7
+     - r10
+   * - setup slack, func SS
+     - +26.8 ps (shift SS +641 ps)
+     - +16.5 ps
+   * - hold slack, FF
+     - +5.4 ps
+     - +6.8 ps
+   * - static drop
+     - 2.05% (14.3 mV) on VDD, 2.72% (19.1 mV) on VSS, at the level buffer
+     - 2.01%, 2.68%
+   * - power (workload, TT)
+     - 77.9 mW: cells 17.0, macros 60.9 (36.9 from their Liberty views and 24.0 from the specification)
+     - 77.0 mW
+   * - synthesized cells
+     - 37,982 (37,744 without buffers and ties)
+     - 37,114
+   * - clock tree
+     - 196 ps insertion, 19.2 ps skew, 6.7 ps port-register skew (core clock at SS), 40.3 ps slew
+     - 193 ps, 25.5 ps, 7.7 ps, 34.1 ps
+   * - equivalence with the RTL
+     - every output, register and macro input proved; none rests on random cycles
+     - 4 points on random cycles
+   * - coverage, mutants
+     - 97.4% lines, 97.3% branches; 30 of 30 and 20 of 20
+     - 97.1%, 97.0%; 30 of 30 and 20 of 20
 
 The worst hold path is a scan hop in the index prepass (``u_index_prepass.queue[9][28]`` QN to
 ``queue[10][28]`` SI) at FF. Hold repair aims at 5 ps past zero at global route and 2 ps in the ECO, and the
