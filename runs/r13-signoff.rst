@@ -61,3 +61,23 @@ and 18.8% on r10; the margins' repair took it to 24.8%.
 The DRC deck ran on 50 of the die's 248 windows, as on every run. The macros have no layout, so DRC and LVS take
 them as their LEF pins, and their timing and power views are typical only: every figure through them is an
 estimate.
+
+Hand-off views read back
+------------------------
+
+``make handoff`` built the views of b7 and ``make handoff-read`` read them into fresh sessions as chip integration
+would: the LEF abstract and each corner's Liberty view as one cell of a top (OpenROAD), and the routed netlist
+with the kit's libraries, that corner's SPEF and the stand-alone hand-off SDC (OpenSTA)::
+
+    read: pqd cell at SS: 538 pins in the abstract, 538 in the view, 0 in one only
+    read: pqd cell at SS: arcs width 2, period 2, min clock tree path 2, max clock tree path 2, Reg Clk to Q 798, combinational 780, hold 123, setup 126
+    read: pqd cell at SS, ports at the clock edge: setup 513.6 ps, hold 8.1 ps
+    read: pqd flat, func at SS: setup 27.1 ps, hold 20.0 ps, 9 unconstrained endpoints
+    read: pqd flat, shift at SS: setup 641.6 ps, hold 20.0 ps, 8605 unconstrained endpoints
+    read: pqd flat, func at FF: setup 224.8 ps, hold 7.7 ps, 9 unconstrained endpoints
+
+The combinational arcs all start at ``core_rst_n`` or ``apb_rst_n`` (``make check-liberty-arcs``: 390 reset
+pairs, no other input). The flat functional setup, 27.1 ps, is within 0.3 ps of sign-off's 26.8 ps. The nine
+unconstrained endpoints in the functional mode are the scan inputs fed from ``scan_in``, which the constraints
+leave out. In the shift mode plain OpenSTA passes no clock edge through a clock gate whose enable is held at 1,
+so the 8,605 registers behind the gates are untimed there; sign-off times them.
