@@ -154,3 +154,11 @@ check-invariants: $(INVARIANT_DIR)/Vpqd_invariants
 	done
 	[ $$(ls $(INVARIANT_DIR)/run_*.log | wc -l) -eq 12 ] || { echo "FAIL not every run left a log"; exit 1; }
 	exit $$failed
+
+# the router's own static drop on the placed database, at the sources of the sign-off configuration, for judging
+# supply grid variants before routing; sign-off's ir item judges the routed block
+grid-drop: $(FLOW_DIR)/place.odb scripts/grid_drop.py scripts/grid_drop.tcl
+	mkdir -p $(FLOW_DIR)/grid
+	python3 scripts/grid_drop.py signoff/$(DESIGN).toml $(FLOW_DIR)/grid 0.7
+	$(PNR_RUN) scripts/grid_drop.tcl > $(FLOW_DIR)/grid/drop.log 2>&1 || { tail -20 $(FLOW_DIR)/grid/drop.log; exit 1; }
+	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(FLOW_DIR)/grid/drop.log
