@@ -132,7 +132,8 @@ Boundary
 
 Budgets count from the mean clock arrival at the block's registers, and every
 input is assumed to be driven by ``BUFx4_ASAP7_75t_L``. ``s_axis_tready`` comes
-from a register, gated only by the raw ``core_rst_n``, and the input-stream
+from registers (the input buffer's room flag and CTRL.ENABLE), gated only by the
+raw ``core_rst_n``, and the input-stream
 ports go straight to the registers of a two-entry input buffer. No input
 reaches an output without a register in func mode, apart from the two resets
 to their port gates, so the Liberty view has no combinational arc between the
