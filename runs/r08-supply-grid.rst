@@ -14,8 +14,22 @@ project. Grid variants are judged with the router's own power-grid analysis, or 
 a folder of their own. In those terms the kept grid was chosen as follows. Sign-off's ir item read 8.4% and 10.2% on
 the r07 grid (r07), 1.78% and 2.42% on the mesh through M7 (a layout built with it, then dropped because the
 floorplan check refuses supply straps on M7), and 2.01% and 2.68% on the kept grid (r09 and r10). The choices among
-the narrower variants below (strap widths and pitches of M5 and M9) rest on the withdrawn estimates alone and have
-not been judged again; the table is kept only as the record of what was tried. The unchanged grid read the same 8.42% and 10.24% there as in sign-off. The
+the narrower variants (strap widths and pitches of M5 and M9) were judged again with the router's own static drop
+analysis (``make grid-drop``) on placed databases of the current design, each built from ``block/pdn.tcl`` with
+the one change named, at the sign-off sources and the timer's default activity (94.8 mW at TT):
+
+==============================================  ========  ========
+Grid (placed database of build b7's design)     VDD       VSS
+==============================================  ========  ========
+kept: M5 0.408 um every 2.7 um, M9 every 7.2    1.69%     2.60%
+kept, but M9 every 10.8 um                      1.75%     2.94%
+kept, but M5 every 5.4 um                       2.00%     2.74%
+kept, but M5 0.216 um                           1.70%     2.72%
+==============================================  ========  ========
+
+The kept grid reads the least drop on both rails, so the choice stands. Sign-off's ir item on the routed b7 read
+2.05% and 2.72% (r13), at its own, higher power. The table further below is kept only as the record of what was
+tried with the withdrawn estimate. The unchanged grid read the same 8.42% and 10.24% there as in sign-off. The
 deck was run on each kept grid alone, over the whole die.
 
 Causes
