@@ -28,7 +28,7 @@ kept, but M5 0.216 um                           1.70%     2.72%
 ==============================================  ========  ========
 
 The kept grid reads the least drop on both rails, so the choice stands. Sign-off's ir item on the routed b7 read
-2.05% and 2.72% (r13), at its own, higher power. The table further below is kept only as the record of what was
+2.05% and 2.72% (r13), at the workload's power with the specification's macro power added. The table further below is kept only as the record of what was
 tried with the withdrawn estimate. The unchanged grid read the same 8.42% and 10.24% there as in sign-off. The
 deck was run on each kept grid alone, over the whole die.
 
