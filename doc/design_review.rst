@@ -262,7 +262,8 @@ testbench of the input stream, and found R3-1a and R3-1b.
      - low
      - Grid variants were judged with a copy of a script from a sign-off
        run's build folder.
-     - That estimate is withdrawn; the kept grid's choice is recorded in
-       terms of sign-off's ir item, and the narrower variants are marked as
-       not judged again.
-     - r08 record
+     - That estimate is withdrawn. The kept grid's choice is recorded in
+       terms of sign-off's ir item, and the narrower variants were judged
+       again with the router's own drop analysis, where the kept grid reads
+       the least on both rails.
+     - r08 record, ``make grid-drop``
