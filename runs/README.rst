@@ -27,6 +27,7 @@ r10-clean-rebuild     sign-off   +16.5     0          +6.8       0         0    
 r11-review-changes    route      +3.0      0          +7.7       0         0      13,354      45,382
 r12 (build b7)        route      +24.6     0          +7.7       0         0      13,350      45,021
 r13-signoff           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
+r14-release           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
@@ -36,7 +37,8 @@ edges beyond the real tracks at the end of global routing, and DRC the router's 
 kit's deck in the windows that sign-off checked.
 
 r11 lays out the review changes on the flow as it stood, and r12 the builds b2 to b7 that fitted the layer RC and
-set the stage margins; their route rows give the flow's own extraction. r13 is the whole sign-off of b7.
+set the stage margins; their route rows give the flow's own extraction. r13 is the whole sign-off of b7, and r14 release 1.0: ``make signoff`` and ``--release`` from a clean checkout of
+a9b3ed7, which reproduced b7.
 
 r10 is ``make signoff`` from a clean checkout of the frozen RTL, with the outline fixed and the reset synchronizers
 out of the scan chains; it passed sign-off in 16 minutes. r08 and r09 place the same RTL. r08 chose the supply grid: its row is a layout whose grid has M7 straps, which
