@@ -346,8 +346,12 @@ derived at 52% utilization from that RTL's synthesis, which reaches 58.4% once
 routed. A later RTL change needs a reason from a report, a review finding or a
 failing test.
 
-The input buffer at the west port and the bounded array reads in the prepass
-and null alignment came after the freeze. Synthesis of the RTL just before
-them (commit f0fdaf6) gave 37,124 cells, 9,393 of them registers, and
+The input buffer at the west port, the bounded array reads in the prepass
+and null alignment, and the page end marked at the head of the input buffer
+whatever CTRL.ENABLE holds came after the freeze, each for a finding of the
+review of the frozen design (R3-1, R3-2 and R3-1a). Synthesis of the RTL just
+before them (commit f0fdaf6) gave 37,124 cells, 9,393 of them registers, and
 11,685.9 um2. With them it gives 38,001 cells, 9,548 of them registers, and
-11,765.3 um2, which is 51.8% of the fixed core.
+11,765.3 um2, which is 51.8% of the fixed core; with the synthesis margin of
+the flow's stage table it gives 37,982 cells (r12). The outline stays as
+fixed.
