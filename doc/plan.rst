@@ -1,6 +1,6 @@
-=====================
+======================
 Rastatt-PQD block plan
-=====================
+======================
 
 Rastatt-PQD decodes and filters dictionary-encoded Parquet data pages of flat
 columns. Page bytes arrive on a 64-bit AXI4-Stream at the west edge and are
