@@ -41,14 +41,14 @@ over the 0.1 um pin column of both page buffers, so that the router enters along
 Result
 ------
 
-==========================  ==============  ==============
-Figure                      before          after
-==========================  ==============  ==============
-Clock slew at SS (core)     115.8 ps        55.2 ps
-Core clock skew (tree)      55.6 ps         42.5 ps
-Hold buffers after the tree 2,163           1,848
-Router markers              426             0
-==========================  ==============  ==============
+============================  ==============  ==============
+Figure                        before          after
+============================  ==============  ==============
+Clock slew at SS (core)       115.8 ps        55.2 ps
+Core clock skew (tree)        55.6 ps         42.5 ps
+Hold buffers after the tree   2,163           1,848
+Router markers                426             0
+============================  ==============  ==============
 
 At global route the overflow was 10 gcell edges over the adjusted capacity, all with free tracks. With the
 router's extraction the routed block read +6.3 ps of setup at SS and +7.0 ps of hold at FF. The r03 placement was
