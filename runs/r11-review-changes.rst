@@ -5,7 +5,8 @@ The frozen design was changed for the review findings R3-1, R3-2 and R3-4 (desig
 design): ``s_axis_tready`` comes from a register through a two-entry input buffer at the west port, the five array
 reads that could pass their array's end are in range, and a header or dictionary at the head of the input buffer
 ends the open page whatever CTRL.ENABLE holds (finding R3-1a of the review of the change). Build b1 laid out the
-first two changes on the flow as it stood (platform layer RC, margins of 10, 10 and 5 ps).
+first two changes on the flow as it stood (platform layer RC, margins of 10, 10 and 5 ps); its routed picture is
+``r11-review-changes/routed.png``.
 
 Checks that the old RTL fails
 -----------------------------

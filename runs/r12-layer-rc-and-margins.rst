@@ -3,7 +3,8 @@ r12: layer RC fit and stage margins
 
 Builds b2 to b7 fitted the layer RC to extraction, set the stage margins from drift, and were each checked for RC
 correlation on the final routed block (``make check-rc-correlation``). All are the RTL of r11 with the open page
-ended at the head of the input buffer; b0 is the r10 layout rebuilt, and b1 the layout of r11.
+ended at the head of the input buffer; b0 is the r10 layout rebuilt, and b1 the layout of r11. The picture of b7
+is ``r13-signoff/routed.png``; the builds before it were overwritten by the next and have no picture.
 
 The layer RC was fitted four ways before the per-layer target held on the next build:
 
