@@ -33,3 +33,7 @@ instances, SLVT 24.8%, utilization 58.8%, 4.000 values a cycle, coverage 97.4% a
 
 The open list is empty. The third mutant draw (``--seed 3``, not part of sign-off's run) stays at 25 of 30, as
 r11 records, and the macros' figures are estimates on their typical-only views.
+
+The same ``make signoff`` was run again from a clean clone of commit 1166645, which adds to the release only
+documents, run records and the grid study target: SIGNOFF PASS, 29 checks passed, with every project check
+passing and the same figures.
