@@ -385,7 +385,7 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x5051_4401
+     - revision: 0x5051_4402 from release 1.1, 0x5051_4401 in release 1.0
    * - 0x004
      - CTRL
      - RW
@@ -414,12 +414,29 @@ Registers
      - VALUES_SENT
      - RO
      - values accepted at the east port, 32 bits, wraps
+   * - 0x020
+     - VALUES_FILTERED
+     - RO
+     - values dropped by their filter bitmap bit, 32 bits, wraps (release 1.1
+       on; release 1.0 has no register here and reads 0)
    * - 0x100 to 0x13C
      - BITMAP0 to BITMAP15
      - WO
      - filter bitmap: bit j of BITMAPw selects dictionary entry 32w + j; reads 0
 
 Every register but ID is in the core domain and is cleared by the core reset.
+
+VALUES_FILTERED counts the present values of pages that were not dropped whose
+index is below STATUS.DICT_SIZE and whose filter bitmap bit is 0. Nulls, values
+dropped for their index (EVENTS.INDEX_RANGE), the values of dropped pages and
+beats discarded by CTRL.RESYNC are not counted. Up to four values can be
+filtered in one cycle, so the count can rise by up to four per core cycle. A
+value is counted once, whether or not the east port stalls, and no later than
+the cycle in which EVENTS.PAGE_DONE is set for its page, so a read after
+PAGE_DONE has been seen includes every value of that page. Like the other
+counters, a read returns the count as it stood before the core cycle in which
+the read is executed; seen from the APB port, a read and a count that meet may
+give the value from before or after the count.
 
 .. list-table:: CTRL
    :header-rows: 1
