@@ -77,7 +77,8 @@ signoff: signoff-run backend-checks backend-checks-test check-floorplan check-fl
 # hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist, and the constraints of every mode, which
 # stand alone; the timing views are written from the functional mode's
 HANDOFF := build/handoff
-handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl
+HANDOFF_GDS ?= $(FLOW_DIR)/final.gds
+handoff: $(HANDOFF_GDS) flow/handoff.tcl flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF)/views
 	for mode in $(MODES); do
 	  HANDOFF_MODE=$$mode $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
@@ -90,7 +91,7 @@ handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl
 	  HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }
 	done
-	cp $(FLOW_DIR)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(HANDOFF_GDS) $(HANDOFF)/$(DESIGN).gds
 	ls $(HANDOFF)
 
 # no combinational arc from an input to an output in the slow view, save from the raw resets

@@ -4,11 +4,12 @@ set_thread_count 4
 
 # one corner a session: with several loaded, each view takes the slow corner's clock-to-output
 set corner $::env(HANDOFF_CORNER)
-set out build/handoff
+# the release's views by default; a later release's layout is named by HANDOFF_DB and HANDOFF_DIR
+set out [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 foreach lib [concat $tech_libs($corner) $tech_macro_libs] {
   read_liberty $lib
 }
-read_db build/flow/final.odb
+read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/flow/final.odb"}]
 source build/tech/rc.tcl
 extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
 

@@ -1,8 +1,8 @@
 source flow/libraries.tcl
-read_db build/flow/final.odb
+read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/flow/final.odb"}]
 set mode $::env(HANDOFF_MODE)
 set sdc [expr {$mode eq $block_mode ? $block_sdc : [dict get $block_hold_modes $mode]}]
-set out build/handoff/${block_design}_$mode.sdc
+set out [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]/${block_design}_$mode.sdc
 
 # the project's constraints on the routed layout, every corner loaded, so that each budget's reference register is
 # the one nearest the mean arrival at all corners
