@@ -151,7 +151,7 @@ tools-check:
 # the test command of continuous integration: the bench, coverage and mutants, the flow through global placement
 # with its own checks, equivalence of its netlist, sign-off's early run, and the project's checks, each of which
 # is also seen to fail on its bad input; make stops at the first step that fails
-CI_STEPS := function flow-ci equivalence early check-floorplan check-floorplan-test checks
+CI_STEPS := function flow-ci equivalence early check-floorplan check-floorplan-test checks eco1-function eco1-equivalence
 ci: tools-check
 	for step in $(CI_STEPS); do
 	  echo "ci: $$step"

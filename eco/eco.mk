@@ -84,7 +84,7 @@ $(ECO)-handoff: $(ECO_FLOW)/final.gds
 # the project's checks on the ECO's RTL, netlists and layout; the checks' own runs on bad inputs do not depend on
 # the design and are made once, for the release
 ECO_CHECKS := $(ECO_DIR)/checks
-ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)"
+ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
 $(ECO)-checks: $(ECO)-handoff $(ECO_DIR)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory check-latency $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory check-xprop $(ECO_CHECK_VARS) \
@@ -128,3 +128,26 @@ $(ECO)-signoff: $(ECO)-signoff-run $(ECO)-checks $(ECO)-rc
 signoff: $(ECO)-signoff
 
 .PHONY: $(ECO)-handoff $(ECO)-checks $(ECO)-rc $(ECO)-signoff-run $(ECO)-signoff
+
+# continuous integration of the ECO's sources: the patched bench with coverage and mutants, and the patched RTL's
+# synthesis proved equal to it; the ECO's layout needs release 1.0 routed, which is left to make signoff
+$(ECO)-function: $(ECO_SRC)/applied
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants -j 8 \
+	  --out build/signoff/$(DESIGN)_$(ECO).function
+
+$(ECO)-equivalence: $(ECO_DIR)/synth/$(DESIGN).v
+	$(MAKE) -f tools/equivalence.mk EQUIV_NETLIST=$(ECO_DIR)/synth/$(DESIGN).v RTL="$(ECO_RTL)" \
+	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(realpath build)/eqcheck_$(ECO)
+
+.PHONY: $(ECO)-function $(ECO)-equivalence
+
+# pictures of the ECO's layout with its cells highlighted, whole and at the register block, for runs/
+$(ECO)-picture: $(ECO_FLOW)/final.def eco/$(ECO)/picture.tcl
+	mkdir -p runs/$(RUN)
+	PICTURE_DEF=$< PICTURE_PNG=$(ECO_FLOW)/eco.png PICTURE_ZOOM_PNG=$(ECO_FLOW)/eco_zoom.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init eco/$(ECO)/picture.tcl > $(ECO_FLOW)/picture.log 2>&1
+	convert $(ECO_FLOW)/eco.png -resize 800x -colors 32 runs/$(RUN)/$(ECO)_routed.png
+	convert $(ECO_FLOW)/eco_zoom.png -resize 800x -colors 64 runs/$(RUN)/$(ECO)_register_block.png
+	ls -l runs/$(RUN)/$(ECO)_*.png
+
+.PHONY: $(ECO)-picture

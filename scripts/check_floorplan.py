@@ -69,6 +69,10 @@ for name, master, status, x, y, orient in re.findall(
         width, height = height, width
     box = (int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
     entry = (name, master, orient, box)
+
+    # fill and decap of a routed layout carry no logic
+    if classes[master] == "CORE SPACER":
+        continue
     (macros if classes[master].startswith("BLOCK") else cells).append(entry)
 unplaced = len(re.findall(r"^\s*- \S+ \S+\s*;", components, re.M))
 if unplaced:

@@ -63,7 +63,8 @@ check-latency-bad: $(LATENCY_DIR)/bad/Vlatency_tb $(LATENCY_DIR)/expected.json
 # control outputs known after both resets, four-state from an all-X start, on the RTL and the netlists
 
 XPROP_DIR := $(CHECKS_DIR)/xprop
-XPROP_SOURCES := $(CHECK_RTL) $(CHECK_MACROS) tb/cell_models.sv tests/xprop/xprop_tb.sv
+XPROP_TB ?= tests/xprop/xprop_tb.sv
+XPROP_SOURCES := $(CHECK_RTL) $(CHECK_MACROS) tb/cell_models.sv $(XPROP_TB)
 
 # every run with a log suffix and plusargs, listed as label=log in $(XPROP_DIR)/runs$(1)
 define xprop_runs
@@ -73,7 +74,7 @@ define xprop_runs
 	echo "rtl=$(XPROP_DIR)/rtl$(1).log" > $(XPROP_DIR)/runs$(1)
 	for netlist in $(XPROP_NETLISTS); do
 	  label=$$(echo $${netlist%.v} | sed 's#^build/##; s#/#_#g')
-	  printf '%s\n' $(CHECK_CELLS) $$netlist $(CHECK_MACROS) tests/xprop/xprop_tb.sv > $(XPROP_DIR)/$$label.f
+	  printf '%s\n' $(CHECK_CELLS) $$netlist $(CHECK_MACROS) $(XPROP_TB) > $(XPROP_DIR)/$$label.f
 	  $(call CHECK_FOUR_STATE_GATES,$(XPROP_DIR)/$$label.f,xprop_tb,$(2)) > $(XPROP_DIR)/$${label}$(1).log 2>&1 || true
 	  echo "$$label=$(XPROP_DIR)/$${label}$(1).log" >> $(XPROP_DIR)/runs$(1)
 	done

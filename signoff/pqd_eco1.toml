@@ -8,10 +8,35 @@ synth = "build/eco1/synth/pqd.v"
 def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
-# the start is release 1.0's routed layout as make rebuilds it
+# the start is release 1.0's routed layout as make rebuilds it; the ECO removes no cell and moves none, and the fill
+# and decap that it takes out under its new cells are not cells of the logic
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 adds VALUES_FILTERED and the new ID by a functional ECO on release 1.0's routed layout"
+
+# the ECO's own targets, from its plan: 39 flops, 28 gates of the copied cones, 131 of the count, 74 of the read
+# data and 12 scan taps make 284 cells, with up to 16 repair buffers; no released cell is removed, sized or moved;
+# about 290 new nets and 90 released nets that gain or lose a pin are routed, with room for the router's neighbours
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 500
 
 [[mode]]
 name = "func"
