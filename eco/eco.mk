@@ -45,12 +45,12 @@ ECO_CONE_REGISTERS := u_lane\[\d\]\.u_gather\.filtered|u_core_regs\.filtered_sum
 $(ECO_DIR)/cones.tcl: eco/cones.py $(ECO_DIR)/synth/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v
 	python3 eco/cones.py $(ECO_DIR)/synth/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v $(ECO) $@ '$(ECO_CONE_REGISTERS)'
 
-# the ECO on the routed database of release 1.0: the edit, placed and routed incrementally, then the repair that
-# the release's ECO stage makes; each stage is redone when the content of its inputs changes
+# the ECO on the routed database of release 1.0: the edit, placed and routed incrementally, then the release's own
+# ECO stage, which repairs setup, hold, slew and load; each stage is redone when the content of its inputs changes
 ECO_FLOW := $(ECO_DIR)/flow
 eco_edit_inputs := eco/$(ECO)/edit.tcl $(ECO_DIR)/cones.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
                    $(FLOW_DIR)/final.odb $(SDC)
-eco_repair_inputs := eco/$(ECO)/repair.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+eco_repair_inputs := flow/eco.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
                      $(TECH)/cells/hold.dont_use $(ECO_FLOW)/edit.odb $(MODE_SDCS)
 $(STAMPS)/$(ECO)_edit.sha $(STAMPS)/$(ECO)_repair.sha: $(STAMPS)/$(ECO)_%.sha: $$(eco_$$*_inputs) FORCE
 	@mkdir -p $(@D)
@@ -63,8 +63,9 @@ $(ECO_FLOW)/edit.odb: $(STAMPS)/$(ECO)_edit.sha
 	grep -E "^eco:|^worst" $(ECO_FLOW)/edit.log
 
 $(ECO_FLOW)/final.def: $(STAMPS)/$(ECO)_repair.sha
-	$(PNR_RUN) eco/$(ECO)/repair.tcl > $(ECO_FLOW)/repair.log 2>&1 || { tail -20 $(ECO_FLOW)/repair.log; exit 1; }
-	grep -E "^repair:|^slack" $(ECO_FLOW)/repair.log
+	ECO_STAGE_IN=$(ECO_FLOW)/edit.odb ECO_STAGE_DIR=$(ECO_FLOW) $(PNR_RUN) flow/eco.tcl > $(ECO_FLOW)/repair.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/repair.log; exit 1; }
+	grep -E "^eco:|^slack" $(ECO_FLOW)/repair.log
 $(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.def ;
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py $(TECH)/tech.tcl block/block.tcl

@@ -1,86 +1,0 @@
-source flow/libraries.tcl
-read_db build/eco1/flow/edit.odb
-set ::clock_tree_built 1
-set_mode $block_mode
-read_sdc $block_sdc
-set_propagated_clock [all_clocks]
-source build/tech/rc.tcl
-set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
-set rules $tech_platform/rcx_patterns.rules
-set edited 0
-
-proc limit_misses {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
-}
-
-# setup and the limits on extracted wires, in the functional mode alone, so that the repair spends nothing on shift
-# paths that the constraints leave no time
-extract_parasitics -for_timing -ext_model_file $rules
-set setup_slack [worst_slack -max]
-puts [format "repair: functional setup %.1f ps, %d slew, load or fanout misses" $setup_slack [limit_misses]]
-if {$setup_slack < 0 || [limit_misses] > 0} {
-  remove_fillers
-  set edited 1
-  set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
-
-  # the wires are final, so the stage margins' allowance for wires to come does not apply here
-  set eco_setup_margin 2
-  repair_routed_timing -setup_margin $eco_setup_margin -skip_hold -all_gains -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer]
-  puts [format "repair: functional setup %.1f ps after repair" [worst_slack -max]]
-}
-
-# hold in every mode
-dict for {mode sdc} $block_hold_modes {
-  read_sdc -mode $mode $sdc
-  foreach corner {SS FF} {
-    define_scene ${mode}_$corner -mode $mode -liberty [concat $tech_libs($corner) $tech_macro_libs]
-  }
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode $block_mode
-set hold_slack [worst_slack -min]
-puts [format "repair: hold %.1f ps in both modes" $hold_slack]
-if {$hold_slack < 0} {
-  if {!$edited} {
-    remove_fillers
-    set edited 1
-  }
-  global_route -start_incremental
-  set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
-  repair_timing -hold -hold_margin 2
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
-    -output_drc build/eco1/flow/reports/repair_drc.rpt
-}
-
-# the fill goes back in, and the routes are checked once more
-if {$edited} {
-  filler_placement $tech_fill_cells
-  global_connect
-  check_placement
-  puts "repair: [finish_route] router markers left"
-  extract_parasitics -for_timing -ext_model_file $rules
-} else {
-  puts "repair: nothing fails, no edits"
-}
-check_wiring
-
-write_db build/eco1/flow/repair.odb
-write_def build/eco1/flow/repair.def
-write_db build/eco1/flow/final.odb
-write_def build/eco1/flow/final.def
-
-# timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $rules
-report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/eco1/flow/reports/repair_setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 5 > build/eco1/flow/reports/repair_hold.rpt
-source flow/endpoint_slacks.tcl
-write_endpoint_slacks build/eco1/flow/reports/final_endpoints.tsv
-foreach scene [get_scenes] {
-  set name [get_name $scene]
-  puts [format "slack %s: setup %.1f, hold %.1f" $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
-}
-report_design_area
