@@ -72,7 +72,13 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py $(TECH)/tech.tcl block/
 	python3 flow/gds.py $< $@ $(call block_setting,$$block_black_boxes) > $(ECO_FLOW)/gds.log 2>&1 \
 	  || { cat $(ECO_FLOW)/gds.log; exit 1; }
 	tail -1 $(ECO_FLOW)/gds.log
-$(ECO): $(ECO_FLOW)/final.gds
+
+# the worst paths into the change's registers and through its gates
+$(ECO_FLOW)/reports/new_logic.rpt: $(ECO_FLOW)/final.def eco/$(ECO)/report.tcl
+	$(PNR_RUN) eco/$(ECO)/report.tcl > $(ECO_FLOW)/report.log 2>&1 || { tail -20 $(ECO_FLOW)/report.log; exit 1; }
+	grep "^new logic" $(ECO_FLOW)/report.log
+
+$(ECO): $(ECO_FLOW)/final.gds $(ECO_FLOW)/reports/new_logic.rpt
 
 .PHONY: $(ECO)
 
