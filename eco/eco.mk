@@ -88,8 +88,9 @@ ECO_HANDOFF_VARS := HANDOFF=$(ECO_HANDOFF) HANDOFF_GDS=$(ECO_FLOW)/final.gds
 $(ECO)-handoff: $(ECO_FLOW)/final.gds
 	HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_HANDOFF) $(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
 
-# the project's checks on the ECO's RTL, netlists and layout; the checks' own runs on bad inputs do not depend on
-# the design and are made once, for the release
+# the project's checks on the ECO's RTL, netlists and layout, and the equivalence checker's proof that the ECO's
+# routed netlist equals the patched RTL; the checks' own runs on bad inputs do not depend on the design and are made
+# once, for the release
 ECO_CHECKS := $(ECO_DIR)/checks
 ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
 $(ECO)-checks: $(ECO)-handoff $(ECO_DIR)/synth/$(DESIGN).v
@@ -104,6 +105,8 @@ $(ECO)-checks: $(ECO)-handoff $(ECO_DIR)/synth/$(DESIGN).v
 	python3 scripts/check_clocks.py $(ECO_CHECKS)/clock_latency.tsv
 	python3 scripts/check_cells.py $(ECO_FLOW)/final.def
 	python3 scripts/check_floorplan.py $(ECO_FLOW)/final.def
+	$(MAKE) --no-print-directory -f tools/equivalence.mk EQUIV_NETLIST=$(ECO_HANDOFF)/$(DESIGN).v RTL="$(ECO_RTL)" \
+	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(realpath build)/eqcheck_$(ECO)_final
 
 # RC correlation on the ECO's routed layout, and the stage margins: the release's stage reports against the ECO's
 # extracted slack
