@@ -8,7 +8,8 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_COPIED := rtl tb model tests
 ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/$(ECO)/design.json"))["files"]))')
 
-# the patched copy is made afresh whenever a patch or a copied file changes
+# the patched copy is made afresh whenever a patch or a copied file changes; the patches change the model and
+# the case generator, and the cases are made again from them in the copy
 $(STAMPS)/$(ECO)_src.sha: FORCE
 	@mkdir -p $(@D)
 	find $(ECO_COPIED) -type f -not -name '*.pyc' | sort | xargs sha256sum | cat - <(sha256sum $(ECO_PATCHES)) > $@.new
@@ -21,6 +22,8 @@ $(ECO_SRC)/applied: $(STAMPS)/$(ECO)_src.sha
 	for patch in $(ECO_PATCHES); do
 	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }
 	done
+	python3 $(ECO_SRC)/model/pqd_model.py
+	python3 $(ECO_SRC)/tests/cases/gen_cases.py
 	touch $@
 eco-src: $(ECO_SRC)/applied
 

@@ -56,18 +56,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=directed",
-      "+test=limits",
-      "+test=dict",
-      "+test=apb",
-      "+test=resets",
-      "+test=apbcore",
-      "+test=latency",
-      "+test=backpressure"
+      "+test=workload +cases=build/eco1/src/tests/cases",
+      "+test=random +seed=1 +cases=build/eco1/src/tests/cases",
+      "+test=random +seed=2 +cases=build/eco1/src/tests/cases",
+      "+test=random +seed=3 +cases=build/eco1/src/tests/cases",
+      "+test=directed +cases=build/eco1/src/tests/cases",
+      "+test=limits +cases=build/eco1/src/tests/cases",
+      "+test=dict +cases=build/eco1/src/tests/cases",
+      "+test=apb +cases=build/eco1/src/tests/cases",
+      "+test=resets +cases=build/eco1/src/tests/cases",
+      "+test=apbcore +cases=build/eco1/src/tests/cases",
+      "+test=latency +cases=build/eco1/src/tests/cases",
+      "+test=backpressure +cases=build/eco1/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
