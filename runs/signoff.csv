@@ -15,3 +15,19 @@ pqd,setup_slack_ns,0.026786
 pqd,synth_cells,37982
 pqd,timed_endpoints,40621
 pqd,wire_length_um,317445
+pqd_eco1,bench_cycles,15151
+pqd_eco1,bench_values_per_cycle,4
+pqd_eco1,bench_values_per_cycle_packed_levels,4
+pqd_eco1,cell_area_um2,7110.23
+pqd_eco1,core_area_um2,22714.5
+pqd_eco1,die_area_um2,23531.4
+pqd_eco1,excepted_endpoints,1146
+pqd_eco1,exceptions,24
+pqd_eco1,hold_slack_ns,0.005437
+pqd_eco1,max_delays_ns,17.727
+pqd_eco1,period_ns,0.909
+pqd_eco1,power_mw,77.9111
+pqd_eco1,setup_slack_ns,0.026785
+pqd_eco1,synth_cells,38161
+pqd_eco1,timed_endpoints,40779
+pqd_eco1,wire_length_um,321568
