@@ -15,8 +15,8 @@ start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 adds VALUES_FILTERED and the new ID by a functional ECO on release 1.0's routed layout"
 
-# the ECO's own targets, from its plan: 39 flops, 28 gates of the copied cones, 131 of the count, 74 of the read
-# data and 12 scan taps make 284 cells, with up to 16 repair buffers; no released cell is removed, sized or moved;
+# the ECO's own targets, from its plan: 39 flops, 27 gates of the copied cones, 131 of the count, 74 of the read
+# data and 12 scan taps make 283 cells, with up to 17 repair buffers; no released cell is removed, sized or moved;
 # about 290 new nets and 90 released nets that gain or lose a pin are routed, with room for the router's neighbours
 [[goal]]
 figure = "cells_added"
