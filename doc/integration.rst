@@ -99,6 +99,32 @@ The hand-off also contains the design and the means to rebuild it:
 * the signed-off GDS, which ``make signoff`` builds as
   ``build/flow/final.gds``.
 
+Release 1.1
+===========
+
+Release 1.1 adds one read-only register, VALUES_FILTERED at offset 0x020, and
+ID reads 0x5051_4402 (release 1.0 reads 0x5051_4401 and has no register at
+0x020, which reads 0 there). Firmware can tell the releases apart by ID. No
+other register, port, timing budget or behaviour at the ports changes
+(``doc/interface.rst``, Registers).
+
+The change is a functional ECO on release 1.0's routed layout: 289 cells are
+added in free sites, no cell of release 1.0 is removed, resized or moved, and
+the outline, pins and their order are unchanged. ``make signoff`` builds both
+releases; ``make eco1-handoff`` writes release 1.1's views, with the same
+scripts, into ``build/eco1/handoff``, under the same file names as release
+1.0's. Chip integration takes them in place of release 1.0's:
+
+* the GDS, netlist and SPEF describe the new layout;
+* the abstract keeps its size, pins and pin shapes; only its obstructions
+  follow the new wires;
+* the timing views keep their pins and their 1,831 arcs at each corner, with
+  figures from the new layout;
+* the hand-off constraints of both modes are unchanged, word for word.
+
+The scan chains keep their ports and the order of their flops; the 39 new
+flops lengthen chains 0 to 7 to 1,185 or 1,186 flops, and chain 8 is unchanged.
+
 Boundary
 ========
 
