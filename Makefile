@@ -98,6 +98,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/rc.mk
 include scripts/margins.mk
+include scripts/mutants.mk
 include eco/eco.mk
 
 # continuous integration: through global placement and the scan chains, then the flow's own checks of that
