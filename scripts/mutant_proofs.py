@@ -3,6 +3,7 @@
 import argparse
 import csv
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -13,6 +14,7 @@ root = Path(__file__).resolve().parents[1]
 
 # sby's exit codes
 SBY_VERDICT = {0: "equal", 2: "differs"}
+INDUCTION_DEPTH = 8
 
 
 def read_table(path):
@@ -36,7 +38,7 @@ def source_copy(work, patch):
     return source
 
 
-def miter_script(golden, mutant, scope, constants, macro_libs):
+def miter_script(golden, mutant, scope, constants, steps, macro_libs):
     files = json.load(open(root / "design.json"))["files"]
     lines = []
     for name, source in (("golden", golden), ("mutant", mutant)):
@@ -73,6 +75,8 @@ def miter_script(golden, mutant, scope, constants, macro_libs):
               "design -copy-from mutant -as mutant mutant",
               "miter -equiv -flatten -make_assert -ignore_gold_x golden mutant miter",
               "hierarchy -top miter",
+              # a step a cycle holds only for one clock without clock gates
+              *(["select -assert-none t:$dlatch t:$adlatch t:$dlatchsr t:$adff"] if steps == "cycle" else []),
               # both designs start from zeros, as sign-off's own proofs do
               "setundef -zero -init miter",
               "stat",
@@ -80,25 +84,86 @@ def miter_script(golden, mutant, scope, constants, macro_libs):
     return "\n".join(lines) + "\n"
 
 
+def relation_cells(miter, scope, relation):
+    # every register pair of the two designs is asserted equal, but those that the relation names for both
+    text = relation.read_text()
+    module = re.search(r"^module (\w+)", text, re.M).group(1)
+    ports = re.findall(r"^\s*input\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", text, re.M)
+    paired = {port[len("golden_"):] for port in ports if port.startswith("golden_")}
+
+    def wire(design, name):
+        return f"\\{design}.{scope}." + re.sub(r"__(\d+)$", r"[\1]", name)
+
+    registers = {}
+    for cell in re.finditer(r"  cell \$dff \S+\n(.*?)\n  end", miter, re.S):
+        width = re.search(r"parameter \\WIDTH (\d+)", cell.group(1)).group(1)
+        registers[re.search(r"connect \\Q (.+)", cell.group(1)).group(1)] = width
+    cells = []
+    for number, (golden, width) in enumerate(sorted(registers.items())):
+        mutant = golden.replace("gold.", "gate.", 1)
+        if "gold." not in golden or mutant not in registers or any(golden == wire("gold", name) for name in paired):
+            continue
+        cells += [f"  wire $relation$equal{number}",
+                  f"  cell $eq $relation$compare{number}",
+                  f"    parameter \\A_SIGNED 0", f"    parameter \\A_WIDTH {width}",
+                  f"    parameter \\B_SIGNED 0", f"    parameter \\B_WIDTH {width}",
+                  f"    parameter \\Y_WIDTH 1",
+                  f"    connect \\A {golden}", f"    connect \\B {mutant}", f"    connect \\Y $relation$equal{number}",
+                  "  end",
+                  f"  cell $assert $relation$assert{number}",
+                  f"    connect \\A $relation$equal{number}", "    connect \\EN 1'1",
+                  "  end"]
+    cells.append(f"  cell \\{module} $relation$cell")
+    for port in ports:
+        if port.startswith("golden_"):
+            cells.append(f"    connect \\{port} {wire('gold', port[len('golden_'):])}")
+        else:
+            cells.append(f"    connect \\{port} {wire('gate', port[len('mutant_'):] if port.startswith('mutant_') else port)}")
+    cells.append("  end")
+    start = miter.index("module \\miter")
+    end = miter.index("\nend\n", start)
+    return miter[:end] + "\n" + "\n".join(cells) + miter[end:]
+
+
 def formal(row, work):
     mutant = source_copy(work, row["patch"])
     scope = row["scope"].split(",")
     constants = [] if row["constants"] == "-" else row["constants"].split(",")
-    (work / "miter.ys").write_text(miter_script(root, mutant, scope, constants, tech_list("tech_macro_libs")))
+    (work / "miter.ys").write_text(miter_script(root, mutant, scope, constants, row["steps"],
+                                                tech_list("tech_macro_libs")))
     with open(work / "miter.log", "w") as log:
         if subprocess.run(["yosys", "-q", "-l", "miter.log", "miter.ys"], cwd=work, stdout=log,
                           stderr=subprocess.STDOUT).returncode != 0:
             return "open"
 
-    # the gated clocks need the latch of the clock gate model, so every clock edge is a step of its own
-    (work / "proof.sby").write_text("\n".join([
-        "[options]", "mode prove", "multiclock on", f"timeout {row['limit_s']}", "",
-        "[engines]", "abc pdr", "",
-        "[script]", "read_rtlil miter.il", "prep -top miter", "",
-        "[files]", "miter.il", ""]))
+    # clock gates and a second clock need every clock edge as a step of its own
+    multiclock = "on" if row["steps"] == "edge" else "off"
+    options = ["[options]", "mode prove", f"multiclock {multiclock}", f"timeout {row['limit_s']}"]
+    if row["relation"] == "-":
+        engine = "abc pdr"
+        files = ["miter.il"]
+        script = ["read_rtlil miter.il"]
+    else:
+        # k-induction over the relation of the two designs' registers, which every step must keep
+        relation = root / row["relation"]
+        (work / "relation.il").write_text(relation_cells((work / "miter.il").read_text(), scope[0], relation))
+        shutil.copy(relation, work / relation.name)
+        options.append(f"depth {INDUCTION_DEPTH}")
+        engine = "smtbmc yices"
+        files = ["relation.il", relation.name]
+        script = [f"read_slang {relation.name}", "read_rtlil relation.il", "hierarchy -top miter", "proc", "flatten"]
+    (work / "proof.sby").write_text("\n".join(options + ["", "[engines]", engine, "", "[script]"] + script
+                                              + ["prep -top miter", "", "[files]"] + files + [""]))
     with open(work / "proof.log", "w") as log:
         status = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, stdout=log, stderr=subprocess.STDOUT).returncode
-    return SBY_VERDICT.get(status, "open")
+    verdict = SBY_VERDICT.get(status, "open")
+
+    # under a relation only a trace from the start that parts the ports shows a difference
+    if row["relation"] != "-" and status != 0:
+        failed = (work / "proof.log").read_text()
+        base_failed = re.search(r"basecase: ##.*Assert failed in miter: .*create_miter", failed)
+        verdict = "differs" if base_failed else "open"
+    return verdict
 
 
 def equivalence(row, work):
@@ -141,7 +206,7 @@ def main():
         seconds = time.monotonic() - start
         mark = "ok" if verdict == row["expect"] else "MISS"
         misses += mark == "MISS"
-        print(f"{mark:4} {row['name']:16} {row['prover']:11} {verdict:7} (expected {row['expect']}) {seconds:6.0f} s",
+        print(f"{mark:4} {row['name']:22} {row['prover']:11} {verdict:7} (expected {row['expect']}) {seconds:6.0f} s",
               flush=True)
     if misses:
         sys.exit(f"{misses} of {len(rows)} mutant proofs ended otherwise than expected")
