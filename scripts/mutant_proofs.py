@@ -118,7 +118,8 @@ def relation_cells(miter, scope, relation):
         if port.startswith("golden_"):
             cells.append(f"    connect \\{port} {wire('gold', port[len('golden_'):])}")
         else:
-            cells.append(f"    connect \\{port} {wire('gate', port[len('mutant_'):] if port.startswith('mutant_') else port)}")
+            name = port[len("mutant_"):] if port.startswith("mutant_") else port
+            cells.append(f"    connect \\{port} {wire('gate', name)}")
     cells.append("  end")
     start = miter.index("module \\miter")
     end = miter.index("\nend\n", start)
