@@ -267,3 +267,34 @@ testbench of the input stream, and found R3-1a and R3-1b.
        again with the router's own drop analysis, where the kept grid reads
        the least on both rails.
      - r08 record, ``make grid-drop``
+
+Review of release 1.0
+=====================
+
+The findings on release 1.0 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R4-1
+     - medium
+     - The third mutant draw (``--seed 3``) catches 25 of 30, under the bar
+       of 26, and its eight survivors rested on reasoning. Four of them (6,
+       11, 14 and 109) were said to change no port only under the APB and
+       page timing that the interface allows, which no test or proof
+       showed.
+     - No bench case can catch any of the eight, since none changes a port
+       where the interface defines its value. 2, 12, 92 and 108 are proved
+       to change no port of their module for any input. 6 and 109 do change
+       a port after a bitmap write that meets a core reset, but only through
+       bitmap contents that the interface leaves undefined until reloaded,
+       so no proof can hold for them either. 11 and 14 need the timing of
+       the whole block, where no proof finished. These four stay open, and
+       the draw stays at 25 of 30.
+     - r15 record; ``make mutant-proofs``

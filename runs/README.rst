@@ -51,3 +51,6 @@ better at SS. r01 and r02 placed one revision of the RTL, r00 and r03 the next, 
 latest.
 
 Equivalence of the placed netlist with the RTL is proved in every CI run (e01-equivalence records how).
+
+r15 answers the survivors of the third mutant draw (``--seed 3``) with proofs and traces at module ports. It
+built no layout, so it has no row in the table.
