@@ -15,7 +15,7 @@ Each mutation was written by hand as a patch to a copy of the RTL (``tests/cases
 the change that sign-off's ``mutants.csv`` gives. For each, a legal bench case was looked for first, and none was
 found: the reasons are in the table. Each was then compared with the RTL at the ports of the smallest module, or
 wrapper of modules, that holds it, with every input of that module free. ``make mutant-proofs`` runs every row of
-``tests/cases/mutants/proofs.tsv`` whose outcome is settled, in 2.5 minutes.
+``tests/cases/mutants/proofs.tsv`` whose outcome is settled, in two to three minutes.
 
 The equivalence checker was used first. Where it gave no answer, the open tools stood in: Yosys builds a miter
 of the two copies, and sby runs PDR on it, or k-induction over a stated relation of the two copies' registers.
