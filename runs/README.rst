@@ -28,6 +28,7 @@ r11-review-changes    route      +3.0      0          +7.7       0         0    
 r12 (build b7)        route      +24.6     0          +7.7       0         0      13,350      45,021
 r13-signoff           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 r14-release           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
+r16-release-1.1       sign-off   +26.8     0          +5.4       n/a       0      13,389      45,310
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
@@ -35,6 +36,9 @@ worst of both modes at FF, as sign-off's extraction reads them (r05: the router'
 which its constraints leave no time on ``apb_rst_n`` to ``apb_prdata``, is in the records. Overflow counts gcell
 edges beyond the real tracks at the end of global routing, and DRC the router's markers plus the markers of the
 kit's deck in the windows that sign-off checked.
+
+r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
+changed nets alone, and reports no overflow figure.
 
 r11 lays out the review changes on the flow as it stood, and r12 the builds b2 to b7 that fitted the layer RC and
 set the stage margins; their route rows give the flow's own extraction. r13 is the whole sign-off of b7, and r14 release 1.0: ``make signoff`` and ``--release`` from a clean checkout of
