@@ -11,8 +11,9 @@ north edge. Nothing is pinned on the south edge.
 Views
 =====
 
-``make handoff`` builds the views from a clean checkout into
-``build/handoff``, from the routed and signed-off layout. None of them is
+``make handoff`` builds the views from a clean checkout, from the routed and
+signed-off layouts: release 1.0's into ``build/handoff`` and release 1.1's
+into ``build/eco1/handoff``, under the same file names. None of them is
 committed.
 
 .. list-table::
@@ -89,15 +90,17 @@ through the port gates.
 
 The hand-off also contains the design and the means to rebuild it:
 
-* the RTL, listed in ``design.json``;
+* the RTL, listed in ``design.json``, and release 1.1's patches to it in
+  ``eco/eco1/``, with the patched copy's list in ``eco/eco1/design.json``;
 * the flow scripts in ``flow/`` and the block's settings and design scripts
   in ``block/``;
 * the technology set-up, which is derived from the installed ASAP7 kit, and
   the cell lists in ``flow/cells/``;
 * the RC and stage margin tables, ``flow/tables/layer_rc.tsv`` and
   ``flow/tables/stage_margins.tsv``;
-* the signed-off GDS, which ``make signoff`` builds as
-  ``build/flow/final.gds``.
+* the signed-off GDS of each release, which ``make signoff`` builds as
+  ``build/flow/final.gds`` (release 1.0) and ``build/eco1/flow/final.gds``
+  (release 1.1).
 
 Release 1.1
 ===========
@@ -111,9 +114,8 @@ other register, port, timing budget or behaviour at the ports changes
 The change is a functional ECO on release 1.0's routed layout: 289 cells are
 added in free sites, no cell of release 1.0 is removed, resized or moved, and
 the outline, pins and their order are unchanged. ``make signoff`` builds both
-releases; ``make eco1-handoff`` writes release 1.1's views, with the same
-scripts, into ``build/eco1/handoff``, under the same file names as release
-1.0's. Chip integration takes them in place of release 1.0's:
+releases, and ``make handoff`` writes both releases' views with the same
+scripts. Chip integration takes release 1.1's in place of release 1.0's:
 
 * the GDS, netlist and SPEF describe the new layout;
 * the abstract keeps its size, pins and pin shapes; only its obstructions

@@ -89,7 +89,11 @@ $(ECO): $(ECO_FLOW)/final.gds $(ECO_FLOW)/reports/new_logic.rpt
 ECO_HANDOFF := $(ECO_DIR)/handoff
 ECO_HANDOFF_VARS := HANDOFF=$(ECO_HANDOFF) HANDOFF_GDS=$(ECO_FLOW)/final.gds
 $(ECO)-handoff: $(ECO_FLOW)/final.gds
-	HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_HANDOFF) $(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+	HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_HANDOFF) $(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_VARS)
+
+# the hand-off of both releases: release 1.0's views in build/handoff, release 1.1's in build/eco1/handoff
+handoff: handoff-views $(ECO)-handoff
+.PHONY: handoff
 
 # the project's checks on the ECO's RTL, netlists and layout, and the equivalence checker's proof that the ECO's
 # routed netlist equals the patched RTL; the checks' own runs on bad inputs do not depend on the design and are made
