@@ -113,7 +113,7 @@ $(ECO)-checks: $(ECO)-handoff $(ECO_DIR)/synth/$(DESIGN).v
 	python3 scripts/check_cells.py $(ECO_FLOW)/final.def
 	python3 scripts/check_floorplan.py $(ECO_FLOW)/final.def
 	$(MAKE) --no-print-directory -f tools/equivalence.mk EQUIV_NETLIST=$(ECO_HANDOFF)/$(DESIGN).v RTL="$(ECO_RTL)" \
-	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(realpath build)/eqcheck_$(ECO)_final
+	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(realpath build)/equivalence_$(ECO)_final
 
 # RC correlation on the ECO's routed layout, and the stage margins: the release's stage reports against the ECO's
 # extracted slack
@@ -154,7 +154,7 @@ $(ECO)-function: $(ECO_SRC)/applied
 
 $(ECO)-equivalence: $(ECO_DIR)/synth/$(DESIGN).v
 	$(MAKE) -f tools/equivalence.mk EQUIV_NETLIST=$(ECO_DIR)/synth/$(DESIGN).v RTL="$(ECO_RTL)" \
-	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(realpath build)/eqcheck_$(ECO)
+	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(realpath build)/equivalence_$(ECO)
 
 .PHONY: $(ECO)-function $(ECO)-equivalence
 
