@@ -10,8 +10,17 @@ rebuilds it (the final DEF of r14), by ``make eco1``: ``eco/eco1/edit.tcl``, the
 after the ECO stage learned to take another database.
 
 ``signoff run signoff/pqd_eco1.toml --record`` on that layout ended SIGNOFF PASS, 29 checks passed, in 25 minutes
-(8 threads, beside another sign-off run), with its ``[frozen]`` check and the ECO's own goals passing. The
-patched bench, coverage and mutants are those of ``eco/eco1/test.patch``.
+(8 threads, beside another sign-off run), with its ``[frozen]`` check and the ECO's own goals passing, and wrote
+release 1.1's figures into ``runs/signoff.csv``. The patched bench, coverage and mutants are those of
+``eco/eco1/test.patch``.
+
+Release 1.1 is commit 75a0192. ``make signoff`` in a fresh clone of it, with an empty build folder and 8 threads,
+built release 1.0 to GDS, made the ECO on its database, and signed both off: it ended with exit 0 after 37
+minutes 36 seconds, SIGNOFF PASS for ``signoff/pqd.toml`` (29 passed) and for ``signoff/pqd_eco1.toml`` (30 passed,
+the ``record`` check now among them), with every project check of both releases passing. Both final DEFs were
+byte for byte those of this record's build. ``signoff run signoff/pqd_eco1.toml --release`` then passed on that
+build in 12 minutes 37 seconds, 30 checks passed, nothing open. The verdict lines and the frozen figures against
+the ECO's goals are in ``r16-release-1.1/signoff.txt``.
 
 How the gate-level change was made
 ----------------------------------
