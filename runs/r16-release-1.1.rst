@@ -22,6 +22,12 @@ byte for byte those of this record's build. ``signoff run signoff/pqd_eco1.toml 
 build in 12 minutes 37 seconds, 30 checks passed, nothing open. The verdict lines and the frozen figures against
 the ECO's goals are in ``r16-release-1.1/signoff.txt``.
 
+The same ``make signoff`` was run again from a clean clone of commit d62b905, which adds to release 1.1 only this
+record, its verdict lines and the README: exit 0 after 32 minutes 13 seconds, SIGNOFF PASS for both
+configurations, every project check passing and the same two final DEFs; ``--release`` on the ECO's configuration
+passed again in 11 minutes 1 second. CI (``.ci/run``, empty HOME) passed on d62b905 in 8 minutes 36 seconds, 9
+steps.
+
 How the gate-level change was made
 ----------------------------------
 
