@@ -99,7 +99,6 @@ include scripts/checks.mk
 include scripts/rc.mk
 include scripts/margins.mk
 include scripts/mutants.mk
-include eco/eco.mk
 
 # continuous integration: through global placement and the scan chains, then the flow's own checks of that
 # database
@@ -152,7 +151,7 @@ tools-check:
 # the test command of continuous integration: the bench, coverage and mutants, the flow through global placement
 # with its own checks, equivalence of its netlist, sign-off's early run, and the project's checks, each of which
 # is also seen to fail on its bad input; make stops at the first step that fails
-CI_STEPS := function flow-ci equivalence early check-floorplan check-floorplan-test checks eco1-function eco1-equivalence
+CI_STEPS := function flow-ci equivalence early check-floorplan check-floorplan-test checks
 ci: tools-check
 	for step in $(CI_STEPS); do
 	  echo "ci: $$step"

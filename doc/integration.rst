@@ -12,9 +12,9 @@ Views
 =====
 
 ``make handoff`` builds the views from a clean checkout, from the routed and
-signed-off layouts: release 1.0's into ``build/handoff`` and release 1.1's
-into ``build/eco1/handoff``, under the same file names. None of them is
-committed.
+signed-off layout, into ``build/handoff``. The views of releases 1.0 and 1.1
+are built the same way from their own commits, a9b3ed7 and 75a0192. None of
+them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -90,17 +90,15 @@ through the port gates.
 
 The hand-off also contains the design and the means to rebuild it:
 
-* the RTL, listed in ``design.json``, and release 1.1's patches to it in
-  ``eco/eco1/``, with the patched copy's list in ``eco/eco1/design.json``;
+* the RTL, listed in ``design.json``;
 * the flow scripts in ``flow/`` and the block's settings and design scripts
   in ``block/``;
 * the technology set-up, which is derived from the installed ASAP7 kit, and
   the cell lists in ``flow/cells/``;
 * the RC and stage margin tables, ``flow/tables/layer_rc.tsv`` and
   ``flow/tables/stage_margins.tsv``;
-* the signed-off GDS of each release, which ``make signoff`` builds as
-  ``build/flow/final.gds`` (release 1.0) and ``build/eco1/flow/final.gds``
-  (release 1.1).
+* the signed-off GDS, which ``make signoff`` builds as
+  ``build/flow/final.gds``.
 
 Release 1.1
 ===========
@@ -113,8 +111,8 @@ other register, port, timing budget or behaviour at the ports changes
 
 The change is a functional ECO on release 1.0's routed layout: 289 cells are
 added in free sites, no cell of release 1.0 is removed, resized or moved, and
-the outline, pins and their order are unchanged. ``make signoff`` builds both
-releases, and ``make handoff`` writes both releases' views with the same
+the outline, pins and their order are unchanged. ``make signoff`` and ``make
+handoff`` at commit 75a0192 build both releases and their views with the same
 scripts. Chip integration takes release 1.1's in place of release 1.0's:
 
 * the GDS, netlist and SPEF describe the new layout;

@@ -1,9 +1,5 @@
 source flow/libraries.tcl
-
-# the routed layout of the flow, or that of a functional ECO made on it
-set stage_in [expr {[info exists ::env(ECO_STAGE_IN)] ? $::env(ECO_STAGE_IN) : "build/flow/route.odb"}]
-set stage_dir [expr {[info exists ::env(ECO_STAGE_DIR)] ? $::env(ECO_STAGE_DIR) : "build/flow"}]
-read_db $stage_in
+read_db build/flow/route.odb
 set ::clock_tree_built 1
 set_mode $block_mode
 read_sdc $block_sdc
@@ -57,7 +53,7 @@ if {$hold_slack < 0} {
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
-    -output_drc $stage_dir/reports/eco_drc.rpt
+    -output_drc build/flow/reports/eco_drc.rpt
 }
 
 # the fill goes back in, and the routes are checked once more
@@ -72,17 +68,17 @@ if {$edited} {
 }
 check_wiring
 
-write_db $stage_dir/eco.odb
-write_def $stage_dir/eco.def
-write_db $stage_dir/final.odb
-write_def $stage_dir/final.def
+write_db build/flow/eco.odb
+write_def build/flow/eco.def
+write_db build/flow/final.odb
+write_def build/flow/final.def
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $rules
-report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > $stage_dir/reports/eco_setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 5 > $stage_dir/reports/eco_hold.rpt
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/eco_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/eco_hold.rpt
 source flow/endpoint_slacks.tcl
-write_endpoint_slacks $stage_dir/reports/final_endpoints.tsv
+write_endpoint_slacks build/flow/reports/final_endpoints.tsv
 foreach scene [get_scenes] {
   set name [get_name $scene]
   puts [format "slack %s: setup %.1f, hold %.1f" $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]]

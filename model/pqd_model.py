@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 
-ID_VALUE = 0x5051_4401
+ID_VALUE = 0x5051_4402
 
 ADDRESS = {
     "ID": 0x000,
@@ -11,6 +11,7 @@ ADDRESS = {
     "PAGES_DONE": 0x014,
     "PAGES_DROPPED": 0x018,
     "VALUES_SENT": 0x01C,
+    "VALUES_FILTERED": 0x020,
     "BITMAP": 0x100,
 }
 
@@ -250,6 +251,7 @@ class PageResult:
         self.events = 0
         self.uncertain = 0
         self.early = False
+        self.filtered = 0
 
     def tail_empty_allowed(self):
         """A trailing beat with no value may close a page whose last value is not its last level."""
@@ -311,6 +313,8 @@ def decode_page(header, level_data, index_data, dictionary, dict_size, bitmap):
                 raise ModelError(f"bitmap bit {index} is undefined since the core reset")
             if selected:
                 result.values.append((offset, dictionary[index], rank))
+            else:
+                result.filtered += 1
         rank += 1
     result.events |= EVENT["PAGE_DONE"]
     return result
@@ -354,6 +358,7 @@ class Block:
         self.pages_done = 0
         self.pages_dropped = 0
         self.values_sent = 0
+        self.values_filtered = 0
         self.page = None
         self.section = None
 
@@ -474,6 +479,7 @@ class Block:
         self.uncertain |= result.uncertain
         self.pages_done = (self.pages_done + 1) & MASK32
         self.values_sent = (self.values_sent + len(result.values)) & MASK32
+        self.values_filtered = (self.values_filtered + result.filtered) & MASK32
         self.pages.append(result)
 
     def flag(self, name):
@@ -522,6 +528,8 @@ class Block:
             return self.pages_dropped, MASK32
         if address == ADDRESS["VALUES_SENT"]:
             return self.values_sent, MASK32
+        if address == ADDRESS["VALUES_FILTERED"]:
+            return self.values_filtered, MASK32
         return 0, MASK32
 
     def irq(self):
@@ -634,6 +642,34 @@ def selftest():
     block.queue = section_beats(KIND_INDICES, bytes([9]) + rle_run(8, 1, 9), _Fixed())
     block.advance()
     assert len(block.pages) == 2 and block.events & EVENT["MALFORMED"]
+    # VALUES_FILTERED: bitmap zeros only, not nulls, out-of-range indices, dropped or discarded pages
+    levels = packed_run([1, 0, 1, 1, 0, 1, 1, 1], 1)
+    indices = bytes([2]) + packed_run([0, 1, 2, 3, 2, 0, 0, 0], 2)
+    header = Header(header_word(8, 1, 1, len(levels)))
+    result = decode_page(header, levels, indices, [10, 11, 12] + [0] * 509, 3, [True, False, False] + [None] * 509)
+    assert [(offset, value) for offset, value, _ in result.values] == [(0, 10), (7, 10)]
+    assert result.filtered == 3 and result.events == EVENT["PAGE_DONE"] | EVENT["INDEX_RANGE"]
+    block = Block()
+    page = [header_beat(8, 1, 1, len(levels))] + section_beats(KIND_LEVELS, levels, _Fixed())
+    page += section_beats(KIND_INDICES, indices, _Fixed())
+    block.write(ADDRESS["CTRL"], 5)
+    block.queue = list(page)
+    block.advance()
+    assert block.pages_dropped == 1 and block.read(ADDRESS["VALUES_FILTERED"]) == (0, MASK32)
+    block.write(ADDRESS["CTRL"], 1)
+    for word in range(16):
+        block.write(ADDRESS["BITMAP"] + 4 * word, 1 if word == 0 else 0)
+    block.queue = dictionary_beats([10, 11, 12], _Fixed()) + page
+    block.advance()
+    block.write(ADDRESS["CTRL"], 5)
+    block.advance()
+    assert block.values_filtered == 3 and block.values_sent == 2
+    block.write(ADDRESS["CTRL"], 7)
+    block.queue = list(page) + page
+    block.advance()
+    assert block.values_filtered == 6 and block.events & EVENT["MALFORMED"]
+    block.reset()
+    assert block.read(ADDRESS["VALUES_FILTERED"]) == (0, MASK32) and ID_VALUE == 0x5051_4402
     return True
 
 

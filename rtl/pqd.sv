@@ -455,6 +455,7 @@ module pqd #(
   logic [LANES*64-1:0] lane_value;
   logic [LANES*16-1:0] lane_offset;
   logic [LANES-1:0]    lane_index_range;
+  logic [LANES-1:0]    lane_filtered;
   logic [LANES-1:0]    lane_page_done;
 
   for (genvar n = 0; n < LANES; n++) begin : u_lane
@@ -481,6 +482,7 @@ module pqd #(
       .out_value(lane_value[n*64 +: 64]),
       .out_offset(lane_offset[n*16 +: 16]),
       .index_range(lane_index_range[n]),
+      .filtered(lane_filtered[n]),
       .page_done(lane_page_done[n])
     );
   end
@@ -585,7 +587,8 @@ module pqd #(
     .ev_dict_large(ev_dict_large),
     .ev_level_length(ev_level_length),
     .ev_malformed(ev_malformed),
-    .values_accepted(values_accepted)
+    .values_accepted(values_accepted),
+    .values_filtered_lanes(lane_filtered)
   );
 
   pqd_apb_slave u_apb (

@@ -43,10 +43,11 @@ module pqd_core_regs #(
   input  logic             ev_dict_large,
   input  logic             ev_level_length,
   input  logic             ev_malformed,
-  input  logic [2:0]       values_accepted
+  input  logic [2:0]       values_accepted,
+  input  logic [LANES-1:0] values_filtered_lanes
 );
 
-  localparam logic [31:0] IDENTITY = 32'h5051_4401;
+  localparam logic [31:0] IDENTITY = 32'h5051_4402;
 
   localparam logic [9:0] ADDRESS_ID = 10'h000;
   localparam logic [9:0] ADDRESS_CTRL = 10'h001;
@@ -56,6 +57,7 @@ module pqd_core_regs #(
   localparam logic [9:0] ADDRESS_PAGES_DONE = 10'h005;
   localparam logic [9:0] ADDRESS_PAGES_DROPPED = 10'h006;
   localparam logic [9:0] ADDRESS_VALUES_SENT = 10'h007;
+  localparam logic [9:0] ADDRESS_VALUES_FILTERED = 10'h008;
 
   // the notice stays high for 15 cycles after the reset, longer than an APB
   // cycle, so that even the shortest core reset is seen in the APB domain
@@ -246,6 +248,21 @@ module pqd_core_regs #(
     end
   end
 
+  // filtered values; the lane flags come from along the strip, so they are
+  // summed here a cycle before the count
+  logic [2:0]  filtered_sum;
+  logic [31:0] values_filtered;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filtered_sum <= '0;
+      values_filtered <= '0;
+    end else begin
+      filtered_sum <= 3'($countones(values_filtered_lanes));
+      values_filtered <= values_filtered + 32'(filtered_sum);
+    end
+  end
+
   // read data
   logic [31:0] read_data;
 
@@ -259,6 +276,7 @@ module pqd_core_regs #(
       ADDRESS_PAGES_DONE: read_data = pages_done;
       ADDRESS_PAGES_DROPPED: read_data = pages_dropped;
       ADDRESS_VALUES_SENT: read_data = values_sent;
+      ADDRESS_VALUES_FILTERED: read_data = values_filtered;
       default: read_data = 32'd0;
     endcase
   end

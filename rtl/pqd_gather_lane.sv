@@ -24,6 +24,7 @@ module pqd_gather_lane (
   output logic [63:0] out_value,
   output logic [15:0] out_offset,
   output logic        index_range,
+  output logic        filtered,
   output logic        page_done
 );
 
@@ -171,9 +172,11 @@ module pqd_gather_lane (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       index_range <= 1'b0;
+      filtered <= 1'b0;
       page_done <= 1'b0;
     end else begin
       index_range <= !stall && g1_lane_valid && g1_out_of_range;
+      filtered <= !stall && g1_lane_valid && !g1_out_of_range && !g1_keep;
       page_done <= !stall && out_valid && out_page_end;
     end
   end

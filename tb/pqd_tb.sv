@@ -35,6 +35,8 @@ module pqd_tb;
   localparam logic [7:0] OP_STEP = 8'h12;
   localparam logic [7:0] OP_SCAN_RESET = 8'h13;
   localparam logic [7:0] OP_STEADY = 8'h14;
+  localparam logic [7:0] OP_READ_BETWEEN = 8'h40;
+  localparam logic [7:0] OP_WAIT_EVENT = 8'h41;
 
   localparam int HOLD_HEADER = 0;
   localparam int HOLD_DICT = 1;
@@ -50,6 +52,9 @@ module pqd_tb;
 
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ADDRESS_EVENTS = 12'h00C;
+  localparam logic [11:0] ADDRESS_VALUES_FILTERED = 12'h020;
+  localparam logic [31:0] ID_VALUE = 32'h5051_4402;
 
   // ports
   logic         core_clk = 1'b0;
@@ -117,6 +122,7 @@ module pqd_tb;
   int           page_start [0:MAX_PAGES-1];
   string        test_name = "workload";
   string        file_name = "";
+  string        cases_dir = "tests/cases";
   int           seed = 1;
   real          core_period = 0.909;
   real          core_low = 0.455;
@@ -742,9 +748,11 @@ module pqd_tb;
     repeat (length) @(posedge core_clk);
     #(CORE_DRIVE);
     core_rst_n = 1'b1;
-    if (record[65]) begin
+    if (record[65] && record[66]) begin
+      probe_filtered_after_core_reset();
+    end else if (record[65]) begin
       apb_transfer(1'b0, 12'h000, '0, read_data, error, abandoned);
-      if (error ? read_data !== '0 : read_data !== 32'h5051_4401) begin
+      if (error ? read_data !== '0 : read_data !== ID_VALUE) begin
         fail($sformatf("ID read in the first APB cycle after a core reset gave %h, pslverr %b", read_data, error));
       end
     end
@@ -871,7 +879,7 @@ module pqd_tb;
     end
     apb_chain = write;
     apb_transfer(1'b0, 12'h000, '0, read_data, error, abandoned);
-    if (error || read_data !== 32'h5051_4401) begin
+    if (error || read_data !== ID_VALUE) begin
       fail($sformatf("ID read after a core reset gave %h, pslverr %b", read_data, error));
     end
     if (write) begin
@@ -894,7 +902,7 @@ module pqd_tb;
     apb_now = 1'b1;
     apb_now_time = $realtime;
     apb_transfer(1'b0, 12'h000, '0, read_data, error, abandoned);
-    if (error || read_data !== 32'h5051_4401) begin
+    if (error || read_data !== ID_VALUE) begin
       fail($sformatf("ID read at the APB reset release gave %h, pslverr %b (scan_mode %b)", read_data, error, scan_mode));
     end
     latency = apb_done_time - release_time;
@@ -943,6 +951,53 @@ module pqd_tb;
     if (bypassed >= functional) begin
       fail($sformatf("core reset: ID read ended with apb_pslverr after %0.1f ns in scan mode and %0.1f ns in functional use",
                      bypassed, functional));
+    end
+  endtask
+
+  // VALUES_FILTERED
+  task automatic probe_filtered_after_core_reset();
+    logic [31:0] read_data;
+    bit error;
+    bit abandoned;
+    for (int tries = 0; tries < 8; tries++) begin
+      apb_transfer(1'b0, ADDRESS_VALUES_FILTERED, '0, read_data, error, abandoned);
+      if (read_data !== '0) begin
+        fail($sformatf("VALUES_FILTERED read %0d after a core reset gave %h, pslverr %b", tries, read_data, error));
+      end
+      if (!error) begin
+        return;
+      end
+    end
+    fail("VALUES_FILTERED reads still end with apb_pslverr long after a core reset");
+  endtask
+
+  task automatic do_read_between(logic [127:0] record);
+    logic [31:0] read_data;
+    bit error;
+    bit abandoned;
+    apb_transfer(1'b0, record[11:0], '0, read_data, error, abandoned);
+    if (error || read_data < record[43:12] || read_data > record[75:44]) begin
+      fail($sformatf("read of %h gave %0d, pslverr %b, expected %0d to %0d",
+                     record[11:0], read_data, error, record[43:12], record[75:44]));
+    end
+  endtask
+
+  task automatic do_wait_event(logic [127:0] record);
+    logic [31:0] read_data;
+    bit error;
+    bit abandoned;
+    int tries;
+    tries = 0;
+    read_data = '0;
+    while ((read_data & 32'(record[10:0])) == '0) begin
+      if (tries == int'(record[31:16])) begin
+        fail($sformatf("EVENTS bits %h not set after %0d reads", record[10:0], tries));
+      end
+      apb_transfer(1'b0, ADDRESS_EVENTS, '0, read_data, error, abandoned);
+      if (error) begin
+        fail("EVENTS read ended with apb_pslverr");
+      end
+      tries++;
     end
   endtask
 
@@ -1024,6 +1079,11 @@ module pqd_tb;
         OP_APB_ABANDON: do_apb_abandon(record);
         OP_SCAN_RESET: do_scan_reset(record);
         OP_STEP: current_step = int'(record[31:0]);
+        OP_READ_BETWEEN: begin
+          apb_chain = (script[pointer + 1][127:120] inside {OP_WRITE, OP_READ}) && chance(50);
+          do_read_between(record);
+        end
+        OP_WAIT_EVENT: do_wait_event(record);
         default: fail($sformatf("unknown script record %h", record));
       endcase
       pointer++;
@@ -1066,12 +1126,14 @@ module pqd_tb;
     end
     if ($value$plusargs("period_ns=%f", core_period)) begin
     end
+    if ($value$plusargs("cases=%s", cases_dir)) begin
+    end
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     core_low = $floor(core_period * 500.0 + 0.5) / 1000.0;
     core_high = core_period - core_low;
     apb_phase = 1.3 + (seed % 7) * 1.1;
-    file_name = (test_name == "random") ? $sformatf("tests/cases/random_%0d.hex", seed)
-                                        : $sformatf("tests/cases/%s.hex", test_name);
+    file_name = (test_name == "random") ? $sformatf("%s/random_%0d.hex", cases_dir, seed)
+                                        : $sformatf("%s/%s.hex", cases_dir, test_name);
     for (int word = 0; word < MEMORY_WORDS; word++) begin
       script[word] = '0;
     end
