@@ -88,3 +88,14 @@ modes = ["func"]
 from = ["core_rst_n", "apb_rst_n"]
 reason = "raw resets, read only by the reset synchronizers and the port gates"
 
+
+# release 2.0 takes a tenth off release 1.1's 17.0 mW of standard-cell power on the workload; the macros' share
+# stays as it was, so the total falls with it
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.3
+
+[[goal]]
+figure = "power_mw"
+max = 76.2
