@@ -127,3 +127,19 @@ handoff-read: handoff
 	done
 
 .PHONY: handoff handoff-read check-scan-routed check-liberty-arcs check-liberty-arcs-test
+
+# release 1.1's final layout, built from its own commit in a worktree of its own, and the layout's ports, pins, pin
+# order and outline held to it by sign-off's frozen check
+RELEASE_11 := 75a0192
+RELEASE_11_DIR := build/release-1.1
+$(RELEASE_11_DIR)/final.def:
+	rm -rf $(RELEASE_11_DIR)/src
+	git worktree prune
+	git worktree add --detach $(RELEASE_11_DIR)/src $(RELEASE_11)
+	$(MAKE) -C $(RELEASE_11_DIR)/src eco1 > $(RELEASE_11_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_11_DIR)/build.log; exit 1; }
+	cp $(RELEASE_11_DIR)/src/build/eco1/flow/final.def $@
+
+check-base-pins: $(RELEASE_11_DIR)/final.def $(FLOW_DIR)/final.gds
+	signoff run signoff/pqd_base.toml --only frozen --out build/signoff/pqd_base.frozen
+
+.PHONY: check-base-pins
