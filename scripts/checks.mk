@@ -9,9 +9,11 @@ CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 XPROP_NETLISTS ?= build/synth/pqd.v build/flow/place.v
 SCAN_NETLIST ?= build/flow/place.v
 
-.PHONY: checks check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad
+.PHONY: checks check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad check-counters \
+        check-counters-bad
 
-checks: check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad check-invariants
+checks: check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad check-counters \
+        check-counters-bad check-invariants
 
 # the placed netlist is written with the placed database
 build/flow/place.v: build/flow/place.odb ;
@@ -131,6 +133,57 @@ check-scan-bad: tests/cases/scan/bad_chains.v $(CHECK_CELLS) tests/scan/scan_tb.
 	  grep -q "^FAIL $$miss" $(SCAN_DIR)/bad/report.log || { echo "the scan check missed: $$miss"; exit 1; }
 	done
 	echo "the scan check fails the faulty chains as it should"
+
+# VALUES_SENT and VALUES_FILTERED across bits 18, 24 and 31 and the wrap, on the core registers behind the APB slave,
+# read over APB and compared every core cycle with the bench's own counts
+
+COUNTERS_DIR := $(CHECKS_DIR)/counters
+COUNTERS_RTL := rtl/pqd_sync.sv rtl/pqd_reset_sync.sv rtl/pqd_apb_slave.sv rtl/pqd_core_regs.sv
+COUNTERS_TB := tests/counters/counters_tb.sv
+COUNTERS_PASSED = [ "$$(cat $(1)/status)" = 0 ] && grep -q "^COUNTERS PASS" $(1)/run.log \
+                  && ! grep -q "^error" $(1)/run.log
+
+# sources, run folder
+define counters_run
+	mkdir -p $(2)
+	printf '%s\n' $(1) $(COUNTERS_TB) > $(2)/counters.f
+	status=0
+	$(call CHECK_FOUR_STATE,$(2)/counters.f,counters_tb,) > $(2)/run.log 2>&1 || status=$$?
+	echo $$status > $(2)/status
+endef
+
+check-counters: $(COUNTERS_RTL) $(COUNTERS_TB)
+	$(call counters_run,$(COUNTERS_RTL),$(COUNTERS_DIR)/rtl)
+	grep -E "^(error|COUNTERS|FATAL)" $(COUNTERS_DIR)/rtl/run.log || tail -5 $(COUNTERS_DIR)/rtl/run.log
+	$(call COUNTERS_PASSED,$(COUNTERS_DIR)/rtl) || { echo "the counter check failed"; exit 1; }
+
+COUNTERS_MUTANT_RTL := $(filter-out rtl/pqd_core_regs.sv,$(COUNTERS_RTL))
+
+# mutant, a line the bench must print for it
+define counters_mutant
+	rm -rf $(COUNTERS_DIR)/$(1)
+	mkdir -p $(COUNTERS_DIR)/$(1)/rtl
+	cp rtl/pqd_core_regs.sv $(COUNTERS_DIR)/$(1)/rtl/
+	git apply --unsafe-paths --directory=$$(realpath $(COUNTERS_DIR)/$(1)) tests/cases/counters/$(1).patch
+	$(call counters_run,$(COUNTERS_MUTANT_RTL) $(COUNTERS_DIR)/$(1)/rtl/pqd_core_regs.sv,$(COUNTERS_DIR)/$(1))
+	if $(call COUNTERS_PASSED,$(COUNTERS_DIR)/$(1)); then
+	  echo "the counter check passed $(1)"; exit 1
+	fi
+	echo "$(1):"
+	grep -m 2 "^error: .* holds " $(COUNTERS_DIR)/$(1)/run.log || true
+	grep -m 1 "^error: .*read of" $(COUNTERS_DIR)/$(1)/run.log || true
+	grep "^COUNTERS" $(COUNTERS_DIR)/$(1)/run.log || { echo "the counter bench did not finish on $(1)"; exit 1; }
+	grep -q "^error: .*$(2)" $(COUNTERS_DIR)/$(1)/run.log \
+	  || { echo "the counter check failed $(1) for another reason"; exit 1; }
+endef
+
+# bad input: VALUES_SENT without the carry into bit 24, VALUES_FILTERED without the carry into bit 31, and
+# VALUES_FILTERED read with bit 31 at 0
+check-counters-bad: $(COUNTERS_RTL) $(COUNTERS_TB) $(wildcard tests/cases/counters/*.patch)
+	$(call counters_mutant,values_sent_carry24,VALUES_SENT holds 00000000)
+	$(call counters_mutant,values_filtered_carry31,VALUES_FILTERED holds 00000003)
+	$(call counters_mutant,values_filtered_read31,read of VALUES_FILTERED returned 0)
+	echo "the counter check fails every mutant as it should"
 
 # every run of the testbench again, with the checks on signals inside the block that pqd_invariants adds; sign-off
 # runs pqd_tb alone, since it also runs it on netlists, where these names do not exist
