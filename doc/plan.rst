@@ -285,6 +285,108 @@ synchronizers stay plain flip-flops outside the chains, because scan_mode
 bypasses them, so their state reaches nothing that a test observes, and
 shifting through them would pulse the functional reset.
 
+Power
+=====
+
+Release 1.1 takes 77.9 mW at TT on the workload test: 60.9 mW in the macros
+(36.9 mW from their typical-only Liberty views and 24.0 mW from the
+specification's figures, which sign-off adds) and 17.0 mW in standard cells.
+Release 2.0 takes the standard cells to at most 15.3 mW on the same case,
+corner, mode and activity window, with every other target held, so that
+sign-off's total is at most 76.2 mW. Both are goals in the sign-off
+configuration.
+
+The starting build of release 2.0 (run r17, the release 1.1 RTL laid out by the
+release's flow) takes 17.05 mW in standard cells. ``scripts/power_split.py``
+splits sign-off's per-instance power table by kind. A flop whose output never
+toggles on the workload spends its internal power on its clock pin alone, and
+the median of those flops, per cell, stands for the clock-pin power of every
+clocked flop of that cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - mW
+     - share
+   * - register clock pins (estimate)
+     - 8.68
+     - 50.9%
+   * - clock buffers
+     - 3.97
+     - 23.3%
+   * - combinational logic
+     - 3.18
+     - 18.7%
+   * - register data and output switching
+     - 0.87
+     - 5.1%
+   * - clock gates
+     - 0.18
+     - 1.1%
+   * - leakage
+     - 0.17
+     - 1.0%
+
+Half the power is the clock pins of flops, and a quarter the tree that drives
+them. An SDFHx1 at RVT takes 1.32 uW on its clock pin at 1.1 GHz whatever its
+data does. Of the 9,587 flops, 6,361 are clocked every cycle, and six groups
+among them are storage written one entry or word at a time. Their data enables
+only recirculate the value in the other entries, so the clock is spent there
+for nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - storage
+     - flops
+     - mW (r17)
+     - written per cycle
+   * - descriptor queues of both prepasses, 16 entries each
+     - 1,248
+     - 1.79
+     - up to two entries
+   * - word windows of both prepasses, 8 and 4 words
+     - 768
+     - 1.16
+     - at most one word
+   * - group queues of both decoders, 8 entries each
+     - 432
+     - 0.56
+     - at most one entry
+
+Each entry or word gets its own clock gate (``pqd_clock_gate``, test enable on
+scan_en), 60 gates in all, and keeps its release 1.1 write condition as a data
+enable behind the gate. Every gate enable comes from registers alone, so that
+it settles early in the cycle. A window word is clocked when the read-return
+register and the tail pointer select it, and a decoder entry when the stage
+register is valid and the write pointer selects it. Each is exactly the
+release 1.1 write condition, which the decoders' room check and the window's
+read limit already keep from reaching an unread entry. A descriptor queue is
+written by the parser, whose push and advance settle late in the cycle, so an
+entry is clocked whenever the write pointer or the write pointer plus one
+selects it (two of the 16 entries a cycle). Each gate enable therefore holds in
+every cycle that writes its entry, and the synthesized netlist of release 2.0
+is proved equal to release 1.1's RTL as well as to its own.
+
+Expected saving, from the table of r17: the queues' clock pins lose 14 of 16
+cycles (1.57 mW), the windows 7 of 8 and 3 of 4 (0.97 mW) and the decoder
+queues 7 of 8 (0.49 mW), 3.0 mW in all. The clock tree below the new gates
+toggles only with them, which saves at most 0.9 mW (0.41 uW of tree power a
+sink is the whole tree's average, trunk included). The 60 gates add about
+0.13 mW. Standard cells should then take between 13.3 mW and 14.2 mW, the
+upper figure with no saving in the tree. No function, register or existing
+clock gate is removed, and the block's latency, pipeline and interface are
+unchanged. A gate enable held at 1 is a redundant fault for scan and an
+equivalent mutant, since the data enable still holds the entry.
+
+Other measures were weighed and not chosen, since the first reaches the goal
+with margin. SLVT flops take 1.59 uW on the clock pin against 1.32 at RVT, and
+the 743 that synthesis and repair chose would save about 0.20 mW at RVT, at
+the cost of their setup slack. Power recovery on the combinational logic
+(3.2 mW) would save a few tenths of a milliwatt at most, and leakage is 1% of
+the total at TT.
+
 Floorplan
 =========
 

@@ -268,6 +268,7 @@ module pqd #(
   ) u_level_prepass (
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
+    .scan_en          (scan_en),
     .record_valid     (level_record_valid),
     .record_complete  (level_record_complete),
     .record_start     (level_record_start),
@@ -303,6 +304,7 @@ module pqd #(
   ) u_index_prepass (
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
+    .scan_en          (scan_en),
     .record_valid     (index_record_valid),
     .record_complete  (index_record_complete),
     .record_start     (index_record_start),
@@ -337,6 +339,7 @@ module pqd #(
   ) u_level_decoder (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
+    .scan_en        (scan_en),
     .desc_valid     (level_desc_valid),
     .desc_kind      (level_desc_kind),
     .desc_count     (level_desc_count),
@@ -366,6 +369,7 @@ module pqd #(
   ) u_index_decoder (
     .clk           (core_clk),
     .rst_n         (core_rst_n_sync),
+    .scan_en       (scan_en),
     .desc_valid    (index_desc_valid),
     .desc_kind     (index_desc_kind),
     .desc_count    (index_desc_count),

@@ -4,6 +4,7 @@ module pqd_index_decoder #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [1:0]             desc_valid,
   input  logic [1:0][1:0]        desc_kind,
@@ -456,11 +457,23 @@ module pqd_index_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      queue_index[queue_write[QB-1:0]] <= values;
-      queue_size[queue_write[QB-1:0]] <= stage_take_a + stage_take_b;
-      queue_end[queue_write[QB-1:0]] <= stage_end;
+  // each entry is clocked only in the cycle that writes it, and keeps its write condition
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    pqd_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(stage_valid && queue_write[QB-1:0] == QB'(e)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (stage_valid && queue_write[QB-1:0] == QB'(e)) begin
+        queue_index[e] <= values;
+        queue_size[e] <= stage_take_a + stage_take_b;
+        queue_end[e] <= stage_end;
+      end
     end
   end
 

@@ -5,6 +5,7 @@ module pqd_prepass #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   record_valid,
   input  logic                   record_complete,
@@ -108,9 +109,21 @@ module pqd_prepass #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending) begin
-      slot[tail[WB-1:0]] <= buffer_data;
+  // each word of the window is clocked only in the cycle that writes it, and keeps its write condition
+  for (genvar w = 0; w < WORDS; w++) begin : g_slot
+    logic slot_clk;
+
+    pqd_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(pending && tail[WB-1:0] == WB'(w)),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (pending && tail[WB-1:0] == WB'(w)) begin
+        slot[w] <= buffer_data;
+      end
     end
   end
 
@@ -553,12 +566,25 @@ module pqd_prepass #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && push_a) begin
-      queue[queue_write[QB-1:0]] <= entry_a;
-    end
-    if (advance && push_b) begin
-      queue[QB'(queue_write + (QB + 1)'(push_a))] <= entry_b;
+  // an entry is clocked only while one of the next two writes can reach it; the enable comes from the write
+  // pointer alone, because push and advance settle late in the cycle
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    pqd_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(queue_write[QB-1:0] == QB'(e) || QB'(queue_write[QB-1:0] + QB'(1)) == QB'(e)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (advance && push_a && queue_write[QB-1:0] == QB'(e)) begin
+        queue[e] <= entry_a;
+      end
+      if (advance && push_b && QB'(queue_write + (QB + 1)'(push_a)) == QB'(e)) begin
+        queue[e] <= entry_b;
+      end
     end
   end
 
