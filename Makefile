@@ -163,3 +163,16 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(DESIGN).function
 
 FORCE:
+
+# the synthesized netlist against release 1.1's RTL as well as its own, since the clock gates of release 2.0 must
+# leave the function of release 1.1 as it was
+RELEASE_11_RTL := 621a4c1
+RELEASE_11_RTL_DIR := build/release-1.1-rtl
+equivalence-release-1.1: $(SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(RELEASE_11_RTL_DIR)
+	mkdir -p $(RELEASE_11_RTL_DIR)
+	git archive $(RELEASE_11_RTL) rtl | tar -x -C $(RELEASE_11_RTL_DIR)
+	$(MAKE) -f tools/equivalence.mk EQUIV_NETLIST=$(SYNTH_DIR)/$(DESIGN).v RTL="$(addprefix $(RELEASE_11_RTL_DIR)/,$(RTL))" \
+	  EQUIV_DIR=$(realpath build)/equivalence_release_1.1
+
+.PHONY: equivalence-release-1.1

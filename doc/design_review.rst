@@ -298,3 +298,158 @@ The findings on release 1.0 follow.
        the whole block, where no proof finished. These four stay open, and
        the draw stays at 25 of 30.
      - r15 record; ``make mutant-proofs``
+   * - R4-2
+     - medium
+     - The global route used one adjustment of 0.25 on every signal layer
+       and laid only 53 to 61% of the detailed router's M5 length. The
+       fitted M5 capacitance (0.288 fF/um against the kit's 0.172, M7 0.096
+       against 0.147) absorbed that share, so M5 met its 5% correlation on
+       two of the last six builds, and the starting build of release 2.0
+       missed M7 by 12.7% (r17).
+     - Each layer's adjustment is set from the cause that the global and
+       detailed routes showed, and the layer RC is refitted on one named
+       calibration build and frozen (``doc/flow.rst``, Layer RC).
+     - r19 record; ``make layer-lengths`` and ``make check-rc-correlation``
+       on every later build
+   * - R4-3
+     - medium
+     - Release 1.x has no spare cells, so no change can be made in metal
+       alone.
+     - Spare-cell clusters over the standard-cell area, placed and fixed
+       before the clock tree (``doc/flow.rst``, Spare cells).
+     - ``make check-floorplan`` and its bad layout, CI; r19 record
+
+Review of release 1.1
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R5-1
+     - low
+     - The route, ECO, clock tree and global route scripts called commands
+       of the router's own outside ``tools/``, so a change of router meant
+       editing the flow.
+     - Every such command stands behind a small procedure in ``tools/``,
+       and ``make tools-check`` fails on one called elsewhere.
+     - ``make tools-check`` and its bad input, CI
+   * - R5-2
+     - medium
+     - The bench never drives VALUES_SENT or VALUES_FILTERED past about
+       159,000, so bits 18 to 31 and the wrap are never exercised, and a
+       fault in the upper count bits passes every bench run.
+     - A bench of the register block behind the APB slave counts both
+       registers across bits 18, 24 and 31 and the wrap at four a cycle,
+       and fails on three mutants of the upper bits.
+     - ``make check-counters`` and ``make check-counters-bad``, CI
+
+Review of the release 2.0 plan
+==============================
+
+The plan's section for release 2.0 was reviewed once by a reviewer who had
+only the requirements and the plan, hunting failures at limits and against
+the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR2-1
+     - high
+     - A 10% window on global-route against detailed-route length does not
+       hold the 5% capacitance correlation: with the RC fitted where M5's
+       ratio is 1.04, a later build at 0.95 is inside the window and misses
+       by 8.7%. Release 1.x missed M5 on four of five builds with a ratio
+       spread of about 7%.
+     - The 10% figure stays as the aim of the layer adjustments. Each later
+       build's per-layer ratio must stay within 3% of the calibration
+       build's, and every build is judged on the correlation figures
+       themselves.
+     - runs table: per-layer ratio and worst correlation of every 2.0 build
+   * - DR2-2
+     - medium
+     - The first build with new adjustments is estimated with the old
+       fitted table (M5 0.288, M7 0.096 fF/um), so it misses by 28 to 99%
+       on M5 and M7, and judging it after a refit on itself proves nothing.
+     - One named calibration build, recorded before and after the refit.
+       The refitted table is frozen from it, and the count of judged builds
+       starts at the next one.
+     - r19 record; the correlation check on each later build
+   * - DR2-3
+     - low
+     - The plan said M5 met its 5% on the last build alone, where the
+       record gives two of the last six builds.
+     - Sentence corrected.
+     - none needed
+
+Review of the power measure
+===========================
+
+The plan's Power section, with its clock gates on the prepasses' and
+decoders' storage, was reviewed before the RTL change landed by one
+reviewer who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR2-P1
+     - high
+     - If a decoder's stage register could be valid while its group queue
+       is full, or a window word could return while the window is full, a
+       gate enable without the write condition would overwrite an unread
+       entry under long east backpressure.
+     - Every entry keeps its write condition as a data enable behind the
+       gate. The decoders' and windows' gate enables are exactly the
+       release 1.1 write conditions, which the room check and the read
+       limit already keep off unread entries.
+     - ``make equivalence-release-1.1``; bench ``test=backpressure``
+   * - DR2-P2
+     - medium
+     - The equivalence checker proves the netlist equal to its own RTL, so
+       a fault in the new RTL would pass it, and the workload may never
+       fill a queue.
+     - The synthesized netlist is also proved equal to release 1.1's RTL.
+     - ``make equivalence-release-1.1``
+   * - DR2-P3
+     - low
+     - A descriptor queue's gate enable held at 1 is redundant, since the
+       data enable still holds the entry, so its stuck-at faults are
+       untestable and its mutant survives any test.
+     - No design change. The faults are redundant and the mutant is
+       equivalent, and the plan says so.
+     - plan, Power
+   * - DR2-P4
+     - low
+     - The clock-tree saving took the whole tree's average per sink,
+       trunk and apb_clk tree included, so 0.8 mW was an upper bound.
+     - Given as an upper bound of 0.9 mW; the goal holds without it
+       (14.2 mW with no tree saving).
+     - plan, Power; r18 power split
+   * - DR2-P5
+     - low
+     - The SLVT option was put at 0.25 mW; 743 flops at 0.27 uW give
+       0.20 mW.
+     - Corrected.
+     - none needed
+   * - DR2-P6
+     - low
+     - The plan spoke of five groups where its table has six.
+     - Corrected.
+     - none needed

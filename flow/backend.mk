@@ -136,7 +136,7 @@ $(RELEASE_11_DIR)/final.def:
 	rm -rf $(RELEASE_11_DIR)/src
 	git worktree prune
 	git worktree add --detach $(RELEASE_11_DIR)/src $(RELEASE_11)
-	$(MAKE) -C $(RELEASE_11_DIR)/src eco1 > $(RELEASE_11_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_11_DIR)/build.log; exit 1; }
+	$(MAKE) -C $(RELEASE_11_DIR)/src build/flow/final.gds eco1 > $(RELEASE_11_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_11_DIR)/build.log; exit 1; }
 	cp $(RELEASE_11_DIR)/src/build/eco1/flow/final.def $@
 
 check-base-pins: $(RELEASE_11_DIR)/final.def $(FLOW_DIR)/final.gds
