@@ -11,6 +11,10 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # synthesis's own slack of every endpoint, in the table form of the layout stages
 SYNTH_ENDPOINTS = python3 tools/synth_endpoints.py
 
+# the lines of a synthesis log that tell its size and its estimate of the clock, and then the script's own settings
+SYNTH_SIZE = grep -E "FLOW-040|^area"
+SYNTH_SUMMARY = grep -E "FLOW-040|^area|^synthesis:"
+
 # a layout stage: one Tcl script, run from the repository's root
 PNR_RUN = $(PNR) -exit
 

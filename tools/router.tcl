@@ -1,0 +1,41 @@
+# placement
+proc place_timing_driven {density seed} {
+  global_placement -timing_driven -density $density -random_seed $seed
+}
+
+# clock tree
+proc clock_tree_build {buffers root_buffer max_skew max_slew} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $max_slew
+}
+
+proc clock_tree_balance {max_skew max_slew} {
+  repair_clock_tree -max_skew $max_skew -max_slew $max_slew
+}
+
+# repair
+# the repairs that follow close every end that can meet, where some cannot
+proc repair_close_reachable {} {
+  set_opt_config -close_reachable 1
+}
+
+# setup and limits on the routed design, rerouted and extracted again after each round; hold is left to the caller
+proc repair_routed_setup {setup_margin rules bottom_layer top_layer} {
+  repair_routed_timing -setup_margin $setup_margin -skip_hold -all_gains -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
+
+# routing
+# the markers left after detailed routing are mended; returns the count that remains
+proc route_finish {} {
+  finish_route
+}
+
+# opens, dead ends and rings by metal alone; returns the fault count
+proc route_check {} {
+  check_wiring
+}
+
+# extraction
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
