@@ -57,7 +57,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_ENDPOINTS) $(SYNTH_DIR)/endpoints.rpt $(SYNTH_DIR)/endpoints.tsv
-	grep -E "FLOW-040|^area|^synthesis:" $(SYNTH_DIR)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # instance counts at both lane settings, for the choice of LANES
@@ -69,10 +69,10 @@ lanes4_settings := LANES=4
 $(SYNTH_DIR)/lanes%/$(DESIGN).v: $(STAMPS)/lanes%.sha
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR)/lanes$* $* $(RTL) > $(SYNTH_DIR)/lanes$*.log 2>&1 || { tail -20 $(SYNTH_DIR)/lanes$*.log; exit 1; }
-	grep -E "FLOW-040|^area" $(SYNTH_DIR)/lanes$*.log
+	$(SYNTH_SIZE) $(SYNTH_DIR)/lanes$*.log
 
 # layout stages, each from the database of the one before
-libraries := flow/libraries.tcl $(TECH)/tech.tcl block/block.tcl flow/endpoint_slacks.tcl
+libraries := flow/libraries.tcl $(TECH)/tech.tcl block/block.tcl tools/router.tcl flow/endpoint_slacks.tcl
 margins := flow/stage_margin.tcl flow/tables/stage_margins.tsv
 floorplan_inputs := flow/floorplan.tcl block/floorplan.tcl $(libraries) $(TECH)/tracks.tcl $(SYNTH_DIR)/$(DESIGN).v \
                     $(SDC)

@@ -37,7 +37,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock"
 
 # register trees, low-Vt buffers only
 set clock_buffers [split [string trim [exec grep -v {^#} build/tech/cells/clock.txt]] "\n"]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_slew 50
+clock_tree_build $clock_buffers BUFx16f_ASAP7_75t_L 30 50
 
 # nets of the core tree that clock registers and are reached through buffers alone, not through clock gates
 proc ungated_leaves {block port} {
@@ -112,7 +112,7 @@ dict for {inst iterms} $macro_pins {
     [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 estimate_parasitics -placement
-repair_clock_tree -max_skew 30 -max_slew 50
+clock_tree_balance 30 50
 
 # port budgets now follow the tree
 set ::clock_tree_built 1
@@ -131,7 +131,7 @@ detailed_placement
 # setup at the slow corner; the raw-reset paths to the port gates lie far behind the rest after the tree, and the
 # repair is told to close the other ends too rather than stop at those
 estimate_parasitics -placement
-set_opt_config -close_reachable 1
+repair_close_reachable
 repair_timing -setup -setup_margin [stage_margin clock_tree]
 
 # the further modes for hold, in which the scan ports and chains are timed

@@ -15,7 +15,7 @@ proc limit_misses {} {
 
 # setup and the limits on extracted wires, in the functional mode alone, so that the repair spends nothing on shift
 # paths that the constraints leave no time
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 set setup_slack [worst_slack -max]
 puts [format "eco: functional setup %.1f ps, %d slew, load or fanout misses" $setup_slack [limit_misses]]
 if {$setup_slack < 0 || [limit_misses] > 0} {
@@ -25,8 +25,7 @@ if {$setup_slack < 0 || [limit_misses] > 0} {
 
   # the wires are final, so the stage margins' allowance for wires to come does not apply here
   set eco_setup_margin 2
-  repair_routed_timing -setup_margin $eco_setup_margin -skip_hold -all_gains -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer]
+  repair_routed_setup $eco_setup_margin $rules M2 $tech_top_signal_layer
   puts [format "eco: functional setup %.1f ps after repair" [worst_slack -max]]
 }
 
@@ -61,12 +60,12 @@ if {$edited} {
   filler_placement $tech_fill_cells
   global_connect
   check_placement
-  puts "eco: [finish_route] router markers left"
-  extract_parasitics -for_timing -ext_model_file $rules
+  puts "eco: [route_finish] router markers left"
+  extract_for_timing $rules
 } else {
   puts "eco: nothing fails, no edits"
 }
-check_wiring
+route_check
 
 write_db build/flow/eco.odb
 write_def build/flow/eco.def
@@ -74,7 +73,7 @@ write_db build/flow/final.odb
 write_def build/flow/final.def
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/eco_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/eco_hold.rpt
 source flow/endpoint_slacks.tcl

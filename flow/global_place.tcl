@@ -11,7 +11,7 @@ set_wire_rc -clock -layer M5
 set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
 
 # timing-driven global placement, below the core's free density so that lanes keep their logic near their pairs
-global_placement -timing_driven -density 0.60 -random_seed 1
+place_timing_driven 0.60 1
 
 write_db build/flow/global_place.odb
 write_def build/flow/global_place.def

@@ -25,7 +25,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports $block_test_controls]
 repair_design
 set_case_analysis 0 [get_ports $block_test_controls]
-set_opt_config -close_reachable 1
+repair_close_reachable
 repair_timing -setup -setup_margin [stage_margin global_route]
 
 # hold in every mode, with the scan enable also freed in the functional one

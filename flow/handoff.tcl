@@ -1,5 +1,6 @@
 source build/tech/tech.tcl
 source block/block.tcl
+source tools/router.tcl
 set_thread_count 4
 
 # one corner a session: with several loaded, each view takes the slow corner's clock-to-output
@@ -11,7 +12,7 @@ foreach lib [concat $tech_libs($corner) $tech_macro_libs] {
 }
 read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/flow/final.odb"}]
 source build/tech/rc.tcl
-extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
+extract_for_timing $tech_platform/rcx_patterns.rules
 
 # the views' constraints are the hand-off's without the input drivers, which write_timing_model would count into
 # every arc

@@ -7,7 +7,7 @@ set out [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/h
 # the project's constraints on the routed layout, every corner loaded, so that each budget's reference register is
 # the one nearest the mean arrival at all corners
 source build/tech/rc.tcl
-extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
+extract_for_timing $tech_platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

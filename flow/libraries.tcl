@@ -1,5 +1,6 @@
 source build/tech/tech.tcl
 source block/block.tcl
+source tools/router.tcl
 set_thread_count 8
 
 # every corner, macros last

@@ -20,15 +20,15 @@ if {[file exists block/route.tcl]} {
 file mkdir build/flow/reports
 detailed_route -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
   -output_drc build/flow/reports/route_drc.rpt -verbose 1
-set remaining [finish_route]
+set remaining [route_finish]
 puts "route: $remaining router markers left"
-check_wiring
+route_check
 
 write_db build/flow/route.odb
 write_def build/flow/route.def
 
 # timing on extracted wires, at the slow corner for setup and the fast one for hold
-extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
+extract_for_timing $tech_platform/rcx_patterns.rules
 report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/route_setup.rpt
 report_checks -path_delay max -corner SS -group_path_count 200 -format end > build/flow/reports/route_setup_end.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/route_hold.rpt

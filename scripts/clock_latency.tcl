@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 read_sdc $block_sdc
 set_propagated_clock [all_clocks]
 source build/tech/rc.tcl
-extract_parasitics -for_timing -ext_model_file $tech_platform/rcx_patterns.rules
+extract_for_timing $tech_platform/rcx_patterns.rules
 
 # registers that launch to or capture from the ports with budgets; clocks, resets and scan ports have none
 set budget_ports [get_ports {s_axis_* m_axis_* apb_p* apb_irq}]
