@@ -24,7 +24,7 @@ MODES := $(call block_setting,$$block_mode [dict keys $$block_hold_modes])
 MODE_SDCS := $(call block_setting,$$block_sdc [dict values $$block_hold_modes])
 
 .PHONY: all tech synth lanes floorplan place flow-ci equivalence early check-floorplan check-floorplan-test picture \
-        tools-check ci function FORCE
+        tools-check tools-check-test ci function FORCE
 
 all: place
 
@@ -143,15 +143,31 @@ picture: $(FLOW_DIR)/place.odb
 	convert $(FLOW_DIR)/placed.png -resize 800x -colors 32 runs/$(RUN)/placed.png
 	ls -l runs/$(RUN)/placed.png
 
+# the tools are installed, and none of their names stands outside tools/
 tools-check:
 	for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM) openroad verilator signoff python3; do
 	  command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }
 	done
+	python3 scripts/check_tool_names.py tools/names.txt flow block scripts constraints Makefile
 
-# the test command of continuous integration: the bench, coverage and mutants, the flow through global placement
-# with its own checks, equivalence of its netlist, sign-off's early run, and the project's checks, each of which
-# is also seen to fail on its bad input; make stops at the first step that fails
-CI_STEPS := function flow-ci equivalence early check-floorplan check-floorplan-test checks
+# the check must fail on a stage script that calls the router's own command and option
+tools-check-test:
+	mkdir -p build
+	if python3 scripts/check_tool_names.py tools/names.txt tests/cases/tools/bad_route.tcl > build/tools_check_test.log 2>&1; then
+	  cat build/tools_check_test.log; echo "the name check passed a script with the router's own command"; exit 1
+	fi
+	cat build/tools_check_test.log
+	for line in 7 8; do
+	  grep -q "^FAIL tests/cases/tools/bad_route.tcl:$$line: " build/tools_check_test.log \
+	    || { echo "the name check missed line $$line"; exit 1; }
+	done
+	if grep -q "bad_route.tcl:5: " build/tools_check_test.log; then echo "the name check failed OpenROAD's own options"; exit 1; fi
+	echo "the name check fails the script with the router's own command and option as it should"
+
+# the test command of continuous integration: the name check on its bad input, the bench, coverage and mutants, the
+# flow through global placement with its own checks, equivalence of its netlist, sign-off's early run, and the
+# project's checks, each of which is also seen to fail on its bad input; make stops at the first step that fails
+CI_STEPS := tools-check-test function flow-ci equivalence early check-floorplan check-floorplan-test checks
 ci: tools-check
 	for step in $(CI_STEPS); do
 	  echo "ci: $$step"
