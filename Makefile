@@ -77,7 +77,7 @@ margins := flow/stage_margin.tcl flow/tables/stage_margins.tsv
 floorplan_inputs := flow/floorplan.tcl block/floorplan.tcl $(libraries) $(TECH)/tracks.tcl $(SYNTH_DIR)/$(DESIGN).v \
                     $(SDC)
 macros_inputs := flow/macros.tcl block/macros.tcl $(libraries) $(FLOW_DIR)/floorplan.odb
-pins_inputs := flow/pins.tcl block/pins.tcl $(libraries) $(FLOW_DIR)/macros.odb $(SDC)
+pins_inputs := flow/pins.tcl block/pins.tcl block/pins.tsv $(libraries) $(FLOW_DIR)/macros.odb $(SDC)
 taps_inputs := flow/taps.tcl $(libraries) $(FLOW_DIR)/pins.odb
 pdn_inputs := flow/pdn.tcl block/pdn.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/taps.odb
 scan_inputs := flow/scan.tcl $(libraries) $(FLOW_DIR)/pdn.odb

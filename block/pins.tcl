@@ -1,29 +1,25 @@
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 
-proc ports {pattern} {
-  set names [lmap term [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$term getName]]} { $term getName } else { continue }
-  }]
-  if {![llength $names]} {
-    error "pins: no port matches $pattern"
+# every signal pin where release 1.1 has it, from the table written from that release's final layout; the sides
+# follow the data flow: input stream west, output stream east, APB and scan at the west end of the north edge,
+# core clock and reset mid-north, nothing on the south edge
+set placed [dict create]
+set table [open block/pins.tsv]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin\t*" $line]} {
+    continue
   }
-  return $names
+  lassign [split $line "\t"] name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pins: $name of block/pins.tsv is no port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set placed $name 1
 }
+close $table
 
-# input stream west, output stream east
-set_io_pin_constraint -pin_names [ports s_axis_*] -region left:*
-set_io_pin_constraint -pin_names [ports m_axis_*] -region right:*
-
-# control and test at the west end of the north edge
-set west_end [expr {min(60.0, $die_width / 5.0)}]
-set_io_pin_constraint -pin_names [concat [ports apb_*] [ports scan_*]] -region top:0-$west_end
-
-# core clock and reset mid-north
-set middle [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [concat [ports core_clk] [ports core_rst_n]] \
-  -region top:[expr {$middle - 5.0}]-[expr {$middle + 5.0}]
-
-# nothing on the south edge, which faces the flash sequencer
-place_pins -hor_layers M4 -ver_layers M5 -exclude bottom:* -corner_avoidance 2.0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND} && ![dict exists $placed [$term getName]]} {
+    error "pins: port [$term getName] has no place in block/pins.tsv"
+  }
+}

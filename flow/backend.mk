@@ -139,7 +139,11 @@ $(RELEASE_11_DIR)/final.def:
 	$(MAKE) -C $(RELEASE_11_DIR)/src build/flow/final.gds eco1 > $(RELEASE_11_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_11_DIR)/build.log; exit 1; }
 	cp $(RELEASE_11_DIR)/src/build/eco1/flow/final.def $@
 
+# the pins are placed from a table written from that layout
+pin-table: $(RELEASE_11_DIR)/final.def scripts/pin_table.py
+	python3 scripts/pin_table.py $< block/pins.tsv "release 1.1's final layout (commit $(RELEASE_11))"
+
 check-base-pins: $(RELEASE_11_DIR)/final.def $(FLOW_DIR)/final.gds
 	signoff run signoff/pqd_base.toml --only frozen --out build/signoff/pqd_base.frozen
 
-.PHONY: check-base-pins
+.PHONY: pin-table check-base-pins
