@@ -6,6 +6,7 @@ read_sdc $block_sdc
 set_propagated_clock [all_clocks]
 source build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
+source flow/groute_layers.tcl
 set rules $tech_platform/rcx_patterns.rules
 set edited 0
 
@@ -47,7 +48,7 @@ if {$hold_slack < 0} {
     remove_fillers
     set edited 1
   }
-  global_route -start_incremental
+  global_route -start_incremental -critical_nets_percentage $groute_critical_nets
   set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
   repair_timing -hold -hold_margin 2
   detailed_placement

@@ -10,10 +10,11 @@ set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]]
 
 # signals on M2 to M7 above the M1 rails, clocks on M4 to M7; M8 and M9 carry only the supply
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
-set_global_routing_layer_adjustment $tech_signal_layers 0.25
+source flow/groute_layers.tcl
 
 file mkdir build/flow/reports
-global_route -congestion_report_file build/flow/reports/groute_congestion.rpt -verbose
+global_route -critical_nets_percentage $groute_critical_nets \
+  -congestion_report_file build/flow/reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "groute: before repair"
 report_worst_slack -max -digits 1

@@ -7,12 +7,13 @@ read_sdc constraints/pqd_func.sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
-set_global_routing_layer_adjustment $tech_signal_layers 0.25
+source flow/groute_layers.tcl
 set out_dir $::env(RC_DIR)
 file mkdir $out_dir
 
-# global routes on the final placement, as the global-route stage makes them
-global_route
+# nets that already have wires are left as they are, so the estimates take the global routes saved with them by
+# the global-route stage or the ECO's reroute
+global_route -critical_nets_percentage $groute_critical_nets
 
 # the estimate's own length on each layer and via count on the via layer above it: one estimate a layer, with unit
 # capacitance on that layer, unit resistance on its via layer and nothing elsewhere

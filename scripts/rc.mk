@@ -18,9 +18,9 @@ $(RC_DIR)/rcx.spef $(RC_DIR)/rcx_unwired.txt: $(RC_DIR)/rcx_layers.tsv ;
 RC_RUNS_DIR := build/rc_runs
 LAYER_RC_RUNS ?= $(notdir $(wildcard $(RC_RUNS_DIR)/*))
 
-# the current build's extraction, and the global routes that the correlation check made with the layer RC in use,
-# saved for the fit as RUN; the router picks layers by their resistance, so the fit takes the lengths that the
-# flow's own table gives, not those of the platform's values
+# the current build's extraction, and the lengths of the global routes that the correlation check read, saved for
+# the fit as RUN; the detailed router picks layers by slack with the table in use, so the fit takes builds made on
+# the flow's own table, not on the platform's values
 layer-rc-save: $(RC_DIR)/check/endpoints_openrcx.tsv
 	test -n "$(RUN)" || { echo "name the build: make layer-rc-save RUN=name"; exit 1; }
 	rm -rf $(RC_RUNS_DIR)/$(RUN)
@@ -45,7 +45,7 @@ define rc_correlation
 endef
 
 $(RC_DIR)/check/endpoints_openrcx.tsv: $(RC_DIR)/rcx_layers.tsv $(RC_TCL) scripts/check_rc_correlation.tcl \
-                                       scripts/fit_layer_rc.tcl
+                                       scripts/fit_layer_rc.tcl flow/groute_layers.tcl
 	$(call rc_correlation,check,$(RC_TCL))
 
 check-rc-correlation: $(RC_DIR)/check/endpoints_openrcx.tsv
