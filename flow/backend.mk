@@ -67,8 +67,8 @@ check-scan-routed: handoff
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(DESIGN).v
 
 signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed \
-         check-liberty-arcs check-liberty-arcs-test check-rc-correlation check-rc-correlation-test check-stage-margins \
-         check-stage-margins-test
+         check-liberty-arcs check-liberty-arcs-test check-rc-correlation check-rc-correlation-test layer-lengths \
+         layer-lengths-test check-stage-margins check-stage-margins-test
 	tail -1 $(SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
 .PHONY: cts groute route eco gds final check-clocks check-cells backend-checks backend-checks-test routed-picture \

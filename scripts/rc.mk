@@ -5,7 +5,7 @@ RC_TCL ?= $(TECH)/rc.tcl
 RCX_RUN = openroad -exit -no_init
 rc_platform = $(shell sed -n 's/^set tech_platform //p' $(TECH)/tech.tcl)
 
-.PHONY: layer-rc layer-rc-save check-rc-correlation check-rc-correlation-test
+.PHONY: layer-rc layer-rc-save check-rc-correlation check-rc-correlation-test layer-lengths layer-lengths-test
 
 # OpenRCX with the kit's rules, by layer, and its SPEF; OpenROAD reads the DEF, since the router's database is
 # closed to it
@@ -61,3 +61,22 @@ check-rc-correlation-test: $(RC_DIR)/rcx_layers.tsv tests/cases/rc/m4_heavy.tcl
 	grep -q "^FAIL M4 estimate +[0-9.]*% from OpenRCX" $(BACKEND_CHECKS)/rc_correlation_test.rpt \
 	  || { echo "the RC correlation check failed the heavy M4 for another reason"; exit 1; }
 	echo "the RC correlation check fails a heavy M4 as it should"
+
+# global-route and detailed-route length of each signal layer, and their ratio, on the final database
+$(BACKEND_CHECKS)/layer_lengths.tsv: $(FLOW_DIR)/final.def scripts/layer_lengths.tcl $(TECH)/tech.tcl
+	mkdir -p $(@D)
+	LENGTHS_DB=$(FLOW_DIR)/final.odb LENGTHS_TSV=$@ $(PNR_RUN) scripts/layer_lengths.tcl > $(@D)/layer_lengths.log 2>&1 \
+	  || { tail -20 $(@D)/layer_lengths.log; exit 1; }
+layer-lengths: $(BACKEND_CHECKS)/layer_lengths.tsv
+	cat $<
+
+# bad input: the global-route database, which has no detailed wires
+layer-lengths-test: $(FLOW_DIR)/groute.odb scripts/layer_lengths.tcl
+	mkdir -p $(BACKEND_CHECKS)
+	if LENGTHS_DB=$< LENGTHS_TSV=$(BACKEND_CHECKS)/layer_lengths_test.tsv $(PNR_RUN) scripts/layer_lengths.tcl \
+	     > $(BACKEND_CHECKS)/layer_lengths_test.log 2>&1; then
+	  echo "scripts/layer_lengths.tcl passed a database without detailed wires"; exit 1
+	fi
+	grep -q "no detailed route length on M2" $(BACKEND_CHECKS)/layer_lengths_test.log \
+	  || { tail -5 $(BACKEND_CHECKS)/layer_lengths_test.log; echo "scripts/layer_lengths.tcl failed for another reason"; exit 1; }
+	echo "scripts/layer_lengths.tcl fails a database without detailed wires as it should"
