@@ -25,8 +25,8 @@ ground plus coupling capacitance of each resistor belong to the layer of its sha
 signal and clock net that has no macro pin.
 
 - The capacitance of a layer is its extracted capacitance over its global-route length, since the estimate
-  multiplies the global-route length. The global routes are those that the correlation check makes on the final
-  placement with the table in use, because the router picks layers by their resistance.
+  multiplies the global-route length. The global routes are those that the global-route stage saved with the nets
+  (or the ECO stage, for the nets it routed again), which the correlation check reads from the final database.
 - The resistance of a layer is its extracted resistance over its detailed wire length. This is the layer's own
   value (within 1% of the platform's on M5 to M7, 32% below it on M2).
 - A via layer gets the mean extracted resistance of its vias, about 0.5 ohm against the platform's 8 to 17 ohm.
@@ -45,11 +45,46 @@ global-route length. That made M5's resistance carry the shortfall of global-rou
 router lays about half the length that the detailed router does. Each refit raised M5's resistance, the router
 then put less wire there, and the next build's estimate fell short on M5 again.
 
+Layer use
+---------
+
+The estimate is right on a layer only where the global route lays as much wire there as the detailed router. The
+global router chooses layers without timing (``flow/groute_layers.tcl``, which every stage that routes globally
+sources). With timing it priced each layer by the table in use, whose capacitance on M5 carried the global route's
+own shortfall there (0.288 fF/um against the kit's 0.172), so it laid on M7 the vertical wire of long nets that the
+detailed router puts on M5, and a refit on those routes made M5 dearer still (r17). Capacity plays no part. With a
+quarter held back on every layer, the global route fills at most 37% of what it sees on a layer, and the detailed
+router at most 79% of a gcell's tracks in 99 gcells of 100. The detailed router still chooses layers by slack with
+the table in use, so its share of M5 and M7 moves when the table is refitted, and the fit settles over the pooled
+builds. ``make layer-lengths`` writes the global-route and routed length of each layer and their ratio on the final
+database to ``build/flow/checks/layer_lengths.tsv``, and ``make signoff`` runs it.
+
+=====  ======  ======  ======  ======  ======  ======  ==========
+       with timing (r17 old)   without (r17 new)
+-----  ----------------------  ----------------------  ----------
+Layer  global  routed  ratio   global  routed  ratio   adjustment
+=====  ======  ======  ======  ======  ======  ======  ==========
+M2     41,963  62,428  0.67    46,671  62,589  0.75    0.25
+M3     72,965  72,854  1.00    76,080  72,928  1.04    0.25
+M4     86,114  78,065  1.10    84,952  78,128  1.09    0.25
+M5     12,689  25,804  0.49    21,343  26,371  0.81    0.25
+M6     65,006  58,615  1.11    61,822  58,354  1.06    0.25
+M7     32,746  20,248  1.62    21,427  19,947  1.07    0.25
+=====  ======  ======  ======  ======  ======  ======  ==========
+
+Lengths are in um, from the same clock-tree database. M5 stays short of the routed length (0.73 to 0.81 over the
+runs of r17), because the global route keeps the vertical wire of nets of 40 to 160 um on M3 where the detailed
+router lifts it to M5. M2 reads low because the global routes leave out the wiring to the pins, which the
+estimate adds (0.97 there). The present table was fitted on the global router's old layer choice and fails the
+correlation check on r17 new (M5 +53.8%, M7 -38.8%), so it must be refitted on a build of this flow. Three refits
+on that placement in r17 brought every layer within 1.0% but M5 (-4.4%) and M7 (+5.1%), with M5 at 0.189 and M7 at
+0.146 fF/um, near the kit's values.
+
 RC correlation
 ==============
 
 ``make check-rc-correlation`` holds the global-route estimate to OpenRCX on the final routed block, and ``make
-signoff`` runs it. In one router session on the final database the nets are routed globally with
+signoff`` runs it. In one router session on the final database the saved global routes are estimated with
 ``build/tech/rc.tcl``, and the setup slack of every endpoint is taken at SS in the functional mode with
 propagated clocks, first on the estimate and then with the OpenRCX SPEF read.
 

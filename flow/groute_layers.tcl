@@ -8,5 +8,5 @@ foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25} {
 
 # Layers are chosen without timing. With timing the router prices each layer by the RC table in use, whose fitted
 # capacitance carries the global route's own shortfall on M5, so it laid on M7 what the detailed router puts on M5,
-# and each refit of the table made it worse (r17).
+# and a refit on those routes made M5 dearer still (r17).
 set groute_critical_nets 0
