@@ -2,11 +2,11 @@
 
 cts_inputs := flow/cts.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
               $(TECH)/cells/hold.dont_use $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb $(MODE_SDCS)
-groute_inputs := flow/groute.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
-                 $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb $(MODE_SDCS)
+groute_inputs := flow/groute.tcl flow/groute_layers.tcl $(libraries) $(margins) $(TECH)/rc.tcl \
+                 $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb $(MODE_SDCS)
 route_inputs := flow/route.tcl $(wildcard block/route.tcl) $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/groute.odb $(SDC)
-eco_inputs := flow/eco.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use \
-              $(FLOW_DIR)/route.odb $(MODE_SDCS)
+eco_inputs := flow/eco.tcl flow/groute_layers.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+              $(TECH)/cells/hold.dont_use $(FLOW_DIR)/route.odb $(MODE_SDCS)
 
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
@@ -67,8 +67,8 @@ check-scan-routed: handoff
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(DESIGN).v
 
 signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed \
-         check-liberty-arcs check-liberty-arcs-test check-rc-correlation check-rc-correlation-test check-stage-margins \
-         check-stage-margins-test
+         check-liberty-arcs check-liberty-arcs-test check-rc-correlation check-rc-correlation-test layer-lengths \
+         layer-lengths-test check-stage-margins check-stage-margins-test
 	tail -1 $(SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
 .PHONY: cts groute route eco gds final check-clocks check-cells backend-checks backend-checks-test routed-picture \

@@ -5,7 +5,7 @@ RC_TCL ?= $(TECH)/rc.tcl
 RCX_RUN = openroad -exit -no_init
 rc_platform = $(shell sed -n 's/^set tech_platform //p' $(TECH)/tech.tcl)
 
-.PHONY: layer-rc layer-rc-save check-rc-correlation check-rc-correlation-test
+.PHONY: layer-rc layer-rc-save check-rc-correlation check-rc-correlation-test layer-lengths layer-lengths-test
 
 # OpenRCX with the kit's rules, by layer, and its SPEF; OpenROAD reads the DEF, since the router's database is
 # closed to it
@@ -18,9 +18,9 @@ $(RC_DIR)/rcx.spef $(RC_DIR)/rcx_unwired.txt: $(RC_DIR)/rcx_layers.tsv ;
 RC_RUNS_DIR := build/rc_runs
 LAYER_RC_RUNS ?= $(notdir $(wildcard $(RC_RUNS_DIR)/*))
 
-# the current build's extraction, and the global routes that the correlation check made with the layer RC in use,
-# saved for the fit as RUN; the router picks layers by their resistance, so the fit takes the lengths that the
-# flow's own table gives, not those of the platform's values
+# the current build's extraction, and the lengths of the global routes that the correlation check read, saved for
+# the fit as RUN; the detailed router picks layers by slack with the table in use, so the fit takes builds made on
+# the flow's own table, not on the platform's values
 layer-rc-save: $(RC_DIR)/check/endpoints_openrcx.tsv
 	test -n "$(RUN)" || { echo "name the build: make layer-rc-save RUN=name"; exit 1; }
 	rm -rf $(RC_RUNS_DIR)/$(RUN)
@@ -45,7 +45,7 @@ define rc_correlation
 endef
 
 $(RC_DIR)/check/endpoints_openrcx.tsv: $(RC_DIR)/rcx_layers.tsv $(RC_TCL) scripts/check_rc_correlation.tcl \
-                                       scripts/fit_layer_rc.tcl
+                                       scripts/fit_layer_rc.tcl flow/groute_layers.tcl
 	$(call rc_correlation,check,$(RC_TCL))
 
 check-rc-correlation: $(RC_DIR)/check/endpoints_openrcx.tsv
@@ -61,3 +61,22 @@ check-rc-correlation-test: $(RC_DIR)/rcx_layers.tsv tests/cases/rc/m4_heavy.tcl
 	grep -q "^FAIL M4 estimate +[0-9.]*% from OpenRCX" $(BACKEND_CHECKS)/rc_correlation_test.rpt \
 	  || { echo "the RC correlation check failed the heavy M4 for another reason"; exit 1; }
 	echo "the RC correlation check fails a heavy M4 as it should"
+
+# global-route and detailed-route length of each signal layer, and their ratio, on the final database
+$(BACKEND_CHECKS)/layer_lengths.tsv: $(FLOW_DIR)/final.def scripts/layer_lengths.tcl $(TECH)/tech.tcl
+	mkdir -p $(@D)
+	LENGTHS_DB=$(FLOW_DIR)/final.odb LENGTHS_TSV=$@ $(PNR_RUN) scripts/layer_lengths.tcl > $(@D)/layer_lengths.log 2>&1 \
+	  || { tail -20 $(@D)/layer_lengths.log; exit 1; }
+layer-lengths: $(BACKEND_CHECKS)/layer_lengths.tsv
+	cat $<
+
+# bad input: the global-route database, which has no detailed wires
+layer-lengths-test: $(FLOW_DIR)/groute.odb scripts/layer_lengths.tcl
+	mkdir -p $(BACKEND_CHECKS)
+	if LENGTHS_DB=$< LENGTHS_TSV=$(BACKEND_CHECKS)/layer_lengths_test.tsv $(PNR_RUN) scripts/layer_lengths.tcl \
+	     > $(BACKEND_CHECKS)/layer_lengths_test.log 2>&1; then
+	  echo "scripts/layer_lengths.tcl passed a database without detailed wires"; exit 1
+	fi
+	grep -q "no detailed route length on M2" $(BACKEND_CHECKS)/layer_lengths_test.log \
+	  || { tail -5 $(BACKEND_CHECKS)/layer_lengths_test.log; echo "scripts/layer_lengths.tcl failed for another reason"; exit 1; }
+	echo "scripts/layer_lengths.tcl fails a database without detailed wires as it should"
