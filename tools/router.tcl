@@ -25,6 +25,12 @@ proc repair_routed_setup {setup_margin rules bottom_layer top_layer} {
 }
 
 # routing
+# detailed route that picks layers without timing, so that its split between layers does not follow the layer RC
+# table in use; OpenROAD's options pass through
+proc route_detailed_untimed {args} {
+  detailed_route {*}$args -no_timing
+}
+
 # the markers left after detailed routing are mended; returns the count that remains
 proc route_finish {} {
   finish_route
