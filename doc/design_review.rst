@@ -309,7 +309,7 @@ The findings on release 1.0 follow.
      - Each layer's adjustment is set from the cause that the global and
        detailed routes showed, and the layer RC is refitted on one named
        calibration build and frozen (``doc/flow.rst``, Layer RC).
-     - r19 record; ``make layer-lengths`` and ``make check-rc-correlation``
+     - r20 record; ``make layer-lengths`` and ``make check-rc-correlation``
        on every later build
    * - R4-3
      - medium
@@ -317,7 +317,7 @@ The findings on release 1.0 follow.
        alone.
      - Spare-cell clusters over the standard-cell area, placed and fixed
        before the clock tree (``doc/flow.rst``, Spare cells).
-     - ``make check-floorplan`` and its bad layout, CI; r19 record
+     - ``make check-floorplan`` and its bad layout, CI; r20 record
 
 Review of release 1.1
 =====================
@@ -385,7 +385,7 @@ the budgets.
      - One named calibration build, recorded before and after the refit.
        The refitted table is frozen from it, and the count of judged builds
        starts at the next one.
-     - r19 record; the correlation check on each later build
+     - r20 record; the correlation check on each later build
    * - DR2-3
      - low
      - The plan said M5 met its 5% on the last build alone, where the
@@ -441,7 +441,7 @@ reviewer who had only the requirements and the plan.
        trunk and apb_clk tree included, so 0.8 mW was an upper bound.
      - Given as an upper bound of 0.9 mW; the goal holds without it
        (14.2 mW with no tree saving).
-     - plan, Power; r18 power split
+     - plan, Power; r19 power split
    * - DR2-P5
      - low
      - The SLVT option was put at 0.25 mW; 743 flops at 0.27 uW give

@@ -52,7 +52,7 @@ The estimate is right on a layer only where the global route lays as much wire t
 global router chooses layers without timing (``flow/groute_layers.tcl``, which every stage that routes globally
 sources). With timing it priced each layer by the table in use, whose capacitance on M5 carried the global route's
 own shortfall there (0.288 fF/um against the kit's 0.172), so it laid on M7 the vertical wire of long nets that the
-detailed router puts on M5, and a refit on those routes made M5 dearer still (r17). Capacity plays no part. With a
+detailed router puts on M5, and a refit on those routes made M5 dearer still (r18). Capacity plays no part. With a
 quarter held back on every layer, the global route fills at most 37% of what it sees on a layer, and the detailed
 router at most 79% of a gcell's tracks in 99 gcells of 100. The detailed router still chooses layers by slack with
 the table in use, so its share of M5 and M7 moves when the table is refitted, and the fit settles over the pooled
@@ -60,7 +60,7 @@ builds. ``make layer-lengths`` writes the global-route and routed length of each
 database to ``build/flow/checks/layer_lengths.tsv``, and ``make signoff`` runs it.
 
 =====  ======  ======  ======  ======  ======  ======  ==========
-       with timing (r17 old)   without (r17 new)
+       with timing (r18 old)   without (r18 new)
 -----  ----------------------  ----------------------  ----------
 Layer  global  routed  ratio   global  routed  ratio   adjustment
 =====  ======  ======  ======  ======  ======  ======  ==========
@@ -73,11 +73,11 @@ M7     32,746  20,248  1.62    21,427  19,947  1.07    0.25
 =====  ======  ======  ======  ======  ======  ======  ==========
 
 Lengths are in um, from the same clock-tree database. M5 stays short of the routed length (0.73 to 0.81 over the
-runs of r17), because the global route keeps the vertical wire of nets of 40 to 160 um on M3 where the detailed
+runs of r18), because the global route keeps the vertical wire of nets of 40 to 160 um on M3 where the detailed
 router lifts it to M5. M2 reads low because the global routes leave out the wiring to the pins, which the
 estimate adds (0.97 there). The present table was fitted on the global router's old layer choice and fails the
-correlation check on r17 new (M5 +53.8%, M7 -38.8%), so it must be refitted on a build of this flow. Three refits
-on that placement in r17 brought every layer within 1.0% but M5 (-4.4%) and M7 (+5.1%), with M5 at 0.189 and M7 at
+correlation check on r18 new (M5 +53.8%, M7 -38.8%), so it must be refitted on a build of this flow. Three refits
+on that placement in r18 brought every layer within 1.0% but M5 (-4.4%) and M7 (+5.1%), with M5 at 0.189 and M7 at
 0.146 fF/um, near the kit's values.
 
 RC correlation

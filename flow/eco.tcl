@@ -52,7 +52,7 @@ if {$hold_slack < 0} {
   repair_timing -hold -hold_margin 2
   detailed_placement
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
+  route_detailed_untimed -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
     -output_drc build/flow/reports/eco_drc.rpt
 }
 

@@ -16,9 +16,10 @@ if {[file exists block/route.tcl]} {
   source block/route.tcl
 }
 
-# detailed route on M2 to M7
+# detailed route on M2 to M7, layers chosen without timing as in the global route, so that the share of each layer
+# does not move with the layer RC table (doc/flow.rst)
 file mkdir build/flow/reports
-detailed_route -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
+route_detailed_untimed -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
   -output_drc build/flow/reports/route_drc.rpt -verbose 1
 set remaining [route_finish]
 puts "route: $remaining router markers left"

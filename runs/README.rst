@@ -29,7 +29,7 @@ r12 (build b7)        route      +24.6     0          +7.7       0         0    
 r13-signoff           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 r14-release           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 r16-release-1.1       sign-off   +26.8     0          +5.4       n/a       0      13,389      45,310
-r17-router-layer-use  route      +22.6     0          +7.9       0         0      13,371      45,088
+r18-router-layer-use  route      +22.6     0          +7.9       0         0      13,371      45,088
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
@@ -38,7 +38,7 @@ which its constraints leave no time on ``apb_rst_n`` to ``apb_prdata``, is in th
 edges beyond the real tracks at the end of global routing, and DRC the router's markers plus the markers of the
 kit's deck in the windows that sign-off checked.
 
-r17 routes b7's clock-tree database again with the global router choosing layers without timing, on the layer RC
+r18 routes b7's clock-tree database again with the global router choosing layers without timing, on the layer RC
 table of r12, which is yet to be refitted for it. Its row gives the flow's own extraction.
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the

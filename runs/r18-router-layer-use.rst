@@ -1,4 +1,4 @@
-r17: router layer use
+r18: router layer use
 =====================
 
 The global router laid about half the M5 length that the detailed router lays, and the fitted M5 capacitance of the
