@@ -54,9 +54,13 @@ sources). With timing it priced each layer by the table in use, whose capacitanc
 own shortfall there (0.288 fF/um against the kit's 0.172), so it laid on M7 the vertical wire of long nets that the
 detailed router puts on M5, and a refit on those routes made M5 dearer still (r18). Capacity plays no part. With a
 quarter held back on every layer, the global route fills at most 37% of what it sees on a layer, and the detailed
-router at most 79% of a gcell's tracks in 99 gcells of 100. The detailed router still chooses layers by slack with
-the table in use, so its share of M5 and M7 moves when the table is refitted, and the fit settles over the pooled
-builds. ``make layer-lengths`` writes the global-route and routed length of each layer and their ratio on the final
+router at most 79% of a gcell's tracks in 99 gcells of 100. With timing the detailed router also chose layers by
+slack with the table in use: from one global route it laid 26,371 um on M5 with the fitted table and 30,329 um
+with the platform's, so its share of M5 and M7 moved with every refit, and in r18 three refits on one placement
+had not settled it. It therefore routes without timing too (``route_detailed_untimed`` in ``tools/router.tcl``),
+at a cost of about 8 ps of setup slack in r18, which the ECO stage repairs where it is needed. Neither router's
+split between layers then depends on the table, and one refit on one calibration build holds for the builds
+after it. ``make layer-lengths`` writes the global-route and routed length of each layer and their ratio on the final
 database to ``build/flow/checks/layer_lengths.tsv``, and ``make signoff`` runs it.
 
 =====  ======  ======  ======  ======  ======  ======  ==========
