@@ -68,7 +68,7 @@ check-scan-routed: handoff
 
 signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed \
          check-liberty-arcs check-liberty-arcs-test check-rc-correlation check-rc-correlation-test layer-lengths \
-         layer-lengths-test check-stage-margins check-stage-margins-test
+         layer-lengths-test check-layer-ratios check-layer-ratios-test check-stage-margins check-stage-margins-test
 	tail -1 $(SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
 .PHONY: cts groute route eco gds final check-clocks check-cells backend-checks backend-checks-test routed-picture \
