@@ -443,9 +443,9 @@ module pqd_index_decoder #(
 
   // decoded groups
 
-  logic [35:0] queue_index [DEPTH];
-  logic [2:0]  queue_size [DEPTH];
-  logic        queue_end [DEPTH];
+  logic [DEPTH-1:0][35:0] queue_index;
+  logic [DEPTH-1:0][2:0]  queue_size;
+  logic [DEPTH-1:0]       queue_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

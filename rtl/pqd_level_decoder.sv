@@ -366,10 +366,10 @@ module pqd_level_decoder #(
 
   // decoded groups
 
-  logic [7:0]  queue_present [DEPTH];
-  logic [3:0]  queue_size [DEPTH];
-  logic        queue_end [DEPTH];
-  logic        queue_short [DEPTH];
+  logic [DEPTH-1:0][7:0] queue_present;
+  logic [DEPTH-1:0][3:0] queue_size;
+  logic [DEPTH-1:0]      queue_end;
+  logic [DEPTH-1:0]      queue_short;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -527,7 +527,7 @@ module pqd_prepass #(
 
   // descriptor queue
 
-  desc_t         queue [DEPTH];
+  desc_t [DEPTH-1:0] queue;
   logic [QB:0]   queue_write;
   logic [QB:0]   queue_read;
   logic [QB:0]   queue_count;
