@@ -31,7 +31,7 @@ all: place
 # stages are redone when the content of their inputs changes, not their dates: each stage depends on a stamp
 # that holds the inputs' hashes and is rewritten only when they differ
 # (static pattern rules, since make uses an implicit rule only once in a chain and a clean build chains them all)
-FLOW_STAGES := floorplan macros pins taps pdn scan global_place stitch place cts groute route eco
+FLOW_STAGES := floorplan macros pins taps pdn scan spares global_place stitch place cts groute route eco
 STAMPED := tech synth lanes3 lanes4 ci_check $(FLOW_STAGES)
 $(STAMPED:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
@@ -81,8 +81,9 @@ pins_inputs := flow/pins.tcl block/pins.tcl $(libraries) $(FLOW_DIR)/macros.odb 
 taps_inputs := flow/taps.tcl $(libraries) $(FLOW_DIR)/pins.odb
 pdn_inputs := flow/pdn.tcl block/pdn.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/taps.odb
 scan_inputs := flow/scan.tcl $(libraries) $(FLOW_DIR)/pdn.odb
+spares_inputs := flow/spares.tcl $(libraries) $(FLOW_DIR)/scan.odb
 global_place_inputs := flow/global_place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
-                       $(FLOW_DIR)/scan.odb $(SDC)
+                       $(FLOW_DIR)/spares.odb $(SDC)
 stitch_inputs := flow/stitch.tcl $(libraries) $(FLOW_DIR)/global_place.odb
 place_inputs := flow/place.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
                 $(FLOW_DIR)/stitch.odb $(SDC)
@@ -90,9 +91,9 @@ place_inputs := flow/place.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/ce
 $(FLOW_STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
 	mkdir -p $(FLOW_DIR)
 	$(PNR_RUN) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
-	grep -E "^(floorplan|macros|scan|stitch|worst|tns|Design area|vt)" $(FLOW_DIR)/$*.log || true
+	grep -E "^(floorplan|macros|scan|spares|stitch|worst|tns|Design area|vt)" $(FLOW_DIR)/$*.log || true
 
-floorplan: $(FLOW_DIR)/scan.odb
+floorplan: $(FLOW_DIR)/spares.odb
 place: $(FLOW_DIR)/place.odb
 include flow/backend.mk
 include scripts/checks.mk
@@ -129,7 +130,7 @@ check-floorplan-test:
 	if python3 scripts/check_floorplan.py tests/cases/floorplan/bad_place.def > build/check_floorplan_test.log 2>&1; then
 	  echo "check_floorplan passed a bad layout"; exit 1
 	fi
-	for miss in "orientation" "south edge" "halo"; do
+	for miss in "orientation" "south edge" "halo" "are not fixed" "is incomplete" "complete spare cluster, over"; do
 	  grep -q "$$miss" build/check_floorplan_test.log || { echo "check_floorplan missed: $$miss"; exit 1; }
 	done
 	echo "check_floorplan fails the bad layout as it should"

@@ -34,3 +34,10 @@ set block_sync_first *stage_first*
 # macros that the kit ships without a layout; they stay empty cells in the GDS, which sign-off reads as black boxes
 # by their LEF
 set block_black_boxes {fakeram_256x64 fakeregfile_128x64}
+
+# spare cells for metal-only changes: a cluster of these, in this order along one row, in every tile of the core
+# that is no larger than the reach on either side and has room for one
+set block_spare_prefix spare_
+set block_spare_reach 25.0
+set block_spare_cells {TIELOx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+  AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}

@@ -32,14 +32,22 @@ foreach miss $unmatched {
 }
 
 # unconstrained endpoints; a scan input fed only from a scan input port counts as excepted, since the SDC declares
-# those ports false in the functional mode
+# those ports false in the functional mode, and so does the clock pin of a spare flop, which is tied until an ECO
+# uses the flop
 source build/tech/rc.tcl
 estimate_parasitics -placement
 sta::with_output_to_variable setup_report {
   check_setup -verbose
 }
 set excepted 0
+set spare_clocks 0
+set heading ""
 foreach line [split $setup_report "\n"] {
+  if {[regexp {^\s+(\S+)/CLK$} $line -> inst] && [string match ${block_spare_prefix}* $inst] &&
+      [string match "*unclocked*" $heading]} {
+    incr spare_clocks
+    continue
+  }
   if {[regexp {^\s+(\S+/SI)$} $line -> endpoint]} {
     set starts [lmap start [get_fanin -to [get_pins $endpoint] -startpoints_only -flat] { get_full_name $start }]
     if {[llength $starts] && [lsearch -not -glob $starts ${block_scan_in}*] < 0} {
@@ -55,6 +63,7 @@ foreach line [split $setup_report "\n"] {
   }
 }
 puts "ci: $excepted scan inputs fed from $block_scan_in are excepted"
+puts "ci: $spare_clocks tied clock pins of spare flops are excepted"
 
 # in the functional mode no input may reach an output through logic alone, save the raw resets through the port
 # gates; unconstrained paths count too, so that a false path hides none

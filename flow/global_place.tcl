@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db build/flow/scan.odb
+read_db build/flow/spares.odb
 read_sdc $block_sdc
 source build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers

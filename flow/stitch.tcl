@@ -35,9 +35,10 @@ proc clock_port {iterm} {
   return ""
 }
 
+# spare flops have their clock tied and stay out of the chains until an ECO uses them
 set flops [dict map {port count} $block_scan_chains { list }]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${block_spare_prefix}* [$inst getName]]} {
     continue
   }
   set port [clock_port [$inst findITerm CLK]]

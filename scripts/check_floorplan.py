@@ -4,7 +4,9 @@
 Usage: check_floorplan.py PLACED.def
 """
 
+import math
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -59,6 +61,7 @@ core = (min(r[0] for r in rows), min(r[1] for r in rows),
 
 components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
 cells, macros = [], []
+status_of = {}
 for name, master, status, x, y, orient in re.findall(
         r"^\s*- (\S+) (\S+)(?:\s+\+ \w+ \S+)*?\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", components, re.M):
     if master not in sizes:
@@ -69,6 +72,7 @@ for name, master, status, x, y, orient in re.findall(
         width, height = height, width
     box = (int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
     entry = (name, master, orient, box)
+    status_of[name] = status
 
     # fill and decap of a routed layout carry no logic
     if classes[master] == "CORE SPACER":
@@ -116,6 +120,58 @@ if intruders:
     fail(f"{intruders} cells in macro halos")
 else:
     passed(f"{len(macros)} macros in R0 or MY on the south edge, halos clear")
+
+# spare cells: clusters of every listed master, fixed, and every point of the rows within the reach of each cell
+# of a complete cluster; the rows are sampled every half micron
+settings = subprocess.run(["tclsh"], input="source block/block.tcl\n"
+                          "puts $block_spare_prefix\nputs $block_spare_reach\nputs $block_spare_cells\n",
+                          cwd=root, capture_output=True, text=True)
+if settings.returncode or len(settings.stdout.splitlines()) != 3:
+    sys.exit(f"FAIL block/block.tcl gives no spare settings: {settings.stderr.strip()}")
+spare_prefix, spare_reach, spare_masters = settings.stdout.splitlines()
+spare_reach = float(spare_reach)
+spare_masters = spare_masters.split()
+clusters = {}
+for name, master, orient, box in cells:
+    if not name.startswith(spare_prefix):
+        continue
+    base = re.sub(r"_ASAP7_75t_\w+$", "", master)
+    if not name.endswith(f"_{base}"):
+        fail(f"spare {name} is not named after its master {master}")
+        continue
+    clusters.setdefault(name[:-len(base) - 1], []).append((name, master, box))
+complete = []
+for stem, members in sorted(clusters.items()):
+    loose = [name for name, _, _ in members if status_of[name] != "FIXED"]
+    if loose:
+        fail(f"spare cluster {stem}: {len(loose)} cells are not fixed, such as {loose[0]}")
+    if sorted(master for _, master, _ in members) != sorted(spare_masters):
+        fail(f"spare cluster {stem} is incomplete: {len(members)} of {len(spare_masters)} masters")
+    elif not loose:
+        xs = [(box[0] + box[2]) / 2 for _, _, box in members]
+        ys = [(box[1] + box[3]) / 2 for _, _, box in members]
+        complete.append((min(xs), max(xs), min(ys), max(ys)))
+farthest, where = 0.0, None
+for row_x, row_y, count, step in rows:
+    point_y = row_y + row_height / 2
+    near = [(low_x, high_x, max(abs(low_y - point_y), abs(high_y - point_y)))
+            for low_x, high_x, low_y, high_y in complete if min(abs(low_y - point_y), abs(high_y - point_y)) <= spare_reach]
+    for step_index in range(int(count * step / 0.5) + 1):
+        point_x = row_x + min(step_index * 0.5, count * step)
+        nearest = min((math.hypot(max(point_x - low_x, high_x - point_x), offset) for low_x, high_x, offset in near),
+                      default=math.inf)
+        if nearest > farthest:
+            farthest, where = nearest, (point_x, point_y)
+        if nearest > spare_reach + 1:
+            break
+spare_count = sum(len(members) for members in clusters.values())
+print(f"spares: {spare_count} cells in {len(clusters)} clusters, {len(complete)} complete and fixed")
+if farthest > spare_reach:
+    at = f"({where[0]:.1f}, {where[1]:.1f}) um"
+    fail(f"row point {at} lies {'beyond' if math.isinf(farthest) else f'{farthest:.1f} um from'} "
+         f"the cells of any complete spare cluster, over the {spare_reach:g} um reach")
+else:
+    passed(f"every row point lies within {farthest:.1f} um of the cells of a complete spare cluster")
 
 # pins by edge
 pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
@@ -175,9 +231,10 @@ if re.search(r"add_pdn_stripe .*-layer M7", pdn):
 passed(f"signal layers {signal_layers}, supply pins on M9")
 
 # scan: every flop a scan flop, chains of one until stitched, then nine chains from scan_in to scan_out
-# the reset synchronizers alone stay plain flops, out of the chains
+# the reset synchronizers alone stay plain flops, out of the chains; spare flops are neither, since their clock is
+# tied until an ECO uses them
 reset_sync = re.compile(r"^u_\w*reset\w*sync\.")
-every_flop = [c for c in cells if re.match(r"(DFF|SDF)", c[1])]
+every_flop = [c for c in cells if re.match(r"(DFF|SDF)", c[1]) and not c[0].startswith(spare_prefix)]
 synchronizers = [c for c in every_flop if reset_sync.match(c[0].replace("\\", ""))]
 flops = [c for c in every_flop if c not in synchronizers]
 plain = [c for c in flops if c[1].startswith("DFF")]

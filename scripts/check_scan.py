@@ -3,6 +3,7 @@
 import argparse
 import json
 import re
+import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -93,9 +94,21 @@ class Netlist:
 
 
 
+def spare_prefix():
+    """The name prefix of the spare cells, whose flops have a tied clock and join no chain until an ECO uses them."""
+    root = Path(__file__).resolve().parent.parent
+    result = subprocess.run(["tclsh"], input="source block/block.tcl\nputs $block_spare_prefix\n", cwd=root,
+                            capture_output=True, text=True)
+    if result.returncode or not result.stdout.strip():
+        sys.exit(f"FAIL block/block.tcl gives no spare prefix: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
 def trace(netlist_path, output):
     netlist = Netlist(netlist_path)
-    flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
+    prefix = spare_prefix()
+    flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and not name.startswith(prefix)]
+    spares = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and name.startswith(prefix)]
     failures = []
     chains = []
     on_chain = set()
@@ -158,7 +171,10 @@ def trace(netlist_path, output):
     for chain in chains:
         print(f"chain {chain['index']}: {chain['length']} flops, output inverted {chain['invert']}, "
               f"clock {','.join(chain['clocks'])}")
-    print(f"{len(on_chain)} of {len(flops)} scan flops on the chains")
+    print(f"{len(on_chain)} of {len(flops)} scan flops on the chains, {len(spares)} spare flops left out")
+    chained_spares = [name for name in spares if name in on_chain]
+    if chained_spares:
+        failures.append(f"spare flop {chained_spares[0]} is on a chain")
     Path(output).write_text(json.dumps({"netlist": str(netlist_path), "chains": chains, "failures": failures},
                                        indent=1) + "\n")
     for failure in failures:

@@ -116,6 +116,7 @@ check-scan: $(SCAN_NETLIST) $(CHECK_CELLS) $(CHECK_MACROS) tests/scan/scan_tb.sv
 	python3 scripts/check_scan.py report $(SCAN_DIR)/netlist/run.log $(SCAN_DIR)/netlist/chains.json
 
 # bad input: a small netlist with an unclocked flop, a flop out of shift, a chain on a constant and one cut short
+# that runs through a spare flop
 check-scan-bad: tests/cases/scan/bad_chains.v $(CHECK_CELLS) tests/scan/scan_tb.sv
 	$(call scan_run,tests/cases/scan/bad_chains.v,$(SCAN_DIR)/bad)
 	if python3 scripts/check_scan.py report $(SCAN_DIR)/bad/run.log $(SCAN_DIR)/bad/chains.json > $(SCAN_DIR)/bad/report.log; then
@@ -127,7 +128,7 @@ check-scan-bad: tests/cases/scan/bad_chains.v $(CHECK_CELLS) tests/scan/scan_tb.
 	    || { echo "the scan check failed the sound chain $$chain"; exit 1; }
 	done
 	for miss in "chain 3: 0 mismatches, [1-9]" "chain 5: c5_f2 has SE from TIELO" "chain 6 does not reach" \
-	            "chain 8 does not reach"; do
+	            "chain 8 does not reach" "spare flop spare_c8_f1 is on a chain"; do
 	  grep -q "^FAIL $$miss" $(SCAN_DIR)/bad/report.log || { echo "the scan check missed: $$miss"; exit 1; }
 	done
 	echo "the scan check fails the faulty chains as it should"

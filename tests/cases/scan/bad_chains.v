@@ -1,5 +1,6 @@
 // chains with faults for the scan check: chain 3 has an unclocked flop, chain 5 a flop held out of shift,
-// chain 6 ends on a constant and chain 8 is cut a flop short; chain 1 passes through an inverter
+// chain 6 ends on a constant and chain 8 is cut a flop short and runs through a spare flop; chain 1 passes through
+// an inverter
 module pqd (apb_clk,
     apb_irq,
     apb_penable,
@@ -98,7 +99,7 @@ module pqd (apb_clk,
  SDFHx1_ASAP7_75t_R c7_f2 (.CLK(core_clk), .QN(n7_2), .D(n7_2), .SE(scan_en), .SI(n7_1));
  SDFHx1_ASAP7_75t_R c7_f3 (.CLK(core_clk), .QN(n7_3), .D(n7_3), .SE(scan_en), .SI(n7_2));
  SDFHx1_ASAP7_75t_R c8_f0 (.CLK(apb_clk), .QN(n8_0), .D(n8_0), .SE(scan_en), .SI(scan_in[8]));
- SDFHx1_ASAP7_75t_R c8_f1 (.CLK(apb_clk), .QN(n8_1), .D(n8_1), .SE(scan_en), .SI(n8_0));
+ SDFHx1_ASAP7_75t_R spare_c8_f1 (.CLK(apb_clk), .QN(n8_1), .D(n8_1), .SE(scan_en), .SI(n8_0));
  SDFHx1_ASAP7_75t_R c8_f2 (.CLK(apb_clk), .QN(n8_2), .D(n8_2), .SE(scan_en), .SI(n8_1));
  SDFHx1_ASAP7_75t_R c8_f3 (.CLK(apb_clk), .QN(n8_3), .D(n8_3), .SE(scan_en), .SI(n8_2));
 
