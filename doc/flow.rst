@@ -3,9 +3,9 @@ Flow
 ====
 
 The layout flow takes the synthesized netlist of a block through floorplan, macro and pin placement, taps, the
-supply grid, scan insertion, global placement, scan stitching, placement, clock tree synthesis, global route,
-detailed route and an ECO stage, each a Tcl script in ``flow/`` that reads the database of the stage before and
-saves its own. The technology set-up (``flow/techsetup.py``) writes layers, tracks, routing limits, corners, Vt
+supply grid, scan insertion, spare cells, global placement, scan stitching, placement, clock tree synthesis,
+global route, detailed route and an ECO stage, each a Tcl script in ``flow/`` that reads the database of the stage
+before and saves its own. The technology set-up (``flow/techsetup.py``) writes layers, tracks, routing limits, corners, Vt
 libraries and cell lists into ``build/tech`` from the installed ASAP7 kit at build time. Two tables in
 ``flow/tables`` tune the flow to the block: the layer RC that the estimates use, and the setup margin that each
 stage's repair aims past zero. Both are generated files with their own make targets, and the sections below give
@@ -136,6 +136,217 @@ b5 (of 1,109) drifted past the placement margin and one past the clock-tree marg
 check cannot fail on a build that meets timing at sign-off, so its result on these builds only shows that the
 margins left no endpoint short.
 
+Spare cells
+===========
+
+The block carries clusters of spare cells, so that a logic fix after tape-out can be made in the metal and via
+layers alone. Every point of the standard-cell rows must have a whole cluster within 25 um
+(``block_spare_reach``), measured from the point to the centre of each cell of the cluster.
+
+The spares stage (``flow/spares.tcl``) runs after scan insertion and before global placement. It divides the core
+into equal tiles no larger than the reach on either side, and puts one cluster in each tile, at the free span of
+a row nearest the tile's centre, between the taps and clear of the macros, whose halos the rows already leave
+out. A row point is then at most half a tile's diagonal from its own tile's centre, which is 15 um for this
+core's tiles, and the rest of the reach covers the cluster's length and clusters that a macro pushes off the
+centre. A tile whose nearest room lies outside it, over a dictionary macro, gets no cluster, since its neighbours
+reach its rows. The stage samples every row every half micron and stops with an error if any point has no
+cluster whose cells all lie within the reach.
+
+A cluster is one run of eleven cells along a row, 4.97 um long and 1.34 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - width (um)
+   * - tie low, drives every input of the cluster
+     - ``TIELOx1_ASAP7_75t_L``
+     - 0.162
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 0.216
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 0.270
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 0.324
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 0.324
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_L``
+     - 0.540
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_L``
+     - 0.540
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_L``
+     - 0.594
+   * - 2:1 mux, as AND-OR with the select and its complement
+     - ``AO22x1_ASAP7_75t_L``
+     - 0.486
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1.350
+   * - tie high, a spare constant
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 0.162
+
+Every spare is LVT. The threshold voltage lies in the base layers, so a spare keeps its flavour through any metal
+fix, and the same cells must serve both kinds of fix that the block may need: a gate or a buffer put into a path
+of 909 ps at SS, and delay added to a hold path at FF. LVT lies between the two. The kit's Liberty gives these
+delays at SS, at 30 ps input slew into 10 fF, which is a gate's pin load and about 45 um of wire at the fitted
+0.19 fF/um of M2, the way out to a spare at the reach and back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - SLVT (ps)
+     - LVT (ps)
+     - RVT (ps)
+   * - ``INVx2``
+     - 31.3
+     - 37.1
+     - 45.9
+   * - ``BUFx2``
+     - 39.9
+     - 48.4
+     - 62.0
+   * - ``NAND2x1``
+     - 56.9
+     - 67.3
+     - 83.9
+   * - ``AOI22x1``
+     - 58.5
+     - 70.4
+     - 89.6
+   * - ``XOR2x2``
+     - 56.2
+     - 67.5
+     - 86.9
+   * - ``AO22x1``
+     - 68.3
+     - 81.6
+     - 105.1
+   * - ``SDFHx1``, clock to QN
+     - 93.3
+     - 114.3
+     - 149.2
+
+An LVT gate is 6 to 13 ps slower than SLVT at SS and 9 to 24 ps faster than RVT. At FF, into 2 fF, the buffer
+gives 13.5 ps of hold delay in SLVT, 15.8 ps in LVT and 19.9 ps in RVT. The SLVT share does not decide: SLVT
+spares would add 1.2 points to the placed 25.3%, within the specification's 35%. Nor does leakage: the 46
+clusters leak about 0.4 uW at TT in LVT and 3.8 uW in SLVT, against 17 mW in the cells. SLVT was left out for the
+reason that the hold list leaves it out, since it pads a hold path least, and RVT because it costs every setup fix
+about a quarter more delay.
+
+The gates are x1, the smallest drive that the repair list allows, since the fractional drives are too weak for
+the slow corner. The inverter and the buffer are x2, because a fix uses them to drive a longer net or to split a
+load. The XOR2 is x2 because the kit's ``XOR2x2`` is narrower than its ``XOR2x1`` (0.594 against 0.648 um) and
+stronger. The kit has no 2:1 mux among its cells. ``AO22x1`` is the nearest, and is the form that synthesis chose
+for most of this block's selects; the select's complement comes from the net that already carries it or from the
+cluster's inverter. The flip-flop is ``SDFHx1``, the scan twin that the scan stage puts in for ``DFFHQNx1``. Every
+cell of the cluster is in the repair list (``flow/cells/repair.txt``).
+
+The cells are created with odb and named ``spare_COLUMN_ROW_CELL`` after their tile and master. They are placed
+FIRM, which DEF writes as FIXED, so global placement, the legalizer, the filler and the ECO stage work around them
+and never move them. Every spare but the flip-flop, and every spare tie net, is dont_touch, so that no repair
+resizes, removes or buffers them; the repairs report the spare tie nets as too heavily loaded and leave them. The
+flip-flop gets no dont_touch, because a dont_touch flip-flop stops the clock tree builder. It has no clock and
+drives nothing, so no repair reaches it. Every input of a cluster, the flip-flop's clock, data, scan input and
+scan enable among them, is tied to the cluster's tie-low cell, and every output is left open. The tie-high cell
+is a spare constant. The supplies join through the global connection rules.
+
+The spares of run r17 are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - tiles, and their size
+     - 13 by 4, 23.11 x 18.90 um; the six over the dictionary macros of lanes 0 to 2 hold no cluster
+   * - clusters, and cells of each master
+     - 46, and 46 of each of the eleven
+   * - spare cells among the instances (fill, taps and macros left out)
+     - 506 of 41,979 placed (1.2%), 506 of 45,886 routed (1.1%)
+   * - spare area
+     - 61.7 um2, 0.27% of the 22,714 um2 core
+   * - farthest row point from every cell of a complete cluster
+     - 17.5 um, at the west end of the core, beside the level page buffer
+   * - spares moved or lost from the spare stage to the final layout
+     - none
+
+The checks that see the spares treat them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - treatment
+     - reason
+   * - scan stitching (``flow/stitch.tcl``)
+     - flops with the spare prefix are not stitched
+     - their clock is tied, so a chain through one would not shift; a spare flop joins a chain only when a later
+       full layout stitches it
+   * - the flow's CI check of endpoints
+     - the tied clock pins of spare flops are excepted from the unclocked register pins, and counted (46)
+     - a spare flop is an unclocked register until an ECO uses it
+   * - ``make check-floorplan``
+     - every cluster complete and fixed, every row point within the reach of every cell of a complete cluster;
+       spare flops are neither chained flops nor reset synchronizers
+     - the spare rule itself; it fails on ``tests/cases/floorplan/bad_place.def`` (a loose, incomplete cluster)
+       and on the head's placed layout before the spares, which has none
+   * - ``make check-scan``
+     - spare flops are left out of the flops that every chain must hold, and a spare flop on a chain fails
+     - as for stitching; ``tests/cases/scan/bad_chains.v`` runs a chain through a spare flop and must fail on it
+   * - ``make check-cells``
+     - the spares count as instances
+     - they are LVT, so the SLVT share only falls
+   * - equivalence checker (``make equivalence``)
+     - no setting
+     - the spares' outputs are open, so they reach no compare point: the placed netlist is proved on the same
+       1,537 compare points as the head's without spares, and the 46 further registers are the spare flops
+   * - sign-off: structure, equiv, rtl, crossings
+     - no entry
+     - an open output is no net, a tie net of the cluster is driven once and read, and the flops are unclocked
+       registers that reach nothing; the rtl check pairs the RTL's 9,587 registers and leaves the spares out
+   * - sign-off: placement, grid, power, ir
+     - no entry
+     - the spares are placed on rows, their supply pins on the grid, and their leakage counts in the power
+   * - sign-off: constrained, clocks, electrical, slack (early and final)
+     - no entry
+     - an unclocked register with tied inputs is no unconstrained endpoint there, and a tie net of 24 pins within
+       5 um meets every limit
+   * - sign-off: gatesim, routing, lvs
+     - no entry
+     - the spares simulate as cells that drive nothing, and their tie nets are routed and traced like any other
+
+Metal-only ECO
+--------------
+
+A metal-only change uses the spares where they stand and changes only the signal wiring on M2 to M7 and the vias
+V1 to V6. M1 stays as the cells draw it, since the router starts at M2 and reaches the pins through V1, and the
+base layers, the cells' places and the supply grid stay as they are. On the routed database, after
+``remove_fillers`` and ``global_route -start_incremental``:
+
+- the spares nearest the change are chosen, from the same cluster where possible so that their new nets stay
+  short, and each input that the fix uses is disconnected from the cluster's tie-low net and connected to its new
+  net; unused inputs of a used cell stay tied, and an unused input of the flip-flop (its scan enable, say) too
+- the output of each used spare is connected to the net that it now drives, after that net's old driver has been
+  disconnected from it, and a spare flip-flop's clock goes to the leaf net of the tree nearest to it
+- ``odb::dbWire_destroy`` is called on every net whose pins changed, the spare tie nets among them, and
+  ``global_route -end_incremental`` lays their guides again
+- ``detailed_route`` routes the touched nets, and the fill and ``global_connect`` go back in
+
+The spares are never moved or resized, and no cell is added: a change that needs a cell that no cluster within
+reach holds is not metal-only. A spare flip-flop that an ECO puts to use keeps its scan pins tied, so it
+stays out of the chains until a later full layout stitches it. After the change the project's checks and
+sign-off run as on any routed layout.
+
 Taking the flow to a new block
 ==============================
 
@@ -179,6 +390,10 @@ and takes the rest as it is.
    * - ``block_black_boxes``
      - macros that the kit ships without a layout
      - ``fakeram_256x64 fakeregfile_128x64``
+   * - ``block_spare_prefix``, ``block_spare_reach``, ``block_spare_cells``
+     - name prefix of the spare cells, the largest distance from a row to a cluster and the tile size, in um, and
+       the cells of one cluster in row order, the tie-low cell among them
+     - ``spare_``, ``25.0``, the eleven cells of the table under Spare cells
 
 The block's design scripts are sourced by the stage of the same name after it has read its database:
 ``block/floorplan.tcl`` (the outline), ``block/macros.tcl`` (macro placement), ``block/pins.tcl`` (pin

@@ -29,6 +29,7 @@ r12 (build b7)        route      +24.6     0          +7.7       0         0    
 r13-signoff           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 r14-release           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 r16-release-1.1       sign-off   +26.8     0          +5.4       n/a       0      13,389      45,310
+r17-spare-cells       sign-off   +21.1     0          +5.6       0         0      13,449      45,886
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
@@ -55,6 +56,9 @@ better at SS. r01 and r02 placed one revision of the RTL, r00 and r03 the next, 
 latest.
 
 Equivalence of the placed netlist with the RTL is proved in every CI run (e01-equivalence records how).
+
+r17 adds the spare cells to the head and routes it; its sign-off ran in parts, without the decks, so its DRC
+column gives the router's markers alone.
 
 r15 answers the survivors of the third mutant draw (``--seed 3``) with proofs and traces at module ports. It
 built no layout, so it has no row in the table.
