@@ -155,13 +155,15 @@ farthest, where = 0.0, None
 for row_x, row_y, count, step in rows:
     point_y = row_y + row_height / 2
     near = [(low_x, high_x, max(abs(low_y - point_y), abs(high_y - point_y)))
-            for low_x, high_x, low_y, high_y in complete if min(abs(low_y - point_y), abs(high_y - point_y)) <= spare_reach]
+            for low_x, high_x, low_y, high_y in complete
+            if min(abs(low_y - point_y), abs(high_y - point_y)) <= spare_reach]
     for step_index in range(int(count * step / 0.5) + 1):
         point_x = row_x + min(step_index * 0.5, count * step)
         nearest = min((math.hypot(max(point_x - low_x, high_x - point_x), offset) for low_x, high_x, offset in near),
                       default=math.inf)
         if nearest > farthest:
             farthest, where = nearest, (point_x, point_y)
+        # one point past the reach fails the layout, so the rest of the row is not sampled
         if nearest > spare_reach + 1:
             break
 spare_count = sum(len(members) for members in clusters.values())
