@@ -3,13 +3,13 @@ Flow
 ====
 
 The layout flow takes the synthesized netlist of a block through floorplan, macro and pin placement, taps, the
-supply grid, scan insertion, spare cells, global placement, scan stitching, placement, clock tree synthesis,
-global route, detailed route and an ECO stage, each a Tcl script in ``flow/`` that reads the database of the stage
-before and saves its own. The technology set-up (``flow/techsetup.py``) writes layers, tracks, routing limits, corners, Vt
+supply grid, scan insertion, spare cells, global placement, scan stitching, placement, clock tree synthesis, global
+route, detailed route and an ECO stage, each a Tcl script in ``flow/`` that reads the database of the stage before
+and saves its own. The technology set-up (``flow/techsetup.py``) writes layers, tracks, routing limits, corners, Vt
 libraries and cell lists into ``build/tech`` from the installed ASAP7 kit at build time. Two tables in
 ``flow/tables`` tune the flow to the block: the layer RC that the estimates use, and the setup margin that each
-stage's repair aims past zero. Both are generated files with their own make targets, and the sections below give
-how they were made and checked.
+stage's repair aims past zero. Both are generated files with their own make targets, and the sections below give how
+they were made and checked.
 
 Layer RC
 ========
@@ -236,20 +236,20 @@ delays at SS, at 30 ps input slew into 10 fF, which is a gate's pin load and abo
      - 114.3
      - 149.2
 
-An LVT gate is 6 to 13 ps slower than SLVT at SS and 9 to 24 ps faster than RVT. At FF, into 2 fF, the buffer
-gives 13.5 ps of hold delay in SLVT, 15.8 ps in LVT and 19.9 ps in RVT. The SLVT share does not decide: SLVT
-spares would add 1.2 points to the placed 25.3%, within the specification's 35%. Nor does leakage: the 46
-clusters leak about 0.4 uW at TT in LVT and 3.8 uW in SLVT, against 17 mW in the cells. SLVT was left out for the
-reason that the hold list leaves it out, since it pads a hold path least, and RVT because it costs every setup fix
-about a quarter more delay.
+An LVT gate is 6 to 13 ps slower than SLVT at SS and 9 to 24 ps faster than RVT. At FF, into 2 fF, the buffer gives
+13.5 ps of hold delay in SLVT, 15.8 ps in LVT and 19.9 ps in RVT. The SLVT share does not decide: SLVT spares would
+add 1.2 points to the placed 25.3%, within the specification's 35%. Nor does leakage: the 46 clusters leak 0.5 uW at
+TT in LVT (r17) and would leak about 4 uW in SLVT, against 17 mW in the cells. SLVT was left out for the reason that
+the hold list leaves it out, since it pads a hold path least, and RVT because it costs every setup fix about a
+quarter more delay.
 
-The gates are x1, the smallest drive that the repair list allows, since the fractional drives are too weak for
-the slow corner. The inverter and the buffer are x2, because a fix uses them to drive a longer net or to split a
-load. The XOR2 is x2 because the kit's ``XOR2x2`` is narrower than its ``XOR2x1`` (0.594 against 0.648 um) and
-stronger. The kit has no 2:1 mux among its cells. ``AO22x1`` is the nearest, and is the form that synthesis chose
-for most of this block's selects; the select's complement comes from the net that already carries it or from the
-cluster's inverter. The flip-flop is ``SDFHx1``, the scan twin that the scan stage puts in for ``DFFHQNx1``. Every
-cell of the cluster is in the repair list (``flow/cells/repair.txt``).
+The gates are x1, the smallest drive that the repair list allows, since the fractional drives are too weak for the
+slow corner. The inverter and the buffer are x2, because a fix uses them to drive a longer net or to split a load.
+The XOR2 is x2 because the kit's ``XOR2x2`` is narrower than its ``XOR2x1`` (0.594 against 0.648 um) and stronger.
+The kit has no 2:1 mux among its cells. ``AO22x1`` is the nearest, a select of two inputs when it is given the
+select and its complement, and synthesis used AO22 643 times in this block; the complement comes from the net that
+already carries it or from the cluster's inverter. The flip-flop is ``SDFHx1``, the scan twin that the scan stage
+puts in for ``DFFHQNx1``. Every cell of the cluster is in the repair list (``flow/cells/repair.txt``).
 
 The cells are created with odb and named ``spare_COLUMN_ROW_CELL`` after their tile and master. They are placed
 FIRM, which DEF writes as FIXED, so global placement, the legalizer, the filler and the ECO stage work around them
