@@ -29,7 +29,8 @@ r12 (build b7)        route      +24.6     0          +7.7       0         0    
 r13-signoff           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 r14-release           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 r16-release-1.1       sign-off   +26.8     0          +5.4       n/a       0      13,389      45,310
-r18-router-layer-use  route      +22.6     0          +7.9       0         0      13,371      45,088
+r18a-router-layer-use route      +22.6     0          +7.9       0         0      13,371      45,088
+r18b-spare-cells      sign-off   +21.1     0          +5.6       0         0      13,449      45,886
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
@@ -38,7 +39,7 @@ which its constraints leave no time on ``apb_rst_n`` to ``apb_prdata``, is in th
 edges beyond the real tracks at the end of global routing, and DRC the router's markers plus the markers of the
 kit's deck in the windows that sign-off checked.
 
-r18 routes b7's clock-tree database again with the global router choosing layers without timing, on the layer RC
+r18a routes b7's clock-tree database again with the global router choosing layers without timing, on the layer RC
 table of r12, which is yet to be refitted for it. Its row gives the flow's own extraction.
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
@@ -59,6 +60,9 @@ better at SS. r01 and r02 placed one revision of the RTL, r00 and r03 the next, 
 latest.
 
 Equivalence of the placed netlist with the RTL is proved in every CI run (e01-equivalence records how).
+
+r18b adds the spare cells to the head and routes it; its sign-off ran in parts, without the decks, so its DRC
+column gives the router's markers alone.
 
 r15 answers the survivors of the third mutant draw (``--seed 3``) with proofs and traces at module ports. It
 built no layout, so it has no row in the table.

@@ -1,5 +1,5 @@
-r18: router layer use
-=====================
+r18a: router layer use
+======================
 
 The global router laid about half the M5 length that the detailed router lays, and the fitted M5 capacitance of the
 layer RC table carried the difference. This record finds why and changes how the global router chooses layers. All
