@@ -35,8 +35,10 @@ signal and clock net that has no macro pin.
   over signal nets and over clock nets.
 
 ``make layer-rc-save RUN=name`` keeps a routed build's extraction and global routes under ``build/rc_runs``, and
-``make layer-rc`` fits the table over the builds kept there. The present table was fitted over builds b5 and b6
-. The fit error in the table is the relative RMS error of each net's estimate on a layer, weighted by
+``make layer-rc`` fits the table over the builds kept there. The present table was fitted on calibration build
+r20 alone and is frozen: every layer of r20 came within 1.8% of OpenRCX with it, against +33.2% on M5 with the
+table before. On a calibration build, ``make layer-lengths`` and ``make layer-ratios-save RUN=name`` come first,
+since a refitted table changes the technology set-up and every stage is then built again. The fit error in the table is the relative RMS error of each net's estimate on a layer, weighted by
 the larger of estimate and extraction; it is large (0.4 to 0.8) because the router moves wire between layers when
 it details the global routes, so one net's estimate on one layer says little, while the layer totals agree.
 
@@ -79,10 +81,17 @@ M7     32,746  20,248  1.62    21,427  19,947  1.07    0.25
 Lengths are in um, from the same clock-tree database. M5 stays short of the routed length (0.73 to 0.81 over the
 runs of r18a), because the global route keeps the vertical wire of nets of 40 to 160 um on M3 where the detailed
 router lifts it to M5. M2 reads low because the global routes leave out the wiring to the pins, which the
-estimate adds (0.97 there). The present table was fitted on the global router's old layer choice and fails the
-correlation check on r18a new (M5 +53.8%, M7 -38.8%), so it must be refitted on a build of this flow. Three refits
-on that placement in r18a brought every layer within 1.0% but M5 (-4.4%) and M7 (+5.1%), with M5 at 0.189 and M7 at
-0.146 fF/um, near the kit's values.
+estimate adds (0.97 there). A table fitted on the routers' old layer choice fails the correlation check on a
+build of this flow (r18a new: M5 +53.8%, M7 -38.8%), and with the detailed router still choosing by timing three
+refits on one placement in r18a had not settled M5 and M7. The table was therefore refitted once, on calibration
+build r20 of this flow, and frozen (r20 record).
+
+Each build after it must keep every layer's ratio of global-route to detailed-route length within 3% of r20's
+ratio (``flow/tables/layer_ratios.tsv``): on a layer where the ratio moves by more, the fitted capacitance no
+longer holds the 5% correlation. ``make check-layer-ratios`` checks it on the final database, and ``make
+check-layer-ratios-test`` shows it failing on r20's lengths with M5's global route 5% shorter; ``make signoff``
+runs both. The ratios themselves stay 10% or more from 1 on M2 (0.75), M5 (0.73) and M7 (1.66), so the aim of
+10% is not met on those layers.
 
 RC correlation
 ==============
@@ -152,28 +161,24 @@ endpoints that meet the stage's margin there but fail at extracted sign-off. It 
 has any, when an endpoint that fails at sign-off was not timed after the tree, and on a missing or unreadable
 report. ``make check-stage-margins-test`` shows it failing on hand-made reports under ``tests/cases/margins``.
 
-The present table was fitted over builds b0, b1 and b2, the builds made before the flow took its margins from
-the table (then 0, 10, 10 and 5 ps), with 3,901 endpoints in the window. Builds b3 to b7 were then made on it.
+The present table was fitted over build r21, the first build of release 2.0 on the frozen layer RC (r20
+record), with 1,178 endpoints in the window. The table of release 1.x had been fitted over builds b0, b1 and b2
+(44, 66, 38 and 28 ps).
 
 ============  ======  ==============  ===============  ===============  ================================================
 Stage         Margin  Drift, median   99th percentile  Largest          Endpoint with the largest drift
 ============  ======  ==============  ===============  ===============  ================================================
-synthesis     44 ps   -67.5 ps        -21.5 ps         43.5 ps (b0)     ``s_axis_tready``
-placement     66 ps   6.3 ps          33.7 ps          66.0 ps (b2)     ``u_in_stream.index_end[3][7]``
-clock tree    38 ps   -5.3 ps         19.6 ps          37.9 ps (b2)     ``u_in_stream.index_end[3][7]``
-global route  28 ps   -6.9 ps         4.0 ps           27.3 ps (b0)     ``u_index_decoder.queue_read[3]``
+synthesis     145 ps  -211.8 ps       -32.4 ps         144.7 ps         ``u_out_stream.u_output_gate.u_icg/ENA``
+placement     152 ps  27.1 ps         103.5 ps         151.9 ps         ``u_out_stream.u_output_gate.u_icg/ENA``
+clock tree    78 ps   9.6 ps          69.4 ps          77.7 ps          ``u_index_decoder.queue_index[90]``
+global route  35 ps   1.8 ps          8.9 ps           34.1 ps          ``u_in_stream.ev_level_length``
 ============  ======  ==============  ===============  ===============  ================================================
 
-Synthesis is pessimistic at most endpoints, by about 70 ps at the median, since the later stages repair what it
-leaves. Its margin comes from a single endpoint of b0, the
-old combinational ``s_axis_tready``. With that margin synthesis judged the clock out of reach and aimed at what
-it could reach, yet every later stage of b3 to b7 had more slack than before (r12).
-
-On the builds made with the table, no endpoint fails at extracted sign-off, so the check passes on each of them:
-b4 to b7 have 29.6, 26.9, 28.5 and 30.9 ps of worst extracted slack. Of the endpoints in their windows, one in
-b5 (of 1,109) drifted past the placement margin and one past the clock-tree margin; none did in b4, b6 or b7. The
-check cannot fail on a build that meets timing at sign-off, so its result on these builds only shows that the
-margins left no endpoint short.
+Synthesis is pessimistic at most endpoints, by about 210 ps at the median, since the later stages repair what it
+leaves. The largest drifts of synthesis and placement are at clock-gate enables, which both stages time against
+an ideal clock: once the tree is built, a gate's clock arrives well before the clocks of its registers, and the
+enable has that much less time. Release 2.0 has 145 clock gates against 85, so there are more such checks. The
+margins are taken as the method gives them, whole largest drifts, so placement now aims 152 ps past zero.
 
 Spare cells
 ===========
