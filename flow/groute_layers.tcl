@@ -1,8 +1,10 @@
 # global routing on the signal layers, for every stage that routes globally
 
-# capacity held back on each layer; every layer stays far from full, so the layer split hardly moves with these
-# values (r18a)
-foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25} {
+# capacity held back on each layer. No layer is near full, so an adjustment moves wire only where it leaves a
+# layer fewer tracks than the router would use. The detailed router lays the vertical wire of mid-length nets on
+# M5, where the global route put it on M3 and M7 (1.61 times the routed length on M7, 0.74 on M5 in r22), so M3
+# and M7 keep less capacity; the horizontal layers are within 9% and keep a quarter back (r22)
+foreach {layer adjustment} {M2 0.25 M3 0.45 M4 0.25 M5 0.25 M6 0.25 M7 0.75} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
