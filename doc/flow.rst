@@ -21,8 +21,10 @@ set-up writes ``build/tech/rc.tcl`` from it.
 
 The reference is OpenRCX with the kit's rules (``rcx_patterns.rules``), the extraction that sign-off's parasitics
 use. OpenRCX runs on the routed DEF with one resistor for each wire or via shape, so that the resistance and the
-ground plus coupling capacitance of each resistor belong to the layer of its shape. The fit uses every routed
-signal and clock net that has no macro pin.
+ground plus coupling capacitance of each resistor belong to the layer of its shape. The capacitance fit uses
+every routed signal and clock net, as the correlation check does, and the resistance fit leaves out the nets on
+macro pins, whose pin shapes are far from a routed wire. The nets on macro pins carry a third of M7's capacitance
+on a sixth of its global-route length, and a fit without them fell 6% to 10% short on M7 (r23, r24).
 
 - The capacitance of a layer is its extracted capacitance over its global-route length, since the estimate
   multiplies the global-route length. The global routes are those that the global-route stage saved with the nets

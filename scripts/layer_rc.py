@@ -172,13 +172,16 @@ def fit(kit_path, table_path, source, *runs):
                 lengths[metal][key] = run_lengths[metal].get(net, 0.0)
     kit = read_rc_tcl(kit_path)
 
-    # routed signal and clock nets, without those on macro pins, whose pin shapes are far from a routed wire
+    # capacitance over every routed signal and clock net, as the correlation check judges the layer; resistance
+    # without the nets on macro pins, whose pin shapes are far from a routed wire. The macro nets carry a third of
+    # M7's capacitance on a sixth of its global-route length (r24), so a fit without them fell short on M7
+    every_net = sorted(layers)
     nets = sorted(net for net in layers if not macros[net])
     rows = []
     fitted = {}
     for metal in METALS:
-        route = sum(lengths[metal][net] for net in nets)
-        cap = sum(extracted(layers, net, metal)[3] for net in nets)
+        route = sum(lengths[metal][net] for net in every_net)
+        cap = sum(extracted(layers, net, metal)[3] for net in every_net)
         res = sum(extracted(layers, net, metal)[2] for net in nets)
         kit_res, kit_cap = kit[metal] if metal in kit else (None, None)
         if metal not in FIT_METALS or route <= 0 or cap <= 0:
@@ -198,7 +201,7 @@ def fit(kit_path, table_path, source, *runs):
         # per-net spread: each net's estimate on this layer against its extracted capacitance there, weighted by
         # the larger of the two
         square, weight, samples = 0.0, 0.0, 0
-        for net in nets:
+        for net in every_net:
             actual = extracted(layers, net, metal)[3]
             estimate = cap_um * lengths[metal][net]
             larger = max(actual, estimate)
