@@ -306,10 +306,14 @@ The findings on release 1.0 follow.
        against 0.147) absorbed that share, so M5 met its 5% correlation on
        two of the last six builds, and the starting build of release 2.0
        missed M7 by 12.7% (r17).
-     - Each layer's adjustment is set from the cause that the global and
-       detailed routes showed, and the layer RC is refitted on one named
-       calibration build and frozen (``doc/flow.rst``, Layer RC).
-     - r20 record; ``make layer-lengths`` and ``make check-rc-correlation``
+     - Both routers choose layers without timing, so that their split
+       does not follow the table; M3 and M7 keep less capacity, which
+       brings M3 to M6 within 10% of the routed length; the layer RC is
+       refitted on one named calibration build and frozen (``doc/flow.rst``,
+       Layer use). M7's routed length moves by 5% to 10% between builds and
+       its correlation stays open.
+     - r20 and r22 records; ``make layer-lengths``, ``make check-layer-ratios``
+       and ``make check-rc-correlation``
        on every later build
    * - R4-3
      - medium
@@ -317,7 +321,7 @@ The findings on release 1.0 follow.
        alone.
      - Spare-cell clusters over the standard-cell area, placed and fixed
        before the clock tree (``doc/flow.rst``, Spare cells).
-     - ``make check-floorplan`` and its bad layout, CI; r20 record
+     - ``make check-floorplan`` and its bad layout, CI; r18b record
 
 Review of release 1.1
 =====================
@@ -385,7 +389,7 @@ the budgets.
      - One named calibration build, recorded before and after the refit.
        The refitted table is frozen from it, and the count of judged builds
        starts at the next one.
-     - r20 record; the correlation check on each later build
+     - r20 and r22 records; the correlation check on each later build
    * - DR2-3
      - low
      - The plan said M5 met its 5% on the last build alone, where the

@@ -38,11 +38,11 @@ on a sixth of its global-route length, and a fit without them fell 6% to 10% sho
 
 ``make layer-rc-save RUN=name`` keeps a routed build's extraction and global routes under ``build/rc_runs``, and
 ``make layer-rc`` fits the table over the builds kept there. The present table was fitted on calibration build
-r20 alone and is frozen: every layer of r20 came within 1.8% of OpenRCX with it, against +33.2% on M5 with the
-table before. On a calibration build, ``make layer-lengths`` and ``make layer-ratios-save RUN=name`` come first,
-since a refitted table changes the technology set-up and every stage is then built again. The fit error in the table is the relative RMS error of each net's estimate on a layer, weighted by
-the larger of estimate and extraction; it is large (0.4 to 0.8) because the router moves wire between layers when
-it details the global routes, so one net's estimate on one layer says little, while the layer totals agree.
+r23 alone and is frozen (r22 record). On a calibration build, ``make layer-lengths`` and ``make layer-ratios-save
+RUN=name`` come first, since a refitted table changes the technology set-up and every stage is then built again.
+The fit error in the table is the relative RMS error of each net's estimate on a layer, weighted by the larger of
+estimate and extraction; it is large (0.4 to 0.8) because the router moves wire between layers when it details
+the global routes, so one net's estimate on one layer says little, while the layer totals agree.
 
 How the method was reached is in the run record r12. Capacitance and resistance were first both taken over the
 global-route length. That made M5's resistance carry the shortfall of global-route length on M5, where the global
@@ -63,8 +63,7 @@ slack with the table in use: from one global route it laid 26,371 um on M5 with 
 with the platform's, so its share of M5 and M7 moved with every refit, and in r18a three refits on one placement
 had not settled it. It therefore routes without timing too (``route_detailed_untimed`` in ``tools/router.tcl``),
 at a cost of about 8 ps of setup slack in r18a, which the ECO stage repairs where it is needed. Neither router's
-split between layers then depends on the table, and one refit on one calibration build holds for the builds
-after it. ``make layer-lengths`` writes the global-route and routed length of each layer and their ratio on the final
+split between layers then depends on the table. ``make layer-lengths`` writes the global-route and routed length of each layer and their ratio on the final
 database to ``build/flow/checks/layer_lengths.tsv``, and ``make signoff`` runs it.
 
 =====  ======  ======  ======  ======  ======  ======  ==========
@@ -80,20 +79,38 @@ M6     65,006  58,615  1.11    61,822  58,354  1.06    0.25
 M7     32,746  20,248  1.62    21,427  19,947  1.07    0.25
 =====  ======  ======  ======  ======  ======  ======  ==========
 
-Lengths are in um, from the same clock-tree database. M5 stays short of the routed length (0.73 to 0.81 over the
-runs of r18a), because the global route keeps the vertical wire of nets of 40 to 160 um on M3 where the detailed
-router lifts it to M5. M2 reads low because the global routes leave out the wiring to the pins, which the
-estimate adds (0.97 there). A table fitted on the routers' old layer choice fails the correlation check on a
-build of this flow (r18a new: M5 +53.8%, M7 -38.8%), and with the detailed router still choosing by timing three
-refits on one placement in r18a had not settled M5 and M7. The table was therefore refitted once, on calibration
-build r20 of this flow, and frozen (r20 record).
+Lengths are in um, from the same clock-tree database. Without timing M5 still stayed short of the routed length
+(0.73 to 0.81 over the runs of r18a), because the global route kept the vertical wire of nets of 40 to 160 um on
+M3 and M7 where the detailed router lays it on M5. No layer is near full, so an adjustment moves wire only where it
+leaves a layer fewer tracks than the global router would use. M3 and M7 therefore keep less capacity (0.45 and
+0.75), which moves that wire to M5, and the horizontal layers keep a quarter back (r22 record). The detailed
+router's split does not follow the global route's: with M7 at 0.75 it laid 13,137 um on M7 and 29,936 um on M5
+from r22's clock-tree database, as with 0.25. M2 reads low because the global routes leave out the wiring to the
+pins, which the estimate adds.
 
-Each build after it must keep every layer's ratio of global-route to detailed-route length within 3% of r20's
-ratio (``flow/tables/layer_ratios.tsv``): on a layer where the ratio moves by more, the fitted capacitance no
-longer holds the 5% correlation. ``make check-layer-ratios`` checks it on the final database, and ``make
-check-layer-ratios-test`` shows it failing on r20's lengths with M5's global route 5% shorter; ``make signoff``
-runs both. The ratios themselves stay 10% or more from 1 on M2 (0.75), M5 (0.73) and M7 (1.66), so the aim of
-10% is not met on those layers.
+=====  ==========  ======  ======  ======  =====
+Layer  adjustment  global  routed  ratio   r26
+=====  ==========  ======  ======  ======  =====
+M2     0.25        51,075  65,584  0.779   0.772
+M3     0.45        79,056  79,160  0.999   0.989
+M4     0.25        90,475  83,749  1.080   1.076
+M5     0.25        28,731  30,132  0.954   0.944
+M6     0.25        63,659  59,064  1.078   1.092
+M7     0.75        16,082  13,596  1.183   1.269
+=====  ==========  ======  ======  ======  =====
+
+The lengths are those of calibration build r23 in um, and the last column gives release 2.0's build r26. M3 to M6
+are within 10% of the routed length. M2 is not, for the pin wiring, and M7 is not: its routed length moves by 5% to
+10% between builds of the flow for small causes, a new thread count or a changed netlist, while the global route's
+hardly moves.
+
+The table was first refitted on calibration build r20, with 0.25 on every layer, and then on r23 with the present
+adjustments (r20 and r22 records). Each build after the calibration must keep every layer's ratio of global-route
+to detailed-route length within 3% of the calibration build's ratio (``flow/tables/layer_ratios.tsv``): on a layer
+where the ratio moves by more, the fitted capacitance no longer holds the 5% correlation. ``make
+check-layer-ratios`` checks it on the final database, and ``make check-layer-ratios-test`` shows it failing on
+the calibration lengths with M5's global route 5% shorter; ``make signoff`` runs both. On r26 every layer but M7
+holds it; M7 moved by 7.3% and misses its correlation by 6.7%, which stays open (r22 record).
 
 RC correlation
 ==============
@@ -163,8 +180,8 @@ endpoints that meet the stage's margin there but fail at extracted sign-off. It 
 has any, when an endpoint that fails at sign-off was not timed after the tree, and on a missing or unreadable
 report. ``make check-stage-margins-test`` shows it failing on hand-made reports under ``tests/cases/margins``.
 
-The present table was fitted over build r21, the first build of release 2.0 on the frozen layer RC (r20
-record), with 1,178 endpoints in the window. The table of release 1.x had been fitted over builds b0, b1 and b2
+The present table was fitted over builds r21 and r25, the builds of release 2.0 after calibration (r20 and r22
+records), with 2,014 endpoints in the window; r21 has the larger drift at every stage. The table of release 1.x had been fitted over builds b0, b1 and b2
 (44, 66, 38 and 28 ps).
 
 ============  ======  ==============  ===============  ===============  ================================================

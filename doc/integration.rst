@@ -125,6 +125,36 @@ scripts. Chip integration takes release 1.1's in place of release 1.0's:
 The scan chains keep their ports and the order of their flops; the 39 new
 flops lengthen chains 0 to 7 to 1,185 or 1,186 flops, and chain 8 is unchanged.
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout of release 1.1's function. The register map, the
+ID (0x5051_4402), the ports, the interface's behaviour, the clocks, modes,
+constraints and port budgets are release 1.1's, and the release 1.1 bench
+passes unchanged. The outline, pin sides, pin order and pin positions are
+release 1.1's too: the pins are placed from a table written from release
+1.1's final layout, and ``make check-base-pins`` builds release 1.1 from its
+commit and holds the new layout's ports, pins, pin order and outline to it
+with sign-off's frozen check (r26). The macros keep their places.
+
+For integration the differences are these:
+
+* standard cells take less power on the workload, from the clock gates on the
+  prepasses' and decoders' storage (the plan, Power), and the block's total
+  falls with them (figures in the README);
+* 46 clusters of spare cells, 506 cells named ``spare_*``, are placed and
+  fixed over the rows, inputs tied low and outputs open; they are not in the
+  scan chains, hold no state that a test reads, and draw only leakage;
+* the abstract's obstructions, the timing views' figures, the netlist, the
+  SPEF and the GDS describe the new layout, while the views keep release
+  1.1's pins and arcs;
+* the nine scan chains keep their ports; they are stitched again by location,
+  so the order of flops within a chain is not release 1.1's.
+
+A later fix that needs only a few gates can be made on this layout in the
+metal and via layers alone, from the spare cells (the flow document, Spare
+cells).
+
 Boundary
 ========
 

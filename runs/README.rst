@@ -29,9 +29,42 @@ r12 (build b7)        route      +24.6     0          +7.7       0         0    
 r13-signoff           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 r14-release           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 r16-release-1.1       sign-off   +26.8     0          +5.4       n/a       0      13,389      45,310
+r17-base-start        sign-off   +30.8     0          +6.4       0         0      13,356      44,707
 r18a-router-layer-use route      +22.6     0          +7.9       0         0      13,371      45,088
 r18b-spare-cells      sign-off   +21.1     0          +5.6       0         0      13,449      45,886
+r19-clock-gates       sign-off   +15.3     0          +2.6       0         0      13,479      46,490
+r20-calibration       route      +5.9      0          +8.0       0         0      13,551      n/r
+r21 (after r20)       route      +10.4     0          +7.3       0         0      n/r         n/r
+r22-m7-correlation    sign-off   +11.7     0          +5.5       0         0      13,705      n/r
+r23 (calibration)     route      +17.6     0          +5.7       0         0      13,711      n/r
+r24                   route      +16.5     0          +7.8       0         0      13,716      n/r
+r25                   route      +24.4     0          +7.8       0         0      13,633      48,037
+r26-release-2.0       sign-off   +24.8     0          +5.7       0         0      13,633      48,037
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
+
+Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
+each layer's ratio of global-route to detailed-route length (DR2-1). The worst layer is the one furthest from
+OpenRCX in the correlation check; the ratios run over M2 to M7, and the change is the largest against the
+calibration build's ratio (r20 for r21 and r22, r23 for r24 to r26). n/r marks a figure that was not recorded.
+
+=================  ==================  =====================  ===============  ================
+Run                RC table            worst layer            ratios M2 to M7  largest change
+=================  ==================  =====================  ===============  ================
+r17-base-start     release 1.x         M7 -12.7%              0.50 to 1.41     n/a
+r20-calibration    release 1.x         M5 +33.2%              0.73 to 1.66     calibration
+r21                fitted on r20       M6 -2.2%               0.73 to 1.70     M7 +2.4%
+r22                fitted on r20       M7 -5.4%               0.74 to 1.61     M7 -2.8%
+r23 (calibration)  fitted on r20       M5 +37.5%              0.78 to 1.18     calibration
+r24                r23, macro nets out M7 -6.4%               n/r              n/r
+r25, r26           fitted on r23       M7 +6.7%               0.77 to 1.27     M7 +7.3%
+=================  ==================  =====================  ===============  ================
+
+r17 is release 1.1's RTL laid out by the release's flow, the power split before any measure. r18a and r18b were
+made side by side on that starting point: the routers' layer choice on release 1.0's clock-tree database, and the
+spare cells. r19 adds the clock gates. r20 and r21 are the first calibration and the first build on its table;
+r22 to r26 apply the stage margins derived from r21, calibrate again on r23 with new layer adjustments, and end
+on r26, release 2.0's build, which r25 equals byte for byte. Rows r17 to r19 give sign-off's figures, r20 to r25
+the router's own extraction. Their area is the flow's design area.
 
 Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
 worst of both modes at FF, as sign-off's extraction reads them (r05: the router's extraction). Shift-mode setup,

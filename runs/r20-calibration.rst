@@ -154,3 +154,6 @@ endpoints of synthesis and placement are clock-gate enables: both stages time th
 and once the tree is built the gate's clock arrives well before its registers' clocks, so the enable has that much
 less time. The new gates of release 2.0 add many such checks. The table was regenerated from r21 as the method
 gives it, and r22 was built on it.
+
+r20's table did not stay: the layer adjustments were set again after r22, and the table was refitted on a second
+calibration build, r23, whose record is r22's.

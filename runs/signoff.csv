@@ -1,20 +1,21 @@
 name,figure,value
-pqd,bench_cycles,15052
+pqd,bench_cycles,15151
 pqd,bench_values_per_cycle,4
 pqd,bench_values_per_cycle_packed_levels,4
-pqd,cell_area_um2,7071.36
+pqd,cell_area_um2,7354.12
+pqd,cell_power_mw,13.1632
 pqd,core_area_um2,22714.5
 pqd,die_area_um2,23531.4
 pqd,excepted_endpoints,1142
 pqd,exceptions,24
-pqd,hold_slack_ns,0.005437
+pqd,hold_slack_ns,0.005698
 pqd,max_delays_ns,17.727
 pqd,period_ns,0.909
-pqd,power_mw,77.8844
-pqd,setup_slack_ns,0.026786
-pqd,synth_cells,37982
-pqd,timed_endpoints,40621
-pqd,wire_length_um,317445
+pqd,power_mw,74.0582
+pqd,setup_slack_ns,0.024795
+pqd,synth_cells,39587
+pqd,timed_endpoints,40897
+pqd,wire_length_um,331509
 pqd_eco1,bench_cycles,15151
 pqd_eco1,bench_values_per_cycle,4
 pqd_eco1,bench_values_per_cycle_packed_levels,4
