@@ -459,8 +459,9 @@ and takes the rest as it is.
      - ``spare_``, ``25.0``, the eleven cells of the table under Spare cells
 
 The block's design scripts are sourced by the stage of the same name after it has read its database:
-``block/floorplan.tcl`` (the outline), ``block/macros.tcl`` (macro placement), ``block/pins.tcl`` (pin
-constraints and ``place_pins``), ``block/pdn.tcl`` (supply connections and grid definitions) and, where needed,
+``block/floorplan.tcl`` (the outline), ``block/macros.tcl`` (macro placement), ``block/pins.tcl`` (each pin
+placed from ``block/pins.tsv``, which ``make pin-table`` writes from release 1.1's final layout, so that release
+2.0 keeps release 1.1's pins; a new block starts from pin constraints and ``place_pins`` instead), ``block/pdn.tcl`` (supply connections and grid definitions) and, where needed,
 ``block/route.tcl`` (keep-outs before detailed routing, such as those at the page buffers' pins).
 
 The block also supplies its RTL list and top in ``design.json``, an SDC for each mode and ``signoff/NAME.toml``.
