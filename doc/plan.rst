@@ -380,6 +380,10 @@ clock gate is removed, and the block's latency, pipeline and interface are
 unchanged. A gate enable held at 1 is a redundant fault for scan and an
 equivalent mutant, since the data enable still holds the entry.
 
+The measure was built in r19 and kept for release 2.0: the cells took 13.09 mW
+there and 13.16 mW in release 2.0's build r26, against 17.05 mW in r17, and
+sign-off's total fell from 77.94 mW to 74.06 mW.
+
 Other measures were weighed and not chosen, since the first reaches the goal
 with margin. SLVT flops take 1.59 uW on the clock pin against 1.32 at RVT, and
 the 743 that synthesis and repair chose would save about 0.20 mW at RVT, at
@@ -457,3 +461,9 @@ before them (commit f0fdaf6) gave 37,124 cells, 9,393 of them registers, and
 11,765.3 um2, which is 51.8% of the fixed core; with the synthesis margin of
 the flow's stage table it gives 37,982 cells (r12). The outline stays as
 fixed.
+
+Release 2.0 changes the RTL once more, for the power split of r17 (the Power
+section, reviewed as DR2-P1 to DR2-P6): clock gates on the prepasses' and
+decoders' storage, and the queues held in packed arrays. The synthesized
+netlist is proved equal to release 1.1's RTL (``make
+equivalence-release-1.1``), and the outline and pins are release 1.1's.
