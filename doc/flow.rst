@@ -387,6 +387,10 @@ The checks that see the spares treat them as follows.
    * - sign-off: gatesim, routing, lvs
      - no entry
      - the spares simulate as cells that drive nothing, and their tie nets are routed and traced like any other
+   * - sign-off: frozen, in a later ECO's configuration
+     - ``keep`` with ``placement`` and ``base_layers``
+     - a metal-only change moves, adds and resizes no cell, so both hold with the spares in use; a used spare's
+       changed connections are the ECO's own and are counted in ``nets_rerouted``. No such ECO has been run yet.
 
 Metal-only ECO
 --------------
