@@ -76,8 +76,8 @@ r25 is the first build on that table. It passed the slack target and every layer
 The global route's M7 length moved by 1%; the detailed router's fell from 13,596 um to 12,874 um. By kind of net,
 its M7 wire on clock nets fell from 3,199 to 1,677 um while signal nets rose from 7,166 to 8,067 um, and the
 global route lays only about 600 um of clock wire on M7. The detailed router's M7 length moves by 5% to 10%
-between builds of the same flow for small causes: r22's clock-tree database routed again at 4 threads laid 12,404
-um on M7, against 13,596 um in r23 at 8 threads. Routing the clocks on M4 to M6 alone, tried on the clock-tree
+between builds of the same flow for small causes: r22's clock-tree database taken through global route, its
+repair and detailed route again with r23's table, at 4 threads, laid 12,404 um on M7, against 13,596 um in r23. Routing the clocks on M4 to M6 alone, tried on the clock-tree
 databases of r22 and r25, left the two within 1.6% of each other (11,893 and 11,704 um) against 3.8% with M7, too
 few cases to act on. One calibration build cannot fit a layer whose routed length moves by more than the 5%
 target from build to build, and M7 stays open.
