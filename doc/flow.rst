@@ -101,7 +101,7 @@ M7     0.75        16,082  13,596  1.183   1.269
 
 The lengths are those of calibration build r23 in um, and the last column gives release 2.0's build r26. M3 to M6
 are within 10% of the routed length. M2 is not, for the pin wiring, and M7 is not: its routed length moves by 5% to
-10% between builds of the flow for small causes, a new thread count or a changed netlist, while the global route's
+10% between builds of the flow for small causes, a changed netlist or RC table, while the global route's
 hardly moves.
 
 The table was first refitted on calibration build r20, with 0.25 on every layer, and then on r23 with the present
