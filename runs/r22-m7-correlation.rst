@@ -78,8 +78,9 @@ its M7 wire on clock nets fell from 3,199 to 1,677 um while signal nets rose fro
 global route lays only about 600 um of clock wire on M7. The detailed router's M7 length moves by 5% to 10%
 between builds of the same flow for small causes: r22's clock-tree database taken through global route, its
 repair and detailed route again with r23's table, at 4 threads, laid 12,404 um on M7, against 13,596 um in r23. Routing the clocks on M4 to M6 alone, tried on the clock-tree
-databases of r22 and r25, left the two within 1.6% of each other (11,893 and 11,704 um) against 3.8% with M7, too
-few cases to act on. One calibration build cannot fit a layer whose routed length moves by more than the 5%
+databases of r22 and r25, left their routed M7 lengths within 1.6% of each other (11,893 and 11,704 um) against
+3.8% with M7, but their ratios of global to routed length 4.4% apart against 2.0%, so it was not taken. The same
+routes at 4 and 8 threads gave the same lengths. One calibration build cannot fit a layer whose routed length moves by more than the 5%
 target from build to build, and M7 stays open.
 
 ``make margins-save RUN=r25`` and a fit over r21 and r25 left the stage margins as they were, since r21's drifts
