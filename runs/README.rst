@@ -30,7 +30,7 @@ r13-signoff           sign-off   +26.8     0          +5.4       0         0    
 r14-release           sign-off   +26.8     0          +5.4       0         0      13,350      45,021
 r16-release-1.1       sign-off   +26.8     0          +5.4       n/a       0      13,389      45,310
 r17-base-start        sign-off   +30.8     0          +6.4       0         0      13,356      44,707
-r18a-router-layer-use route      +22.6     0          +7.9       0         0      13,371      45,088
+r18a-layer-use        route      +22.6     0          +7.9       0         0      13,371      45,088
 r18b-spare-cells      sign-off   +21.1     0          +5.6       0         0      13,449      45,886
 r19-clock-gates       sign-off   +15.3     0          +2.6       0         0      13,479      46,490
 r20-calibration       route      +5.9      0          +8.0       0         0      13,551      n/r

@@ -1,5 +1,5 @@
 r20 and r21: the layer RC calibration build, and the first build on its table
-============================================================================
+=============================================================================
 
 r20 is the calibration build of release 2.0: the clock gates of r19, the spare cells of r18b, and both routers
 choosing layers without timing (r18a, and ``doc/flow.rst``, Layer use), laid out on the release's old layer RC
