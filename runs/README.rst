@@ -45,7 +45,8 @@ r26-release-2.0       sign-off   +24.8     0          +5.7       0         0    
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
 each layer's ratio of global-route to detailed-route length (DR2-1). The worst layer is the one furthest from
 OpenRCX in the correlation check; the ratios run over M2 to M7, and the change is the largest against the
-calibration build's ratio (r20 for r21 and r22, r23 for r24 to r26). n/r marks a figure that was not recorded.
+calibration build's ratio (r20 for r21 and r22, r23 for r24 to r26). n/r marks a figure that was not recorded,
+and [*] the first fit on r23, which left out the nets on macro pins.
 
 =================  ==================  =====================  ===============  ================
 Run                RC table            worst layer            ratios M2 to M7  largest change
@@ -55,7 +56,7 @@ r20-calibration    release 1.x         M5 +33.2%              0.73 to 1.66     c
 r21                fitted on r20       M6 -2.2%               0.73 to 1.70     M7 +2.4%
 r22                fitted on r20       M7 -5.4%               0.74 to 1.61     M7 -2.8%
 r23 (calibration)  fitted on r20       M5 +37.5%              0.78 to 1.18     calibration
-r24                r23, macro nets out M7 -6.4%               n/r              n/r
+r24                fitted on r23 [*]   M7 -6.4%               n/r              n/r
 r25, r26           fitted on r23       M7 +6.7%               0.77 to 1.27     M7 +7.3%
 =================  ==================  =====================  ===============  ================
 
