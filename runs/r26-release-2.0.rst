@@ -68,3 +68,13 @@ Both M7 misses stand in ``signoff/pending``; the cause is in the r22 record. ``m
 r26: its ports, pins, pin order and outline equal release 1.1's final layout built from commit 75a0192::
 
     PASS  frozen       4 of 4 items passed, 110 s
+
+From a clean checkout
+---------------------
+
+``make -k signoff`` in a fresh clone of commit 4e2c6c0, with an empty build folder and 8 threads, rebuilt the
+block to GDS in 27 minutes 26 seconds and gave r26's final DEF byte for byte (md5 7de267ef...). Sign-off ended
+``SIGNOFF PASS pqd: 29 passed``, the ``record`` check now among them. Every project check passed but the two on
+M7, the same figures as above (correlation +6.7%, ratio +7.3%), so make ended with exit 2. ``signoff run
+signoff/pqd.toml --release`` then passed on that build in 15 minutes 24 seconds, 29 checks, since the open rows
+are the project's own.
