@@ -45,7 +45,7 @@ $(TECH)/tech.tcl: $(STAMPS)/tech.sha
 tech: $(TECH)/tech.tcl
 
 # the set-up writes these beside tech.tcl
-TECH_PARTS := $(TECH)/tracks.tcl $(TECH)/rc.tcl $(addprefix $(TECH)/cells/,synthesis.dont_use repair.dont_use \
+TECH_PARTS := $(TECH)/tracks.tcl $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(addprefix $(TECH)/cells/,synthesis.dont_use repair.dont_use \
               hold.dont_use clock.dont_use synthesis.txt repair.txt hold.txt clock.txt)
 $(TECH_PARTS): $(TECH)/tech.tcl ;
 

@@ -4,8 +4,8 @@ cts_inputs := flow/cts.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/
               $(TECH)/cells/hold.dont_use $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb $(MODE_SDCS)
 groute_inputs := flow/groute.tcl flow/groute_layers.tcl $(libraries) $(margins) $(TECH)/rc.tcl \
                  $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb $(MODE_SDCS)
-route_inputs := flow/route.tcl $(wildcard block/route.tcl) $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/groute.odb $(SDC)
-eco_inputs := flow/eco.tcl flow/groute_layers.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+route_inputs := flow/route.tcl $(wildcard block/route.tcl) $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(FLOW_DIR)/groute.odb $(SDC)
+eco_inputs := flow/eco.tcl flow/groute_layers.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(TECH)/cells/repair.dont_use \
               $(TECH)/cells/hold.dont_use $(FLOW_DIR)/route.odb $(MODE_SDCS)
 
 cts: $(FLOW_DIR)/cts.odb

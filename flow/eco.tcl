@@ -52,8 +52,11 @@ if {$hold_slack < 0} {
   repair_timing -hold -hold_margin 2
   detailed_placement
   global_route -end_incremental
+  # priced by the kit's figures, as in the route stage
+  source build/tech/rc_kit.tcl
   route_detailed_untimed -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
     -output_drc build/flow/reports/eco_drc.rpt
+  source build/tech/rc.tcl
 }
 
 # the fill goes back in, and the routes are checked once more

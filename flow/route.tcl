@@ -17,10 +17,13 @@ if {[file exists block/route.tcl]} {
 }
 
 # detailed route on M2 to M7, layers chosen without timing as in the global route, so that the share of each layer
-# does not move with the layer RC table (doc/flow.rst)
+# does not move with the layer RC table (doc/flow.rst). Even without timing the router prices layers and vias by the
+# RC in force, so it routes under the kit's figures, and the fitted table comes back for timing.
 file mkdir build/flow/reports
+source build/tech/rc_kit.tcl
 route_detailed_untimed -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
   -output_drc build/flow/reports/route_drc.rpt -verbose 1
+source build/tech/rc.tcl
 set remaining [route_finish]
 puts "route: $remaining router markers left"
 route_check
