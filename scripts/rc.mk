@@ -19,8 +19,8 @@ RC_RUNS_DIR := build/rc_runs
 LAYER_RC_RUNS ?= $(notdir $(wildcard $(RC_RUNS_DIR)/*))
 
 # the current build's extraction, and the lengths of the global routes that the correlation check read, saved for
-# the fit as RUN; the detailed router picks layers by slack with the table in use, so the fit takes builds made on
-# the flow's own table, not on the platform's values
+# the fit as RUN; both routers choose layers without the table (the detailed route runs under the kit's RC), so a
+# build made on any table serves, and the refit does not move the split that it was fitted on
 layer-rc-save: $(RC_DIR)/check/endpoints_openrcx.tsv
 	test -n "$(RUN)" || { echo "name the build: make layer-rc-save RUN=name"; exit 1; }
 	rm -rf $(RC_RUNS_DIR)/$(RUN)
