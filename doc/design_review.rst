@@ -310,9 +310,11 @@ The findings on release 1.0 follow.
        does not follow the table; M3 and M7 keep less capacity, which
        brings M3 to M6 within 10% of the routed length; the layer RC is
        refitted on one named calibration build and frozen (``doc/flow.rst``,
-       Layer use). M7's routed length moves by 5% to 10% between builds and
-       its correlation stays open.
-     - r20 and r22 records; ``make layer-lengths``, ``make check-layer-ratios``
+       Layer use). Without timing the detailed router still chose layers by
+       the table in force, so a refit moved M7's routed length; it now
+       routes under the kit's RC, and M7 passes both figures on r28. M5's
+       ratio moved 3.5% from the calibration build's on r28 and stays open.
+     - r20, r22, r27 and r28 records; ``make layer-lengths``, ``make check-layer-ratios``
        and ``make check-rc-correlation``
        on every later build
    * - R4-3
@@ -389,7 +391,7 @@ the budgets.
      - One named calibration build, recorded before and after the refit.
        The refitted table is frozen from it, and the count of judged builds
        starts at the next one.
-     - r20 and r22 records; the correlation check on each later build
+     - r20, r22 and r27 records; the correlation check on each later build
    * - DR2-3
      - low
      - The plan said M5 met its 5% on the last build alone, where the

@@ -38,7 +38,7 @@ on a sixth of its global-route length, and a fit without them fell 6% to 10% sho
 
 ``make layer-rc-save RUN=name`` keeps a routed build's extraction and global routes under ``build/rc_runs``, and
 ``make layer-rc`` fits the table over the builds kept there. The present table was fitted on calibration build
-r23 alone and is frozen (r22 record). On a calibration build, ``make layer-lengths`` and ``make layer-ratios-save
+r27 alone and is frozen (r27 record). On a calibration build, ``make layer-lengths`` and ``make layer-ratios-save
 RUN=name`` come first, since a refitted table changes the technology set-up and every stage is then built again.
 The fit error in the table is the relative RMS error of each net's estimate on a layer, weighted by the larger of
 estimate and extraction; it is large (0.4 to 0.8) because the router moves wire between layers when it details
@@ -62,8 +62,14 @@ router at most 79% of a gcell's tracks in 99 gcells of 100. With timing the deta
 slack with the table in use: from one global route it laid 26,371 um on M5 with the fitted table and 30,329 um
 with the platform's, so its share of M5 and M7 moved with every refit, and in r18a three refits on one placement
 had not settled it. It therefore routes without timing too (``route_detailed_untimed`` in ``tools/router.tcl``),
-at a cost of about 8 ps of setup slack in r18a, which the ECO stage repairs where it is needed. Neither router's
-split between layers then depends on the table. ``make layer-lengths`` writes the global-route and routed length of each layer and their ratio on the final
+at a cost of about 8 ps of setup slack in r18a, which the ECO stage repairs where it is needed. Without timing the
+detailed router still prices layers and vias by the RC in force: from r26's global routes it laid 12,874 um on M7
+under r23's fit, 13,687 um under r20's table and 12,365 um under the kit's values, while the global route was the
+same, to the micron, under both tables (r27 record). A refit after a calibration build therefore moved the routed
+split that it was fitted on, which is what M7 missed on r25 and r26. The route stage and the ECO's reroute now run
+the detailed router under the kit's RC (``build/tech/rc_kit.tcl``, which the technology set-up writes from the
+platform's values) and load the fitted table again for timing, so neither router's split depends on the fitted
+table. ``make layer-lengths`` writes the global-route and routed length of each layer and their ratio on the final
 database to ``build/flow/checks/layer_lengths.tsv``, and ``make signoff`` runs it.
 
 =====  ======  ======  ======  ======  ======  ======  ==========
@@ -89,28 +95,31 @@ from r22's clock-tree database, as with 0.25. M2 reads low because the global ro
 pins, which the estimate adds.
 
 =====  ==========  ======  ======  ======  =====
-Layer  adjustment  global  routed  ratio   r26
+Layer  adjustment  global  routed  ratio   r28
 =====  ==========  ======  ======  ======  =====
-M2     0.25        51,075  65,584  0.779   0.772
-M3     0.45        79,056  79,160  0.999   0.989
-M4     0.25        90,475  83,749  1.080   1.076
-M5     0.25        28,731  30,132  0.954   0.944
-M6     0.25        63,659  59,064  1.078   1.092
-M7     0.75        16,082  13,596  1.183   1.269
+M2     0.25        50,350  63,227  0.796   0.805
+M3     0.45        78,993  80,057  0.987   0.998
+M4     0.25        90,042  85,300  1.056   1.052
+M5     0.25        29,584  32,383  0.914   0.882
+M6     0.25        64,428  60,216  1.070   1.064
+M7     0.75        16,332  12,365  1.321   1.341
 =====  ==========  ======  ======  ======  =====
 
-The lengths are those of calibration build r23 in um, and the last column gives release 2.0's build r26. M3 to M6
-are within 10% of the routed length. M2 is not, for the pin wiring, and M7 is not: its routed length moves by 5% to
-10% between builds of the flow for small causes, a changed netlist or RC table, while the global route's
-hardly moves.
+The lengths are those of calibration build r27 in um, and the last column gives release 2.0's build r28. M3 to M6
+are within 10% of the routed length. M2 is not, for the pin wiring, and M7 is not: its global route stays 1.32 to
+1.34 times the routed length, since the adjustment moves its wire in steps of whole tracks (0.8 leaves half of
+0.75's wire, r22 record).
 
-The table was first refitted on calibration build r20, with 0.25 on every layer, and then on r23 with the present
-adjustments (r20 and r22 records). Each build after the calibration must keep every layer's ratio of global-route
-to detailed-route length within 3% of the calibration build's ratio (``flow/tables/layer_ratios.tsv``): on a layer
-where the ratio moves by more, the fitted capacitance no longer holds the 5% correlation. ``make
-check-layer-ratios`` checks it on the final database, and ``make check-layer-ratios-test`` shows it failing on
-the calibration lengths with M5's global route 5% shorter; ``make signoff`` runs both. On r26 every layer but M7
-holds it; M7 moved by 7.3% and misses its correlation by 6.7%, which stays open (r22 record).
+The table was refitted on calibration build r20, with 0.25 on every layer, then on r23 with the present
+adjustments, and then on r27 with the detailed route under the kit's RC (r20, r22 and r27 records). Each build
+after the calibration must keep every layer's ratio of global-route to detailed-route length within 3% of the
+calibration build's ratio (``flow/tables/layer_ratios.tsv``): on a layer where the ratio moves by more, the fitted
+capacitance no longer holds the 5% correlation. ``make check-layer-ratios`` checks it on the final database, and
+``make check-layer-ratios-test`` shows it failing on the calibration lengths with M5's global route 5% shorter;
+``make signoff`` runs both. On r28 M7 holds it (+1.5%) and passes its correlation (+1.6%), but M5's ratio moved
+by -3.5%: its global route fell 4.1% while its routed length fell 0.6%, and the RC correlation still passes on
+M5 at -3.9%. The global route's share of M5 and M7 moves by about 3% between builds whose placements differ (r27
+record), which leaves little room under the 3% limit; M5's ratio stays open (r28 record).
 
 RC correlation
 ==============

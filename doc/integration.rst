@@ -135,7 +135,7 @@ passes unchanged. The outline, pin sides, pin order and pin positions are
 release 1.1's too: the pins are placed from a table written from release
 1.1's final layout, and ``make check-base-pins`` builds release 1.1 from its
 commit and holds the new layout's ports, pins, pin order and outline to it
-with sign-off's frozen check (r26). The macros keep their places.
+with sign-off's frozen check (r26, r28). The macros keep their places.
 
 For integration the differences are these:
 

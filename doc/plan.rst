@@ -381,8 +381,8 @@ unchanged. A gate enable held at 1 is a redundant fault for scan and an
 equivalent mutant, since the data enable still holds the entry.
 
 The measure was built in r19 and kept for release 2.0: the cells took 13.09 mW
-there and 13.16 mW in release 2.0's build r26, against 17.05 mW in r17, and
-sign-off's total fell from 77.94 mW to 74.06 mW.
+there, 13.16 mW in r26 and 13.39 mW in release 2.0's build r28, against
+17.05 mW in r17, and sign-off's total fell from 77.94 mW to 74.28 mW.
 
 Other measures were weighed and not chosen, since the first reaches the goal
 with margin. SLVT flops take 1.59 uW on the clock pin against 1.32 at RVT, and

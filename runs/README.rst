@@ -40,12 +40,14 @@ r23 (calibration)     route      +17.6     0          +5.7       0         0    
 r24                   route      +16.5     0          +7.8       0         0      13,716      n/r
 r25                   route      +24.4     0          +7.8       0         0      13,633      48,037
 r26-release-2.0       sign-off   +24.8     0          +5.7       0         0      13,633      48,037
+r27 (calibration)     route      +23.3     0          +8.0       0         0      13,633      n/r
+r28-release-2.0       sign-off   +27.1     0          +5.4       0         0      13,782      49,264
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
 each layer's ratio of global-route to detailed-route length (DR2-1). The worst layer is the one furthest from
 OpenRCX in the correlation check; the ratios run over M2 to M7, and the change is the largest against the
-calibration build's ratio (r20 for r21 and r22, r23 for r24 to r26). n/r marks a figure that was not recorded,
+calibration build's ratio (r20 for r21 and r22, r23 for r24 to r26, r27 for r28). n/r marks a figure that was not recorded,
 and [*] the first fit on r23, which left out the nets on macro pins.
 
 =================  ==================  =====================  ===============  ================
@@ -58,14 +60,18 @@ r22                fitted on r20       M7 -5.4%               0.74 to 1.61     M
 r23 (calibration)  fitted on r20       M5 +37.5%              0.78 to 1.18     calibration
 r24                fitted on r23 [*]   M7 -6.4%               n/r              n/r
 r25, r26           fitted on r23       M7 +6.7%               0.77 to 1.27     M7 +7.3%
+r27 (calibration)  fitted on r23       M7 +8.5%               0.80 to 1.32     calibration
+r28                fitted on r27       M5 -3.9%               0.81 to 1.34     M5 -3.5%
 =================  ==================  =====================  ===============  ================
 
 r17 is release 1.1's RTL laid out by the release's flow, the power split before any measure. r18a and r18b were
 made side by side on that starting point: the routers' layer choice on release 1.0's clock-tree database, and the
 spare cells. r19 adds the clock gates. r20 and r21 are the first calibration and the first build on its table;
 r22 to r26 apply the stage margins derived from r21, calibrate again on r23 with new layer adjustments, and end
-on r26, release 2.0's build, which r25 equals byte for byte. Rows r17 to r19 give sign-off's figures, r20 to r25
-the router's own extraction. Their area is the flow's design area.
+on r26, which r25 equals byte for byte. r27 finds that the detailed router chose layers by the RC table in force,
+routes under the kit's RC from then on, and is the third calibration build; r28, the first build on its table, is
+release 2.0's build. Rows r17 to r19, r26 and r28 give sign-off's figures, r20 to r25 and r27 the router's own
+extraction. Their area is the flow's design area.
 
 Rows from r05 on come from the routed block. Their WNS and TNS are functional setup at SS and their hold is the
 worst of both modes at FF, as sign-off's extraction reads them (r05: the router's extraction). Shift-mode setup,

@@ -1,6 +1,9 @@
 r26: release 2.0
 ================
 
+r26 was release 2.0's first build. r28, built after the cause of its M7 misses was found (r27 record), took its
+place; the README's figures are r28's.
+
 r26 is release 2.0's build: ``make build/flow/final.gds`` at commit c92620b, which gave r25's final DEF byte for
 byte, then ``signoff run signoff/pqd.toml -j 8 --record`` (20 minutes), which wrote the release's figures into
 ``runs/signoff.csv`` and ended::

@@ -2,20 +2,20 @@ name,figure,value
 pqd,bench_cycles,15151
 pqd,bench_values_per_cycle,4
 pqd,bench_values_per_cycle_packed_levels,4
-pqd,cell_area_um2,7354.12
-pqd,cell_power_mw,13.1632
+pqd,cell_area_um2,7502.49
+pqd,cell_power_mw,13.3861
 pqd,core_area_um2,22714.5
 pqd,die_area_um2,23531.4
 pqd,excepted_endpoints,1142
 pqd,exceptions,24
-pqd,hold_slack_ns,0.005698
+pqd,hold_slack_ns,0.005426
 pqd,max_delays_ns,17.727
 pqd,period_ns,0.909
-pqd,power_mw,74.0582
-pqd,setup_slack_ns,0.024795
+pqd,power_mw,74.2807
+pqd,setup_slack_ns,0.027141
 pqd,synth_cells,39587
 pqd,timed_endpoints,40897
-pqd,wire_length_um,331509
+pqd,wire_length_um,327685
 pqd_eco1,bench_cycles,15151
 pqd_eco1,bench_values_per_cycle,4
 pqd_eco1,bench_values_per_cycle_packed_levels,4
