@@ -104,4 +104,12 @@ From ``make -k signoff`` on r28, with ``make check-base-pins`` run after it:
   and each fails its bad input.
 - Pins and outline against release 1.1's final DEF, sign-off's frozen check: PASS, 4 of 4.
 
+Clean checkout
+--------------
+
+``make -k signoff`` in a clean clone of commit 2f0ca7b (8 threads, 20 minutes 37 seconds) rebuilt r28's final DEF
+byte for byte (md5 6d9f87d2...) and ended ``SIGNOFF PASS pqd: 29 passed`` (the record compared and passed). Every
+project check passed but the layer ratios, with M5 at -3.5% as above, so make exited 2. ``signoff run
+signoff/pqd.toml --release -j 8`` on that build: ``SIGNOFF PASS pqd: 29 passed`` (13 minutes 24 seconds).
+
 M5's ratio stays open in ``signoff/pending``, so release 2.0 is not signed off on r28.
