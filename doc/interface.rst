@@ -385,7 +385,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - revision: 0x5051_4402 from release 1.1, 0x5051_4401 in release 1.0
+     - revision: 0x5051_4403 from release 2.1, 0x5051_4402 in releases 1.1
+       and 2.0, 0x5051_4401 in release 1.0
    * - 0x004
      - CTRL
      - RW
@@ -468,6 +469,10 @@ give the value from before or after the count.
    * - 1
      - PAGE_IN_FLIGHT
      - some page is in flight
+   * - 2
+     - HEADER_WAITING
+     - a page header waits at the head of the input buffer because
+       CTRL.BITMAP_READY is 0 (release 2.1 on; earlier releases read 0)
    * - 25:16
      - DICT_SIZE
      - entries of the valid dictionary, 0 while invalid
@@ -475,6 +480,16 @@ give the value from before or after the count.
 A page is in flight from the cycle in which its header is taken from the input
 buffer until its last value has left the gather lanes. A dropped page is never
 in flight.
+
+HEADER_WAITING is 1 in a core cycle in which the head of the input buffer holds
+a beat marked as a page header where a page may start, no RESYNC discard runs
+and CTRL.BITMAP_READY is 0. It is 0 while the head holds no beat, while a
+RESYNC discard runs (from the core cycle in which the RESYNC write is
+executed), from a core reset until a header reaches the head again, and in the
+cycle in which the header is taken. CTRL.ENABLE does not enter it: a header
+that waits while ENABLE is 0 still reads 1 while BITMAP_READY is 0. A STATUS
+read returns the bit as it stands in the core cycle in which the read is
+executed.
 
 .. list-table:: EVENTS (write 1 to clear)
    :header-rows: 1
@@ -555,6 +570,20 @@ Requests that meet
      - the dictionary is invalid until a complete one is loaded
    * - RESYNC written while ENABLE is 0
      - the discard is armed and runs once the input is enabled
+   * - STATUS read in the core cycle in which a waiting header is taken
+     - HEADER_WAITING reads 0 (release 2.1 on)
+   * - core reset while a header waits
+     - the input buffer is emptied, and HEADER_WAITING reads 0 from the first
+       STATUS read after the reset until a header reaches the head again
+   * - RESYNC written while a header waits
+     - HEADER_WAITING reads 0 from the core cycle in which the write is
+       executed; the header is discarded
+   * - ENABLE written 0 while a header waits
+     - the header stays at the head, and HEADER_WAITING stays 1 while
+       BITMAP_READY is 0
+   * - APB reset while a header waits
+     - the core domain is not reset, so the header keeps waiting and
+       HEADER_WAITING reads 1 once the APB port is out of reset
 
 Test ports
 ==========
