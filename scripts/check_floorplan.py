@@ -140,17 +140,32 @@ for name, master, orient, box in cells:
         fail(f"spare {name} is not named after its master {master}")
         continue
     clusters.setdefault(name[:-len(base) - 1], []).append((name, master, box))
+# a spare is in use once a metal fix has connected its output. It stays a spare, fixed where it stands and counted
+# in its cluster, since the reach rule is kept by the spares' places; whether the next fix still finds each master
+# free within the reach is a second rule, below
+driven = set()
+nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+for net in re.findall(r"^\s*- (.*?);", nets.group(1) if nets else "", re.M | re.S):
+    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net.split("+ ROUTED")[0]):
+        if inst.startswith(spare_prefix) and pin in ("Y", "QN", "H"):
+            driven.add(inst)
 complete = []
+in_use = {}
 for stem, members in sorted(clusters.items()):
     loose = [name for name, _, _ in members if status_of[name] != "FIXED"]
     if loose:
         fail(f"spare cluster {stem}: {len(loose)} cells are not fixed, such as {loose[0]}")
+    used = [name for name, _, _ in members if name in driven]
+    if used:
+        in_use[stem] = used
     if sorted(master for _, master, _ in members) != sorted(spare_masters):
         fail(f"spare cluster {stem} is incomplete: {len(members)} of {len(spare_masters)} masters")
     elif not loose:
         xs = [(box[0] + box[2]) / 2 for _, _, box in members]
         ys = [(box[1] + box[3]) / 2 for _, _, box in members]
         complete.append((min(xs), max(xs), min(ys), max(ys)))
+for stem, used in in_use.items():
+    print(f"spares in use in cluster {stem}: {' '.join(used)}")
 farthest, where = 0.0, None
 for row_x, row_y, count, step in rows:
     point_y = row_y + row_height / 2
@@ -167,13 +182,34 @@ for row_x, row_y, count, step in rows:
         if nearest > spare_reach + 1:
             break
 spare_count = sum(len(members) for members in clusters.values())
-print(f"spares: {spare_count} cells in {len(clusters)} clusters, {len(complete)} complete and fixed")
+print(f"spares: {spare_count} cells in {len(clusters)} clusters, {len(complete)} complete and fixed, "
+      f"{sum(len(used) for used in in_use.values())} in use")
 if farthest > spare_reach:
     at = f"({where[0]:.1f}, {where[1]:.1f}) um"
     fail(f"row point {at} lies {'beyond' if math.isinf(farthest) else f'{farthest:.1f} um from'} "
          f"the cells of any complete spare cluster, over the {spare_reach:g} um reach")
 else:
     passed(f"every row point lies within {farthest:.1f} um of the cells of a complete spare cluster")
+
+# with spares in use, every row point must still have a free cell of each master within the reach
+if in_use:
+    for base in [re.sub(r"_ASAP7_75t_\w+$", "", master) for master in spare_masters]:
+        free = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for members in clusters.values()
+                for name, _, box in members if name.endswith(f"_{base}") and name not in driven]
+        worst, worst_at = 0.0, None
+        for row_x, row_y, count, step in rows:
+            point_y = row_y + row_height / 2
+            near = [(x, y) for x, y in free if abs(y - point_y) <= spare_reach]
+            for step_index in range(int(count * step / 0.5) + 1):
+                point_x = row_x + min(step_index * 0.5, count * step)
+                nearest = min((math.hypot(point_x - x, point_y - y) for x, y in near), default=math.inf)
+                if nearest > worst:
+                    worst, worst_at = nearest, (point_x, point_y)
+        if worst > spare_reach:
+            fail(f"row point ({worst_at[0]:.1f}, {worst_at[1]:.1f}) um has no free {base} spare within the "
+                 f"{spare_reach:g} um reach")
+        else:
+            passed(f"every row point has a free {base} spare within {worst:.1f} um")
 
 # pins by edge
 pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
