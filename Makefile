@@ -100,6 +100,7 @@ include scripts/checks.mk
 include scripts/rc.mk
 include scripts/margins.mk
 include scripts/mutants.mk
+include eco/eco.mk
 
 # continuous integration: through global placement and the scan chains, then the flow's own checks of that
 # database
@@ -149,7 +150,7 @@ tools-check:
 	for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM) openroad verilator signoff python3; do
 	  command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }
 	done
-	python3 scripts/check_tool_names.py tools/names.txt flow block scripts constraints Makefile
+	python3 scripts/check_tool_names.py tools/names.txt flow block scripts constraints eco Makefile
 
 # the check must fail on a stage script that calls the router's own command and option
 tools-check-test:

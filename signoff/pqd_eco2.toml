@@ -9,12 +9,13 @@ def = "build/eco2/flow/final.def"
 gds = "build/eco2/flow/final.gds"
 
 # the start is release 2.0's routed layout as make rebuilds it. Spares are rewired where they stand, so every cell,
-# the fill and the clock tree keep their places, and M1, whose shapes are the cells' own, and the supply grid on M8
-# and M9 stay as they are
+# the fill and the clock tree keep their places, and the supply grid's straps on M8 and M9 stay as they are. M1 is
+# not listed, since the check counts each new V1 via on a spare's pin as a change of M1; the project's own layer
+# check holds M1 and the grid instead
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "M8", "M9"]
+layers = ["M8", "M9"]
 reason = "release 2.1 adds STATUS.HEADER_WAITING and the new ID in metal and vias alone, on release 2.0's routed layout"
 
 # the ECO's own targets: no cell is added, removed, resized or moved; the change joins about a dozen released nets,
