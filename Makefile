@@ -168,8 +168,11 @@ tools-check-test:
 
 # the test command of continuous integration: the name check on its bad input, the bench, coverage and mutants, the
 # flow through global placement with its own checks, equivalence of its netlist, sign-off's early run, and the
-# project's checks, each of which is also seen to fail on its bad input; make stops at the first step that fails
-CI_STEPS := tools-check-test function flow-ci equivalence early check-floorplan check-floorplan-test checks
+# project's checks, each of which is also seen to fail on its bad input; then release 2.1's patched bench with its
+# assertions and the mutants of its new term, and its synthesis proved equal to the patched RTL. make stops at the
+# first step that fails
+CI_STEPS := tools-check-test function flow-ci equivalence early check-floorplan check-floorplan-test checks \
+            eco2-function eco2-invariants eco2-mutants eco2-equivalence
 ci: tools-check
 	for step in $(CI_STEPS); do
 	  echo "ci: $$step"

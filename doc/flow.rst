@@ -399,29 +399,48 @@ The checks that see the spares treat them as follows.
    * - sign-off: frozen, in a later ECO's configuration
      - ``keep`` with ``placement`` and ``base_layers``
      - a metal-only change moves, adds and resizes no cell, so both hold with the spares in use; a used spare's
-       changed connections are the ECO's own and are counted in ``nets_rerouted``. No such ECO has been run yet.
+       changed connections are the ECO's own and are counted in ``nets_rerouted`` (release 2.1, run r29)
+   * - ``make check-floorplan`` on a changed layout
+     - a spare in use is one whose output drives a net. It must stay fixed, and its cluster counts in the reach
+       rule as before; with spares in use every row point must also have a free cell of each master within the
+       reach
+     - the reach rule is kept by the spares' places, which a metal fix does not move, while the second rule says
+       whether the next fix still finds each gate within the reach; it fails on a layout with a spare in use
+       moved off its place and the last free AO22 of the north-east rows taken (``make
+       check-floorplan-spares-test``)
 
 Metal-only ECO
 --------------
 
 A metal-only change uses the spares where they stand and changes only the signal wiring on M2 to M7 and the vias
 V1 to V6. M1 stays as the cells draw it, since the router starts at M2 and reaches the pins through V1, and the
-base layers, the cells' places and the supply grid stay as they are. On the routed database, after
-``remove_fillers`` and ``global_route -start_incremental``:
+base layers, the cells' places, the fill and the supply grid stay as they are. Release 2.1 is the first such
+change (``eco/eco2/``, run r29). The procedure is:
 
-- the spares nearest the change are chosen, from the same cluster where possible so that their new nets stay
-  short, and each input that the fix uses is disconnected from the cluster's tie-low net and connected to its new
-  net; unused inputs of a used cell stay tied, and an unused input of the flip-flop (its scan enable, say) too
-- the output of each used spare is connected to the net that it now drives, after that net's old driver has been
-  disconnected from it, and a spare flip-flop's clock goes to the leaf net of the tree nearest to it
-- ``odb::dbWire_destroy`` is called on every net whose pins changed, the spare tie nets among them, and
-  ``global_route -end_incremental`` lays their guides again
-- ``detailed_route`` routes the touched nets, and the fill and ``global_connect`` go back in
+- the released netlist is written from the routed database, and ``eco/find_terms.py`` finds the nets that carry
+  each term that the change joins by their function: every net is simulated on 8,192 random register states
+  and compared with the term written over the released registers (``eco/eco2/terms.py``). A register is the
+  complement of its flip-flop's QN. A term that no net carries stops the ECO, and where synthesis merged it into
+  a larger gate it is rebuilt from smaller terms that do exist.
+- each gate of the change takes the free spare of its master nearest the drivers of its input nets, the other
+  gates that it joins and the loads that it takes over, in a second pass with every other gate placed. A spare
+  is free while its output drives nothing.
+- on the routed database, after ``global_route -start_incremental``, each input that a gate uses is taken from
+  the cluster's tie-low net to its term; unused inputs stay tied. The spares and their tie nets are dont_touch,
+  so the script clears that flag for each connection and sets it again. The gate's output drives a new net,
+  which takes over the loads of the released net that it replaces.
+- ``odb::dbWire_destroy`` is called on every net whose pins changed, the spare tie nets among them,
+  ``global_route -end_incremental`` lays their guides again, and ``detailed_route`` routes them under the kit's
+  RC, as the route stage does. The fill is not taken out: the spares' places hold no fill, and the router works
+  around it.
 
 The spares are never moved or resized, and no cell is added: a change that needs a cell that no cluster within
 reach holds is not metal-only. A spare flip-flop that an ECO puts to use keeps its scan pins tied, so it
 stays out of the chains until a later full layout stitches it. After the change the project's checks and
-sign-off run as on any routed layout.
+sign-off run as on any routed layout, with a configuration of the change's own that holds the released layout
+frozen, and ``eco/check_layers.py`` holds the supply nets to the released layout and every net wired anew to M2
+to M7 and V1 to V6. Sign-off's frozen layers are given M8 and M9 only, because the check counts each new V1 via
+on a spare's pin as a change of M1 (run r29).
 
 Taking the flow to a new block
 ==============================

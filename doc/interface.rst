@@ -484,9 +484,9 @@ in flight.
 HEADER_WAITING is 1 in a core cycle in which the head of the input buffer holds
 a beat marked as a page header where a page may start, no RESYNC discard runs
 and CTRL.BITMAP_READY is 0. It is 0 while the head holds no beat, while a
-RESYNC discard runs (from the core cycle in which the RESYNC write is
-executed), from a core reset until a header reaches the head again, and in the
-cycle in which the header is taken. CTRL.ENABLE does not enter it: a header
+RESYNC discard is armed or runs (from the core cycle in which the RESYNC write
+is executed, also while ENABLE is 0), from a core reset until a header reaches
+the head again, and in the cycle in which the header is taken. CTRL.ENABLE does not enter it: a header
 that waits while ENABLE is 0 still reads 1 while BITMAP_READY is 0. A STATUS
 read returns the bit as it stands in the core cycle in which the read is
 executed.
@@ -577,7 +577,12 @@ Requests that meet
        STATUS read after the reset until a header reaches the head again
    * - RESYNC written while a header waits
      - HEADER_WAITING reads 0 from the core cycle in which the write is
-       executed; the header is discarded
+       executed; the header is discarded, at once if ENABLE is 1, or else
+       once the input is enabled
+   * - one CTRL write that clears ENABLE and sets RESYNC while a beat waits
+     - ENABLE is still 1 in the cycle in which the write is executed, so the
+       waiting beat is discarded in that cycle; a header, which is its own
+       last beat, ends the discard there and CTRL.RESYNC reads 0
    * - ENABLE written 0 while a header waits
      - the header stays at the head, and HEADER_WAITING stays 1 while
        BITMAP_READY is 0

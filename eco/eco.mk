@@ -86,13 +86,13 @@ $(ECO): $(ECO_FLOW)/final.gds $(ECO_FLOW)/reports/new_logic.rpt
 # the ECO's hand-off views, from its layout, with the release's scripts
 ECO_HANDOFF := $(ECO_DIR)/handoff
 $(ECO)-handoff: $(ECO_FLOW)/final.gds
-	HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_HANDOFF) $(MAKE) --no-print-directory handoff \
+	HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_HANDOFF) $(MAKE) --no-print-directory handoff-views \
 	  HANDOFF=$(ECO_HANDOFF) HANDOFF_GDS=$(ECO_FLOW)/final.gds
 
 # the hand-off of both releases: release 2.0's views in build/handoff, release 2.1's in build/eco2/handoff
-handoff-releases: handoff $(ECO)-handoff
+handoff: handoff-views $(ECO)-handoff
 
-.PHONY: $(ECO)-handoff handoff-releases
+.PHONY: $(ECO)-handoff handoff
 
 # the project's checks on the ECO's RTL, netlists and layout, and the equivalence checker's proof that the ECO's
 # routed netlist equals the patched RTL; the checks' own runs on bad inputs do not depend on the design and run once,
@@ -194,11 +194,48 @@ $(ECO)-function: $(ECO_SRC)/applied
 	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out build/signoff/$(DESIGN)_$(ECO).function
 
+# the patched bench again with the checks inside the block, the header-wait assertion among them
+ECO_INVARIANT_VARS = CHECKS_DIR=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" INVARIANT_DESIGN=$(ECO_DESIGN) \
+                     INVARIANT_TB="$(ECO_SRC)/tb/pqd_tb.sv $(ECO_SRC)/tb/pqd_invariants.sv"
+$(ECO)-invariants: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory check-invariants $(ECO_INVARIANT_VARS)
+
+# mutants of the new term that must be caught: the bench alone catches the bit without the head's valid bit, which
+# reads 1 after a core reset that cut a header wait, and the bit without the header kind; the assertion catches a
+# bit that follows BITMAP_READY a cycle late, which no APB read can see. Arguments: mutant, top, runs, and the
+# message that each run must fail with (008 is STATUS).
+define eco_mutant
+	rm -rf $(ECO_DIR)/mutants/$(1)
+	mkdir -p $(ECO_DIR)/mutants/$(1)
+	cp -r $(ECO_SRC)/rtl $(ECO_DIR)/mutants/$(1)/
+	patch -p1 -s -d $(ECO_DIR)/mutants/$(1) < eco/$(ECO)/mutants/$(1).patch
+	verilator --binary --timing -j 4 --top-module $(2) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ZERODLY -Wno-UNOPTFLAT --x-initial unique --x-assign unique -Mdir $(ECO_DIR)/mutants/$(1)/build \
+	  $(addprefix $(ECO_DIR)/mutants/$(1)/,$(RTL)) $(CHECK_MACROS) tb/cell_models.sv $(ECO_SRC)/tb/pqd_tb.sv \
+	  $(if $(filter pqd_invariants,$(2)),$(ECO_SRC)/tb/pqd_invariants.sv) > $(ECO_DIR)/mutants/$(1)/build.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/mutants/$(1)/build.log; exit 1; }
+	for run in $(3); do
+	  log=$(ECO_DIR)/mutants/$(1)/$$run.log
+	  $(ECO_DIR)/mutants/$(1)/build/V$(2) +verilator+seed+1 +test=$$run +cases=$(ECO_SRC)/tests/cases > $$log 2>&1 || true
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "^error" $$log; then
+	    echo "FAIL mutant $(1) passed test=$$run"; exit 1
+	  fi
+	  grep -m 1 "^error" $$log
+	  grep -q "^error: $$run: .*$(4)" $$log || { echo "FAIL mutant $(1) failed test=$$run for another reason"; exit 1; }
+	done
+endef
+
+$(ECO)-mutants: $(ECO_SRC)/applied $(wildcard eco/$(ECO)/mutants/*.patch)
+	$(call eco_mutant,no_head_valid,pqd_tb,dict resets,read of 008 gave)
+	$(call eco_mutant,no_header_kind,pqd_tb,dict limits,read of 008 gave)
+	$(call eco_mutant,ready_late,pqd_invariants,dict resets,HEADER_WAITING)
+	echo "the bench and its assertion catch every mutant of the new term"
+
 $(ECO)-equivalence: $(ECO_DIR)/synth/$(DESIGN).v
 	$(MAKE) -f tools/equivalence.mk EQUIV_NETLIST=$(ECO_DIR)/synth/$(DESIGN).v RTL="$(ECO_RTL)" \
 	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(realpath build)/equivalence_$(ECO)
 
-.PHONY: $(ECO)-function $(ECO)-equivalence
+.PHONY: $(ECO)-function $(ECO)-invariants $(ECO)-mutants $(ECO)-equivalence
 
 # a picture of the ECO's layout with the spares in use, whole, for runs/
 $(ECO)-picture: $(ECO_FLOW)/final.def eco/$(ECO)/picture.tcl

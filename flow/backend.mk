@@ -63,7 +63,7 @@ SIGNOFF_OUT := build/signoff_full
 signoff-run: $(FLOW_DIR)/final.gds
 	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || true
 	grep -E "^ *fail|^SIGNOFF" $(SIGNOFF_OUT).log || true
-check-scan-routed: handoff
+check-scan-routed: handoff-views
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(DESIGN).v
 
 signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed \
@@ -78,7 +78,7 @@ signoff: signoff-run backend-checks backend-checks-test check-floorplan check-fl
 # stand alone; the timing views are written from the functional mode's
 HANDOFF := build/handoff
 HANDOFF_GDS ?= $(FLOW_DIR)/final.gds
-handoff: $(HANDOFF_GDS) flow/handoff.tcl flow/handoff_sdc.tcl
+handoff-views: $(HANDOFF_GDS) flow/handoff.tcl flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF)/views
 	for mode in $(MODES); do
 	  HANDOFF_MODE=$$mode $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
@@ -95,7 +95,7 @@ handoff: $(HANDOFF_GDS) flow/handoff.tcl flow/handoff_sdc.tcl
 	ls $(HANDOFF)
 
 # no combinational arc from an input to an output in the slow view, save from the raw resets
-check-liberty-arcs: handoff
+check-liberty-arcs: handoff-views
 	python3 scripts/check_liberty_arcs.py $(HANDOFF)/$(DESIGN)_SS.lib $(call block_setting,$$block_reset_ports)
 
 # the check must fail on a view with such an arc, and pass the reset's arc
@@ -113,7 +113,7 @@ check-liberty-arcs-test:
 # the views read afresh as chip integration reads them: the block as one cell of a top by its abstract and Liberty,
 # and flat by its netlist, the kit's Liberty, its SPEF and the hand-off constraints, at each corner
 HANDOFF_READ := $(HANDOFF)/read
-handoff-read: handoff
+handoff-read: handoff-views
 	mkdir -p $(HANDOFF_READ)
 	for corner in SS TT FF; do
 	  READ_CORNER=$$corner openroad -no_init -exit scripts/handoff_cell.tcl > $(HANDOFF_READ)/cell_$$corner.log 2>&1 \
@@ -126,7 +126,7 @@ handoff-read: handoff
 	  done
 	done
 
-.PHONY: handoff handoff-read check-scan-routed check-liberty-arcs check-liberty-arcs-test
+.PHONY: handoff-views handoff-read check-scan-routed check-liberty-arcs check-liberty-arcs-test
 
 # release 1.1's final layout, built from its own commit in a worktree of its own, and the layout's ports, pins, pin
 # order and outline held to it by sign-off's frozen check

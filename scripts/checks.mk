@@ -189,7 +189,9 @@ check-counters-bad: $(COUNTERS_RTL) $(COUNTERS_TB) $(wildcard tests/cases/counte
 # every run of the testbench again, with the checks on signals inside the block that pqd_invariants adds; sign-off
 # runs pqd_tb alone, since it also runs it on netlists, where these names do not exist
 INVARIANT_DIR := $(CHECKS_DIR)/invariants
-INVARIANT_SOURCES := $(CHECK_RTL) $(CHECK_MACROS) tb/cell_models.sv tb/pqd_tb.sv tb/pqd_invariants.sv
+INVARIANT_TB ?= tb/pqd_tb.sv tb/pqd_invariants.sv
+INVARIANT_DESIGN ?= design.json
+INVARIANT_SOURCES := $(CHECK_RTL) $(CHECK_MACROS) tb/cell_models.sv $(INVARIANT_TB)
 
 $(INVARIANT_DIR)/Vpqd_invariants: $(INVARIANT_SOURCES)
 	mkdir -p $(@D)
@@ -199,8 +201,8 @@ $(INVARIANT_DIR)/Vpqd_invariants: $(INVARIANT_SOURCES)
 
 check-invariants: $(INVARIANT_DIR)/Vpqd_invariants
 	rm -f $(INVARIANT_DIR)/run_*.log
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	  | xargs -P 4 -I RUN sh -c 'name=$$(echo "RUN" | tr -d "+" | tr " =" ",-"); \
+	python3 -c 'import json; print("\n".join(json.load(open("$(INVARIANT_DESIGN)"))["bench"]["plusargs"]))' \
+	  | xargs -P 4 -I RUN sh -c 'name=$$(echo "RUN" | tr -d "+" | tr " =/" ",-_"); \
 	      $(INVARIANT_DIR)/Vpqd_invariants +verilator+seed+1 RUN > $(INVARIANT_DIR)/run_$$name.log 2>&1; true'
 	failed=0
 	for log in $(INVARIANT_DIR)/run_*.log; do
