@@ -459,3 +459,54 @@ reviewer who had only the requirements and the plan.
      - The plan spoke of five groups where its table has six.
      - Corrected.
      - none needed
+
+Review of the release 2.1 plan
+==============================
+
+The plan's section for release 2.1 was reviewed once by a reviewer who had
+only the requirements and the plan. The reviewer worked the take cycle,
+RESYNC, ENABLE at 0, an APB reset alone, scan shift, the ID decode, setup of
+the new path at SS and hold at FF, the frozen keys, the spare count and
+equivalence against the patched RTL through the plan and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR21-1
+     - high
+     - The plan took HEADER_WAITING from the input stage's header-wait
+       term, which has no head-valid bit. After a core reset that cut a
+       header wait the head is empty, but its kind field still reads
+       header, so STATUS bit 2 reads 1 with an empty buffer (and X on a
+       four-state gate-level run if the field is not reset).
+     - The bit includes the head's valid bit. The ECO forms it from a net
+       that carries the valid head at a section start without a discard
+       (r29).
+     - bench ``test=resets`` (STATUS from the first APB cycle after a core
+       reset that cut a header wait) and ``test=dict``; ``make
+       eco2-mutants`` (the bit without the valid bit fails both); the
+       equivalence checker on the ECO's routed netlist
+   * - DR21-2
+     - low
+     - The plan said wires on M1 to M7 change, while the spare procedure
+       keeps M1 as the cells draw it and routes from M2.
+     - Only M2 to M7 and V1 to V6 change; M1 stays.
+     - ``make eco2-layers`` and its bad input; sign-off's frozen check
+       (``base_layers``, and the layers M8 and M9), r29
+   * - DR21-3
+     - low
+     - The test "read in the cycle in which the header is taken" can't be
+       set up: a take follows the BITMAP_READY write, and the next APB read
+       executes more than 20 core cycles later, so the test could not fail.
+     - The take-cycle rule is an assertion at the register block's read in
+       the patched bench, and on the bit that the read takes in every core
+       cycle.
+     - ``make eco2-invariants``; ``make eco2-mutants`` (a bit one cycle
+       late on BITMAP_READY passes the bench and fails the assertion)
+

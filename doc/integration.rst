@@ -12,9 +12,9 @@ Views
 =====
 
 ``make handoff`` builds the views from a clean checkout, from the routed and
-signed-off layout, into ``build/handoff``. The views of releases 1.0 and 1.1
-are built the same way from their own commits, a9b3ed7 and 75a0192. None of
-them is committed.
+signed-off layout, into ``build/handoff``, and those of release 2.1 into
+``build/eco2/handoff``. The views of releases 1.0 and 1.1 are built the same
+way from their own commits, a9b3ed7 and 75a0192. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +154,32 @@ For integration the differences are these:
 A later fix that needs only a few gates can be made on this layout in the
 metal and via layers alone, from the spare cells (the flow document, Spare
 cells).
+
+Release 2.1
+===========
+
+Release 2.1 adds STATUS bit 2, HEADER_WAITING, which is 1 while a page header
+waits at the head of the input buffer because CTRL.BITMAP_READY is 0, and ID
+reads 0x5051_4403. Releases 2.0 and earlier read 0 at STATUS bit 2, so
+firmware can tell the releases apart by ID (``doc/interface.rst``, Registers).
+No other register, port, timing budget or behaviour at the ports changes.
+
+The change is a metal-only ECO on release 2.0's routed layout: five spare
+cells are connected in place, and only the wiring of the nets that they join
+changes, on M2 to M7 with vias V1 to V6. No cell is added, removed, resized or
+moved, and the fill, the supply grid and the clock tree are release 2.0's
+(r29). ``make handoff`` builds release 2.0's views in ``build/handoff`` and
+release 2.1's in ``build/eco2/handoff``, with the same scripts. Chip
+integration takes release 2.1's in place of release 2.0's:
+
+* the GDS, netlist and SPEF describe the changed wiring;
+* the abstract's size, pins and pin shapes are release 2.0's, byte for byte;
+  only its obstructions follow the new wires (r29);
+* the timing views keep their 540 pins and their arcs at each corner (1,944
+  at SS, 1,945 at TT and 1,946 at FF, as in release 2.0), with figures from
+  the changed layout;
+* the hand-off constraints of both modes are release 2.0's, word for word;
+* the scan chains, their ports and the order of their flops are unchanged.
 
 Boundary
 ========

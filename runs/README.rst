@@ -42,12 +42,13 @@ r25                   route      +24.4     0          +7.8       0         0    
 r26-release-2.0       sign-off   +24.8     0          +5.7       0         0      13,633      48,037
 r27 (calibration)     route      +23.3     0          +8.0       0         0      13,633      n/r
 r28-release-2.0       sign-off   +27.1     0          +5.4       0         0      13,782      49,264
+r29-release-2.1       sign-off   +27.1     0          +5.4       n/a       0      13,782      49,264
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
 each layer's ratio of global-route to detailed-route length (DR2-1). The worst layer is the one furthest from
 OpenRCX in the correlation check; the ratios run over M2 to M7, and the change is the largest against the
-calibration build's ratio (r20 for r21 and r22, r23 for r24 to r26, r27 for r28). n/r marks a figure that was not recorded,
+calibration build's ratio (r20 for r21 and r22, r23 for r24 to r26, r27 for r28 and r29). n/r marks a figure that was not recorded,
 and [*] the first fit on r23, which left out the nets on macro pins.
 
 =================  ==================  =====================  ===============  ================
@@ -62,6 +63,7 @@ r24                fitted on r23 [*]   M7 -6.4%               n/r              n
 r25, r26           fitted on r23       M7 +6.7%               0.77 to 1.27     M7 +7.3%
 r27 (calibration)  fitted on r23       M7 +8.5%               0.80 to 1.32     calibration
 r28                fitted on r27       M5 -3.9%               0.81 to 1.34     M5 -3.5%
+r29 (ECO on r28)   fitted on r27       M5 -4.0%               0.81 to 1.34     M5 -3.6%
 =================  ==================  =====================  ===============  ================
 
 r17 is release 1.1's RTL laid out by the release's flow, the power split before any measure. r18a and r18b were
@@ -83,7 +85,8 @@ r18a routes b7's clock-tree database again with the global router choosing layer
 table of r12, which is yet to be refitted for it. Its row gives the flow's own extraction.
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
-changed nets alone, and reports no overflow figure.
+changed nets alone, and reports no overflow figure. r29 is release 2.1, the metal-only ECO on r28 with five spare
+cells, whose incremental global route likewise gives no overflow figure.
 
 r11 lays out the review changes on the flow as it stood, and r12 the builds b2 to b7 that fitted the layer RC and
 set the stage margins; their route rows give the flow's own extraction. r13 is the whole sign-off of b7, and r14 release 1.0: ``make signoff`` and ``--release`` from a clean checkout of

@@ -32,3 +32,20 @@ pqd_eco1,setup_slack_ns,0.026785
 pqd_eco1,synth_cells,38161
 pqd_eco1,timed_endpoints,40779
 pqd_eco1,wire_length_um,321568
+pqd_eco2,bench_cycles,15151
+pqd_eco2,bench_values_per_cycle,4
+pqd_eco2,bench_values_per_cycle_packed_levels,4
+pqd_eco2,cell_area_um2,7502.49
+pqd_eco2,cell_power_mw,13.3864
+pqd_eco2,core_area_um2,22714.5
+pqd_eco2,die_area_um2,23531.4
+pqd_eco2,excepted_endpoints,1142
+pqd_eco2,exceptions,24
+pqd_eco2,hold_slack_ns,0.005449
+pqd_eco2,max_delays_ns,17.727
+pqd_eco2,period_ns,0.909
+pqd_eco2,power_mw,74.281
+pqd_eco2,setup_slack_ns,0.027141
+pqd_eco2,synth_cells,39959
+pqd_eco2,timed_endpoints,40897
+pqd_eco2,wire_length_um,327805
