@@ -467,3 +467,31 @@ section, reviewed as DR2-P1 to DR2-P6): clock gates on the prepasses' and
 decoders' storage, and the queues held in packed arrays. The synthesized
 netlist is proved equal to release 1.1's RTL (``make
 equivalence-release-1.1``), and the outline and pins are release 1.1's.
+
+Release 2.1
+===========
+
+Release 2.1 adds STATUS bit 2, HEADER_WAITING, and the ID 0x5051_4403, so that
+firmware can tell it from release 2.0 and see a header held back by
+CTRL.BITMAP_READY (``doc/interface.rst``). It is made in metal and vias alone
+on release 2.0's routed database, with the spare cells, and the head's RTL,
+constraints and flow stay release 2.0's; the RTL and test changes are patches
+in ``eco/eco2/`` (reviewed as DR21-1 to DR21-3).
+
+The bit is the head's valid bit AND no discard AND a section start AND the
+head's kind a header AND NOT BITMAP_READY, read through the core register
+block's read path like the other STATUS bits. The head's valid bit is needed
+because the kind field is not reset: after a core reset that cut a header
+wait, the kind still reads header over an empty buffer. The input stage's
+hold-back term, which the bit could have been formed from, exists in the
+netlist only merged into its accept logic, so the ECO builds the bit from a net
+that carries the valid head at a section start without a discard, with kind
+bit 1 low, and from kind bit 0 and BITMAP_READY. The new ID needs the ID
+address ORed into read data bit 0. Five spare gates serve both (run r29), from
+two clusters between the input stage's head logic and the read path.
+
+No cell is added, removed, resized or moved, the fill, the supply grid and M1
+stay, and at most 100 nets may be rerouted; these goals stand in
+``signoff/pqd_eco2.toml``. The new paths run from the address and input stage
+registers to the response register within one core cycle, with about 250 ps to
+spare at SS.
