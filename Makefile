@@ -174,11 +174,14 @@ tools-check-test:
 CI_STEPS := tools-check-test function flow-ci equivalence early check-floorplan check-floorplan-test checks \
             eco2-function eco2-invariants eco2-mutants eco2-equivalence
 ci: tools-check
+	start=$$(date +%s)
 	for step in $(CI_STEPS); do
 	  echo "ci: $$step"
+	  begin=$$(date +%s)
 	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }
+	  echo "ci: $$step passed in $$(( $$(date +%s) - begin )) s"
 	done
-	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	echo "ci: $(words $(CI_STEPS)) passed, 0 failed, in $$(( $$(date +%s) - start )) s"
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(DESIGN).function
