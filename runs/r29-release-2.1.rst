@@ -126,3 +126,17 @@ follows BITMAP_READY one cycle late passes the bench and fails the assertion in 
 Not covered: the bench does not write one CTRL write that clears ENABLE and sets RESYNC while a beat waits (the
 interface gives its outcome; the model would predict an armed discard instead), and the X-check bench does not
 read STATUS.
+
+Clean rebuild
+-------------
+
+``make -k signoff`` from a clean clone of commit a38c940 (8 threads, ``build/`` a link to an empty folder) took
+1 hour 25 minutes 42 seconds: synthesis and layout of release 2.0 to GDS in 10 minutes, its sign-off in 28, the
+ECO in under a minute, release 2.1's sign-off in 32, and the project's checks and hand-off views of both releases
+in the rest. Its first 26 minutes ran beside a CI trial. Both final DEFs were byte-identical to the development builds
+(release 2.0 md5 6d9f87d2..., r28; release 2.1 md5 5eeb44d0..., r29). Sign-off ended SIGNOFF PASS pqd (29 passed,
+the record compared) and SIGNOFF PASS pqd_eco2 (30 passed, the record compared with this record's row, the frozen
+check 9 of 9 and the goals 10 of 10). Every project check of both releases passed but the two layer-ratio checks
+on M5 (-3.5% on release 2.0, -3.6% on release 2.1), so make exited 2. ``signoff run signoff/pqd_eco2.toml
+--release -j 8`` on that build then ended SIGNOFF PASS pqd_eco2, 30 passed, in 28 minutes 47 seconds. The
+verdict lines are in ``r29-release-2.1/clean-rebuild.txt``.
