@@ -11,6 +11,8 @@ SHELL := /bin/bash
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 LANES ?= 4
+# sign-off's jobs in the function steps
+SIGNOFF_JOBS ?= 8
 TECH := build/tech
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
@@ -29,14 +31,15 @@ MODE_SDCS := $(call block_setting,$$block_sdc [dict values $$block_hold_modes])
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates: each stage depends on a stamp
-# that holds the inputs' hashes and is rewritten only when they differ
+# that holds the inputs' hashes and is rewritten only when they differ (through a file of its own for each shell,
+# since the two lanes of CI may check one stamp at the same time)
 # (static pattern rules, since make uses an implicit rule only once in a chain and a clean build chains them all)
 FLOW_STAGES := floorplan macros pins taps pdn scan spares global_place stitch place cts groute route eco
 STAMPED := tech synth lanes3 lanes4 ci_check $(FLOW_STAGES)
 $(STAMPED:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	sha256sum $($*_inputs) <(echo "$($*_settings)") | sed 's#/dev/fd/[0-9]*#settings#' > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	sha256sum $($*_inputs) <(echo "$($*_settings)") | sed 's#/dev/fd/[0-9]*#settings#' > $@.$$$$.new
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # technology set-up from the installed kit
 tech_inputs := flow/techsetup.py $(wildcard flow/cells/*.txt) $(wildcard flow/tables/layer_rc.tsv)
@@ -127,7 +130,7 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
 
 # the check must fail on a layout that breaks the targets
-check-floorplan-test:
+check-floorplan-test: $(TECH)/tech.tcl
 	if python3 scripts/check_floorplan.py tests/cases/floorplan/bad_place.def > build/check_floorplan_test.log 2>&1; then
 	  echo "check_floorplan passed a bad layout"; exit 1
 	fi
@@ -166,25 +169,51 @@ tools-check-test:
 	if grep -q "bad_route.tcl:5: " build/tools_check_test.log; then echo "the name check failed OpenROAD's own options"; exit 1; fi
 	echo "the name check fails the script with the router's own command and option as it should"
 
-# the test command of continuous integration: the name check on its bad input, the bench, coverage and mutants, the
-# flow through global placement with its own checks, equivalence of its netlist, sign-off's early run, and the
-# project's checks, each of which is also seen to fail on its bad input; then release 2.1's patched bench with its
-# assertions and the mutants of its new term, and its synthesis proved equal to the patched RTL. make stops at the
-# first step that fails
-CI_STEPS := tools-check-test function flow-ci equivalence early check-floorplan check-floorplan-test checks \
-            eco2-function eco2-invariants eco2-mutants eco2-equivalence
+# the test command of continuous integration: the name check on its bad input, then two lanes side by side, each
+# of which stops at its first failing step. The layout lane runs the flow through global placement with its own
+# checks, equivalence of its netlist, sign-off's early run, and the project's checks, each of which is also seen to
+# fail on its bad input. The function lane runs the bench with coverage and mutants, then release 2.1's patched
+# bench with coverage and mutants, the bench again with its assertions, the mutants of the new term, and the patched
+# synthesis proved equal to the patched RTL. Each step's output is kept in build/ci and printed at the end; sign-off
+# takes 7 jobs in the function lane, so that the lanes share 15 cores with the layout's 8 threads
+CI_LAYOUT_STEPS := flow-ci equivalence early check-floorplan check-floorplan-test checks
+CI_FUNCTION_STEPS := function eco2-function eco2-invariants eco2-mutants eco2-equivalence
+CI_STEPS := tools-check-test $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
+CI_SIGNOFF_JOBS := 7
 ci: tools-check
 	start=$$(date +%s)
-	for step in $(CI_STEPS); do
-	  echo "ci: $$step"
-	  begin=$$(date +%s)
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }
-	  echo "ci: $$step passed in $$(( $$(date +%s) - begin )) s"
+	rm -rf build/ci
+	mkdir -p build/ci
+	$(MAKE) --no-print-directory tools-check-test || { echo "ci: tools-check-test failed"; exit 1; }
+	ci_lane() {
+	  for step in "$$@"; do
+	    begin=$$(date +%s)
+	    if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci/$$step.log 2>&1; then
+	      echo "ci: $$step passed in $$(( $$(date +%s) - begin )) s"
+	    else
+	      echo "ci: $$step failed after $$(( $$(date +%s) - begin )) s"; return 1
+	    fi
+	  done
+	}
+	ci_lane $(CI_LAYOUT_STEPS) > build/ci/layout_lane.log 2>&1 &
+	layout=$$!
+	ci_lane $(CI_FUNCTION_STEPS) > build/ci/function_lane.log 2>&1 &
+	function=$$!
+	wait $$layout && layout_status=0 || layout_status=$$?
+	wait $$function && function_status=0 || function_status=$$?
+	for step in $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS); do
+	  [ -f build/ci/$$step.log ] || continue
+	  echo "ci: output of $$step"
+	  cat build/ci/$$step.log
 	done
-	echo "ci: $(words $(CI_STEPS)) passed, 0 failed, in $$(( $$(date +%s) - start )) s"
+	cat build/ci/layout_lane.log build/ci/function_lane.log
+	passed=$$(cat build/ci/layout_lane.log build/ci/function_lane.log | grep -c " passed in " || true)
+	failed=$$(cat build/ci/layout_lane.log build/ci/function_lane.log | grep -c " failed after " || true)
+	echo "ci: $$(( passed + 1 )) of $(words $(CI_STEPS)) passed, $$failed failed, in $$(( $$(date +%s) - start )) s"
+	[ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ] && [ $$(( passed + 1 )) -eq $(words $(CI_STEPS)) ]
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(DESIGN).function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN).function
 
 FORCE:
 

@@ -14,8 +14,8 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 $(STAMPS)/$(ECO)_src.sha: FORCE
 	@mkdir -p $(@D)
 	find $(ECO_COPIED) -type f -not -name '*.pyc' | sort | xargs sha256sum \
-	  | cat - <(sha256sum $(ECO_PATCHES) design.json eco/design.py) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  | cat - <(sha256sum $(ECO_PATCHES) design.json eco/design.py) > $@.$$$$.new
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_SRC)/applied: $(STAMPS)/$(ECO)_src.sha
 	rm -rf $(ECO_SRC)
@@ -33,8 +33,8 @@ eco-src: $(ECO_SRC)/applied
 # synthesis of the patched RTL with the release's script; sign-off compares the ECO's netlist with it
 $(STAMPS)/$(ECO)_synth.sha: $(ECO_SRC)/applied $(synth_inputs) FORCE
 	@mkdir -p $(@D)
-	sha256sum $(ECO_RTL) $(synth_inputs) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	sha256sum $(ECO_RTL) $(synth_inputs) > $@.$$$$.new
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_DIR)/synth/$(DESIGN).v: $(STAMPS)/$(ECO)_synth.sha
 	mkdir -p $(ECO_DIR)/synth
@@ -60,8 +60,8 @@ eco_edit_inputs := eco/$(ECO)/edit.tcl $(ECO_DIR)/terms.tcl $(libraries) $(TECH)
                    flow/groute_layers.tcl $(FLOW_DIR)/final.def $(SDC)
 $(STAMPS)/$(ECO)_edit.sha: $(eco_edit_inputs) FORCE
 	@mkdir -p $(@D)
-	sha256sum $(eco_edit_inputs) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	sha256sum $(eco_edit_inputs) > $@.$$$$.new
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_FLOW)/final.def: $(STAMPS)/$(ECO)_edit.sha
 	mkdir -p $(ECO_FLOW)
@@ -191,7 +191,7 @@ signoff: $(ECO)-signoff
 # term that it must catch, and the patched RTL's synthesis proved equal to it; the ECO's layout needs release 2.0
 # routed, which is left to make signoff
 $(ECO)-function: $(ECO_SRC)/applied
-	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants -j 8 \
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/$(DESIGN)_$(ECO).function
 
 # the patched bench again with the checks inside the block, the header-wait assertion among them
