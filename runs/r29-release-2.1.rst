@@ -140,3 +140,12 @@ check 9 of 9 and the goals 10 of 10). Every project check of both releases passe
 on M5 (-3.5% on release 2.0, -3.6% on release 2.1), so make exited 2. ``signoff run signoff/pqd_eco2.toml
 --release -j 8`` on that build then ended SIGNOFF PASS pqd_eco2, 30 passed, in 28 minutes 47 seconds. The
 verdict lines are in ``r29-release-2.1/clean-rebuild.txt``.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit c177827 with an empty HOME passed all 12 steps in 16 minutes 5 seconds,
+alone on this machine: the layout lane in 11 minutes (flow through placement 256 s, equivalence 54 s, early
+sign-off 248 s, floorplan 11 s, project checks 94 s) and the function lane in 16 (bench 295 s, patched bench 332
+s, its assertions 27 s, the new term's mutants 66 s, the patched synthesis's equivalence 239 s). Run in one lane,
+as on a38c940, the steps before the last took 22 minutes, which is why the two lanes were made.
