@@ -141,6 +141,12 @@ on M5 (-3.5% on release 2.0, -3.6% on release 2.1), so make exited 2. ``signoff 
 --release -j 8`` on that build then ended SIGNOFF PASS pqd_eco2, 30 passed, in 28 minutes 47 seconds. The
 verdict lines are in ``r29-release-2.1/clean-rebuild.txt``.
 
+The same from a clean clone of commit 928b7bb, which adds CI's two lanes and the stamps written through a file of
+each shell's own, alone on the machine: 1 hour 31 minutes 1 second, both final DEFs byte-identical again, SIGNOFF
+PASS pqd (29 passed) and SIGNOFF PASS pqd_eco2 (30 passed, frozen 9 of 9, goals 10 of 10, records compared), the
+two M5 ratio checks the only failures (-3.5% and -3.6%), make exit 2; ``signoff run signoff/pqd_eco2.toml
+--release -j 8`` on that build: SIGNOFF PASS pqd_eco2, 30 passed, in 26 minutes 22 seconds.
+
 Continuous integration
 ----------------------
 
