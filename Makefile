@@ -172,12 +172,11 @@ tools-check-test:
 # the test command of continuous integration: the name check on its bad input, then two lanes side by side, each
 # of which stops at its first failing step. The layout lane runs the flow through global placement with its own
 # checks, equivalence of its netlist, sign-off's early run, and the project's checks, each of which is also seen to
-# fail on its bad input. The function lane runs the bench with coverage and mutants, then release 2.1's patched
-# bench with coverage and mutants, the bench again with its assertions, the mutants of the new term, and the patched
-# synthesis proved equal to the patched RTL. Each step's output is kept in build/ci and printed at the end; sign-off
-# takes 7 jobs in the function lane, so that the lanes share 15 cores with the layout's 8 threads
+# fail on its bad input. The function lane runs the bench with coverage and mutants, then the mutants of
+# STATUS.HEADER_WAITING that the bench and its assertion must catch. Each step's output is kept in build/ci and
+# printed at the end; sign-off takes 7 jobs in the function lane, so that the lanes share 15 cores with the layout's 8 threads
 CI_LAYOUT_STEPS := flow-ci equivalence early check-floorplan check-floorplan-test checks
-CI_FUNCTION_STEPS := function eco2-function eco2-invariants eco2-mutants eco2-equivalence
+CI_FUNCTION_STEPS := function check-header-wait-mutants
 CI_STEPS := tools-check-test $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
 CI_SIGNOFF_JOBS := 7
 ci: tools-check
@@ -217,15 +216,3 @@ function:
 
 FORCE:
 
-# the synthesized netlist against release 1.1's RTL as well as its own, since the clock gates of release 2.0 must
-# leave the function of release 1.1 as it was
-RELEASE_11_RTL := 621a4c1
-RELEASE_11_RTL_DIR := build/release-1.1-rtl
-equivalence-release-1.1: $(SYNTH_DIR)/$(DESIGN).v
-	rm -rf $(RELEASE_11_RTL_DIR)
-	mkdir -p $(RELEASE_11_RTL_DIR)
-	git archive $(RELEASE_11_RTL) rtl | tar -x -C $(RELEASE_11_RTL_DIR)
-	$(MAKE) -f tools/equivalence.mk EQUIV_NETLIST=$(SYNTH_DIR)/$(DESIGN).v RTL="$(addprefix $(RELEASE_11_RTL_DIR)/,$(RTL))" \
-	  EQUIV_DIR=$(realpath build)/equivalence_release_1.1
-
-.PHONY: equivalence-release-1.1

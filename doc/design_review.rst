@@ -490,15 +490,17 @@ equivalence against the patched RTL through the plan and found them sound.
        (r29).
      - bench ``test=resets`` (STATUS from the first APB cycle after a core
        reset that cut a header wait) and ``test=dict``; ``make
-       eco2-mutants`` (the bit without the valid bit fails both); the
+       eco2-mutants`` at commit a38c940, ``make
+       check-header-wait-mutants`` from release 3.0 (the bit without the
+       valid bit fails both); the
        equivalence checker on the ECO's routed netlist
    * - DR21-2
      - low
      - The plan said wires on M1 to M7 change, while the spare procedure
        keeps M1 as the cells draw it and routes from M2.
      - Only M2 to M7 and V1 to V6 change; M1 stays.
-     - ``make eco2-layers`` and its bad input; sign-off's frozen check
-       (``base_layers``, and the layers M8 and M9), r29
+     - ``make eco2-layers`` and its bad input at commit a38c940; sign-off's
+       frozen check (``base_layers``, and the layers M8 and M9), r29
    * - DR21-3
      - low
      - The test "read in the cycle in which the header is taken" can't be
@@ -507,6 +509,8 @@ equivalence against the patched RTL through the plan and found them sound.
      - The take-cycle rule is an assertion at the register block's read in
        the patched bench, and on the bit that the read takes in every core
        cycle.
-     - ``make eco2-invariants``; ``make eco2-mutants`` (a bit one cycle
-       late on BITMAP_READY passes the bench and fails the assertion)
+     - ``make eco2-invariants`` and ``make eco2-mutants`` at commit a38c940,
+       ``make check-invariants`` and ``make check-header-wait-mutants`` from
+       release 3.0 (a bit one cycle late on BITMAP_READY passes the bench and
+       fails the assertion)
 

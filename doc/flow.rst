@@ -415,11 +415,12 @@ Metal-only ECO
 A metal-only change uses the spares where they stand and changes only the signal wiring on M2 to M7 and the vias
 V1 to V6. M1 stays as the cells draw it, since the router starts at M2 and reaches the pins through V1, and the
 base layers, the cells' places, the fill and the supply grid stay as they are. Release 2.1 is the first such
-change (``eco/eco2/``, run r29). The procedure is:
+change (run r29; its folder ``eco/eco2/`` and configuration are in commit a38c940, where ``make eco2`` makes
+it). A change has a folder of its own under ``eco/`` and is named to ``eco/eco.mk`` by ``ECO``. The procedure is:
 
 - the released netlist is written from the routed database, and ``eco/find_terms.py`` finds the nets that carry
   each term that the change joins by their function: every net is simulated on 8,192 random register states
-  and compared with the term written over the released registers (``eco/eco2/terms.py``). A register is the
+  and compared with the term written over the released registers (release 2.1's ``eco/eco2/terms.py``). A register is the
   complement of its flip-flop's QN. A term that no net carries stops the ECO, and where synthesis merged it into
   a larger gate it is rebuilt from smaller terms that do exist.
 - each gate of the change takes the free spare of its master nearest the drivers of its input nets, the other

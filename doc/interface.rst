@@ -7,7 +7,9 @@ The block ``pqd`` takes dictionary-encoded Parquet data pages of flat columns on
 selected on a 256-bit AXI4-Stream at its east edge, each with its 16-bit page
 offset. Firmware controls it over a 32-bit APB3 port on its own clock. This
 document is the reference for verification: every rule that a test needs is
-given here once.
+given here once. Release 3.0 has release 2.1's programming interface: the ID
+0x5051_4403 and STATUS.HEADER_WAITING, with every rule that this document
+gives for release 2.1 on.
 
 Clocks and resets
 =================
@@ -385,8 +387,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - revision: 0x5051_4403 from release 2.1, 0x5051_4402 in releases 1.1
-       and 2.0, 0x5051_4401 in release 1.0
+     - revision: 0x5051_4403 in releases 2.1 and 3.0, 0x5051_4402 in
+       releases 1.1 and 2.0, 0x5051_4401 in release 1.0
    * - 0x004
      - CTRL
      - RW

@@ -476,7 +476,7 @@ firmware can tell it from release 2.0 and see a header held back by
 CTRL.BITMAP_READY (``doc/interface.rst``). It is made in metal and vias alone
 on release 2.0's routed database, with the spare cells, and the head's RTL,
 constraints and flow stay release 2.0's; the RTL and test changes are patches
-in ``eco/eco2/`` (reviewed as DR21-1 to DR21-3).
+in the ECO's folder of commit a38c940 (reviewed as DR21-1 to DR21-3).
 
 The bit is the head's valid bit AND no discard AND a section start AND the
 head's kind a header AND NOT BITMAP_READY, read through the core register
@@ -491,7 +491,23 @@ address ORed into read data bit 0. Five spare gates serve both (run r29), from
 two clusters between the input stage's head logic and the read path.
 
 No cell is added, removed, resized or moved, the fill, the supply grid and M1
-stay, and at most 100 nets may be rerouted; these goals stand in
-``signoff/pqd_eco2.toml``. The new paths run from the address and input stage
+stay, and at most 100 nets may be rerouted; these goals stood in the ECO's
+sign-off configuration of that commit. The new paths run from the address and input stage
 registers to the response register within one core cycle, with about 250 ps to
 spare at SS.
+
+Release 3.0
+===========
+
+Release 3.0 is a new base: release 2.1's function laid out again, with the
+programming interface of release 2.1 (ID 0x5051_4403, STATUS.HEADER_WAITING).
+The changes of release 2.1's RTL and test patches are folded into the RTL, the
+model, the case generator and its cases, the counter bench and the four-state X
+bench, so that the bench and its cases are release 2.1's. The ECO's folder and
+configuration leave the head; the generic ECO scripts stay for the next
+metal-only change, and the three mutants of the header-wait term stay a test of
+the head (``make check-header-wait-mutants``). The outline, pin sides, pin order
+and positions, macro placement, scan ports, clocks, modes, constraints, port
+budgets, the 46 spare clusters and the 60 clock gates stay release 2.0's.
+Releases 2.0 and 2.1 are rebuilt from commit a38c940 (``make signoff`` there
+builds both).

@@ -1,7 +1,17 @@
-# release 2.1: a metal-only change on the routed database of release 2.0, which make builds first and leaves as it
-# is; the ECO's RTL and test changes are patches applied to a copy of the sources under build/
+# a metal-only change on the routed database of the release that the head builds, which make builds first and
+# leaves as it is. A change has a folder of its own, eco/NAME, with its RTL and test patches (rtl.patch,
+# test.patch), the terms it joins (terms.py), its edit and report scripts (edit.tcl, report.tcl, picture.tcl) and
+# settings.mk, which names the nets and spares that its checks' bad inputs use; its sign-off configuration is
+# signoff/DESIGN_NAME.toml. The rules below stand only while such a folder is named (make ECO=NAME, or ECO set in
+# the Makefile); the head names none. Release 2.1's change, the last one, is rebuilt from its own commit.
 
-ECO := eco2
+ECO ?=
+ifneq ($(ECO),)
+ifeq ($(wildcard eco/$(ECO)/edit.tcl),)
+$(error eco/$(ECO)/edit.tcl: no such change)
+endif
+include eco/$(ECO)/settings.mk
+
 ECO_DIR := build/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/$(ECO)/rtl.patch eco/$(ECO)/test.patch
@@ -45,7 +55,7 @@ eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
 
 .PHONY: eco-src eco-synth
 
-# the terms that the change joins, found by their function in release 2.0's routed netlist
+# the terms that the change joins, found by their function in the release's routed netlist
 ECO_SLOW_LIBS = $(shell echo 'source $(TECH)/tech.tcl; puts [join $$tech_libs(SS)]' | tclsh)
 $(ECO_DIR)/release.v: $(FLOW_DIR)/final.def eco/netlist.tcl
 	mkdir -p $(@D)
@@ -54,7 +64,7 @@ $(ECO_DIR)/release.v: $(FLOW_DIR)/final.def eco/netlist.tcl
 $(ECO_DIR)/terms.tcl: $(ECO_DIR)/release.v eco/find_terms.py eco/$(ECO)/terms.py $(TECH)/tech.tcl
 	python3 eco/find_terms.py $< eco/$(ECO)/terms.py $@ $(ECO_SLOW_LIBS)
 
-# the ECO on the routed database of release 2.0: spares rewired and the touched nets routed again
+# the ECO on the routed database of the release: spares rewired and the touched nets routed again
 ECO_FLOW := $(ECO_DIR)/flow
 eco_edit_inputs := eco/$(ECO)/edit.tcl $(ECO_DIR)/terms.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl \
                    flow/groute_layers.tcl $(FLOW_DIR)/final.def $(SDC)
@@ -89,14 +99,14 @@ $(ECO)-handoff: $(ECO_FLOW)/final.gds
 	HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_HANDOFF) $(MAKE) --no-print-directory handoff-views \
 	  HANDOFF=$(ECO_HANDOFF) HANDOFF_GDS=$(ECO_FLOW)/final.gds
 
-# the hand-off of both releases: release 2.0's views in build/handoff, release 2.1's in build/eco2/handoff
+# the hand-off of both releases: the head's views in build/handoff, the change's in build/$(ECO)/handoff
 handoff: handoff-views $(ECO)-handoff
 
 .PHONY: $(ECO)-handoff handoff
 
 # the project's checks on the ECO's RTL, netlists and layout, and the equivalence checker's proof that the ECO's
 # routed netlist equals the patched RTL; the checks' own runs on bad inputs do not depend on the design and run once,
-# for release 2.0
+# for the release
 ECO_CHECKS := $(ECO_DIR)/checks
 ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
 $(ECO)-checks: $(ECO)-handoff $(ECO_DIR)/synth/$(DESIGN).v
@@ -131,7 +141,7 @@ $(ECO)-rc: $(ECO_FLOW)/final.def scripts/rcx_layers.tcl scripts/check_rc_correla
 	cp $(ECO_RC)/check/endpoints_openrcx.tsv $(ECO_FLOW)/margins/extracted_endpoints.tsv
 	python3 scripts/stage_margins.py check $(ECO_FLOW)/margins $(MARGIN_TABLE)
 
-# each layer's ratio of global-route to detailed-route length, held to the calibration build's as on release 2.0
+# each layer's ratio of global-route to detailed-route length, held to the calibration build's, as on the release
 $(ECO)-layer-ratios: $(ECO_FLOW)/final.def scripts/layer_lengths.tcl scripts/check_layer_ratios.py $(LAYER_RATIOS)
 	mkdir -p $(ECO_CHECKS)
 	LENGTHS_DB=$(ECO_FLOW)/final.odb LENGTHS_TSV=$(ECO_CHECKS)/layer_lengths.tsv $(PNR_RUN) scripts/layer_lengths.tcl \
@@ -147,11 +157,12 @@ $(ECO)-layers: $(ECO_FLOW)/final.def $(FLOW_DIR)/final.def eco/check_layers.py
 # bad input: the ECO's layout with an M1 wire and a V7 via on two of its nets and a supply wire moved
 $(ECO)-layers-test: $(ECO_FLOW)/final.def $(FLOW_DIR)/final.def eco/check_layers.py tests/cases/eco/bad_layers.py
 	mkdir -p $(ECO_CHECKS)
-	python3 tests/cases/eco/bad_layers.py $(ECO_FLOW)/final.def eco2_read_0 eco2_wait_n $(ECO_CHECKS)/bad_layers.def
+	python3 tests/cases/eco/bad_layers.py $(ECO_FLOW)/final.def $(ECO_BAD_LAYER_NETS) $(ECO_CHECKS)/bad_layers.def
 	if python3 eco/check_layers.py $(FLOW_DIR)/final.def $(ECO_CHECKS)/bad_layers.def > $(ECO_CHECKS)/layers_test.log; then
 	  cat $(ECO_CHECKS)/layers_test.log; echo "the layer check passed the bad layout"; exit 1
 	fi
-	for miss in "the supply nets' wiring differs" "net eco2_read_0 has wire on M1" "net eco2_wait_n has a via V7"; do
+	for miss in "the supply nets' wiring differs" "net $(word 1,$(ECO_BAD_LAYER_NETS)) has wire on M1" \
+	            "net $(word 2,$(ECO_BAD_LAYER_NETS)) has a via V7"; do
 	  grep -q "^FAIL $$miss" $(ECO_CHECKS)/layers_test.log || { echo "the layer check missed: $$miss"; exit 1; }
 	done
 	echo "the layer check fails the bad layout as it should"
@@ -160,19 +171,18 @@ $(ECO)-layers-test: $(ECO_FLOW)/final.def $(FLOW_DIR)/final.def eco/check_layers
 # last free AO22 at the north-east rows put in use as well
 check-floorplan-spares-test: $(ECO_FLOW)/final.def scripts/check_floorplan.py tests/cases/floorplan/spares_in_use.py
 	mkdir -p $(ECO_CHECKS)
-	python3 tests/cases/floorplan/spares_in_use.py $(ECO_FLOW)/final.def spare_5_3_AO22x1 eco2_read_0 spare_6_3_AO22x1 \
-	  $(ECO_CHECKS)/spares_in_use.def
+	python3 tests/cases/floorplan/spares_in_use.py $(ECO_FLOW)/final.def $(ECO_BAD_SPARES) $(ECO_CHECKS)/spares_in_use.def
 	if python3 scripts/check_floorplan.py $(ECO_CHECKS)/spares_in_use.def > $(ECO_CHECKS)/spares_test.log; then
 	  echo "check_floorplan passed a spare in use off its place"; exit 1
 	fi
-	for miss in "spare cluster spare_5_3: 1 cells are not fixed" "row point .* has no free AO22x1 spare"; do
+	for miss in "spare cluster $(ECO_BAD_CLUSTER): 1 cells are not fixed" "row point .* has no free AO22x1 spare"; do
 	  grep -q "^FAIL $$miss" $(ECO_CHECKS)/spares_test.log || { echo "check_floorplan missed: $$miss"; exit 1; }
 	done
 	echo "check_floorplan fails the spares in use as it should"
 
 .PHONY: $(ECO)-layers $(ECO)-layers-test check-floorplan-spares-test
 
-# sign-off of the ECO's configuration; as for release 2.0, its verdict is judged after the checks have run
+# sign-off of the ECO's configuration; as for the release, its verdict is judged after the checks have run
 ECO_SIGNOFF_OUT := build/signoff_$(ECO)
 $(ECO)-signoff-run: $(ECO_FLOW)/final.gds $(ECO_SRC)/applied $(ECO_DIR)/synth/$(DESIGN).v
 	signoff run signoff/$(DESIGN)_$(ECO).toml -j 8 --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 || true
@@ -182,14 +192,13 @@ $(ECO)-signoff: $(ECO)-signoff-run $(ECO)-checks $(ECO)-rc $(ECO)-layer-ratios $
                check-floorplan-spares-test
 	tail -1 $(ECO_SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
-# make signoff builds and judges release 2.0, then the ECO on its database
+# make signoff builds and judges the head's release, then the ECO on its database
 signoff: $(ECO)-signoff
 
 .PHONY: $(ECO)-checks $(ECO)-rc $(ECO)-layer-ratios $(ECO)-signoff-run $(ECO)-signoff
 
-# continuous integration of the ECO's sources: the patched bench with coverage and mutants, the mutants of the new
-# term that it must catch, and the patched RTL's synthesis proved equal to it; the ECO's layout needs release 2.0
-# routed, which is left to make signoff
+# continuous integration of the ECO's sources: the patched bench with coverage and mutants, and the patched RTL's
+# synthesis proved equal to it; the ECO's layout needs the release routed, which is left to make signoff
 $(ECO)-function: $(ECO_SRC)/applied
 	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/$(DESIGN)_$(ECO).function
@@ -200,42 +209,11 @@ ECO_INVARIANT_VARS = CHECKS_DIR=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" INVARIANT_D
 $(ECO)-invariants: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory check-invariants $(ECO_INVARIANT_VARS)
 
-# mutants of the new term that must be caught: the bench alone catches the bit without the head's valid bit, which
-# reads 1 after a core reset that cut a header wait, and the bit without the header kind; the assertion catches a
-# bit that follows BITMAP_READY a cycle late, which no APB read can see. Arguments: mutant, top, runs, and the
-# message that each run must fail with (008 is STATUS).
-define eco_mutant
-	rm -rf $(ECO_DIR)/mutants/$(1)
-	mkdir -p $(ECO_DIR)/mutants/$(1)
-	cp -r $(ECO_SRC)/rtl $(ECO_DIR)/mutants/$(1)/
-	patch -p1 -s -d $(ECO_DIR)/mutants/$(1) < eco/$(ECO)/mutants/$(1).patch
-	verilator --binary --timing -j 4 --top-module $(2) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-ZERODLY -Wno-UNOPTFLAT --x-initial unique --x-assign unique -Mdir $(ECO_DIR)/mutants/$(1)/build \
-	  $(addprefix $(ECO_DIR)/mutants/$(1)/,$(RTL)) $(CHECK_MACROS) tb/cell_models.sv $(ECO_SRC)/tb/pqd_tb.sv \
-	  $(if $(filter pqd_invariants,$(2)),$(ECO_SRC)/tb/pqd_invariants.sv) > $(ECO_DIR)/mutants/$(1)/build.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/mutants/$(1)/build.log; exit 1; }
-	for run in $(3); do
-	  log=$(ECO_DIR)/mutants/$(1)/$$run.log
-	  $(ECO_DIR)/mutants/$(1)/build/V$(2) +verilator+seed+1 +test=$$run +cases=$(ECO_SRC)/tests/cases > $$log 2>&1 || true
-	  if grep -q "^BENCH PASS" $$log && ! grep -q "^error" $$log; then
-	    echo "FAIL mutant $(1) passed test=$$run"; exit 1
-	  fi
-	  grep -m 1 "^error" $$log
-	  grep -q "^error: $$run: .*$(4)" $$log || { echo "FAIL mutant $(1) failed test=$$run for another reason"; exit 1; }
-	done
-endef
-
-$(ECO)-mutants: $(ECO_SRC)/applied $(wildcard eco/$(ECO)/mutants/*.patch)
-	$(call eco_mutant,no_head_valid,pqd_tb,dict resets,read of 008 gave)
-	$(call eco_mutant,no_header_kind,pqd_tb,dict limits,read of 008 gave)
-	$(call eco_mutant,ready_late,pqd_invariants,dict resets,HEADER_WAITING)
-	echo "the bench and its assertion catch every mutant of the new term"
-
 $(ECO)-equivalence: $(ECO_DIR)/synth/$(DESIGN).v
 	$(MAKE) -f tools/equivalence.mk EQUIV_NETLIST=$(ECO_DIR)/synth/$(DESIGN).v RTL="$(ECO_RTL)" \
 	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(realpath build)/equivalence_$(ECO)
 
-.PHONY: $(ECO)-function $(ECO)-invariants $(ECO)-mutants $(ECO)-equivalence
+.PHONY: $(ECO)-function $(ECO)-invariants $(ECO)-equivalence
 
 # a picture of the ECO's layout with the spares in use, whole, for runs/
 $(ECO)-picture: $(ECO_FLOW)/final.def eco/$(ECO)/picture.tcl
@@ -246,3 +224,9 @@ $(ECO)-picture: $(ECO_FLOW)/final.def eco/$(ECO)/picture.tcl
 	ls -l runs/$(RUN)/$(ECO)_*.png
 
 .PHONY: $(ECO)-picture
+
+else
+# no metal-only change on the head: the hand-off is the head's alone
+handoff: handoff-views
+.PHONY: handoff
+endif

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 
-ID_VALUE = 0x5051_4402
+ID_VALUE = 0x5051_4403
 
 ADDRESS = {
     "ID": 0x000,
@@ -361,6 +361,8 @@ class Block:
         self.values_filtered = 0
         self.page = None
         self.section = None
+        # beats of the queue that the port has taken into the input buffer
+        self.buffered = 0
 
     # input
 
@@ -383,7 +385,20 @@ class Block:
     def advance(self):
         while not self.blocked():
             self.accept(self.queue.pop(0))
+        self.fill()
         self.present()
+
+    def fill(self):
+        # the port fills the two-entry buffer only while ENABLE is 1; what it holds stays there while ENABLE is 0
+        if self.enable:
+            room = 2 if self.gate is None else max(0, min(2, self.gate - self.accepted))
+            self.buffered = min(room, len(self.queue))
+        else:
+            self.buffered = min(self.buffered, len(self.queue))
+
+    def header_waiting(self):
+        return (self.buffered != 0 and self.queue[0].kind == KIND_HEADER and self.section is None
+                and not self.resync and not self.bitmap_ready)
 
     def present(self):
         # a header or dictionary that waits at the input already ends the page's missing sections, and a
@@ -517,7 +532,8 @@ class Block:
         if address == ADDRESS["CTRL"]:
             return int(self.enable) | int(self.resync) << 1 | int(self.bitmap_ready) << 2, MASK32
         if address == ADDRESS["STATUS"]:
-            return int(self.dict_valid) | (self.dict_size if self.dict_valid else 0) << 16, MASK32
+            return (int(self.dict_valid) | int(self.header_waiting()) << 2
+                    | (self.dict_size if self.dict_valid else 0) << 16), MASK32
         if address == ADDRESS["EVENTS"]:
             return self.events & ~self.uncertain & MASK32, ~self.uncertain & MASK32
         if address == ADDRESS["IRQ_ENABLE"]:
@@ -623,10 +639,22 @@ def selftest():
     block.queue += section_beats(KIND_INDICES, bytes([1]) + packed_run([1, 0] + [0] * 6, 1), _Fixed())
     block.advance()
     assert block.accepted == 2 and block.dict_size == 2 and len(block.queue) == 2
+    assert block.read(ADDRESS["STATUS"]) == (0x0002_0005, MASK32)
     for word in range(16):
         assert not block.write(ADDRESS["BITMAP"] + 4 * word, 0xFFFF_FFFF if word == 0 else 0)
+    # HEADER_WAITING: ENABLE does not enter it, BITMAP_READY and a pending RESYNC do
+    block.write(ADDRESS["CTRL"], 0)
+    block.advance()
+    assert block.header_waiting()
+    block.write(ADDRESS["CTRL"], 4)
+    block.advance()
+    assert not block.header_waiting() and block.accepted == 2
+    block.write(ADDRESS["CTRL"], 1)
+    block.advance()
+    assert block.header_waiting()
     block.write(ADDRESS["CTRL"], 5)
     block.advance()
+    assert not block.header_waiting() and not block.queue
     assert [(offset, value) for offset, value, _ in block.pages[0].values] == [(0, 6), (1, 5)]
     assert block.write(ADDRESS["BITMAP"], 0) and block.events & EVENT["BITMAP_REJECTED"]
     # a dictionary waits behind a page that expects its index section; RESYNC discards it
@@ -669,7 +697,17 @@ def selftest():
     block.advance()
     assert block.values_filtered == 6 and block.events & EVENT["MALFORMED"]
     block.reset()
-    assert block.read(ADDRESS["VALUES_FILTERED"]) == (0, MASK32) and ID_VALUE == 0x5051_4402
+    assert block.read(ADDRESS["VALUES_FILTERED"]) == (0, MASK32) and ID_VALUE == 0x5051_4403
+    # a pending RESYNC clears HEADER_WAITING, and a core reset empties the input buffer
+    block.write(ADDRESS["CTRL"], 1)
+    block.queue = [header_beat(8, 0, 0, 0), header_beat(8, 0, 0, 0)]
+    block.advance()
+    assert block.buffered == 2 and block.read(ADDRESS["STATUS"]) == (4, MASK32)
+    block.write(ADDRESS["CTRL"], 2)
+    block.advance()
+    assert block.read(ADDRESS["STATUS"]) == (0, MASK32) and block.buffered == 2
+    block.reset()
+    assert block.read(ADDRESS["STATUS"]) == (0, MASK32)
     return True
 
 

@@ -80,6 +80,7 @@ module pqd #(
   logic        st_dict_valid;
   logic [9:0]  st_dict_size;
   logic        st_page_in_flight;
+  logic        st_header_waiting;
   logic        lanes_page_done;
 
   // events
@@ -206,6 +207,7 @@ module pqd #(
     .st_dict_valid          (st_dict_valid),
     .st_dict_size           (st_dict_size),
     .st_page_in_flight      (st_page_in_flight),
+    .st_header_waiting      (st_header_waiting),
     .lanes_page_done        (lanes_page_done),
     .dict_wr_valid          (dict_wr_valid),
     .dict_wr_addr           (dict_wr_addr),
@@ -578,6 +580,7 @@ module pqd #(
     .st_dict_valid(st_dict_valid),
     .st_dict_size(st_dict_size),
     .st_page_in_flight(st_page_in_flight),
+    .st_header_waiting(st_header_waiting),
     .bm_wr_valid(bm_wr_valid),
     .bm_wr_word(bm_wr_word),
     .bm_wr_data(bm_wr_data),

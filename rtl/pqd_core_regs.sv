@@ -26,6 +26,7 @@ module pqd_core_regs #(
   input  logic             st_dict_valid,
   input  logic [9:0]       st_dict_size,
   input  logic             st_page_in_flight,
+  input  logic             st_header_waiting,
 
   // bitmap loads to the broadcast
   output logic             bm_wr_valid,
@@ -47,7 +48,7 @@ module pqd_core_regs #(
   input  logic [LANES-1:0] values_filtered_lanes
 );
 
-  localparam logic [31:0] IDENTITY = 32'h5051_4402;
+  localparam logic [31:0] IDENTITY = 32'h5051_4403;
 
   localparam logic [9:0] ADDRESS_ID = 10'h000;
   localparam logic [9:0] ADDRESS_CTRL = 10'h001;
@@ -270,7 +271,7 @@ module pqd_core_regs #(
     case (address)
       ADDRESS_ID: read_data = IDENTITY;
       ADDRESS_CTRL: read_data = {29'd0, cfg_bitmap_ready, st_resync_pending, cfg_enable};
-      ADDRESS_STATUS: read_data = {6'd0, st_dict_size, 14'd0, st_page_in_flight, st_dict_valid};
+      ADDRESS_STATUS: read_data = {6'd0, st_dict_size, 13'd0, st_header_waiting, st_page_in_flight, st_dict_valid};
       ADDRESS_EVENTS: read_data = {21'd0, events};
       ADDRESS_IRQ_ENABLE: read_data = {21'd0, irq_enable};
       ADDRESS_PAGES_DONE: read_data = pages_done;

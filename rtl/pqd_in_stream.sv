@@ -19,6 +19,7 @@ module pqd_in_stream (
   output logic        st_dict_valid,
   output logic [9:0]  st_dict_size,
   output logic        st_page_in_flight,
+  output logic        st_header_waiting,
   input  logic        lanes_page_done,
 
   output logic        dict_wr_valid,
@@ -172,6 +173,9 @@ module pqd_in_stream (
   assign st_page_in_flight = pages_in_flight != 8'd0;
   assign st_dict_valid = dict_valid;
   assign st_dict_size = dict_size;
+
+  // the head's kind field is not reset, so the bit needs the head's valid bit
+  assign st_header_waiting = head_valid && held_back && head.user == USER_HEADER;
 
   // header check at acceptance
 

@@ -7,3 +7,37 @@ MUTANTS ?=
 .PHONY: mutant-proofs
 mutant-proofs: $(TECH)/tech.tcl
 	python3 scripts/mutant_proofs.py tests/cases/mutants/proofs.tsv $(MUTANTS)
+
+# mutants of STATUS.HEADER_WAITING that the bench must catch: the bench alone catches the bit without the head's
+# valid bit, which reads 1 after a core reset that cut a header wait, and the bit without the header kind; the
+# assertion catches a bit that follows BITMAP_READY a cycle late, which no APB read can see. Arguments: mutant, top,
+# runs, and the message that each run must fail with (008 is STATUS).
+HEADER_WAIT_DIR := build/checks/header_wait
+define header_wait_mutant
+	rm -rf $(HEADER_WAIT_DIR)/$(1)
+	mkdir -p $(HEADER_WAIT_DIR)/$(1)
+	cp -r rtl $(HEADER_WAIT_DIR)/$(1)/
+	patch -p1 -s -d $(HEADER_WAIT_DIR)/$(1) < tests/cases/mutants/header_wait_$(1).patch
+	verilator --binary --timing -j 4 --top-module $(2) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ZERODLY -Wno-UNOPTFLAT --x-initial unique --x-assign unique -Mdir $(HEADER_WAIT_DIR)/$(1)/build \
+	  $(addprefix $(HEADER_WAIT_DIR)/$(1)/,$(RTL)) $(CHECK_MACROS) tb/cell_models.sv tb/pqd_tb.sv \
+	  $(if $(filter pqd_invariants,$(2)),tb/pqd_invariants.sv) > $(HEADER_WAIT_DIR)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(HEADER_WAIT_DIR)/$(1)/build.log; exit 1; }
+	for run in $(3); do
+	  log=$(HEADER_WAIT_DIR)/$(1)/$$run.log
+	  $(HEADER_WAIT_DIR)/$(1)/build/V$(2) +verilator+seed+1 +test=$$run +cases=tests/cases > $$log 2>&1 || true
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "^error" $$log; then
+	    echo "FAIL mutant $(1) passed test=$$run"; exit 1
+	  fi
+	  grep -m 1 "^error" $$log
+	  grep -q "^error: $$run: .*$(4)" $$log || { echo "FAIL mutant $(1) failed test=$$run for another reason"; exit 1; }
+	done
+endef
+
+check-header-wait-mutants: $(RTL) tb/pqd_tb.sv tb/pqd_invariants.sv $(wildcard tests/cases/mutants/header_wait_*.patch)
+	$(call header_wait_mutant,no_head_valid,pqd_tb,dict resets,read of 008 gave)
+	$(call header_wait_mutant,no_header_kind,pqd_tb,dict limits,read of 008 gave)
+	$(call header_wait_mutant,ready_late,pqd_invariants,dict resets,HEADER_WAITING)
+	echo "the bench and its assertion catch every mutant of STATUS.HEADER_WAITING"
+
+.PHONY: check-header-wait-mutants

@@ -9,6 +9,8 @@ module pqd_invariants;
   localparam logic [2:0] STATE_BITS = 3'd3;
   localparam logic [1:0] KIND_BITS = 2'd1;
   localparam int HOLD_HEADER = 0;
+  localparam logic [1:0] USER_HEADER = 2'd0;
+  localparam logic [9:0] ADDRESS_STATUS = 10'h002;
   localparam real SETTLE = 0.05;
 
   pqd_tb bench ();
@@ -110,6 +112,46 @@ module pqd_invariants;
       // RESYNC discards the waiting beat as it is taken
       resync_seen = bench.dut.st_resync_pending || bench.dut.cmd_resync;
     end
+  end
+
+  // STATUS.HEADER_WAITING against the head of the input buffer. An APB read never executes in the cycle in which a
+  // waiting header is taken, so the bit that the register block reads from is checked in every core cycle as well
+  // as in the read data of every STATUS read that the block executes.
+  int status_reads = 0;
+  int waiting_reads = 0;
+  int header_takes = 0;
+
+  always @(negedge bench.core_clk) begin
+    bit at_head;
+    bit header_waits;
+    bit taken;
+    #(SETTLE);
+    if (bench.core_armed && bench.dut.u_in_stream.rst_n) begin
+      at_head = bench.dut.u_in_stream.head_valid && bench.dut.u_in_stream.at_start
+                && bench.dut.u_in_stream.head.user == USER_HEADER;
+      header_waits = at_head && !bench.dut.u_in_stream.resync && !bench.dut.cmd_resync && !bench.dut.cfg_bitmap_ready;
+      taken = at_head && bench.dut.u_in_stream.accept;
+      header_takes += int'(taken);
+      header_waiting: assert (bench.dut.u_core_regs.st_header_waiting == header_waits
+                              && !(taken && bench.dut.u_core_regs.st_header_waiting))
+        else stop($sformatf("HEADER_WAITING is %b, the header wait %b, a header taken %b",
+                            bench.dut.u_core_regs.st_header_waiting, header_waits, taken));
+
+      if (bench.dut.u_core_regs.execute && !bench.dut.u_core_regs.write
+          && bench.dut.u_core_regs.address == ADDRESS_STATUS) begin
+        status_reads++;
+        waiting_reads += int'(header_waits);
+        status_read: assert (bench.dut.u_core_regs.read_data[2] == header_waits
+                             && !(taken && bench.dut.u_core_regs.read_data[2]))
+          else stop($sformatf("STATUS read executed with HEADER_WAITING %b, the header wait %b, a header taken %b",
+                              bench.dut.u_core_regs.read_data[2], header_waits, taken));
+      end
+    end
+  end
+
+  final begin
+    $display("INVARIANTS %0d STATUS reads, %0d of them with a header waiting, %0d headers taken", status_reads,
+             waiting_reads, header_takes);
   end
 
 endmodule

@@ -51,10 +51,11 @@ module pqd_tb;
   localparam int READY_HOLD_WHEN_OPEN = 4;
 
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h010;
   localparam logic [11:0] ADDRESS_EVENTS = 12'h00C;
   localparam logic [11:0] ADDRESS_VALUES_FILTERED = 12'h020;
-  localparam logic [31:0] ID_VALUE = 32'h5051_4402;
+  localparam logic [31:0] ID_VALUE = 32'h5051_4403;
 
   // ports
   logic         core_clk = 1'b0;
@@ -748,7 +749,9 @@ module pqd_tb;
     repeat (length) @(posedge core_clk);
     #(CORE_DRIVE);
     core_rst_n = 1'b1;
-    if (record[65] && record[66]) begin
+    if (record[67]) begin
+      probe_status_after_core_reset();
+    end else if (record[65] && record[66]) begin
       probe_filtered_after_core_reset();
     end else if (record[65]) begin
       apb_transfer(1'b0, 12'h000, '0, read_data, error, abandoned);
@@ -969,6 +972,28 @@ module pqd_tb;
       end
     end
     fail("VALUES_FILTERED reads still end with apb_pslverr long after a core reset");
+  endtask
+
+  // STATUS back to back from the first APB cycle after a core reset: every bit reads 0, HEADER_WAITING included
+  task automatic probe_status_after_core_reset();
+    logic [31:0] read_data;
+    bit error;
+    bit abandoned;
+    error = 1'b1;
+    for (int tries = 0; tries < 8 && error; tries++) begin
+      apb_chain = 1'b1;
+      apb_transfer(1'b0, ADDRESS_STATUS, '0, read_data, error, abandoned);
+      if (read_data !== '0) begin
+        fail($sformatf("STATUS read %0d after a core reset gave %h, pslverr %b", tries, read_data, error));
+      end
+    end
+    if (error) begin
+      fail("STATUS reads still end with apb_pslverr long after a core reset");
+    end
+    apb_transfer(1'b0, 12'h000, '0, read_data, error, abandoned);
+    if (error || read_data !== ID_VALUE) begin
+      fail($sformatf("ID read after a core reset gave %h, pslverr %b", read_data, error));
+    end
   endtask
 
   task automatic do_read_between(logic [127:0] record);

@@ -15,6 +15,8 @@ MEMORY_WORDS = 1 << 18
 CTRL_ENABLE = 1
 CTRL_RESYNC = 2
 CTRL_READY = 4
+STATUS_IN_FLIGHT = 2
+STATUS_WAITING = 4
 
 # script records
 OP_BEAT = 0x01
@@ -76,6 +78,8 @@ class Case:
         self.synced = 0
         self.idle = True
         self.steps = 0
+        # input beats taken by the port before the last core reset
+        self.reset_base = 0
 
     # plumbing
 
@@ -157,6 +161,15 @@ class Case:
         if level is not None:
             self.op(OP_EXPECT_IRQ, int(level))
 
+    def read_status(self, in_flight=None):
+        # the input has settled, so a header that waits is at the head of the input buffer
+        expect, mask = self.model.read(ADDRESS["STATUS"])
+        if in_flight is None:
+            mask &= ~STATUS_IN_FLIGHT
+        elif in_flight:
+            expect |= STATUS_IN_FLIGHT
+        self.read(ADDRESS["STATUS"], expect, mask)
+
     def check_state(self):
         for name in ("CTRL", "STATUS", "EVENTS", "PAGES_DONE", "PAGES_DROPPED", "VALUES_SENT", "VALUES_FILTERED",
                      "IRQ_ENABLE"):
@@ -195,14 +208,15 @@ class Case:
             self.model.gate = beat
         self.sync_model()
 
-    def core_reset(self, length, at_gate=False, probe=False, probe_filtered=False):
+    def core_reset(self, length, at_gate=False, probe=False, probe_filtered=False, probe_status=False):
         self.sync_model()
         resume = len(self.model.pages)
         self.op(OP_CORE_RESET, length | resume << 32 | int(at_gate) << 64 | int(probe) << 65
-                | int(probe_filtered) << 66)
+                | int(probe_filtered) << 66 | int(probe_status) << 67)
         self.model.reset()
         self.model.gate = None
         self.synced = self.model.accepted
+        self.reset_base = self.model.accepted
         self.idle = True
 
     def drop_buffered(self, count):
@@ -210,11 +224,13 @@ class Case:
         del self.model.queue[:count]
         self.model.accepted += count
         self.synced = self.model.accepted
+        self.reset_base = self.model.accepted
 
-    def apb_reset(self, length, probe_address=None):
+    def apb_reset(self, length, probe_address=None, expect=None):
         fields = length
         if probe_address is not None:
-            expect, _ = self.model.read(probe_address)
+            if expect is None:
+                expect, _ = self.model.read(probe_address)
             fields |= 1 << 32 | probe_address << 33 | expect << 45
         self.op(OP_APB_RESET, fields)
 
@@ -224,6 +240,7 @@ class Case:
         resume = len(self.model.pages)
         self.model.reset()
         self.synced = self.model.accepted
+        self.reset_base = self.model.accepted
         return resume
 
     def scan_reset(self, apb_length, core_length):
@@ -232,6 +249,7 @@ class Case:
         self.model.reset()
         self.model.gate = None
         self.synced = self.model.accepted
+        self.reset_base = self.model.accepted
         self.idle = True
 
     def apb_abandon(self, address, delay, length):
@@ -881,6 +899,7 @@ def case_limits():
         case.wait_beats()
         case.wait_cycles(300)
         case.read(ADDRESS["STATUS"], 2, 2)
+        case.read_status(in_flight=True)
         case.read(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
         case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY | CTRL_RESYNC)
         case.wait_beats()
@@ -950,11 +969,14 @@ def case_dict():
     case.hold_header(after_dict)
     case.wait_beats(after_dict + 2)
     case.read(ADDRESS["CTRL"], CTRL_ENABLE)
+    case.read_status(in_flight=False)
     bitmap = random_bitmap(rng, 0.5)
     case.load_bitmap(bitmap)
+    case.read_status(in_flight=False)
     case.hold_open()
     case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
     case.expect_rise()
+    case.read_status()
     finish(case)
     case.step("bitmap write while BITMAP_READY is 1")
     case.write(ADDRESS["BITMAP"] + 8, 0xFFFF_FFFF)
@@ -972,17 +994,20 @@ def case_dict():
     held = case.hold_header()
     case.page(build_page(rng, 400, 700, 1, None, 0.3))
     case.wait_beats(held + 2)
+    case.read_status(in_flight=True)
     case.write(ADDRESS["BITMAP"], 0x1234_5678, in_flight=True)
     case.write(ADDRESS["BITMAP"] + 4, 0, in_flight=True)
     case.wait_cycles(300)
     case.tready(READY_RANDOM, 50)
     case.wait_pages()
     case.wait_cycles(64)
+    case.read_status(in_flight=False)
     bitmap = random_bitmap(rng, 0.3)
     case.load_bitmap(bitmap)
     case.hold_open()
     case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
     case.expect_rise()
+    case.read_status()
     case.tready(READY_HIGH)
     finish(case)
     case.step("dictionary arriving while a page drains under backpressure")
@@ -994,7 +1019,8 @@ def case_dict():
     case.push(model.dictionary_beats(third, rng))
     case.wait_beats(before_dict + 2)
     case.wait_cycles(600)
-    case.read(ADDRESS["STATUS"], 2, 2)
+    # the dictionary that waits is no header; its size is still the old one's
+    case.read(ADDRESS["STATUS"], STATUS_IN_FLIGHT, STATUS_IN_FLIGHT | STATUS_WAITING)
     case.wait_cycles(600)
     case.hold_open()
     case.tready(READY_BURSTS, 40, 200)
@@ -1021,9 +1047,30 @@ def case_dict():
     # the header must still wait, so no page is in flight
     case.read(ADDRESS["STATUS"], 0, 2)
     case.read(ADDRESS["CTRL"], CTRL_READY)
+    case.read_status(in_flight=False)
     case.hold_open()
     case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
     case.expect_rise()
+    finish(case)
+
+    case.step("ENABLE written 0 while a header waits for BITMAP_READY: HEADER_WAITING stays 1")
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+    waiting = case.hold_header()
+    case.page(build_page(rng, 20, 200, 2, 3, 0.3, width=5))
+    case.wait_beats(waiting + 2)
+    case.read_status(in_flight=False)
+    case.write(ADDRESS["CTRL"], 0)
+    case.wait_cycles(40)
+    case.read_status(in_flight=False)
+    case.read(ADDRESS["CTRL"], 0)
+    case.write(ADDRESS["CTRL"], CTRL_READY)
+    case.read_status(in_flight=False)
+    case.write(ADDRESS["CTRL"], 0)
+    case.read_status(in_flight=False)
+    case.hold_open()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+    case.expect_rise()
+    case.read_status()
     finish(case)
 
     case.step("ENABLE written 0 and 1 again while level and index beats stream in")
@@ -1046,16 +1093,46 @@ def case_dict():
     case.page(((8, 0, 0, 0), None, bytes([5]) + model.rle_run(8, 3, 5)))
     case.page(build_page(rng, 20, 100, 1, None, 0.3, width=5))
     case.wait_beats(waiting + 2)
+    case.read_status(in_flight=False)
     case.hold_open()
     case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_RESYNC)
     case.expect_rise()
     case.wait_beats()
     second = case.hold_header()
     case.wait_beats(second + 2)
+    case.read_status(in_flight=False)
     case.load_bitmap([True] * 512)
     case.hold_open()
     case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
     case.expect_rise()
+    finish(case)
+
+    case.step("RESYNC written with ENABLE 0 while a header waits: HEADER_WAITING reads 0 from the write on")
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+    waiting = case.hold_header()
+    case.page(((8, 0, 0, 0), None, bytes([5]) + model.rle_run(8, 3, 5)))
+    case.wait_beats(waiting + 2)
+    case.read_status(in_flight=False)
+    # ENABLE falls in a write of its own: a write executes while ENABLE still reads 1, so RESYNC in the same write
+    # would discard the header at once
+    case.write(ADDRESS["CTRL"], 0)
+    case.read_status(in_flight=False)
+    case.write(ADDRESS["CTRL"], CTRL_RESYNC)
+    case.read_status(in_flight=False)
+    case.wait_cycles(40)
+    case.read(ADDRESS["CTRL"], CTRL_RESYNC)
+    case.read_status(in_flight=False)
+    case.hold_open()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+    case.expect_rise()
+    case.wait_idle()
+    case.check_state()
+    case.clear_events()
+    case.step("the next header waits again after the discard")
+    case.page(build_page(rng, 20, 100, 1, None, 0.3, width=5))
+    case.wait_idle()
+    case.check_state()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
     finish(case)
     return case
 
@@ -1152,6 +1229,46 @@ def case_apb():
     case.page(((70000, 0, 0, 0), None, bytes([1, 0])))
     finish(case)
     return case
+
+
+def header_wait_resets(case, bitmap):
+    rng = case.rng
+    few_runs = Style(rle=1.0, min_rle=500, max_rle=900)
+    for entry in (0, 1):
+        case.step(f"a header waits for BITMAP_READY while the east port drains a page (input buffer entry {entry}): "
+                  "APB reset alone, then core reset alone")
+        case.load_dictionary(random_entries(rng, 512), bitmap)
+        case.tready(READY_RANDOM, 10)
+        # the waiting header takes each entry of the two-entry input buffer in turn
+        while True:
+            beats = case.page_beats(build_page(rng, 512, 4000, 0, None, 0.0, width=9, index_style=few_runs))
+            if (case.model.accepted + len(beats) - case.reset_base) % 2 == entry:
+                break
+        case.push(beats)
+        case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+        waiting = case.hold_header()
+        case.page(build_page(rng, 512, 300, 1, None, 0.3))
+        case.wait_beats(waiting + 2)
+        case.wait_cycles(20)
+        case.read_status(in_flight=True)
+        expect, _ = case.model.read(ADDRESS["STATUS"])
+        case.apb_reset(3, ADDRESS["STATUS"], expect | STATUS_IN_FLIGHT)
+        case.read(ADDRESS["CTRL"], CTRL_ENABLE)
+        case.core_reset(4, probe_status=True)
+        case.drop_buffered(2)
+        case.tready(READY_HIGH)
+        case.check_state()
+
+    case.step("after the core reset HEADER_WAITING stays 0 until a header reaches the head again")
+    case.load_dictionary(random_entries(rng, 512), bitmap, ready=False)
+    case.wait_idle()
+    case.check_state()
+    case.clear_events()
+    case.page(build_page(rng, 512, 200, 2, 3, 0.3))
+    case.wait_idle()
+    case.check_state()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+    finish(case)
 
 
 def case_resets():
@@ -1265,6 +1382,7 @@ def case_resets():
     case.load_dictionary(entries, bitmap, wait=False)
     case.page(build_page(rng, 512, 150, 1, None, 0.3))
     finish(case)
+    header_wait_resets(case, bitmap)
     reset_while_filtering(case)
 
     case.step("APB reset alone while pages decode")

@@ -108,6 +108,7 @@ module counters_tb;
     .st_dict_valid(1'b0),
     .st_dict_size(10'd0),
     .st_page_in_flight(1'b0),
+    .st_header_waiting(1'b0),
     .bm_wr_valid(),
     .bm_wr_word(),
     .bm_wr_data(),

@@ -260,7 +260,7 @@ module xprop_tb;
 
     $display("XPROP samples=%0d unknown=%0d faults=%0d identity=%h pages=%0d values=%0d", samples, unknown, faults,
              identity, pages_out, values_out);
-    if (unknown == 0 && faults == 0 && identity === 32'h5051_4402 && pages_out == 1 && values_out == 8) begin
+    if (unknown == 0 && faults == 0 && identity === 32'h5051_4403 && pages_out == 1 && values_out == 8) begin
       $display("XPROP PASS");
     end else begin
       $display("XPROP FAIL");

@@ -1,135 +1,0 @@
-# release 2.1: a metal-only change on release 2.0's routed layout with its spare cells (STATUS.HEADER_WAITING and the
-# new ID), judged on the patched RTL's copy and the ECO's layout
-include = "signoff/pqd.limits.toml"
-design = "build/eco2/design.json"
-
-[files]
-synth = "build/eco2/synth/pqd.v"
-def = "build/eco2/flow/final.def"
-gds = "build/eco2/flow/final.gds"
-
-# the start is release 2.0's routed layout as make rebuilds it. Spares are rewired where they stand, so every cell,
-# the fill and the clock tree keep their places, and the supply grid's straps on M8 and M9 stay as they are. M1 is
-# not listed, since the check counts each new V1 via on a spare's pin as a change of M1; the project's own layer
-# check holds M1 and the grid instead
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M8", "M9"]
-reason = "release 2.1 adds STATUS.HEADER_WAITING and the new ID in metal and vias alone, on release 2.0's routed layout"
-
-# the ECO's own targets: no cell is added, removed, resized or moved; the change joins about a dozen released nets,
-# the spare clusters' tie nets and the new gates' outputs, with room for the router's neighbours
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 100
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pqd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pqd_shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-# scan is stitched after synthesis: its ports are rewired and scan_en holds the chains off in functional mode
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flip-flops are swapped in and stitched into nine chains after the floorplan"
-
-# static drop fed from the bumps: each rail has a bump about every 50 um, in two rows, alternating with the other
-# rail's; a 16 um pad stands on one M9 strap of its net, fed at three points along it
-[power]
-sources.VDD = [
-    ["M9", 29.48, 14.0], ["M9", 29.48, 20.0], ["M9", 29.48, 26.0], ["M9", 115.88, 14.0],
-    ["M9", 115.88, 20.0], ["M9", 115.88, 26.0], ["M9", 202.28, 14.0], ["M9", 202.28, 20.0],
-    ["M9", 202.28, 26.0], ["M9", 288.68, 14.0], ["M9", 288.68, 20.0], ["M9", 288.68, 26.0],
-    ["M9", 72.68, 51.5], ["M9", 72.68, 57.5], ["M9", 72.68, 63.5], ["M9", 159.08, 51.5],
-    ["M9", 159.08, 57.5], ["M9", 159.08, 63.5], ["M9", 245.48, 51.5], ["M9", 245.48, 57.5],
-    ["M9", 245.48, 63.5],
-]
-sources.VSS = [
-    ["M9", 69.88, 14.0], ["M9", 69.88, 20.0], ["M9", 69.88, 26.0], ["M9", 156.28, 14.0],
-    ["M9", 156.28, 20.0], ["M9", 156.28, 26.0], ["M9", 242.68, 14.0], ["M9", 242.68, 20.0],
-    ["M9", 242.68, 26.0], ["M9", 26.68, 51.5], ["M9", 26.68, 57.5], ["M9", 26.68, 63.5],
-    ["M9", 113.08, 51.5], ["M9", 113.08, 57.5], ["M9", 113.08, 63.5], ["M9", 199.48, 51.5],
-    ["M9", 199.48, 57.5], ["M9", 199.48, 63.5], ["M9", 285.88, 51.5], ["M9", 285.88, 57.5],
-    ["M9", 285.88, 63.5],
-]
-
-# byte lanes of the APB address are not decoded, as the interface specifies
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers are word-addressed and apb_paddr bits 1:0 are ignored"
-
-# crossings between the APB and core domains, all through pqd_sync
-[[crossing]]
-scheme = "synchroniser"
-from = ["apb_psel", "apb_penable"]
-to = ["u_core_regs.u_select_sync.stage_first", "u_core_regs.u_enable_sync.stage_first"]
-reason = "APB select and enable are sampled in the core domain to see a fresh access"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request", "u_core_regs.acknowledge", "u_core_regs.irq_level", "u_core_regs.reset_notice"]
-reason = "four-phase request and acknowledge, the interrupt level and the core's reset notice"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_write_data"]
-to = ["u_core_regs.address", "u_core_regs.write", "u_core_regs.write_data"]
-reason = "held while the request is high; the core captures them from the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_regs.response_data", "u_core_regs.response_error"]
-to = ["u_apb.read_data", "u_apb.error"]
-reason = "held while the acknowledge is high; the APB side reads them from the synchronized acknowledge"
-
-# resets: asserted asynchronously, released through two-flop synchronizers in each domain that they reach; the
-# entry holds for the functional mode alone, since scan_mode bypasses the synchronizers while the chains shift and
-# sign-off searches no crossing in that mode
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["core_rst_n", "apb_rst_n"]
-reason = "raw resets, read only by the reset synchronizers and the port gates"
-
-
-# release 2.0 takes a tenth off release 1.1's 17.0 mW of standard-cell power on the workload; the macros' share
-# stays as it was, so the total falls with it
-[[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 15.3
-
-[[goal]]
-figure = "power_mw"
-max = 76.2
