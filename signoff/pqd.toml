@@ -99,3 +99,11 @@ max = 15.3
 [[goal]]
 figure = "power_mw"
 max = 76.2
+
+# release 3.0 takes back release 2.0's extra standard-cell area at its causes: r28's 7,502.49 um2 less the 154 um2
+# that the 145 and 152 ps stage margins cost (r19 to r26) and about 100 um2 of the hold buffers beyond about 2,900
+# (some 2,045 cells of 0.06 to 0.07 um2, 4,547 against release 1.1's 2,502); the 148 um2 that the layer RC refit of
+# r27 added answers more accurate wire loads and stays
+[[goal]]
+figure = "cell_area_um2"
+max = 7250
