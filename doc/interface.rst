@@ -584,7 +584,9 @@ Requests that meet
    * - one CTRL write that clears ENABLE and sets RESYNC while a beat waits
      - ENABLE is still 1 in the cycle in which the write is executed, so the
        waiting beat is discarded in that cycle; a header, which is its own
-       last beat, ends the discard there and CTRL.RESYNC reads 0
+       last beat, ends the discard there and CTRL.RESYNC reads 0. If the
+       stages behind hold the input in that cycle, the beat is not taken, and
+       the armed discard acts on it once the input is enabled again
    * - ENABLE written 0 while a header waits
      - the header stays at the head, and HEADER_WAITING stays 1 while
        BITMAP_READY is 0

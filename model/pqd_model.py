@@ -506,9 +506,15 @@ class Block:
         """Returns True when the write ends with apb_pslverr."""
         address &= 0xFFC
         if address == ADDRESS["CTRL"]:
-            self.enable = bool(data & 1)
             if data & 2:
+                # the write executes while ENABLE still holds its old value, so a beat at the head of the input
+                # buffer is discarded in that cycle even when the same write clears ENABLE
+                head_taken = self.enable and not self.resync and self.buffered != 0
                 self.resync = True
+                if head_taken and not data & 1:
+                    self.accept(self.queue.pop(0))
+                    self.buffered -= 1
+            self.enable = bool(data & 1)
             self.bitmap_ready = bool(data & 4)
         elif address == ADDRESS["EVENTS"]:
             self.events &= ~data
@@ -703,11 +709,47 @@ def selftest():
     block.queue = [header_beat(8, 0, 0, 0), header_beat(8, 0, 0, 0)]
     block.advance()
     assert block.buffered == 2 and block.read(ADDRESS["STATUS"]) == (4, MASK32)
+    block.write(ADDRESS["CTRL"], 0)
     block.write(ADDRESS["CTRL"], 2)
     block.advance()
     assert block.read(ADDRESS["STATUS"]) == (0, MASK32) and block.buffered == 2
     block.reset()
     assert block.read(ADDRESS["STATUS"]) == (0, MASK32)
+    # one write that clears ENABLE and sets RESYNC executes while ENABLE is 1: the waiting header is discarded
+    # and ends the discard, and the header behind it waits
+    block.write(ADDRESS["CTRL"], 1)
+    block.queue = [header_beat(8, 0, 0, 0), header_beat(8, 0, 0, 0)]
+    block.advance()
+    taken = block.accepted
+    block.write(ADDRESS["CTRL"], 2)
+    block.advance()
+    assert block.accepted == taken + 1 and block.buffered == 1 and block.read(ADDRESS["CTRL"]) == (0, MASK32)
+    assert block.read(ADDRESS["STATUS"]) == (4, MASK32)
+    # the same write with the input buffer empty only arms the discard
+    block.reset()
+    block.queue = []
+    block.write(ADDRESS["CTRL"], 1)
+    block.advance()
+    block.write(ADDRESS["CTRL"], 2)
+    block.queue = [header_beat(8, 0, 0, 0)]
+    block.advance()
+    assert block.read(ADDRESS["CTRL"]) == (2, MASK32) and block.queue
+    # a waiting dictionary loses its first beat to the write and the rest once ENABLE is 1 again
+    block.reset()
+    block.write(ADDRESS["CTRL"], 5)
+    block.queue = dictionary_beats([4], _Fixed())
+    block.advance()
+    block.pages_held = True
+    block.queue = dictionary_beats([1, 2, 3], _Fixed())
+    block.advance()
+    taken = block.accepted
+    block.write(ADDRESS["CTRL"], 6)
+    block.advance()
+    assert block.accepted == taken + 1 and block.read(ADDRESS["CTRL"]) == (6, MASK32)
+    block.write(ADDRESS["CTRL"], 5)
+    block.advance()
+    assert not block.queue and block.read(ADDRESS["CTRL"]) == (5, MASK32) and block.dict_size == 1
+    block.pages_held = False
     return True
 
 

@@ -41,3 +41,48 @@ check-header-wait-mutants: $(RTL) tb/pqd_tb.sv tb/pqd_invariants.sv $(wildcard t
 	echo "the bench and its assertion catch every mutant of STATUS.HEADER_WAITING"
 
 .PHONY: check-header-wait-mutants
+
+# one CTRL write that clears ENABLE and sets RESYNC while a beat waits. Sign-off's bench takes twelve runs at most,
+# so the case runs here, with the assertions of pqd_invariants around the bench, and must catch two mutants that arm
+# the discard instead: one starts the discard in the cycle after the write, the other closes the input in the
+# write's own cycle.
+CTRL_WRITE_DIR := build/checks/ctrl_write
+
+# folder, prefix of the RTL copy, top
+define ctrl_write_build
+	mkdir -p $(1)
+	verilator --binary --timing -j 4 --top-module $(3) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ZERODLY -Wno-UNOPTFLAT --x-initial unique --x-assign unique -Mdir $(1)/build \
+	  $(addprefix $(2),$(RTL)) $(CHECK_MACROS) tb/cell_models.sv tb/pqd_tb.sv \
+	  $(if $(filter pqd_invariants,$(3)),tb/pqd_invariants.sv) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	$(1)/build/V$(3) +verilator+seed+1 +test=ctrlwrite +cases=tests/cases > $(1)/ctrlwrite.log 2>&1 || true
+endef
+
+define ctrl_write_mutant
+	rm -rf $(CTRL_WRITE_DIR)/$(1)
+	mkdir -p $(CTRL_WRITE_DIR)/$(1)
+	cp -r rtl $(CTRL_WRITE_DIR)/$(1)/
+	patch -p1 -s -d $(CTRL_WRITE_DIR)/$(1) < tests/cases/mutants/ctrl_write_$(1).patch
+	$(call ctrl_write_build,$(CTRL_WRITE_DIR)/$(1),$(CTRL_WRITE_DIR)/$(1)/,pqd_tb)
+	if grep -q "^BENCH PASS" $(CTRL_WRITE_DIR)/$(1)/ctrlwrite.log && ! grep -q "^error" $(CTRL_WRITE_DIR)/$(1)/ctrlwrite.log; then
+	  echo "FAIL mutant $(1) passed test=ctrlwrite"; exit 1
+	fi
+	grep -m 1 "^error" $(CTRL_WRITE_DIR)/$(1)/ctrlwrite.log
+	grep -q "^error: ctrlwrite: .*read of 004 gave" $(CTRL_WRITE_DIR)/$(1)/ctrlwrite.log \
+	  || { echo "FAIL mutant $(1) failed test=ctrlwrite for another reason"; exit 1; }
+endef
+
+check-ctrl-write: $(RTL) tb/pqd_tb.sv tb/pqd_invariants.sv tests/cases/ctrlwrite.hex \
+                  $(wildcard tests/cases/mutants/ctrl_write_*.patch)
+	rm -rf $(CTRL_WRITE_DIR)/rtl
+	$(call ctrl_write_build,$(CTRL_WRITE_DIR)/rtl,,pqd_invariants)
+	grep -E "^(BENCH|error|INVARIANTS)" $(CTRL_WRITE_DIR)/rtl/ctrlwrite.log || true
+	if ! grep -q "^BENCH PASS" $(CTRL_WRITE_DIR)/rtl/ctrlwrite.log || grep -q "^error" $(CTRL_WRITE_DIR)/rtl/ctrlwrite.log; then
+	  echo "FAIL test=ctrlwrite on the RTL"; exit 1
+	fi
+	$(call ctrl_write_mutant,discard_late)
+	$(call ctrl_write_mutant,enable_first)
+	echo "test=ctrlwrite passes on the RTL and catches both mutants of the write"
+
+.PHONY: check-ctrl-write

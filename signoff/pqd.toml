@@ -49,6 +49,13 @@ sources.VSS = [
     ["M9", 285.88, 63.5],
 ]
 
+# one CTRL write that clears ENABLE and sets RESYNC while a beat waits, a case of its own beside the bench's twelve
+# runs, which are the most that the bench takes
+[[extra_bench]]
+top = "pqd_tb"
+files = ["tb/pqd_tb.sv"]
+plusargs = ["+test=ctrlwrite"]
+
 # byte lanes of the APB address are not decoded, as the interface specifies
 [[allow]]
 what = "unread_input"
@@ -102,8 +109,8 @@ max = 76.2
 
 # release 3.0 takes back release 2.0's extra standard-cell area at its causes: r28's 7,502.49 um2 less the 154 um2
 # that the 145 and 152 ps stage margins cost (r19 to r26) and about 100 um2 of the hold buffers beyond about 2,900
-# (some 2,045 cells of 0.06 to 0.07 um2, 4,547 against release 1.1's 2,502); the 148 um2 that the layer RC refit of
-# r27 added answers more accurate wire loads and stays
+# (r28 has 4,535 against release 1.1's 3,003 in r16, at 0.06 to 0.07 um2 each); the 148 um2 that the layer RC refit
+# of r27 added answers more accurate wire loads and stays
 [[goal]]
 figure = "cell_area_um2"
 max = 7250

@@ -1591,10 +1591,117 @@ def case_leftover():
     return case
 
 
+def case_ctrlwrite():
+    case = Case("ctrlwrite", 1201, 200000)
+    rng = case.rng
+    few_runs = Style(rle=1.0, min_rle=500, max_rle=900)
+    start(case, random_entries(rng, 64), random_bitmap(rng, 0.6))
+    case.page(build_page(rng, 64, 200, 1, None, 0.3))
+    finish(case)
+
+    def read_ctrl():
+        case.read(ADDRESS["CTRL"], *case.model.read(ADDRESS["CTRL"]))
+
+    # a write executes while ENABLE still reads 1, so one write that clears ENABLE and sets RESYNC discards the
+    # beat at the head in its own cycle, and a header ends the discard there. The discarded beat gets no hold
+    # record, because the invariant checks take a held beat that leaves while ENABLE is 0 for one that still waits.
+    case.step("one CTRL write clears ENABLE and sets RESYNC while a header waits for BITMAP_READY")
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+    waiting = case.model.accepted
+    case.page(((8, 0, 0, 0), None, None))
+    case.page(build_page(rng, 64, 120, 1, None, 0.3))
+    case.wait_beats(waiting + 2)
+    case.read_status(in_flight=False)
+    case.write(ADDRESS["CTRL"], CTRL_RESYNC)
+    read_ctrl()
+    case.read_status(in_flight=False)
+    case.wait_cycles(40)
+    read_ctrl()
+    case.step("the header behind the discarded one waits in its turn")
+    case.hold_header(waiting + 1)
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+    case.wait_beats(waiting + 3)
+    case.read_status(in_flight=False)
+    case.hold_open()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+    case.expect_rise()
+    finish(case)
+
+    case.step("the same write in mid-page: a header waits where the open page expects its index section")
+    case.page(build_page(rng, 64, 300, 1, None, 0.2)[:2] + (None,))
+    case.wait_beats()
+    case.wait_cycles(100)
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+    waiting = case.model.accepted
+    case.page(((8, 0, 0, 0), None, None))
+    case.page(build_page(rng, 64, 90, 2, 3, 0.3))
+    case.wait_beats(waiting + 2)
+    case.read_status(in_flight=None)
+    case.write(ADDRESS["CTRL"], CTRL_RESYNC)
+    read_ctrl()
+    case.read_status(in_flight=None)
+    case.hold_header(waiting + 1)
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE)
+    case.wait_beats(waiting + 3)
+    case.read_status(in_flight=None)
+    case.hold_open()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+    case.expect_rise()
+    finish(case)
+
+    for size, text in ((1, "one-entry"), (3, "three-entry")):
+        case.step(f"the same write while a {text} dictionary waits behind a page in flight")
+        case.hold_east(True)
+        case.page(build_page(rng, 64, 4000, 0, None, 0.0, width=9, index_style=few_runs))
+        if len(case.model.pages[-1].values) < 100:
+            raise model.ModelError("the page that holds the east port sends too few values")
+        first = case.model.accepted
+        case.push(model.dictionary_beats(random_entries(rng, size), rng))
+        case.page(build_page(rng, 64, 100, 1, None, 0.3))
+        case.wait_beats(first + 2)
+        case.wait_cycles(300)
+        case.read_status(in_flight=True)
+        case.write(ADDRESS["CTRL"], CTRL_READY | CTRL_RESYNC)
+        read_ctrl()
+        case.read_status(in_flight=True)
+        case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+        case.hold_east(False)
+        finish(case)
+
+    case.step("the same write with no beat in the input buffer only arms the discard")
+    case.write(ADDRESS["CTRL"], CTRL_READY | CTRL_RESYNC)
+    read_ctrl()
+    case.push(model.section_beats(KIND_LEVELS, bytes(range(40)), rng))
+    case.page(build_page(rng, 64, 150, 2, 3, 0.3))
+    case.wait_cycles(40)
+    read_ctrl()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+    finish(case)
+
+    case.step("the same write in mid-page, between the level and index sections, with no beat waiting")
+    header, levels, indices = build_page(rng, 64, 300, 1, None, 0.2)
+    beats = case.page_beats((header, levels, indices))
+    index_start = 1 + (len(levels) + 7) // 8
+    case.push(beats[:index_start])
+    case.wait_beats()
+    case.wait_cycles(100)
+    case.write(ADDRESS["CTRL"], CTRL_READY | CTRL_RESYNC)
+    read_ctrl()
+    case.push(beats[index_start:])
+    case.page(build_page(rng, 64, 200, 0, None, 0.0))
+    case.wait_cycles(40)
+    read_ctrl()
+    case.write(ADDRESS["CTRL"], CTRL_ENABLE | CTRL_READY)
+    finish(case)
+    if not case.model.pages[-2].early:
+        raise model.ModelError(f"{case.name}: the page cut by RESYNC did not end early")
+    return case
+
+
 def main():
     builders = [case_workload, lambda: case_random(1), lambda: case_random(2), lambda: case_random(3),
                 case_directed, case_limits, case_dict, case_apb, case_resets, case_apbcore, case_latency,
-                case_backpressure, case_leftover]
+                case_backpressure, case_leftover, case_ctrlwrite]
     for builder in builders:
         case = builder()
         case.write_file()

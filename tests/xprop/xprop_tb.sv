@@ -7,6 +7,7 @@ module xprop_tb;
   localparam real DRIVE = 0.1;
   localparam int RESET_CYCLES = 4;
   localparam int TIMEOUT = 2000;
+  localparam int STATUS_READS = 4;
 
   // every input starts unknown
   logic         core_clk;
@@ -205,6 +206,26 @@ module xprop_tb;
     s_axis_tdata = 'x;
   endtask
 
+  // STATUS after a reset: every bit known, HEADER_WAITING included, and the value that the reset leaves
+  int status_reads = 0;
+
+  task automatic check_status(string after, logic [31:0] expected);
+    logic [31:0] status;
+    logic [31:0] unknown_bits;
+    apb_access(1'b0, 12'h008, 32'd0, status);
+    status_reads++;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      unknown_bits[bit_index] = $isunknown(status[bit_index]);
+    end
+    if (unknown_bits != '0) begin
+      $display("error: STATUS after %s reads %h, unknown bits %h", after, status, unknown_bits);
+      faults++;
+    end else if (status !== expected) begin
+      $display("error: STATUS after %s reads %h, expected %h", after, status, expected);
+      faults++;
+    end
+  endtask
+
   logic [31:0] identity;
   logic [31:0] filtered;
 
@@ -235,6 +256,7 @@ module xprop_tb;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
     repeat (4) @(posedge apb_clk);
+    check_status("both resets", 32'h0);
 
     // four dictionary entries, one bitmap word and a page of eight values
     apb_access(1'b0, 12'h000, 32'd0, identity);
@@ -258,9 +280,34 @@ module xprop_tb;
       faults++;
     end
 
+    // a header waits for BITMAP_READY through an APB reset alone, then a core reset alone
+    apb_write(12'h004, 32'h1);
+    send_beat(2'd0, 1'b1, 8'hFF, 64'd8);
+    repeat (20) @(posedge core_clk);
+    check_status("a header reached the head", 32'h0004_0005);
+    @(posedge apb_clk);
+    #(DRIVE);
+    apb_rst_n = skip_apb_reset ? 1'b1 : 1'b0;
+    repeat (RESET_CYCLES) @(posedge apb_clk);
+    #(DRIVE);
+    apb_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    check_status("an APB reset alone", 32'h0004_0005);
+    @(posedge core_clk);
+    #(DRIVE);
+    core_rst_n = skip_core_reset ? 1'b1 : 1'b0;
+    repeat (RESET_CYCLES) @(posedge apb_clk);
+    @(posedge core_clk);
+    #(DRIVE);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    check_status("a core reset alone", 32'h0);
+
+    $display("status reads=%0d", status_reads);
     $display("XPROP samples=%0d unknown=%0d faults=%0d identity=%h pages=%0d values=%0d", samples, unknown, faults,
              identity, pages_out, values_out);
-    if (unknown == 0 && faults == 0 && identity === 32'h5051_4403 && pages_out == 1 && values_out == 8) begin
+    if (unknown == 0 && faults == 0 && identity === 32'h5051_4403 && pages_out == 1 && values_out == 8
+        && status_reads == STATUS_READS) begin
       $display("XPROP PASS");
     end else begin
       $display("XPROP FAIL");
