@@ -25,6 +25,17 @@ set_tie_cells -high $tech_tie_high -low $tech_tie_low
 read_rtl -top $block_design -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff $block_sdc
 
+# a quick first build counts the registers behind each clock gate; the full build then times each gate's enable
+# against the early clock that the gate will see under the tree
+if {[info exists ::env(SYNTH_COUNT_ONLY)]} {
+  synthesize -effort low
+  write_netlist $out/$block_design.v
+  exit
+}
+if {[info exists ::env(SYNTH_GATE_LATENCY)]} {
+  read_sdc $::env(SYNTH_GATE_LATENCY)
+}
+
 # the synthesis margin of the stage table is taken off the period of the clock that the macros share
 set margin [stage_margin synthesis]
 if {$margin > 0} {

@@ -5,8 +5,11 @@ PNR := laypnr
 EQUIV := eqcheck
 SIM := poppy
 
-# synthesis: script, output folder, LANES, then the sources
+# synthesis: script, output folder, LANES, then the sources; the quick first build that counts the registers behind
+# each clock gate, and the full build with the gates' early clock from a file
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_COUNT_RUN = SYNTH_COUNT_ONLY=1 $(SYNTH) tools/synth.tcl
+SYNTH_LATENCY_RUN = SYNTH_GATE_LATENCY=$(1) $(SYNTH) tools/synth.tcl
 
 # synthesis's own slack of every endpoint, in the table form of the layout stages
 SYNTH_ENDPOINTS = python3 tools/synth_endpoints.py
