@@ -35,8 +35,35 @@ proc clock_port {iterm} {
   return ""
 }
 
+# the clock gate that drives a flop's clock, through buffers, or "" for a flop on the free tree
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # spare flops have their clock tied and stay out of the chains until an ECO uses them
 set flops [dict map {port count} $block_scan_chains { list }]
+set gate_of {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${block_spare_prefix}* [$inst getName]]} {
     continue
@@ -47,12 +74,16 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   dict lappend flops $port [list $x $y $inst]
+  dict set gate_of $inst [clock_gate [$inst findITerm CLK]]
 }
 
-# each clock's flops in runs along the strip, each run walked in columns of 5 um, up and down in turn
+# each clock's flops in runs along the strip, each run walked in columns of 5 um, up and down in turn. The flops
+# behind one clock gate follow each other from where the walk first meets them: a shift from one gated branch to
+# another has its launch and capture clocks parted above both gates, where the derates of two long branches count
+# against hold, and such shifts took most of release 2.0's hold buffers
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set column [expr {5 * $dbu}]
-proc walk {members column} {
+proc walk {members column gate_of} {
   set ordered {}
   foreach member $members {
     lassign $member x y inst
@@ -60,7 +91,25 @@ proc walk {members column} {
     set key [expr {$band % 2 ? -$y : $y}]
     lappend ordered [list $band $key $inst]
   }
-  return [lmap member [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $member 2 }]
+  set walked [lmap member [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $member 2 }]
+  set groups {}
+  foreach inst $walked {
+    set gate [dict get $gate_of $inst]
+    if {$gate ne ""} {
+      dict lappend groups $gate $inst
+    }
+  }
+  set chain {}
+  foreach inst $walked {
+    set gate [dict get $gate_of $inst]
+    if {$gate eq ""} {
+      lappend chain $inst
+    } elseif {[dict exists $groups $gate]} {
+      lappend chain {*}[dict get $groups $gate]
+      dict unset groups $gate
+    }
+  }
+  return $chain
 }
 set chains {}
 dict for {port count} $block_scan_chains {
@@ -72,7 +121,8 @@ dict for {port count} $block_scan_chains {
   }
   set length [expr {int(ceil([llength $members] / double($count)))}]
   for {set run 0} {$run < $count} {incr run} {
-    lappend chains [walk [lrange $members [expr {$run * $length}] [expr {($run + 1) * $length - 1}]] $column]
+    lappend chains [walk [lrange $members [expr {$run * $length}] [expr {($run + 1) * $length - 1}]] $column \
+      $gate_of]
   }
 }
 
