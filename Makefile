@@ -11,6 +11,10 @@ SHELL := /bin/bash
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 LANES ?= 4
+# the layout's threads and the global placement's seed; a build repeats exactly at the same pair
+FLOW_THREADS ?= 8
+PLACE_SEED ?= 1
+export FLOW_THREADS PLACE_SEED
 # sign-off's jobs in the function steps
 SIGNOFF_JOBS ?= 8
 TECH := build/tech
@@ -35,7 +39,7 @@ all: place
 # since the two lanes of CI may check one stamp at the same time)
 # (static pattern rules, since make uses an implicit rule only once in a chain and a clean build chains them all)
 FLOW_STAGES := floorplan macros pins taps pdn scan spares global_place stitch place cts groute route eco
-STAMPED := tech synth lanes3 lanes4 ci_check $(FLOW_STAGES)
+STAMPED := tech synth lanes3 lanes4 ci_check gate_tree $(FLOW_STAGES)
 $(STAMPED:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
 	sha256sum $($*_inputs) <(echo "$($*_settings)") | sed 's#/dev/fd/[0-9]*#settings#' > $@.$$$$.new
@@ -52,13 +56,19 @@ TECH_PARTS := $(TECH)/tracks.tcl $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(addprefix $
               hold.dont_use clock.dont_use synthesis.txt repair.txt hold.txt clock.txt)
 $(TECH_PARTS): $(TECH)/tech.tcl ;
 
-# synthesis at LANES = 4, the planned size
-synth_inputs := tools/synth.tcl tools/synth_endpoints.py $(RTL) $(SDC) $(TECH)/tech.tcl block/block.tcl \
-                flow/stage_margin.tcl flow/tables/stage_margins.tsv
+# synthesis at LANES = 4, the planned size; a quick first build counts the registers behind each clock gate, whose
+# early clock under the tree the full build then takes from the block's rule
+synth_inputs := tools/synth.tcl tools/synth_endpoints.py flow/gate_latency.py $(RTL) $(SDC) $(TECH)/tech.tcl \
+                block/block.tcl flow/stage_margin.tcl flow/tables/stage_margins.tsv
 synth_settings := LANES=$(LANES)
+GATE_EARLY := $(call block_setting,$$block_gate_early)
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	mkdir -p $(SYNTH_DIR)/count
+	$(SYNTH_COUNT_RUN) $(SYNTH_DIR)/count $(LANES) $(RTL) > $(SYNTH_DIR)/count.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/count.log; exit 1; }
+	python3 flow/gate_latency.py $(SYNTH_DIR)/count/$(DESIGN).v $(GATE_EARLY) $(SYNTH_DIR)/gate_latency.sdc
+	$(call SYNTH_LATENCY_RUN,$(SYNTH_DIR)/gate_latency.sdc) $(SYNTH_DIR) $(LANES) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_ENDPOINTS) $(SYNTH_DIR)/endpoints.rpt $(SYNTH_DIR)/endpoints.tsv
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -85,11 +95,21 @@ taps_inputs := flow/taps.tcl $(libraries) $(FLOW_DIR)/pins.odb
 pdn_inputs := flow/pdn.tcl block/pdn.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/taps.odb
 scan_inputs := flow/scan.tcl $(libraries) $(FLOW_DIR)/pdn.odb
 spares_inputs := flow/spares.tcl $(libraries) $(FLOW_DIR)/scan.odb
+global_place_settings := PLACE_SEED=$(PLACE_SEED) FLOW_THREADS=$(FLOW_THREADS)
 global_place_inputs := flow/global_place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
-                       $(FLOW_DIR)/spares.odb $(SDC)
+                       $(FLOW_DIR)/spares.odb $(SDC) $(SYNTH_DIR)/gate_latency.sdc
 stitch_inputs := flow/stitch.tcl $(libraries) $(FLOW_DIR)/global_place.odb
 place_inputs := flow/place.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
-                $(FLOW_DIR)/stitch.odb $(SDC)
+                $(FLOW_DIR)/stitch.odb $(SDC) $(FLOW_DIR)/gate_latency.tcl $(FLOW_DIR)/gate_latency.tsv
+
+# a trial clock tree on the stitched placement, for the enable timing of the clock gates before the tree
+gate_tree_inputs := flow/gate_tree.tcl flow/clock_tree.tcl flow/clock_gates.tcl $(libraries) $(TECH)/rc.tcl \
+                    $(TECH)/cells/repair.dont_use $(TECH)/cells/clock.txt $(FLOW_DIR)/stitch.odb $(SDC)
+$(FLOW_DIR)/gate_latency.tcl: $(STAMPS)/gate_tree.sha
+	$(PNR_RUN) flow/gate_tree.tcl > $(FLOW_DIR)/gate_tree.log 2>&1 || { tail -20 $(FLOW_DIR)/gate_tree.log; exit 1; }
+	grep "^gate_tree" $(FLOW_DIR)/gate_tree.log
+$(FLOW_DIR)/gate_latency.tsv: $(FLOW_DIR)/gate_latency.tcl ;
+$(SYNTH_DIR)/gate_latency.sdc: $(SYNTH_DIR)/$(DESIGN).v ;
 
 $(FLOW_STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
 	mkdir -p $(FLOW_DIR)
@@ -173,10 +193,12 @@ tools-check-test:
 # of which stops at its first failing step. The layout lane runs the flow through global placement with its own
 # checks, equivalence of its netlist, sign-off's early run, and the project's checks, each of which is also seen to
 # fail on its bad input. The function lane runs the bench with coverage and mutants, then the mutants of
-# STATUS.HEADER_WAITING that the bench and its assertion must catch. Each step's output is kept in build/ci and
-# printed at the end; sign-off takes 7 jobs in the function lane, so that the lanes share 15 cores with the layout's 8 threads
+# STATUS.HEADER_WAITING that the bench and its assertion must catch, and the case of one CTRL write that clears
+# ENABLE and sets RESYNC with the two mutants that it must catch. Each step's output is kept in build/ci and
+# printed at the end; sign-off takes 7 jobs in the function lane, so that the lanes share 15 cores with the
+# layout's 8 threads
 CI_LAYOUT_STEPS := flow-ci equivalence early check-floorplan check-floorplan-test checks
-CI_FUNCTION_STEPS := function check-header-wait-mutants
+CI_FUNCTION_STEPS := function check-header-wait-mutants check-ctrl-write
 CI_STEPS := tools-check-test $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
 CI_SIGNOFF_JOBS := 7
 ci: tools-check

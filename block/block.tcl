@@ -11,6 +11,11 @@ set block_hold_modes {shift constraints/pqd_shift.sdc}
 # the clock whose register tree the macros join
 set block_macro_clock core_clk
 
+# before the tree, synthesis times a clock gate's enable this many ps early at SS, plus the second figure for each
+# doubling of the registers behind it: the enable slack that release 2.0's gates lost across a trial tree on its
+# placement (r28, fitted over all 145 gates)
+set block_gate_early {12.2 18.3}
+
 # raw resets, the only inputs that may reach an output in the functional mode, through the port gates
 set block_reset_ports {core_rst_n apb_rst_n}
 

@@ -1,6 +1,6 @@
 # clock tree, routing, ECO and GDS, each stage from the database of the one before
 
-cts_inputs := flow/cts.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
+cts_inputs := flow/cts.tcl flow/clock_tree.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
               $(TECH)/cells/hold.dont_use $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb $(MODE_SDCS)
 groute_inputs := flow/groute.tcl flow/groute_layers.tcl $(libraries) $(margins) $(TECH)/rc.tcl \
                  $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb $(MODE_SDCS)
@@ -27,7 +27,7 @@ final: gds
 
 # the project's own checks of the routed layout
 BACKEND_CHECKS := $(FLOW_DIR)/checks
-$(BACKEND_CHECKS)/clock_latency.tsv: $(FLOW_DIR)/final.def scripts/clock_latency.tcl $(SDC)
+$(BACKEND_CHECKS)/clock_latency.tsv: $(FLOW_DIR)/final.def scripts/clock_latency.tcl flow/clock_gates.tcl $(SDC)
 	mkdir -p $(BACKEND_CHECKS)
 	LATENCY_DB=$(FLOW_DIR)/final.odb LATENCY_TSV=$@ $(PNR_RUN) scripts/clock_latency.tcl > $(BACKEND_CHECKS)/clock_latency.log 2>&1 \
 	  || { tail -20 $(BACKEND_CHECKS)/clock_latency.log; exit 1; }
@@ -41,6 +41,7 @@ backend-checks: check-clocks check-cells
 backend-checks-test:
 	mkdir -p $(BACKEND_CHECKS)
 	for case in "check_clocks.py skewed_latency.tsv:port register" "check_clocks.py skewed_latency.tsv:has no tree" \
+	            "check_clocks.py skewed_latency.tsv:gate u_core.u_entry_gate.u_icg has its registers +15" \
 	            "check_cells.py slvt_heavy.def:SLVT is" "check_cells.py crowded.def:utilization"; do
 	  check=$${case%%:*}
 	  if python3 scripts/$${check% *} tests/cases/backend/$${check#* } > $(BACKEND_CHECKS)/test.log 2>&1; then

@@ -1,7 +1,7 @@
 source build/tech/tech.tcl
 source block/block.tcl
 source tools/router.tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # every corner, macros last
 define_corners {*}$tech_corners

@@ -2,6 +2,19 @@ source flow/libraries.tcl
 source flow/stage_margin.tcl
 read_db build/flow/stitch.odb
 read_sdc $block_sdc
+
+# each clock gate at the size that a trial tree of this placement gave it, kept so through the tree, and its enable
+# timed against the clock that the gate will see under the tree. A gate that the tree sized anew would change the
+# setup time and the load of its enable after these repairs
+set block [ord::get_db_block]
+foreach line [lrange [split [string trim [read [open build/flow/gate_latency.tsv]]] "\n"] 1 end] {
+  lassign [split $line "\t"] gate clock early master tree_master
+  if {$tree_master ne $master} {
+    [$block findInst $gate] swapMaster [[ord::get_db] findMaster $tree_master]
+  }
+}
+set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+source build/flow/gate_latency.tcl
 source build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 set_wire_rc -clock -layer M5

@@ -22,15 +22,21 @@ foreach port [get_ports -filter "direction == output" $budget_ports] {
   }
 }
 
+source flow/clock_gates.tcl
+set gate_of [gated_registers]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
 # the rising-edge latency of every clock pin of a register, macro or clock gate, midway between early and late, as
 # sign-off takes it
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+  -filter "lib_pin_name == CLK"]
 set out [open $::env(LATENCY_TSV) w]
-puts $out "clock\tperiod_ps\tcorner\tpin\tkind\tport\tlatency_ps"
+puts $out "clock\tperiod_ps\tcorner\tpin\tkind\tport\tlatency_ps\tgate\tx_um\ty_um"
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set period [get_property $clock period]
   set head "($name ^) r "
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  foreach pin [concat [all_registers -clock $clock -clock_pins] $gate_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     set kind register
@@ -40,14 +46,17 @@ foreach clock [all_clocks] {
       set kind gate
     }
     set port [dict exists $port_registers [get_full_name $cell]]
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set gate [expr {[dict exists $gate_of [$inst getName]] ? [string map {\\ ""} [dict get $gate_of [$inst getName]]] : "-"}]
+    lassign [$inst getLocation] x y
     foreach corner $tech_corners {
       with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
       set at [string first $head $text]
       if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
         continue
       }
-      puts $out [format "%s\t%.1f\t%s\t%s\t%s\t%d\t%.2f" $name $period $corner [get_full_name $pin] $kind $port \
-        [expr {($early + $late) / 2}]]
+      puts $out [format "%s\t%.1f\t%s\t%s\t%s\t%d\t%.2f\t%s\t%.2f\t%.2f" $name $period $corner [get_full_name $pin] \
+        $kind $port [expr {($early + $late) / 2}] $gate [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
 }
