@@ -62,6 +62,10 @@ set_mode $block_mode
 # every macro input gets its 50 ps with a little to spare
 set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
 unset_case_analysis [get_ports $block_scan_enable]
+
+# the raw resets' port nets stay as they are, so that hold buffers for the reset synchronizers' inputs in shift
+# go on the synchronizers' branch: on the port net they delayed every port gate's bounded path too, by 170 ps
+set_dont_touch [get_nets -of_objects [get_ports $block_reset_ports]]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 8 -max_buffer_percent 30
 set_case_analysis 0 [get_ports $block_scan_enable]
