@@ -35,16 +35,23 @@ check-clocks: $(BACKEND_CHECKS)/clock_latency.tsv
 	python3 scripts/check_clocks.py $<
 check-cells: $(FLOW_DIR)/final.def
 	python3 scripts/check_cells.py $<
-backend-checks: check-clocks check-cells
+
+# the early clock that placement took for each clock gate from its trial tree, against the routed tree
+check-gate-latency: $(FLOW_DIR)/gate_latency.tsv $(BACKEND_CHECKS)/clock_latency.tsv scripts/check_gate_latency.py
+	python3 scripts/check_gate_latency.py $(FLOW_DIR)/gate_latency.tsv $(BACKEND_CHECKS)/clock_latency.tsv
+backend-checks: check-clocks check-cells check-gate-latency
 
 # each check must fail on its bad input, for the reason that the input was made to show
 backend-checks-test:
 	mkdir -p $(BACKEND_CHECKS)
 	for case in "check_clocks.py skewed_latency.tsv:port register" "check_clocks.py skewed_latency.tsv:has no tree" \
 	            "check_clocks.py skewed_latency.tsv:gate u_core.u_entry_gate.u_icg has its registers +15" \
+	            "check_gate_latency.py early_gate.tsv skewed_latency.tsv:routed clock 57.5 ps early" \
 	            "check_cells.py slvt_heavy.def:SLVT is" "check_cells.py crowded.def:utilization"; do
 	  check=$${case%%:*}
-	  if python3 scripts/$${check% *} tests/cases/backend/$${check#* } > $(BACKEND_CHECKS)/test.log 2>&1; then
+	  inputs=""
+	  for input in $${check#* }; do inputs="$$inputs tests/cases/backend/$$input"; done
+	  if python3 scripts/$${check%% *} $$inputs > $(BACKEND_CHECKS)/test.log 2>&1; then
 	    echo "scripts/$$check passed a bad input"; exit 1
 	  fi
 	  grep "^FAIL.*$${case#*:}" $(BACKEND_CHECKS)/test.log || { echo "scripts/$$check missed: $${case#*:}"; exit 1; }
@@ -72,7 +79,7 @@ signoff: signoff-run backend-checks backend-checks-test check-floorplan check-fl
          layer-lengths-test check-layer-ratios check-layer-ratios-test check-stage-margins check-stage-margins-test
 	tail -1 $(SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
-.PHONY: cts groute route eco gds final check-clocks check-cells backend-checks backend-checks-test routed-picture \
+.PHONY: cts groute route eco gds final check-clocks check-cells check-gate-latency backend-checks backend-checks-test routed-picture \
         signoff-run signoff
 
 # hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist, and the constraints of every mode, which
@@ -148,3 +155,30 @@ check-base-pins: $(RELEASE_11_DIR)/final.def $(FLOW_DIR)/final.gds
 	signoff run signoff/pqd_base.toml --only frozen --out build/signoff/pqd_base.frozen
 
 .PHONY: pin-table check-base-pins
+
+# release 2.0's placement, built from its own commit in a worktree of its own, on which the clock gates' early
+# clocks before the tree are held to the tree built on the same placement: a trial tree of its stitched placement
+# gives the gates' sizes and early clocks, and each enable's slack on the placed database with them is set beside
+# its slack under a tree built there
+RELEASE_20 := a38c940
+RELEASE_20_DIR := build/release-2.0
+$(RELEASE_20_DIR)/src/build/flow/place.odb:
+	rm -rf $(RELEASE_20_DIR)/src
+	git worktree prune
+	git worktree add --detach $(RELEASE_20_DIR)/src $(RELEASE_20)
+	$(MAKE) -C $(RELEASE_20_DIR)/src build/flow/place.odb > $(RELEASE_20_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RELEASE_20_DIR)/build.log; exit 1; }
+
+GATE_RELEASE_20 := $(BACKEND_CHECKS)/gate_release_2.0
+gate-enable-release-2.0: $(RELEASE_20_DIR)/src/build/flow/place.odb flow/gate_tree.tcl scripts/gate_enable_slack.tcl \
+                         scripts/gate_enable_slack.py $(TECH)/tech.tcl
+	mkdir -p $(GATE_RELEASE_20)
+	GATE_TREE_DB=$(RELEASE_20_DIR)/src/build/flow/stitch.odb GATE_TREE_DIR=$(GATE_RELEASE_20) $(PNR_RUN) \
+	  flow/gate_tree.tcl > $(GATE_RELEASE_20)/gate_tree.log 2>&1 || { tail -20 $(GATE_RELEASE_20)/gate_tree.log; exit 1; }
+	GATE_DB=$(RELEASE_20_DIR)/src/build/flow/place.odb GATE_TABLE=$(GATE_RELEASE_20)/gate_latency.tsv \
+	  GATE_LATENCY=$(GATE_RELEASE_20)/gate_latency.tcl GATE_OUT=$(GATE_RELEASE_20)/enable_slack.tsv $(PNR_RUN) \
+	  scripts/gate_enable_slack.tcl > $(GATE_RELEASE_20)/enable_slack.log 2>&1 \
+	  || { tail -20 $(GATE_RELEASE_20)/enable_slack.log; exit 1; }
+	python3 scripts/gate_enable_slack.py $(GATE_RELEASE_20)/enable_slack.tsv | tee $(GATE_RELEASE_20)/enable_slack.txt
+
+.PHONY: gate-enable-release-2.0
