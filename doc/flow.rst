@@ -162,6 +162,70 @@ share moved by up to 10% from one build to the next, so the estimate on M5 misse
 checked from b2 to b6 (r12). On b7 it is 4.3% short, within the target by 0.7 point; a rebuild that changes the
 placement can miss it again.
 
+Clock gates before the tree
+===========================
+
+Before the clock tree is built, the clocks are ideal, so a clock gate's clock pin and the registers behind it see
+the same edge. Under the tree the gate stands above its branch and sees the clock earlier than the free registers
+that launch its enable, by the delay of the branch below it. The tree also sizes the gate up to drive that branch,
+which lengthens its setup time and loads its enable more, and the registers' clock pins get a real edge. On
+release 2.0's placement the enables lost 58 to 232 ps across the tree (110 ps on the mean), which is what set its
+placement margin of 152 ps.
+
+The stages before the tree time each gate's enable against the clock that the gate will see, while the registers
+behind it keep the leaves' arrival:
+
+- Synthesis builds the block twice. The first, quick build counts the registers behind each gate, and the second
+  takes each gate's clock pin early by the block's rule, ``block_gate_early`` in ``block/block.tcl``: 12.2 ps plus
+  18.3 ps for each doubling of the registers. The rule is the enable slack that release 2.0's gates lost across a
+  trial tree of its placement, fitted over all 145 gates (r28, a residual of 25 ps standard deviation).
+  ``flow/gate_latency.py`` writes the file, ``build/synth/gate_latency.sdc``, which global placement also reads.
+- A trial tree (``flow/gate_tree.tcl``) is built on the stitched placement as the clock-tree stage builds it, and
+  thrown away. It writes ``build/flow/gate_latency.tcl``: each gate's clock pin as early as the trial tree clocks
+  it against the mean arrival of the free registers of its clock at SS, and each clock's edge at the registers as
+  the mean edge at their clock pins. ``build/flow/gate_latency.tsv`` gives each gate's size in the trial tree.
+- Placement sets each gate to that size and keeps it there with ``set_dont_touch``, so that the tree cannot change
+  the setup time or the load of an enable after the enables were repaired, and then reads the latencies.
+
+A latency on a pin replaces the clock's latency there and carries through the gate to every register behind it,
+so each gate's output is given a latency of 0, the registers' arrival, beside the early latency on its clock pin.
+The clock-tree stage removes every gate latency when it starts and fails unless every clock is propagated, so
+the tree and the clock-tree margin are timed as built. ``flow/`` names no instance of the block: the gates are
+found by their cell and their registers by walking the clock net.
+
+``make gate-enable-release-2.0`` builds release 2.0's placement from its own commit, takes the gates' sizes and
+early clocks from a trial tree of its stitched placement, and sets each enable's slack on the placed database
+with them beside its slack under a tree built on that placement. On r28 the change is -56.9 to +22.4 ps, -10.4
+ps on the mean with a standard deviation of 12.7 ps; 71 gates are within 10 ps and 127 within 25 ps. The worst
+enable after the tree, the output register's gate, changes by -24.1 ps, and the ten worst enables by -4.0 to
+-56.9 ps. The plan asked for about 10 ps: the rest comes from the later edges of the registers that launch the
+enables and from the repairs between the stitched and the placed database, which move the trial tree's branches.
+The stage margins take it.
+
+``make check-gate-latency`` compares, on every build, each gate's early clock in the trial tree with the routed
+tree's (``scripts/check_gate_latency.py`` on the latency table of the clock check) and fails beyond 20 ps;
+``make backend-checks-test`` shows it failing on a hand-made table.
+
+Scan chains and hold
+====================
+
+On release 2.0, 2,630 of the 4,535 hold buffers stood at scan inputs, most on shifts from a register behind one
+clock gate to a register behind another (r28). The launch and capture clocks of such a shift part above both
+gates, so the derates of two long branches count against hold, while a shift between registers behind the same
+gate parts at the gate or below it. ``flow/stitch.tcl`` therefore walks each chain's run of the strip as before
+but takes all the flops behind one gate together, from where the walk first meets them. On the first 3.0 build
+(r30) the shifts between gated branches fell from 4,474 to 603, the hold buffers at scan inputs from 2,630 to
+459, and all hold buffers to 2,753.
+
+Clock tree across the gates
+===========================
+
+For each gate, the mean arrival of its registers at FF less the mean arrival of the free registers of the same
+clock within 20 um of their centre (the ten nearest where fewer lie there) is reported by ``make check-clocks``,
+which fails beyond 5 ps. On release 2.0 (r28) the offsets were -7.9 to +4.2 ps, -1.4 ps on the mean: the tree
+builder already balances the branches behind gates against the rest, so the plan's expectation of gated branches
+late by the gate's delay did not hold there, and the extra hold buffers had the cause above.
+
 Stage margins
 =============
 

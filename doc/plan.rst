@@ -511,3 +511,20 @@ and positions, macro placement, scan ports, clocks, modes, constraints, port
 budgets, the 46 spare clusters and the 60 clock gates stay release 2.0's.
 Releases 2.0 and 2.1 are rebuilt from commit a38c940 (``make signoff`` there
 builds both).
+
+The standard-cell area goal is 7,250 um2 against release 2.0's 7,502 um2: the
+154 um2 that the stage margins of 145 and 152 ps cost and about 100 um2 of hold
+buffers are taken back, while the 148 um2 that the layer RC refit added stays
+(review DR3-1). Both power goals stay. The area is taken back at its causes:
+
+- The clock gates' enables are timed before the clock tree against the clock
+  that each gate will see under it, so that the stage margins no longer carry
+  the gates' early clock (``doc/flow.rst``, Clock gates before the tree;
+  reviewed as DR3-2 and DR3-4). No register is added on an enable path.
+- The scan chains take the flops behind one clock gate together, since most of
+  release 2.0's extra hold buffers stood on shifts between gated branches
+  (``doc/flow.rst``, Scan chains and hold). The chains, their count, their
+  ports and the shift order's rules are otherwise release 2.0's.
+- The clock tree is held so that each gate's registers arrive with the free
+  registers near them (DR3-5), and the layer ratios are worked on at their
+  cause (DR3-3).
