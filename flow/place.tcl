@@ -3,9 +3,10 @@ source flow/stage_margin.tcl
 read_db build/flow/stitch.odb
 read_sdc $block_sdc
 
-# each clock gate at the size that a trial tree of this placement gave it, kept so through the tree, and its enable
-# timed against the clock that the gate will see under the tree. A gate that the tree sized anew would change the
-# setup time and the load of its enable after these repairs
+# each clock gate at the size that a trial tree of this placement gave it, so that its enable is repaired for that
+# gate's setup time and load, and timed against the clock that the gate will see under the tree. The tree may size
+# the gates again: held at the trial's sizes, they left the tree's skew at 37 ps and its gates' registers up to 21 ps
+# off the free ones near them (r32, r33)
 set block [ord::get_db_block]
 foreach line [lrange [split [string trim [read [open build/flow/gate_latency.tsv]]] "\n"] 1 end] {
   lassign [split $line "\t"] gate clock early master tree_master
@@ -13,7 +14,6 @@ foreach line [lrange [split [string trim [read [open build/flow/gate_latency.tsv
     [$block findInst $gate] swapMaster [[ord::get_db] findMaster $tree_master]
   }
 }
-set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
 source build/flow/gate_latency.tcl
 source build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
