@@ -19,9 +19,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock"
 
-# register trees, low-Vt buffers only
+# register trees, low-Vt buffers only; the tree builder spends skew on timing up to its limit, and at 30 ps that left
+# clock gates' registers up to 11 ps off the free ones near them and 24 ps of skew at SS on r35's placement, against
+# 2 ps and 16 ps at 20 ps
 set clock_buffers [split [string trim [exec grep -v {^#} build/tech/cells/clock.txt]] "\n"]
-clock_tree_build $clock_buffers BUFx16f_ASAP7_75t_L 30 50
+clock_tree_build $clock_buffers BUFx16f_ASAP7_75t_L 20 50
 
 # nets of the core tree that clock registers and are reached through buffers alone, not through clock gates
 proc ungated_leaves {block port} {
@@ -96,4 +98,4 @@ dict for {inst iterms} $macro_pins {
     [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 estimate_parasitics -placement
-clock_tree_balance 30 50
+clock_tree_balance 20 50
