@@ -7,7 +7,7 @@ set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 set_wire_rc -clock -layer M5
 set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
 
-# before the tree: the gates at the trial tree's sizes, kept so, with their early clocks
+# before the tree: the gates at the trial tree's sizes, with their early clocks, as placement takes them
 set block [ord::get_db_block]
 foreach line [lrange [split [string trim [read [open $::env(GATE_TABLE)]]] "\n"] 1 end] {
   lassign [split $line "\t"] gate clock early master tree_master
@@ -16,7 +16,6 @@ foreach line [lrange [split [string trim [read [open $::env(GATE_TABLE)]]] "\n"]
   }
 }
 set gates [get_cells -filter "ref_name =~ ICG*"]
-set_dont_touch $gates
 estimate_parasitics -placement
 source $::env(GATE_LATENCY)
 set before {}
