@@ -270,7 +270,7 @@ area-split-bad: scripts/area_split.py $(AREA_DEF) $(AREA_NETLIST) $(AREA_TECH)
 # them, against the cell_area_um2 of their sign-off records
 AREA_R16 := $(RELEASE_11_DIR)/src/build
 AREA_R28 := build/release-2.0/src/build
-AREA_RELEASES := runs/r30-release-3.0/area-split-r16-r28.txt
+AREA_RELEASES := runs/r30-base-3.0/area-split-r16-r28.txt
 area_record = $$(sed -n 's/^figures: .*cell_area_um2=\([0-9.]*\).*/\1/p' $(1) | tail -1 | grep . || echo missing)
 
 area-split-releases: scripts/area_split.py $(RELEASE_11_DIR)/final.def
