@@ -514,3 +514,144 @@ equivalence against the patched RTL through the plan and found them sound.
        release 3.0 (a bit one cycle late on BITMAP_READY passes the bench and
        fails the assertion)
 
+
+Review of release 2.0
+=====================
+
+The findings on release 2.0 and its records follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R6-1
+     - high
+     - Synthesis and placement time the clock gates' enables against an
+       ideal clock. Under the tree a gate's clock arrives before the clocks
+       of the registers that launch its enable, so each enable lost 58 to
+       232 ps across the tree, and the stage margins of 145 and 152 ps that
+       this set cost 154 um2 of cells on every path.
+     - The stages before the tree take each gate's early clock, from a rule
+       on its register count in synthesis and from a trial tree in
+       placement, with the gate at the trial tree's size and kept so; the
+       gate's output gets the registers' arrival back; the margins are
+       fitted again on 3.0 builds.
+     - ``make gate-enable-release-2.0``, ``make check-gate-latency``;
+       r31 record (margins), r36 (``make check-stage-margins``)
+   * - R6-2
+     - medium
+     - Release 2.0 has 4,535 hold buffers against release 1.1's 3,003. The
+       plan put this down to gated branches reaching their registers late,
+       but on r28 each gate's registers arrive within -7.9 to +4.2 ps of the
+       free registers near them; 2,630 of the buffers stand at scan inputs,
+       most on shifts between two gated branches, whose clocks part above
+       both gates.
+     - The scan chains take the flops behind one gate together. The clock
+       check reports each gate's registers against the free ones near them.
+     - r30 record (hold buffers by place); ``make check-clocks`` and its
+       bad input; r36 hold-buffer count
+   * - R6-3
+     - medium
+     - M5's ratio of global-route to routed length moved 3.5% from the
+       calibration build's on r28, against 3%, after three calibrations.
+     - The cause was found: the M7 adjustment leaves two tracks on each
+       gcell edge, and where a placement fills those edges in the channels
+       between macros the global route puts the rest on M5, which the
+       detailed route does not follow. Every layer at 0.25 held M5 between
+       r28 and r30 but not among the 3.0 builds, and left M7 to the detailed
+       router, so the table is refitted over three builds of differing
+       placement and the reference is their mean.
+     - r31 record (ratios of each build); ``make check-layer-ratios`` on r36
+
+Review of release 2.1
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R7-1
+     - medium
+     - One CTRL write that clears ENABLE and sets RESYNC while a beat waits
+       has its outcome in the interface, but the model predicted an armed
+       discard and no test covered it; the four-state X bench did not read
+       STATUS.
+     - The model follows the interface, a case of its own tests the write,
+       and the X bench reads STATUS after every reset.
+     - ``make check-ctrl-write`` (the case on the RTL, two mutants that arm
+       the discard caught), the extra bench of sign-off; ``make check-xprop``
+
+Review of the release 3.0 plan
+==============================
+
+The plan's section for release 3.0 was reviewed once by a reviewer who had
+only the requirements and the plan. The power headroom for balancing the
+tree, the pins and outline kept from release 2.0, and the locked 2.1 bench
+with the model's change tested outside the locked cases were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR3-1
+     - high
+     - A goal of 7,190 um2 left 2 um2 of room against about 500 more hold
+       buffers than release 1.1, and the growth lay elsewhere than the plan
+       said: 154 um2 with the margins of r26 and 148 um2 with the RC refit
+       of r27.
+     - The goal is 7,250 um2: release 2.0 less the margins' 154 um2 and
+       about 100 um2 of hold buffers. No margin is set below its drift.
+     - ``cell_area_um2`` goal of ``signoff/pqd.toml``; area split in the
+       r30 and r36 records
+   * - DR3-2
+     - high
+     - An early latency on a gate's clock pin carries through the gate to
+       its registers, which would then move early as well, and left at the
+       clock-tree stage it would time the model, not the tree.
+     - The gate's output gets the registers' arrival back; the clock-tree
+       stage removes every gate latency and fails unless the clocks are
+       propagated; release 2.0's enables are compared before and after the
+       tree first.
+     - ``make gate-enable-release-2.0`` (-25.7 ps on the mean, 21 of 145
+       gates within 10 ps: the 10 ps asked is not met, r30 record); the
+       clock-tree stage's log
+   * - DR3-3
+     - medium
+     - A reference ratio averaged over three builds while the table stays
+       fitted on one detaches the two.
+     - The table is refitted over the same three builds whose mean is the
+       reference, and the release build is not one of them.
+     - r31 record; ``make check-layer-ratios`` and ``make
+       check-rc-correlation`` on r36
+   * - DR3-4
+     - medium
+     - Latencies copied from release 2.0's tree go stale once the tree
+       changes, and a list of the block's instances can't go with the flow.
+     - The values come from the build itself (a trial tree, a rule on the
+       register count), are written under ``build/`` and are compared with
+       the routed tree on every build.
+     - ``make check-gate-latency`` (within -9.1 to +21.8 ps on r36 against
+       its 20 ps, open)
+   * - DR3-5
+     - medium
+     - Gated and free registers within release 1.1's skew may pass on
+       release 2.0's tree and still costs about a hold buffer a path.
+     - Each gate's registers are held within about 5 ps of the free ones
+       near them at FF, the clock's skew within release 2.0's 25.2 ps, and
+       the tree is judged on the hold-buffer count and standard-cell power.
+     - ``make check-clocks``; r36 record (within -6.3 to +3.8 ps, open)

@@ -37,9 +37,13 @@ on a sixth of its global-route length, and a fit without them fell 6% to 10% sho
   over signal nets and over clock nets.
 
 ``make layer-rc-save RUN=name`` keeps a routed build's extraction and global routes under ``build/rc_runs``, and
-``make layer-rc`` fits the table over the builds kept there. The present table was fitted on calibration build
-r27 alone and is frozen (r27 record). On a calibration build, ``make layer-lengths`` and ``make layer-ratios-save
-RUN=name`` come first, since a refitted table changes the technology set-up and every stage is then built again.
+``make layer-rc`` fits the table over the builds kept there. The present table was fitted over builds r32-s1 to
+r32-s3, three placements of one commit (placement seeds 1 to 3), and is frozen; the ratio reference of ``make
+check-layer-ratios`` is the mean of the same three builds (``make layer-ratios-mean``), so that the table and the
+reference rest on one population, and the release build is none of them (r31 record). Release 2.0's table was
+fitted on one calibration build, r27, whose ratio was the reference, and M5 then moved 3.5% from it on the next
+placement. ``make layer-rc-save`` keeps each build's layer lengths with its extraction, since a refitted table
+changes the technology set-up and every stage is then built again.
 The fit error in the table is the relative RMS error of each net's estimate on a layer, weighted by the larger of
 estimate and extraction; it is large (0.4 to 0.8) because the router moves wire between layers when it details
 the global routes, so one net's estimate on one layer says little, while the layer totals agree.
@@ -184,8 +188,10 @@ behind it keep the leaves' arrival:
   thrown away. It writes ``build/flow/gate_latency.tcl``: each gate's clock pin as early as the trial tree clocks
   it against the mean arrival of the free registers of its clock at SS, and each clock's edge at the registers as
   the mean edge at their clock pins. ``build/flow/gate_latency.tsv`` gives each gate's size in the trial tree.
-- Placement sets each gate to that size and keeps it there with ``set_dont_touch``, so that the tree cannot change
-  the setup time or the load of an enable after the enables were repaired, and then reads the latencies.
+- Placement sets each gate to that size, so that the enables are repaired for the setup time and the load of the
+  gates that the tree will keep, and then reads the latencies. The tree may size the gates again. Held at the
+  trial's sizes with ``set_dont_touch``, they left r33's tree with 37.4 ps of skew at SS, but the r34 builds
+  showed that the skew moves from build to build by as much without the hold (r31 record).
 
 A latency on a pin replaces the clock's latency there and carries through the gate to every register behind it,
 so each gate's output is given a latency of 0, the registers' arrival, beside the early latency on its clock pin.
@@ -195,16 +201,20 @@ found by their cell and their registers by walking the clock net.
 
 ``make gate-enable-release-2.0`` builds release 2.0's placement from its own commit, takes the gates' sizes and
 early clocks from a trial tree of its stitched placement, and sets each enable's slack on the placed database
-with them beside its slack under a tree built on that placement. On r28 the change is -56.9 to +22.4 ps, -10.4
-ps on the mean with a standard deviation of 12.7 ps; 71 gates are within 10 ps and 127 within 25 ps. The worst
-enable after the tree, the output register's gate, changes by -24.1 ps, and the ten worst enables by -4.0 to
--56.9 ps. The plan asked for about 10 ps: the rest comes from the later edges of the registers that launch the
-enables and from the repairs between the stitched and the placed database, which move the trial tree's branches.
-The stage margins take it.
+with them beside its slack under a tree built on that placement, both as the present flow builds them. On r28
+the change is -89.1 to +46.6 ps, -25.7 ps on the mean with a standard deviation of 19.0 ps, against -110 ps on
+the mean with ideal clocks; 21 gates are within 10 ps and 69 within 25 ps. The worst enable after the tree, the
+output register's gate, changes by -53.4 ps. The plan asked for about 10 ps, which this does not meet. The rest
+comes from the repairs between the stitched and the placed database, which move the cells that the gates'
+branches reach, and from the registers that launch the enables, whose edges come later than the free registers'
+mean. With the gates held at the trial's sizes and the tree's skew limit at 30 ps the figures were -10.4 ps on
+the mean and 71 gates within 10 ps, and without the hold at 30 ps -14.7 ps and 40 gates (r30 record). On the 3.0
+builds the enables no longer set a stage margin (r31 record).
 
 ``make check-gate-latency`` compares, on every build, each gate's early clock in the trial tree with the routed
 tree's (``scripts/check_gate_latency.py`` on the latency table of the clock check) and fails beyond 20 ps;
-``make backend-checks-test`` shows it failing on a hand-made table.
+``make backend-checks-test`` shows it failing on a hand-made table. On the release build r36 the difference is
+-9.1 to +21.8 ps, so the check fails on two gates of ``u_compact`` and stands in ``signoff/pending``.
 
 Scan chains and hold
 ====================
@@ -215,7 +225,7 @@ gates, so the derates of two long branches count against hold, while a shift bet
 gate parts at the gate or below it. ``flow/stitch.tcl`` therefore walks each chain's run of the strip as before
 but takes all the flops behind one gate together, from where the walk first meets them. On the first 3.0 build
 (r30) the shifts between gated branches fell from 4,474 to 603, the hold buffers at scan inputs from 2,630 to
-459, and all hold buffers to 2,753.
+459, and all hold buffers to 2,753. The release build r36 has 2,372 hold buffers.
 
 Clock tree across the gates
 ===========================
@@ -225,6 +235,13 @@ clock within 20 um of their centre (the ten nearest where fewer lie there) is re
 which fails beyond 5 ps. On release 2.0 (r28) the offsets were -7.9 to +4.2 ps, -1.4 ps on the mean: the tree
 builder already balances the branches behind gates against the rest, so the plan's expectation of gated branches
 late by the gate's delay did not hold there, and the extra hold buffers had the cause above.
+
+The tree builder spends skew on timing up to its limit, which was 30 ps. On the 3.0 builds that left gates'
+registers up to 11 ps off the free ones near them and up to 36 ps of skew at SS (r34). At 20 ps (``clock_tree_build``
+and ``clock_tree_balance`` in ``flow/clock_tree.tcl``) the release build r36 has its gates' registers within -6.3
+to +3.8 ps, -2.3 ps on the mean, and sign-off's skew of 22.4 ps against release 2.0's 25.2 ps, for 220 ps of
+insertion delay against 207 ps and 3.76 mW of clock power against 3.50 mW. Seven gates stay between -5.1 and -6.3
+ps, all earlier than the free registers, so ``make check-clocks`` fails on them and stands in ``signoff/pending``.
 
 Stage margins
 =============
@@ -253,24 +270,32 @@ endpoints that meet the stage's margin there but fail at extracted sign-off. It 
 has any, when an endpoint that fails at sign-off was not timed after the tree, and on a missing or unreadable
 report. ``make check-stage-margins-test`` shows it failing on hand-made reports under ``tests/cases/margins``.
 
-The present table was fitted over builds r21 and r25, the builds of release 2.0 after calibration (r20 and r22
-records), with 2,014 endpoints in the window; r21 has the larger drift at every stage. The table of release 1.x had been fitted over builds b0, b1 and b2
-(44, 66, 38 and 28 ps).
+The present table was fitted over builds r32-s1 to r32-s3, three placements of release 3.0's flow made on release
+2.0's margins (r31 record), with 2,510 endpoints in the window. Release 2.0's table had been fitted over r21 and
+r25, and release 1.x's over b0, b1 and b2 (44, 66, 38 and 28 ps).
 
-============  ======  ==============  ===============  ===============  ================================================
-Stage         Margin  Drift, median   99th percentile  Largest          Endpoint with the largest drift
-============  ======  ==============  ===============  ===============  ================================================
-synthesis     145 ps  -211.8 ps       -32.4 ps         144.7 ps         ``u_out_stream.u_output_gate.u_icg/ENA``
-placement     152 ps  27.1 ps         103.5 ps         151.9 ps         ``u_out_stream.u_output_gate.u_icg/ENA``
-clock tree    78 ps   9.6 ps          69.4 ps          77.7 ps          ``u_index_decoder.queue_index[90]``
-global route  35 ps   1.8 ps          8.9 ps           34.1 ps          ``u_in_stream.ev_level_length``
-============  ======  ==============  ===============  ===============  ================================================
+============  =======  =======  ==============  ===============  ========  ==========================================
+Stage         Margin   Release  Drift, median   99th percentile  Largest   Endpoint with the largest drift
+                       2.0
+============  =======  =======  ==============  ===============  ========  ==========================================
+synthesis     0 ps     145 ps   -202.9 ps       -111.2 ps        -33.5 ps  ``u_index_decoder.release_word[7]``
+placement     59 ps    152 ps   23.4 ps         42.9 ps          58.7 ps   ``u_level_prepass.queue[197]``
+clock tree    34 ps    78 ps    5.6 ps          19.7 ps          33.8 ps   ``u_level_prepass.queue[561]``
+global route  12 ps    35 ps    -0.6 ps         8.9 ps           11.2 ps   ``u_index_prepass.queue[117]``
+============  =======  =======  ==============  ===============  ========  ==========================================
 
-Synthesis is pessimistic at most endpoints, by about 210 ps at the median, since the later stages repair what it
-leaves. The largest drifts of synthesis and placement are at clock-gate enables, which both stages time against
-an ideal clock: once the tree is built, a gate's clock arrives well before the clocks of its registers, and the
-enable has that much less time. Release 2.0 has 145 clock gates against 85, so there are more such checks. The
-margins are taken as the method gives them, whole largest drifts, so placement now aims 152 ps past zero.
+Release 2.0's synthesis and placement margins came from clock-gate enables timed against an ideal clock. With the
+gates' early clocks before the tree (section Clock gates before the tree), the first fit on 3.0 builds (r31) was
+set by four output ports on the raw reset's bounded path, which hold buffers for a reset synchronizer slowed by
+170 ps after the tree; the clock-tree stage now keeps the raw resets' port nets out of hold repair. On r32
+synthesis is pessimistic at every endpoint in the window and gets no margin.
+
+The margins are not at a fixed point. Builds made on these margins (r34) have more endpoints near failing, and the
+method over them gives 118, 210, 104 and 15 ps: its largest drifts are at endpoints that placement left far from
+failing and that the hold repair after the tree took most of the way, such as an input-port register that took
+six hold buffers (173 ps) for a hold check that ended 53 ps over (r31 record). Release 2.0's table was likewise
+fitted on builds made on the margins before it. Every r34 build met setup on the router's extraction, and ``make
+check-stage-margins`` passes on the release build r36.
 
 Spare cells
 ===========
@@ -505,7 +530,8 @@ stays out of the chains until a later full layout stitches it. After the change 
 sign-off run as on any routed layout, with a configuration of the change's own that holds the released layout
 frozen, and ``eco/check_layers.py`` holds the supply nets to the released layout and every net wired anew to M2
 to M7 and V1 to V6. Sign-off's frozen layers are given M8 and M9 only, because the check counts each new V1 via
-on a spare's pin as a change of M1 (run r29).
+on a spare's pin as a change of M1 (run r29). The masks that such a change touches are therefore M1 to M7 and V1
+to V6: each new V1 via draws its landing on M1 over the spare's pin, although no M1 wire is drawn.
 
 Taking the flow to a new block
 ==============================

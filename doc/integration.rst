@@ -12,9 +12,10 @@ Views
 =====
 
 ``make handoff`` builds the views from a clean checkout, from the routed and
-signed-off layout, into ``build/handoff``, and those of release 2.1 into
-``build/eco2/handoff``. The views of releases 1.0 and 1.1 are built the same
-way from their own commits, a9b3ed7 and 75a0192. None of them is committed.
+signed-off layout, into ``build/handoff``. The views of releases 1.0, 1.1, 2.0
+and 2.1 are built the same way from their own commits, a9b3ed7, 75a0192 and
+a38c940 (which builds release 2.1's into ``build/eco2/handoff``). None of them
+is committed.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +181,27 @@ integration takes release 2.1's in place of release 2.0's:
   the changed layout;
 * the hand-off constraints of both modes are release 2.0's, word for word;
 * the scan chains, their ports and the order of their flops are unchanged.
+
+Release 3.0
+===========
+
+Release 3.0 is release 2.1's function laid out again: the programming
+interface, ID 0x5051_4403 and STATUS.HEADER_WAITING are release 2.1's, and no
+register, port, timing budget or behaviour at the ports changes. Chip
+integration takes release 3.0's views in place of release 2.1's (run r36):
+
+* the abstract's size (302.616 x 77.76 um), its 540 pins and every pin's
+  shapes are release 2.1's, text for text, and the DEF's pins and die area
+  byte for byte; its obstructions follow the new layout;
+* the timing views keep the same pins and the same number of arcs at each
+  corner, with figures from the new layout;
+* the hand-off constraints of both modes are release 2.1's but for the
+  register that each mode's port budgets take as the mean clock arrival,
+  which the sign-off helper picks from the layout;
+* the GDS, netlist and SPEF describe the new layout; the scan chains keep
+  their ports and lengths, but the order of their flops is new, since the
+  flops behind one clock gate now follow each other (``doc/flow.rst``, Scan
+  chains and hold).
 
 Boundary
 ========

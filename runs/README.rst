@@ -43,6 +43,13 @@ r26-release-2.0       sign-off   +24.8     0          +5.7       0         0    
 r27 (calibration)     route      +23.3     0          +8.0       0         0      13,633      n/r
 r28-release-2.0       sign-off   +27.1     0          +5.4       0         0      13,782      49,264
 r29-release-2.1       sign-off   +27.1     0          +5.4       n/a       0      13,782      49,264
+r30-base-3.0          route      +13.0     0          +7.9       0         0      13,625      46,837
+r31 (seeds 1 to 3)    route      +2.5      0          n/r        0         0      13,547      n/r
+r32 (seeds 1 to 3)    route      +2.9      0          +6.9       0         0      13,547      n/r
+r33                   sign-off   +12.4     0          +6.1       0         0      13,425      44,369
+r34 (seeds 1 to 3)    route      +6.3      0          +4.2       0         0      13,405      n/r
+r35 (= r34 seed 1)    route      +6.3      0          +4.2       0         0      13,431      44,686
+r36-release-3.0       sign-off   +14.0     0          +5.9       0         0      13,442      44,638
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
@@ -64,7 +71,14 @@ r25, r26           fitted on r23       M7 +6.7%               0.77 to 1.27     M
 r27 (calibration)  fitted on r23       M7 +8.5%               0.80 to 1.32     calibration
 r28                fitted on r27       M5 -3.9%               0.81 to 1.34     M5 -3.5%
 r29 (ECO on r28)   fitted on r27       M5 -4.0%               0.81 to 1.34     M5 -3.6%
+r31 (seeds 1-3)    fitted on r27       M7 -7.1%               0.81 to 1.28     n/r
+r32 (seeds 1-3)    fitted on r27       n/r                    0.81 to 1.30     M7 +2.4% [m]
+r34 (seeds 1-3)    fitted on r32       M7 -10.4%              0.82 to 1.30     M7 -10.5% [m]
+r36                fitted on r32       M5 -1.6%               0.82 to 1.24     M7 -2.7% [m]
 =================  ==================  =====================  ===============  ================
+
+[m] against the mean of r32-s1 to r32-s3, the reference of release 3.0. Rows r31, r32 and r34 give the worst of
+their three builds; r32's change is each build's own ratio against the mean of the three.
 
 r17 is release 1.1's RTL laid out by the release's flow, the power split before any measure. r18a and r18b were
 made side by side on that starting point: the routers' layer choice on release 1.0's clock-tree database, and the
@@ -83,6 +97,14 @@ kit's deck in the windows that sign-off checked.
 
 r18a routes b7's clock-tree database again with the global router choosing layers without timing, on the layer RC
 table of r12, which is yet to be refitted for it. Its row gives the flow's own extraction.
+
+r30 is the first build of release 3.0 (release 2.1's function folded in, the scan chains grouped by clock gate,
+the gates' early clocks before the tree), on release 2.0's tables. r31, r32 and r34 are each three builds of one
+commit at placement seeds 1 to 3: r31 and r32 on release 2.0's margins, r32 after the fix of the reset path that
+set r31's margins, and r34 on the tables fitted on r32. Their rows give the worst of the three and the router's
+own extraction. r33 is the first build on r32's tables, r35 equals r34's seed-1 build byte for byte at another
+thread count, and r36, with the tree's skew limit at 20 ps, is release 3.0. Their area is the layout's cell area
+with the macros (the flow's design area for the route rows).
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
 changed nets alone, and reports no overflow figure. r29 is release 2.1, the metal-only ECO on r28 with five spare
