@@ -10,8 +10,8 @@ of skew at SS; at 20 ps, -5.6 to +2.3 ps and 16.1 ps, for 24 ps more insertion d
 
 r36 is release 3.0: commit 92dbd56 at 8 threads and seed 1 (final DEF md5 4c90b29c...). ``signoff run
 signoff/pqd.toml -j 8 --record`` ended SIGNOFF PASS with 27 checks and the three goals met (``r36-release-3.0/
-signoff.txt``; it ran in a worktree without the locked folder beside it, so the lock check was not applicable
-there). The area split against r28 is ``r36-release-3.0/area-split-r28-r36.txt``.
+signoff.txt``; it ran in a worktree where the lock check had nothing to compare with, so it was not
+applicable there). The area split against r28 is ``r36-release-3.0/area-split-r28-r36.txt``.
 
 ========================================  ===========  ===========
 figure                                    r29 (2.1)    r36 (3.0)
@@ -55,5 +55,13 @@ The pins section and the die area of r36's DEF are byte for byte r28's, so the p
 outline are release 2.0's and 2.1's. The hand-off views were built in the same worktree (``make check-scan-routed``
 writes them): 540 pins in the abstract, as on release 2.1.
 
-Not run on r36: ``signoff run --release`` and ``make check-base-pins``, which the clean rebuild of the resolving
-commit runs.
+Clean rebuild
+-------------
+
+A clean clone of commit afb2ed3 with an empty HOME rebuilt r36 byte for byte with ``make -k signoff`` in 45
+minutes 53 seconds (8 threads): SIGNOFF PASS with 29 checks, the lock and the record compared among them, and
+every project check passing but the two in ``signoff/pending``, so make exited 2. ``signoff run signoff/pqd.toml
+--release -j 7`` on that build, run beside it, ended SIGNOFF PASS (29 checks) in 33 minutes 55 seconds. Sign-off's
+frozen check of ``signoff/pqd_base.toml`` held that build's ports, pins, pin order and outline to release 1.1's
+final layout (md5 34bc5339..., as ``make check-base-pins`` builds it): 4 of 4. The verdict lines are in
+``r36-release-3.0/clean-rebuild.txt``.
