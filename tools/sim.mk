@@ -1,7 +1,8 @@
 # testbench runs: the simulator (four-state) and Verilator (the sign-off bench tool)
 
 BENCH_DIR := build/tb
-BENCH_PERIOD := 0.909
+# the core period that the design's description sets (the Makefile reads it)
+BENCH_PERIOD = $(CORE_PERIOD_NS)
 BENCH_THREADS ?= 2
 BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))') \
                 models/fakeregfile_128x64.sv models/fakeram_256x64.sv tb/cell_models.sv \

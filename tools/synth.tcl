@@ -23,7 +23,17 @@ read_lef -library [concat $tech_cell_lefs $tech_macro_lefs]
 set_tie_cells -high $tech_tie_high -low $tech_tie_low
 
 read_rtl -top $block_design -parameter LANES=$lanes {*}$sources
-read_sdc -read_dir /opt/signoff $block_sdc
+# the constraints read the core period from the design's description at the repository's root; an SDC command that
+# fails here is only a warning (SDC-002), so the clocks are checked against that description before going on
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $block_sdc
+set described [open design.json]
+regexp {"port"\s*:\s*"core_clk"\s*,\s*"period_ns"\s*:\s*([0-9.]+)} [read $described] -> described_period
+close $described
+set read_period [get_property [get_clocks core_clk] period]
+if {abs($read_period - 1000.0 * $described_period) > 0.5} {
+  error "synthesis: core_clk period $read_period ps read from $block_sdc, $described_period ns described"
+}
+puts "synthesis: core_clk period $read_period ps"
 
 # a quick first build counts the registers behind each clock gate; the full build then times each gate's enable
 # against the early clock that the gate will see under the tree

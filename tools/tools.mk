@@ -17,6 +17,8 @@ SYNTH_ENDPOINTS = python3 tools/synth_endpoints.py
 # the lines of a synthesis log that tell its size and its estimate of the clock, and then the script's own settings
 SYNTH_SIZE = grep -E "FLOW-040|^area"
 SYNTH_SUMMARY = grep -E "FLOW-040|^area|^synthesis:"
+# fails where a constraint could not be run: synthesis then only warns, and goes on without it
+SYNTH_SDC_CHECK = ! grep -H "SDC-002"
 
 # a layout stage: one Tcl script, run from the repository's root
 PNR_RUN = $(PNR) -exit
