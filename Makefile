@@ -25,9 +25,13 @@ STAMPS := build/stamps
 # the block's own settings, as the layout stages read them
 block_setting = $(shell echo 'source block/block.tcl; puts [concat $(1)]' | tclsh)
 DESIGN := $(call block_setting,$$block_design)
-SDC := $(call block_setting,$$block_sdc)
+# the constraints as stage inputs, with the files that they read: the core period comes from the design's description
+SDC_PARTS := constraints/core_period.tcl design.json
+SDC := $(call block_setting,$$block_sdc) $(SDC_PARTS)
 MODES := $(call block_setting,$$block_mode [dict keys $$block_hold_modes])
-MODE_SDCS := $(call block_setting,$$block_sdc [dict values $$block_hold_modes])
+MODE_SDCS := $(call block_setting,$$block_sdc [dict values $$block_hold_modes]) $(SDC_PARTS)
+# the core clock's period in ns, as the design's description sets it, for the benches' plusarg
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 .PHONY: all tech synth lanes floorplan place flow-ci equivalence early check-floorplan check-floorplan-test picture \
         tools-check tools-check-test ci function FORCE
@@ -66,9 +70,11 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)/count
 	$(SYNTH_COUNT_RUN) $(SYNTH_DIR)/count $(LANES) $(RTL) > $(SYNTH_DIR)/count.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/count.log; exit 1; }
+	$(SYNTH_SDC_CHECK) $(SYNTH_DIR)/count.log
 	python3 flow/gate_latency.py $(SYNTH_DIR)/count/$(DESIGN).v $(GATE_EARLY) $(SYNTH_DIR)/gate_latency.sdc
 	$(call SYNTH_LATENCY_RUN,$(SYNTH_DIR)/gate_latency.sdc) $(SYNTH_DIR) $(LANES) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SDC_CHECK) $(SYNTH_DIR)/synth.log
 	$(SYNTH_ENDPOINTS) $(SYNTH_DIR)/endpoints.rpt $(SYNTH_DIR)/endpoints.tsv
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 synth: $(SYNTH_DIR)/$(DESIGN).v

@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

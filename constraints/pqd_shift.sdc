@@ -1,3 +1,6 @@
+# the core clock's period, set once in the design's description
+source [file join [file dirname [info script]] core_period.tcl]
+
 # core clock
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
@@ -70,21 +73,21 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 # bounds are kept while they shift; the synchronizers of the units sit one level down, the reset
 # synchronizers at the top
 set sync_first [get_pins *.u_*_sync.stage_first*/D]
-set_max_delay 909 -ignore_clock_latency -to $sync_first
+set_max_delay $core_period -ignore_clock_latency -to $sync_first
 set_false_path -hold -to $sync_first
 
 # apb_psel and apb_penable also reach core synchronizers straight from their ports, so their bound adds the apb
 # input budget
-set_max_delay 5909 -ignore_clock_latency -from [get_ports {apb_psel apb_penable}] -to $sync_first
+set_max_delay [expr {5000 + $core_period}] -ignore_clock_latency -from [get_ports {apb_psel apb_penable}] -to $sync_first
 
 # address and write data stand still while the request is high, and the core captures them two cycles after the
 # request crosses, so one core period bounds them with a cycle to spare
 set request_held [get_cells {u_apb.request_address* u_apb.request_write*}]
-set_max_delay 909 -ignore_clock_latency -from $request_held -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $request_held -to [get_clocks core_clk]
 set_false_path -hold -from $request_held -to [get_clocks core_clk]
 
 # the response stands still while the acknowledge is high, and the apb side reads it two of its cycles after the
 # acknowledge crosses
 set response_held [get_cells {u_core_regs.response_data* u_core_regs.response_error*}]
-set_max_delay 909 -ignore_clock_latency -from $response_held -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from $response_held -to [get_clocks apb_clk]
 set_false_path -hold -from $response_held -to [get_clocks apb_clk]

@@ -203,7 +203,7 @@ check-invariants: $(INVARIANT_DIR)/Vpqd_invariants
 	rm -f $(INVARIANT_DIR)/run_*.log
 	python3 -c 'import json; print("\n".join(json.load(open("$(INVARIANT_DESIGN)"))["bench"]["plusargs"]))' \
 	  | xargs -P 4 -I RUN sh -c 'name=$$(echo "RUN" | tr -d "+" | tr " =/" ",-_"); \
-	      $(INVARIANT_DIR)/Vpqd_invariants +verilator+seed+1 RUN > $(INVARIANT_DIR)/run_$$name.log 2>&1; true'
+	      $(INVARIANT_DIR)/Vpqd_invariants +verilator+seed+1 $(CHECK_PERIOD) RUN > $(INVARIANT_DIR)/run_$$name.log 2>&1; true'
 	failed=0
 	for log in $(INVARIANT_DIR)/run_*.log; do
 	  if grep -q "^BENCH PASS" $$log && ! grep -q "^error" $$log; then echo "pass $$(basename $$log .log)"; \

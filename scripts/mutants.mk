@@ -25,7 +25,7 @@ define header_wait_mutant
 	  || { tail -20 $(HEADER_WAIT_DIR)/$(1)/build.log; exit 1; }
 	for run in $(3); do
 	  log=$(HEADER_WAIT_DIR)/$(1)/$$run.log
-	  $(HEADER_WAIT_DIR)/$(1)/build/V$(2) +verilator+seed+1 +test=$$run +cases=tests/cases > $$log 2>&1 || true
+	  $(HEADER_WAIT_DIR)/$(1)/build/V$(2) +verilator+seed+1 $(CHECK_PERIOD) +test=$$run +cases=tests/cases > $$log 2>&1 || true
 	  if grep -q "^BENCH PASS" $$log && ! grep -q "^error" $$log; then
 	    echo "FAIL mutant $(1) passed test=$$run"; exit 1
 	  fi
@@ -56,7 +56,7 @@ define ctrl_write_build
 	  $(addprefix $(2),$(RTL)) $(CHECK_MACROS) tb/cell_models.sv tb/pqd_tb.sv \
 	  $(if $(filter pqd_invariants,$(3)),tb/pqd_invariants.sv) > $(1)/build.log 2>&1 \
 	  || { tail -20 $(1)/build.log; exit 1; }
-	$(1)/build/V$(3) +verilator+seed+1 +test=ctrlwrite +cases=tests/cases > $(1)/ctrlwrite.log 2>&1 || true
+	$(1)/build/V$(3) +verilator+seed+1 $(CHECK_PERIOD) +test=ctrlwrite +cases=tests/cases > $(1)/ctrlwrite.log 2>&1 || true
 endef
 
 define ctrl_write_mutant

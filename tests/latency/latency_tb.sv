@@ -5,7 +5,14 @@ module latency_tb;
   localparam int RECORDS = 1 << 16;
   localparam int LANES = 4;
   localparam int WATCHDOG = 20000;
-  localparam real CORE_PERIOD = 0.909;
+  // the core period in ns, given by plusarg from the design's description, where it is set; a run without it stops
+  function automatic real core_period_arg();
+    real period = 0.0;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+  real CORE_PERIOD = core_period_arg();
+  initial if (!(CORE_PERIOD > 0.0)) $fatal(1, "no core period: run with +period_ns=NS");
   localparam real APB_PERIOD = 10.0;
   localparam real DRIVE = 0.1;
 
