@@ -96,21 +96,31 @@ from = ["core_rst_n", "apb_rst_n"]
 reason = "raw resets, read only by the reset synchronizers and the port gates"
 
 
-# release 2.0 takes a tenth off release 1.1's 17.0 mW of standard-cell power on the workload; the macros' share
-# stays as it was, so the total falls with it
+# release 4.0, the 1.2 GHz speed grade of release 3.0; these four goals replace release 3.0's three, and were set
+# before its first layout run
+
+# the first clock's period, core_clk in the functional mode: 1.2 GHz. The locked limit is a longest period
+# (0.909 ns, 1.1 GHz), so a layout closed at 0.833 ns also serves the 1.1 GHz part
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+# release 3.0's 7,162.6 um2 of standard cells (r36) with about 6% for the sizing, Vt swaps and register copies that a
+# 9% faster clock takes and for stage margins fitted on builds made with them: 7,162.6 x 1.06 = 7,592, rounded up
+[[goal]]
+figure = "cell_area_um2"
+max = 7600
+
+# release 3.0's standard-cell goal of 15.3 mW scaled by 1.2/1.1, since the bench's activity is per cycle and dynamic
+# power follows the clock: 15.3 x 1.2 / 1.1 = 16.69, rounded up
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 15.3
+max = 16.7
 
+# the cell goal, the macros' Liberty power of r36 (36.9 mW) scaled the same way (40.25 mW), and the fixed 24.0 mW
+# that sign-off adds for the ten macros whatever the clock, which is not scaled, so that extra macro power cannot
+# hide under the total: 16.7 + 40.25 + 24.0 = 80.95, rounded up
 [[goal]]
 figure = "power_mw"
-max = 76.2
-
-# release 3.0 takes back release 2.0's extra standard-cell area at its causes: r28's 7,502.49 um2 less the 154 um2
-# that the 145 and 152 ps stage margins cost (r19 to r26) and about 100 um2 of the hold buffers beyond about 2,900
-# (r28 has 4,535 against release 1.1's 3,003 in r16, at 0.06 to 0.07 um2 each); the 148 um2 that the layer RC refit
-# of r27 added answers more accurate wire loads and stays
-[[goal]]
-figure = "cell_area_um2"
-max = 7250
+max = 81.0
