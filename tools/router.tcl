@@ -18,6 +18,12 @@ proc repair_close_reachable {} {
   set_opt_config -close_reachable 1
 }
 
+# hold repair that pads only the ends that miss the margin; by default the repair also keeps slack in hand at ends
+# that already meet it, which at global route put 606 buffers on paths above the margin (r37)
+proc repair_hold {margin args} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
+}
+
 # setup and limits on the routed design, rerouted and extracted again after each round; hold is left to the caller
 proc repair_routed_setup {setup_margin rules bottom_layer top_layer} {
   repair_routed_timing -setup_margin $setup_margin -skip_hold -all_gains -extract_args [list -ext_model_file $rules] \
