@@ -67,7 +67,7 @@ unset_case_analysis [get_ports $block_scan_enable]
 # go on the synchronizers' branch: on the port net they delayed every port gate's bounded path too, by 170 ps
 set_dont_touch [get_nets -of_objects [get_ports $block_reset_ports]]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+repair_hold 8 -max_buffer_percent 30
 set_case_analysis 0 [get_ports $block_scan_enable]
 set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
 

@@ -40,6 +40,9 @@ dict for {mode sdc} $block_hold_modes {
   set_propagated_clock [all_clocks]
 }
 set_mode $block_mode
+
+# extracted again, so that the further modes' scenes are timed on the routed wires as well
+extract_for_timing $rules
 set hold_slack [worst_slack -min]
 puts [format "eco: hold %.1f ps in both modes" $hold_slack]
 if {$hold_slack < 0} {
@@ -49,7 +52,7 @@ if {$hold_slack < 0} {
   }
   global_route -start_incremental -critical_nets_percentage $groute_critical_nets
   set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
-  repair_timing -hold -hold_margin 2
+  repair_hold 2
   detailed_placement
   global_route -end_incremental
   # priced by the kit's figures, as in the route stage

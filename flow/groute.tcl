@@ -39,9 +39,13 @@ dict for {mode sdc} $block_hold_modes {
   set_propagated_clock [all_clocks]
 }
 set_mode $block_mode
+
+# the further modes' scenes get the global routes' parasitics too: defined after the estimate, they were timed without
+# wires, and the repair put 1,557 hold buffers where 710 mend what their parasitics show (r37)
+estimate_parasitics -global_routing
 set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
 unset_case_analysis [get_ports $block_scan_enable]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_hold 5 -max_buffer_percent 30
 set_case_analysis 0 [get_ports $block_scan_enable]
 set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
 detailed_placement
