@@ -311,3 +311,25 @@ path-classes-bad: scripts/path_classes.py tests/cases/backend/no_header_paths.ts
 	  echo "the path sorter read a table without its header"; exit 1
 	fi
 	grep "lacks stage" $(CLASSES_DIR).bad.log
+
+# hold buffers on the input ports' paths, and how far above zero each buffered port's worst hold check ends on
+# sign-off's parasitics (PORT_HOLD_SPEF_DIR, a sign-off run's parasitics folder)
+PORT_HOLD_DIR := $(CHECKS_DIR)/port_hold
+PORT_HOLD_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+
+.PHONY: port-hold port-hold-bad
+
+port-hold: scripts/port_hold.tcl scripts/port_hold.py $(FLOW_DIR)/final.def
+	mkdir -p $(PORT_HOLD_DIR)
+	test -s $(PORT_HOLD_SPEF_DIR)/FF.spef || { echo "no sign-off parasitics in $(PORT_HOLD_SPEF_DIR)"; exit 1; }
+	PORT_HOLD_DB=$(FLOW_DIR)/final.odb PORT_HOLD_SPEF_DIR=$(PORT_HOLD_SPEF_DIR) PORT_HOLD_TSV=$(PORT_HOLD_DIR)/ports.tsv \
+	  $(PNR_RUN) scripts/port_hold.tcl > $(PORT_HOLD_DIR)/ports.log 2>&1 || { tail -20 $(PORT_HOLD_DIR)/ports.log; exit 1; }
+	python3 scripts/port_hold.py $(PORT_HOLD_DIR)/ports.tsv
+
+# bad input: hold buffers on a port whose hold check is not timed
+port-hold-bad: scripts/port_hold.py tests/cases/backend/untimed_port_hold.tsv
+	mkdir -p $(PORT_HOLD_DIR)
+	if python3 scripts/port_hold.py tests/cases/backend/untimed_port_hold.tsv > $(PORT_HOLD_DIR)/bad.log 2>&1; then
+	  echo "the port hold summary passed buffers on an untimed port"; exit 1
+	fi
+	grep "no timed hold check" $(PORT_HOLD_DIR)/bad.log

@@ -44,7 +44,8 @@ CLASSES = [
      and unit(r["endpoint"]) == "u_null_align"),
     ("prepass parse and queues", lambda r: unit(r["endpoint"]) in ("u_level_prepass", "u_index_prepass")
      or (unit(r["startpoint"]) in ("u_level_prepass", "u_index_prepass")
-         and re.match(r"u_in_stream\.(level|index)_(pop_pointer|record)", r["endpoint"]))),
+         and re.match(r"u_in_stream\.(level|index)_(pop_pointer|record)", r["endpoint"]))
+     or re.match(r"u_in_stream\.(level|index)_pop_pointer", r["endpoint"])),
     ("decoders", lambda r: unit(r["endpoint"]) in ("u_level_decoder", "u_index_decoder")),
 ]
 
