@@ -354,21 +354,11 @@ module pqd_in_stream (
   logic        index_done [4];
   logic [2:0]  index_push_pointer;
   logic [2:0]  index_pop_pointer;
+  logic        level_records_full;
+  logic        index_records_full;
   logic        records_full;
 
-  assign records_full = 3'(level_push_pointer - level_pop_pointer) == 3'd4 || 3'(index_push_pointer - index_pop_pointer) == 3'd4;
-
-  assign level_record_valid = level_push_pointer != level_pop_pointer;
-  assign level_record_complete = level_done[level_pop_pointer[1:0]];
-  assign level_record_start = level_start[level_pop_pointer[1:0]];
-  assign level_record_end = level_end[level_pop_pointer[1:0]];
-  assign level_record_count = level_count[level_pop_pointer[1:0]];
-  assign level_record_width = level_width[level_pop_pointer[1:0]];
-  assign level_record_max_level = level_max[level_pop_pointer[1:0]];
-  assign index_record_valid = index_push_pointer != index_pop_pointer;
-  assign index_record_complete = index_done[index_pop_pointer[1:0]];
-  assign index_record_start = index_start[index_pop_pointer[1:0]];
-  assign index_record_end = index_end[index_pop_pointer[1:0]];
+  assign records_full = level_records_full || index_records_full;
 
   // one beat a cycle
 
@@ -581,10 +571,6 @@ module pqd_in_stream (
       index_open <= 1'b0;
       level_pointer <= '0;
       index_pointer <= '0;
-      level_push_pointer <= '0;
-      level_pop_pointer <= '0;
-      index_push_pointer <= '0;
-      index_pop_pointer <= '0;
       ev_level_length <= 1'b0;
       ev_index_width <= 1'b0;
       ev_malformed <= 1'b0;
@@ -617,44 +603,147 @@ module pqd_in_stream (
           level_bytes <= header_level_bytes;
           level_open <= header_width != 2'd0 && header_level_bytes != 11'd0;
           index_open <= 1'b1;
-          level_push_pointer <= level_push_pointer + 3'd1;
-          index_push_pointer <= index_push_pointer + 3'd1;
         end
-      end
-
-      if (level_record_pop) begin
-        level_pop_pointer <= level_pop_pointer + 3'd1;
-      end
-      if (index_record_pop) begin
-        index_pop_pointer <= index_pop_pointer + 3'd1;
       end
     end
   end
 
   // record updates: completion of the open record, then a new page
 
-  always_ff @(posedge clk) begin
-    if (skid_pop || !beat_valid) begin
-      if ((close_level || finish_level) && level_open) begin
-        level_done[2'(level_push_pointer - 3'd1)] <= 1'b1;
-        level_end[2'(level_push_pointer - 3'd1)] <= close_level ? {level_pointer, 3'b000} : finish_level_end;
-      end
-      if ((close_index || finish_index) && index_open) begin
-        index_done[2'(index_push_pointer - 3'd1)] <= 1'b1;
-        index_end[2'(index_push_pointer - 3'd1)] <= close_index ? {index_pointer, 3'b000} : finish_index_end;
-      end
-      if (open_page) begin
-        level_start[level_push_pointer[1:0]] <= level_pointer;
-        level_end[level_push_pointer[1:0]] <= {level_pointer, 3'b000};
-        level_done[level_push_pointer[1:0]] <= header_width == 2'd0 || header_level_bytes == 11'd0;
-        level_count[level_push_pointer[1:0]] <= header_count;
-        level_width[level_push_pointer[1:0]] <= header_width;
-        level_max[level_push_pointer[1:0]] <= header_max_level;
-        index_start[index_push_pointer[1:0]] <= index_pointer;
-        index_end[index_push_pointer[1:0]] <= {index_pointer, 3'b000};
-        index_done[index_push_pointer[1:0]] <= 1'b0;
-      end
+  logic        record_open;
+  logic        level_close;
+  logic        index_close;
+  logic [1:0]  level_last;
+  logic [1:0]  index_last;
+  logic [7:0]  level_start_next [4];
+  logic [10:0] level_end_next [4];
+  logic        level_done_next [4];
+  logic [16:0] level_count_next [4];
+  logic [1:0]  level_width_next [4];
+  logic [1:0]  level_max_next [4];
+  logic [7:0]  index_start_next [4];
+  logic [10:0] index_end_next [4];
+  logic        index_done_next [4];
+
+  assign record_open = skid_pop && open_page;
+  assign level_close = (skid_pop || !beat_valid) && (close_level || finish_level) && level_open;
+  assign index_close = (skid_pop || !beat_valid) && (close_index || finish_index) && index_open;
+  assign level_last = 2'(level_push_pointer - 3'd1);
+  assign index_last = 2'(index_push_pointer - 3'd1);
+
+  always_comb begin
+    level_start_next = level_start;
+    level_end_next = level_end;
+    level_done_next = level_done;
+    level_count_next = level_count;
+    level_width_next = level_width;
+    level_max_next = level_max;
+    index_start_next = index_start;
+    index_end_next = index_end;
+    index_done_next = index_done;
+
+    if (level_close) begin
+      level_done_next[level_last] = 1'b1;
+      level_end_next[level_last] = close_level ? {level_pointer, 3'b000} : finish_level_end;
     end
+    if (index_close) begin
+      index_done_next[index_last] = 1'b1;
+      index_end_next[index_last] = close_index ? {index_pointer, 3'b000} : finish_index_end;
+    end
+    if (record_open) begin
+      level_start_next[level_push_pointer[1:0]] = level_pointer;
+      level_end_next[level_push_pointer[1:0]] = {level_pointer, 3'b000};
+      level_done_next[level_push_pointer[1:0]] = header_width == 2'd0 || header_level_bytes == 11'd0;
+      level_count_next[level_push_pointer[1:0]] = header_count;
+      level_width_next[level_push_pointer[1:0]] = header_width;
+      level_max_next[level_push_pointer[1:0]] = header_max_level;
+      index_start_next[index_push_pointer[1:0]] = index_pointer;
+      index_end_next[index_push_pointer[1:0]] = {index_pointer, 3'b000};
+      index_done_next[index_push_pointer[1:0]] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    level_start <= level_start_next;
+    level_end <= level_end_next;
+    level_done <= level_done_next;
+    level_count <= level_count_next;
+    level_width <= level_width_next;
+    level_max <= level_max_next;
+    index_start <= index_start_next;
+    index_end <= index_end_next;
+    index_done <= index_done_next;
+  end
+
+  // record heads
+
+  logic [2:0] level_push_next;
+  logic [2:0] level_pop_hold;
+  logic [2:0] level_pop_advance;
+  logic [2:0] index_push_next;
+  logic [2:0] index_pop_hold;
+  logic [2:0] index_pop_advance;
+
+  assign level_push_next = rst_n ? level_push_pointer + 3'(record_open) : 3'd0;
+  assign level_pop_hold = rst_n ? level_pop_pointer : 3'd0;
+  assign level_pop_advance = rst_n ? level_pop_pointer + 3'd1 : 3'd0;
+  assign index_push_next = rst_n ? index_push_pointer + 3'(record_open) : 3'd0;
+  assign index_pop_hold = rst_n ? index_pop_pointer : 3'd0;
+  assign index_pop_advance = rst_n ? index_pop_pointer + 3'd1 : 3'd0;
+
+  always_ff @(posedge clk) begin
+    level_push_pointer <= level_push_next;
+    index_push_pointer <= index_push_next;
+  end
+
+  // the pops come late from the prepasses, so the reset is folded into both candidates and the kept wires leave a pop
+  // one multiplexer before the registers
+  (* keep *) logic [45:0] level_hold;
+  (* keep *) logic [45:0] level_advance;
+  (* keep *) logic [24:0] index_hold;
+  (* keep *) logic [24:0] index_advance;
+
+  assign level_hold = {level_pop_hold,
+                       3'(level_push_next - level_pop_hold) == 3'd4,
+                       level_push_next != level_pop_hold,
+                       level_done_next[level_pop_hold[1:0]],
+                       level_start_next[level_pop_hold[1:0]],
+                       level_end_next[level_pop_hold[1:0]],
+                       level_count_next[level_pop_hold[1:0]],
+                       level_width_next[level_pop_hold[1:0]],
+                       level_max_next[level_pop_hold[1:0]]};
+
+  assign level_advance = {level_pop_advance,
+                          3'(level_push_next - level_pop_advance) == 3'd4,
+                          level_push_next != level_pop_advance,
+                          level_done_next[level_pop_advance[1:0]],
+                          level_start_next[level_pop_advance[1:0]],
+                          level_end_next[level_pop_advance[1:0]],
+                          level_count_next[level_pop_advance[1:0]],
+                          level_width_next[level_pop_advance[1:0]],
+                          level_max_next[level_pop_advance[1:0]]};
+
+  assign index_hold = {index_pop_hold,
+                       3'(index_push_next - index_pop_hold) == 3'd4,
+                       index_push_next != index_pop_hold,
+                       index_done_next[index_pop_hold[1:0]],
+                       index_start_next[index_pop_hold[1:0]],
+                       index_end_next[index_pop_hold[1:0]]};
+
+  assign index_advance = {index_pop_advance,
+                          3'(index_push_next - index_pop_advance) == 3'd4,
+                          index_push_next != index_pop_advance,
+                          index_done_next[index_pop_advance[1:0]],
+                          index_start_next[index_pop_advance[1:0]],
+                          index_end_next[index_pop_advance[1:0]]};
+
+  always_ff @(posedge clk) begin
+    {level_pop_pointer, level_records_full, level_record_valid, level_record_complete, level_record_start,
+     level_record_end, level_record_count, level_record_width, level_record_max_level}
+      <= level_record_pop ? level_advance : level_hold;
+    {index_pop_pointer, index_records_full, index_record_valid, index_record_complete, index_record_start,
+     index_record_end}
+      <= index_record_pop ? index_advance : index_hold;
   end
 
 endmodule
