@@ -143,11 +143,15 @@ module pqd_prepass #(
   logic [4:0]       present_end;
   logic [10:0]      limit;
   logic [10:0]      section_left;
-  logic [4:0]       available_end;
+  logic [7:0]       open_words;
+  logic [7:0]       complete_words;
+  logic [11:0]      open_end;
+  logic [11:0]      complete_end;
   logic             section_in_window;
   logic [8:0]       value_mask;
   logic             wide_value;
   logic [7:0][6:0]  multiple;
+  logic [2:0][7:0]  word_next;
 
   assign position_word = position[10:3];
   assign offset = position[2:0];
@@ -157,6 +161,14 @@ module pqd_prepass #(
   assign section_left = limit - position;
   assign wide_value = INDEX && width == 4'd9;
   assign value_mask = 9'((10'd1 << width) - 10'd1);
+
+  // section end from the start of the position's word, as section_left plus offset in 12 bits; the carry is
+  // set when the position lies past the limit within the limit's own word
+  assign open_words = write_pointer - position_word;
+  assign complete_words = record_end[10:3] - position_word;
+  assign open_end = {open_words == 8'd0 && offset != 3'd0, open_words, 3'b000};
+  assign complete_end = {complete_words == 8'd0 && record_end[2:0] < offset, complete_words, record_end[2:0]};
+  assign section_in_window = record_complete && complete_end <= {7'd0, present_end};
 
   always_comb begin
     if (words_ahead[7] || words_ahead == 8'd0) begin
@@ -169,19 +181,60 @@ module pqd_prepass #(
   end
 
   always_comb begin
-    logic [11:0] section_end;
-    section_end = {1'b0, section_left} + {9'd0, offset};
-    if (section_end < {7'd0, present_end}) begin
-      available_end = section_end[4:0];
-    end else begin
-      available_end = present_end;
+    for (int g = 0; g < 8; g++) begin
+      multiple[g] = 7'(width * (g + 1));
     end
-    section_in_window = record_complete && section_end <= {7'd0, present_end};
   end
 
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      multiple[g] = 7'(width * (g + 1));
+    for (int k = 0; k < 3; k++) begin
+      word_next[k] = position_word + 8'(k);
+    end
+  end
+
+  // end points within the window, as flags per byte, selected late by record_complete
+  logic [17:0] end_fits;
+  logic [17:0] end_at_limit;
+
+  always_comb begin
+    logic [17:0] open_fits;
+    logic [17:0] complete_fits;
+    logic [17:0] open_at_limit;
+    logic [17:0] complete_at_limit;
+    for (int j = 0; j < 18; j++) begin
+      open_fits[j] = 12'(j) <= open_end && 5'(j) <= present_end;
+      complete_fits[j] = 12'(j) <= complete_end && 5'(j) <= present_end;
+      open_at_limit[j] = open_end == 12'(j);
+      complete_at_limit[j] = complete_end == 12'(j);
+    end
+    end_fits = record_complete ? complete_fits : open_fits;
+    end_at_limit = record_complete ? complete_at_limit : open_at_limit;
+  end
+
+  // room for bit-packed groups after a header of each length; the flags hold only for a header that fits the
+  // section, and are read only where first_fits says so
+  logic [3:0][8:0] room;
+  logic [3:0][8:0] room_at_limit;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      room[l][0] = 1'b1;
+      room_at_limit[l][0] = section_left == 11'(l);
+      for (int g = 1; g <= 8; g++) begin
+        room[l][g] = 11'(multiple[g-1]) + 11'(l) <= section_left;
+        room_at_limit[l][g] = 11'(multiple[g-1]) + 11'(l) == section_left;
+      end
+    end
+  end
+
+  // level count left after each chunk size
+  logic [8:0]       chunk_covers;
+  logic [8:0][16:0] chunk_left;
+
+  always_comb begin
+    for (int g = 0; g <= 8; g++) begin
+      chunk_covers[g] = remaining <= 17'(8 * g);
+      chunk_left[g] = {remaining[16:3] - 14'(g), remaining[2:0]};
     end
   end
 
@@ -233,16 +286,46 @@ module pqd_prepass #(
     end
   end
 
-  function automatic logic [3:0] chunk_groups(input logic [10:0] available, input logic [19:0] groups,
-                                              input logic [7:0][6:0] sizes);
-    logic [3:0] chunk;
-    chunk = 4'd0;
-    for (int g = 1; g <= 8; g++) begin
-      if ({4'd0, sizes[g-1]} <= available && groups >= 20'(g)) begin
-        chunk = 4'(g);
-      end
+  // header pair at every start offset, selected once by the offset
+  header_t [7:0]       first_at;
+  header_t [7:0]       second_at;
+  logic    [7:0][4:0]  first_end_at;
+  logic    [7:0][4:0]  second_end_at;
+  logic    [7:0]       first_fits_at;
+  logic    [7:0]       second_fits_at;
+  logic    [7:0]       first_at_limit_at;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      first_at[p] = headers[p];
+      first_end_at[p] = 5'(p) + {2'd0, headers[p].need};
+      second_at[p] = headers[first_end_at[p][3:0]];
+      second_end_at[p] = first_end_at[p] + {2'd0, second_at[p].need};
+      first_fits_at[p] = end_fits[first_end_at[p]];
+      second_fits_at[p] = end_fits[second_end_at[p]];
+      first_at_limit_at[p] = end_at_limit[first_end_at[p]];
     end
-    return chunk;
+  end
+
+  // the largest chunk as a one-hot choice of 0 to 8 groups; room grows with the group count
+  function automatic logic [8:0] chunk_choice(input logic [8:0] fits, input logic [19:0] groups);
+    logic [9:0] reach;
+    logic [8:0] choice;
+    reach[0] = 1'b1;
+    reach[9] = 1'b0;
+    for (int g = 1; g <= 8; g++) begin
+      reach[g] = fits[g] && groups >= 20'(g);
+    end
+    for (int g = 0; g <= 8; g++) begin
+      choice[g] = reach[g] && !reach[g+1];
+    end
+    return choice;
+  endfunction
+
+  function automatic logic [19:0] take_groups(input logic [19:0] groups, input logic [3:0] chunk);
+    logic [4:0] low;
+    low = {1'b0, groups[3:0]} - {1'b0, chunk};
+    return {low[4] ? groups[19:4] - 16'd1 : groups[19:4], low[3:0]};
   endfunction
 
   function automatic logic [16:0] clip_count(input logic [19:0] count);
@@ -256,11 +339,50 @@ module pqd_prepass #(
 
   header_t     first;
   header_t     second;
-  logic [3:0]  second_position;
+  logic [4:0]  first_end;
+  logic [4:0]  second_end;
   logic        first_fits;
   logic        second_fits;
+  logic        first_at_limit;
   logic        queue_room;
   logic        queue_empty;
+
+  assign first = first_at[offset];
+  assign second = second_at[offset];
+  assign first_end = first_end_at[offset];
+  assign second_end = second_end_at[offset];
+  assign first_fits = first_fits_at[offset];
+  assign second_fits = second_fits_at[offset];
+  assign first_at_limit = first_at_limit_at[offset];
+
+  // end of every chunk size, from the data start of a bit-packed header or from the position in BITS
+  logic [3:0]       start_end;
+  logic [10:0]      data_start;
+  logic [10:0]      chunk_base;
+  logic [8:0][10:0] chunk_end;
+
+  assign start_end = {1'b0, offset} + {2'd0, first.length};
+  assign data_start = {word_next[start_end[3]], start_end[2:0]};
+  assign chunk_base = state == BITS ? position : data_start;
+
+  always_comb begin
+    chunk_end[0] = chunk_base;
+    for (int g = 1; g <= 8; g++) begin
+      chunk_end[g] = chunk_base + 11'(multiple[g-1]);
+    end
+  end
+
+  // level counts of the first run alone and of both runs; both runs cover the count exactly when remaining
+  // minus both counts minus one is negative, so one three-input sum replaces two serial subtracts
+  logic        first_covers;
+  logic        both_cover;
+  logic [21:0] both_short;
+  logic [21:0] both_left;
+
+  assign first_covers = first.count >= {3'd0, remaining};
+  assign both_short = {5'd0, remaining} - {2'd0, first.count} - {2'd0, second.count} - 22'd1;
+  assign both_left = {5'd0, remaining} - {2'd0, first.count} - {2'd0, second.count};
+  assign both_cover = both_short[21];
 
   logic        push_a;
   logic        push_b;
@@ -283,21 +405,16 @@ module pqd_prepass #(
     logic [16:0] count_a;
     logic [16:0] count_b;
     logic [16:0] left_a;
+    logic        left_zero;
+    logic        after_at_limit;
     logic [10:0] after_a;
-    logic [10:0] data_start;
-    logic [10:0] data_left;
+    logic [8:0]  choice;
+    logic [19:0] groups_after;
     logic [3:0]  chunk;
-    logic [6:0]  chunk_bytes;
     logic        first_done;
     logic        first_empty;
     logic [7:0]  width_byte;
     logic [8:0]  level_value;
-
-    first = headers[{1'b0, offset}];
-    second_position = {1'b0, offset} + {1'b0, first.need};
-    second = headers[second_position];
-    first_fits = {2'd0, offset} + {2'd0, first.need} <= available_end;
-    second_fits = {1'b0, second_position} + {2'd0, second.need} <= available_end;
 
     push_a = 1'b0;
     push_b = 1'b0;
@@ -323,11 +440,12 @@ module pqd_prepass #(
     count_a = '0;
     count_b = '0;
     left_a = remaining;
+    left_zero = remaining == 17'd0;
+    after_at_limit = 1'b0;
     after_a = position;
-    data_start = position;
-    data_left = section_left;
+    choice = 9'd1;
+    groups_after = '0;
     chunk = 4'd0;
-    chunk_bytes = 7'd0;
     first_done = 1'b0;
     first_empty = 1'b0;
     width_byte = window[7:0];
@@ -367,7 +485,7 @@ module pqd_prepass #(
           entry_a.offset = position;
           pop_record = 1'b1;
           state_next = IDLE;
-        end else if (available_end != 5'd0) begin
+        end else if (end_fits[1]) begin
           position_next = position + 11'd1;
           if (width_byte == 8'd0) begin
             push_a = 1'b1;
@@ -396,8 +514,11 @@ module pqd_prepass #(
           // first header, with the first chunk of a bit-packed run
           first_empty = first.count == 20'd0;
           if (first.rle) begin
-            count_a = INDEX ? clip_count(first.count) : (first.count > {3'd0, remaining} ? remaining : first.count[16:0]);
-            after_a = position + {8'd0, first.need};
+            count_a = INDEX ? clip_count(first.count) : (first_covers ? remaining : first.count[16:0]);
+            left_a = INDEX ? remaining : (first_covers ? 17'd0 : remaining - first.count[16:0]);
+            left_zero = first_covers;
+            after_a = {word_next[first_end[4:3]], first_end[2:0]};
+            after_at_limit = first_at_limit;
             level_value = first.value & value_mask;
             entry_a.kind = KIND_RLE;
             entry_a.count = count_a;
@@ -406,32 +527,49 @@ module pqd_prepass #(
             push_a = 1'b1;
             first_done = 1'b1;
           end else begin
-            data_start = position + {9'd0, first.length};
-            data_left = section_left - {9'd0, first.length};
-            chunk = chunk_groups(data_left, first.count, multiple);
-            chunk_bytes = chunk == 4'd0 ? 7'd0 : multiple[3'(chunk - 4'd1)];
+            choice = chunk_choice(room[first.length], first.count);
+            chunk = 4'd0;
+            left_zero = 1'b0;
+            left_a = '0;
+            after_a = '0;
+            after_at_limit = 1'b0;
+            groups_after = '0;
+            for (int g = 0; g <= 8; g++) begin
+              if (choice[g]) begin
+                chunk |= 4'(g);
+                left_zero |= chunk_covers[g];
+                left_a |= chunk_left[g];
+                after_a |= chunk_end[g];
+                after_at_limit |= room_at_limit[first.length][g];
+                groups_after |= take_groups(first.count, 4'(g));
+              end
+            end
             count_a = {10'd0, chunk, 3'b000};
-            if (!INDEX && count_a > remaining) begin
+            if (!INDEX && left_zero) begin
               count_a = remaining;
+            end
+            if (INDEX) begin
+              left_a = remaining;
+            end else if (left_zero) begin
+              left_a = 17'd0;
             end
             // an empty run is still queued, as a release point for the decoder
             entry_a.kind = first_empty ? KIND_RLE : KIND_BITS;
             entry_a.count = count_a;
             entry_a.offset = data_start;
-            push_a = chunk != 4'd0 || first_empty;
-            after_a = data_start + {4'd0, chunk_bytes};
-            if (first_empty || 20'(chunk) == first.count) begin
+            push_a = room[first.length][1] || first_empty;
+            // the run is done when all of its groups fit
+            if (first.count <= 20'd8 && room[first.length][first.count[3:0]]) begin
               first_done = 1'b1;
             end else begin
-              groups_next = first.count - 20'(chunk);
+              groups_next = groups_after;
               state_next = BITS;
             end
           end
-          left_a = INDEX ? remaining : remaining - count_a;
           position_next = after_a;
           remaining_next = left_a;
 
-          if (!INDEX && left_a == 17'd0) begin
+          if (!INDEX && left_zero) begin
             // level count reached, the rest of the section is discarded
             entry_b.short_section = 1'b0;
             if (record_complete) begin
@@ -441,27 +579,27 @@ module pqd_prepass #(
             end else begin
               state_next = SKIP;
             end
-          end else if (first_done && record_complete && after_a == limit) begin
+          end else if (first_done && record_complete && after_at_limit) begin
             push_b = 1'b1;
-            entry_b.short_section = !INDEX && left_a != 17'd0;
+            entry_b.short_section = !INDEX;
             pop_record = 1'b1;
             state_next = IDLE;
           end else if (first_done && first.rle && second.rle && !second.bad && second_fits) begin
-            count_b = INDEX ? clip_count(second.count) : (second.count > {3'd0, left_a} ? left_a : second.count[16:0]);
+            count_b = INDEX ? clip_count(second.count) : (both_cover ? left_a : second.count[16:0]);
             level_value = second.value & value_mask;
             entry_b.kind = KIND_RLE;
             entry_b.count = count_b;
             entry_b.value = INDEX ? level_value : {8'd0, level_value[1:0] == max_level};
-            entry_b.offset = after_a + {8'd0, second.need};
+            entry_b.offset = {word_next[second_end[4:3]], second_end[2:0]};
             entry_b.short_section = 1'b0;
             push_b = 1'b1;
             position_next = entry_b.offset;
-            remaining_next = INDEX ? remaining : left_a - count_b;
-            if (!INDEX && left_a == count_b) begin
+            remaining_next = INDEX ? remaining : (both_cover ? 17'd0 : both_left[16:0]);
+            if (!INDEX && both_cover) begin
               state_next = SKIP;
             end
           end
-        end else if (first.bad && {2'd0, offset} + 5'd3 <= available_end) begin
+        end else if (first.bad && end_fits[5'(offset) + 5'd3]) begin
           malformed = 1'b1;
           state_next = SKIP;
         end else if (section_in_window) begin
@@ -471,22 +609,39 @@ module pqd_prepass #(
       end
 
       BITS: begin
-        chunk = chunk_groups(section_left, groups_left, multiple);
-        chunk_bytes = chunk == 4'd0 ? 7'd0 : multiple[3'(chunk - 4'd1)];
+        choice = chunk_choice(room[0], groups_left);
+        chunk = 4'd0;
+        left_zero = 1'b0;
+        left_a = '0;
+        after_a = '0;
+        groups_after = '0;
+        for (int g = 0; g <= 8; g++) begin
+          if (choice[g]) begin
+            chunk |= 4'(g);
+            left_zero |= chunk_covers[g];
+            left_a |= chunk_left[g];
+            after_a |= chunk_end[g];
+            groups_after |= take_groups(groups_left, 4'(g));
+          end
+        end
         count_a = {10'd0, chunk, 3'b000};
-        if (!INDEX && count_a > remaining) begin
+        if (!INDEX && left_zero) begin
           count_a = remaining;
+        end
+        if (INDEX) begin
+          left_a = remaining;
+        end else if (left_zero) begin
+          left_a = 17'd0;
         end
         entry_a.kind = KIND_BITS;
         entry_a.count = count_a;
         entry_a.offset = position;
-        left_a = INDEX ? remaining : remaining - count_a;
-        if (chunk != 4'd0) begin
+        if (!choice[0]) begin
           push_a = 1'b1;
-          position_next = position + {4'd0, chunk_bytes};
-          groups_next = groups_left - 20'(chunk);
+          position_next = after_a;
+          groups_next = groups_after;
           remaining_next = left_a;
-          if (!INDEX && left_a == 17'd0) begin
+          if (!INDEX && left_zero) begin
             entry_b.short_section = 1'b0;
             if (record_complete) begin
               push_b = 1'b1;
@@ -495,7 +650,7 @@ module pqd_prepass #(
             end else begin
               state_next = SKIP;
             end
-          end else if (groups_left == 20'(chunk)) begin
+          end else if (groups_left <= 20'd8 && room[0][groups_left[3:0]]) begin
             state_next = RUNS;
           end
         end else if (record_complete) begin
@@ -566,8 +721,19 @@ module pqd_prepass #(
     end
   end
 
-  // an entry is clocked only while one of the next two writes can reach it; the enable comes from the write
-  // pointer alone, because push and advance settle late in the cycle
+  // the two slots past the write pointer are written on every step, from the write pointer and advance alone,
+  // because push_a and push_b settle late in the cycle; with room for two entries neither slot holds a valid
+  // descriptor, and queue_write moves over the pushed entries only
+  desc_t queue_first;
+
+  // entry_b goes first only from a bit-packed header without room for a group; elsewhere entry_a is pushed
+  // first, or nothing is, or the two are equal
+  logic b_first;
+
+  assign b_first = state == RUNS && !first.rle && first.count != 20'd0 && !room[first.length][1];
+  assign queue_first = b_first ? entry_b : entry_a;
+
+  // an entry is clocked only while one of the next two writes can reach it
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
 
@@ -579,10 +745,10 @@ module pqd_prepass #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (advance && push_a && queue_write[QB-1:0] == QB'(e)) begin
-        queue[e] <= entry_a;
+      if (advance && queue_write[QB-1:0] == QB'(e)) begin
+        queue[e] <= queue_first;
       end
-      if (advance && push_b && QB'(queue_write + (QB + 1)'(push_a)) == QB'(e)) begin
+      if (advance && QB'(queue_write[QB-1:0] + QB'(1)) == QB'(e)) begin
         queue[e] <= entry_b;
       end
     end
