@@ -45,14 +45,18 @@ set_mode $block_mode
 extract_for_timing $rules
 set hold_slack [worst_slack -min]
 puts [format "eco: hold %.1f ps in both modes" $hold_slack]
-if {$hold_slack < 0} {
+
+# this extraction read hold 2.9 ps more hopeful than sign-off's at a macro's data input (r39), so the repair aims
+# past zero by more than that
+set eco_hold_margin 5
+if {$hold_slack < $eco_hold_margin} {
   if {!$edited} {
     remove_fillers
     set edited 1
   }
   global_route -start_incremental -critical_nets_percentage $groute_critical_nets
   set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
-  repair_hold 2
+  repair_hold $eco_hold_margin
   detailed_placement
   global_route -end_incremental
   # priced by the kit's figures, as in the route stage
