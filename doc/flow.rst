@@ -227,6 +227,22 @@ but takes all the flops behind one gate together, from where the walk first meet
 (r30) the shifts between gated branches fell from 4,474 to 603, the hold buffers at scan inputs from 2,630 to
 459, and all hold buffers to 2,753. The release build r36 has 2,372 hold buffers.
 
+Hold repair
+===========
+
+Hold is repaired after the tree (8 ps margin, placement estimates), at global route (5 ps, global-route
+estimates) and in the ECO stage (2 ps, extracted wires), each time in both modes with the scan enable freed in
+the functional one. Each repair pads only the ends that miss its margin (``repair_hold`` in ``tools/router.tcl``).
+By default the router's hold repair also keeps slack in hand at ends that already meet the margin. The shift
+mode's scenes are defined after the tree, so the global-route and ECO stages estimate or extract their
+parasitics again once those scenes exist, or the shift mode would be timed without wires.
+
+Both settings came from the port paths of the first 833 ps build (r38). There the west input's registers took up
+to four buffers, ending 28.5 ps above zero at sign-off, and the global-route stage added 1,557 buffers where 104
+mend the ends that miss its margin on its own parasitics. With both changes the same RTL has 1,219 hold buffers
+against 2,951, 156 of them on 79 input ports, and the worst port path ends 19.6 ps above zero, about one buffer
+and the tree stage's margin.
+
 Clock tree across the gates
 ===========================
 
@@ -602,3 +618,10 @@ the repairs give exactly the same layout only at a fixed thread count. The layer
 read as they are, but both were fitted on ``pqd``: a new block should be built once and have both refitted on its
 own builds, since the share of wire that the router moves between layers, and the drift of a stage, follow the
 block's wire lengths and tree depth.
+
+A block at another period, like ``pqd`` release 4.0 at 833 ps after release 3.0 at 909 ps, changes the first
+clock's ``period_ns`` in ``design.json`` and nothing else by hand. Both modes' constraints read the period there
+(``constraints/core_period.tcl``), with the bounds of one core period on the reset and the APB crossings, and the
+Makefile passes it to the project's benches. The port budgets are absolute and stay. The stage margins and the layer
+RC table are fitted again on builds at the new period, since a tighter clock leaves more endpoints in the margin
+window and more repair, and the clock gates' early clocks and the tree are rebuilt by the flow itself.

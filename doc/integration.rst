@@ -215,11 +215,11 @@ Boundary
      - load
    * - ``s_axis_*``
      - west
-     - 360 ps in and out of 909 ps
+     - 360 ps in and out of the core period
      - 4 fF
    * - ``m_axis_*``
      - east
-     - 450 ps in and out of 909 ps
+     - 450 ps in and out of the core period
      - 10 fF
    * - ``apb_*``
      - north, west end

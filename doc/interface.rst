@@ -22,7 +22,7 @@ Clocks and resets
      - description
    * - ``core_clk``
      - in
-     - decode clock, 909 ps at SS (1.1 GHz)
+     - decode clock, 833 ps at SS (1.2 GHz); the 1.1 GHz part runs it at 909 ps
    * - ``core_rst_n``
      - in
      - core reset, active low, asynchronous assertion

@@ -12,7 +12,7 @@ the filter bitmap. Compaction packs the values that are present and selected
 into 256-bit beats, which leave at the east edge with a 16-bit page offset for
 each value. Firmware loads the bitmap over APB.
 
-The block is one flat level, ``pqd``, in ASAP7, timed at 909 ps (1.1 GHz) at
+The block is one flat level, ``pqd``, in ASAP7, timed at 833 ps (1.2 GHz) at
 SS, 0.63 V, 100 C, with hold also checked at FF. What is seen at the ports and
 registers is specified in the interface document (Rastatt-PQD interface); this
 plan gives the structure behind it.
@@ -248,7 +248,7 @@ Clocks, resets and modes
      - period in shift
      - source
    * - core_clk
-     - 909 ps
+     - 833 ps (909 ps up to release 3.0)
      - 10 ns
      - north edge, mid-length
    * - apb_clk
@@ -528,3 +528,57 @@ buffers are taken back, while the 148 um2 that the layer RC refit added stays
 - The clock tree is held so that each gate's registers arrive with the free
   registers near them (DR3-5), and the layer ratios are worked on at their
   cause (DR3-3).
+
+Release 4.0
+===========
+
+Release 4.0 is release 3.0's block closed at 833 ps (1.2 GHz) at SS, for the
+controller's faster part. Function, programming interface and ID
+(0x5051_4403) are release 3.0's, and so are the outline, pin sides, pin order
+and positions, macros and their placement, spare clusters and scan ports, so
+the abstract is unchanged and either grade fits the same slot. The locked
+limit on core_clk is a longest period, so one layout closed at 833 ps serves
+the 1.1 GHz part as well. The port budgets are the neighbours' own delays and
+stay absolute (360 ps west, 450 ps east, 5.0 ns on APB); the bounds tied to
+one core period, on the reset and the APB crossings, follow the period.
+
+The core period is set once, as the first clock of ``design.json``. Both
+modes' constraints read it from there, and the benches of the project take it
+by plusarg from the Makefile, which reads the same file. The goals are a
+period of at most 0.833 ns, 7,600 um2 of standard cells (release 3.0's 7,162.6
+um2 and about 6% for a 9% faster clock and its margins), 16.7 mW of
+standard-cell power (15.3 mW scaled by 1.2/1.1) and 81.0 mW in all, which adds
+the macros' Liberty power scaled the same way and the fixed 24.0 mW for the
+ten macros.
+
+At 833 ps with nothing else changed (run r37), every failing endpoint but one
+lay in the prepasses' parse step and descriptor queues, 33 to 36 levels of
+SLVT logic over 740 to 760 ps from ``position`` and from the input stage's
+record pop pointers. The logic depth was the cause, so two units changed, each
+keeping its behaviour at its ports cycle for cycle:
+
+- The input stage's record queues (``pqd_in_stream``) give their head from
+  registers that always hold the entry at the pop pointer, written on the edge
+  that writes that entry or pops the queue, and the full flags are registers
+  too. The pop from the prepass picks one of two prepared values, one
+  multiplexer ahead of the registers. It removes the pop pointer's decode and
+  the four-entry read from the paths into the parse step (r37: 584 failing
+  paths started at the pop pointers, at -40.1 and -42.1 ps after the tree);
+  65 registers are added.
+- The prepass (``pqd_prepass``) writes the two queue slots after the write
+  pointer on every step that advances, selected by the write pointer alone,
+  so the pushes no longer steer the 16 x 46 write selects; it forms the first
+  and second run headers, their fits and their ends at every byte offset and
+  selects them once by the offset; it takes the chunk size as a one-hot choice
+  over precomputed results; and it computes the section end from word
+  differences and the level counts of two runs with one three-input sum (r37:
+  the queue entries at -42.8 ps and the loop registers at -34 to -39 ps after
+  the tree). Slots past the write pointer now hold the last value written, so
+  the descriptor fields differ from release 3.0's only while their valid bit
+  is low.
+
+No register is added on a data path, the six-cycle bound from the gather
+address register to the east port is untouched, and the null-alignment loop
+keeps its one-cycle advance. The netlist is proved equal to this RTL by the
+equivalence checker in CI and by sign-off's rtl check, and the locked bench
+passes unchanged with the same cycle counts.
