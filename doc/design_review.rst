@@ -655,3 +655,117 @@ with the model's change tested outside the locked cases were found sound.
        near them at FF, the clock's skew within release 2.0's 25.2 ps, and
        the tree is judged on the hold-buffer count and standard-cell power.
      - ``make check-clocks``; r36 record (within -6.3 to +3.8 ps, open)
+
+Review of release 3.0
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R8-1
+     - high
+     - The hold repair after the tree put six buffers (173 ps) on the path
+       from ``s_axis_tdata[8]`` to ``u_in_stream.port_buffer[1][19]`` in
+       r34 for a check that ended 53 ps over; at 833 ps that is a third of
+       the west input's budget.
+     - Causes found (r38): the shift mode's scenes were timed without
+       wires at global route and in the ECO, and the router's hold repair
+       by default also pads ends that already meet its margin. Both
+       removed; the ECO then repairs below 5 ps (r39).
+     - ``make port-hold`` (worst over-repair 28.5 ps on r37, 19.6 ps on
+       r38; its bad input); r38 and r39 records
+   * - R8-2
+     - high
+     - Release 3.0's margins, fitted on builds made with larger margins,
+       were smaller than the drift of builds made on them (r34: 118, 210,
+       104 and 15 ps against 0, 59, 34 and 12).
+     - The table adopted is the one that its fitted builds were made with,
+       and the fit on them must not exceed it; the larger figures become the
+       next table. The hold over-repair behind r34's largest drifts was
+       fixed first (R8-1).
+     - r40 and r41 records (each round's table, fit, cells and area);
+       ``make check-stage-margins`` on the release build and its bad inputs
+   * - R8-3
+     - medium
+     - M7's routed length moved by itself between placements: r34-s3
+       missed M7's capacitance by 10.4% and its ratio by 10.5%.
+     - Every fitted build is held to both correlation figures and the 3%
+       ratios before the table is frozen, and the release build to both.
+     - r40 and r41 records (each fitted build's figures); ``make
+       check-rc-correlation`` and ``make check-layer-ratios`` on the
+       release build
+   * - R8-4
+     - medium
+     - Release 3.0's two checks of the tree stand in ``signoff/pending``:
+       seven gates' registers 5.1 to 6.3 ps before the free ones near them
+       at FF, and one gate's trial early clock 21.8 ps off the routed tree.
+     - Worked at the causes without closing them (r39 record): the tree
+       builder moves a gate's branch by a whole buffer level (25 to 60 ps)
+       on small changes of the placement, so a trial tree predicts the
+       routed one only where nothing moves; the rows stay open with 4.0's
+       figures.
+     - ``make check-clocks``, ``make check-gate-latency`` and their bad
+       inputs; ``signoff/pending``
+
+Review of the release 4.0 plan
+==============================
+
+The plan's section for release 4.0 was reviewed once by a reviewer who had
+only the requirements and the plan. Register paths at -62 ps before any
+change, the port budgets, the crossings' bounds of one core period, shift and
+hold independent of the core period, six cycles of latency with none to
+spare, the SLVT room and the static drop were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR4-1
+     - high
+     - The rule "repeat until a fit no longer exceeds the margins that its
+       builds used" stops at once on release 2.0's margins and so adopts
+       release 3.0's table, whose own builds drifted 118, 210, 104 and 15
+       ps; with the margins' area and 5% for the clock, area is about 7,675
+       um2 against a goal of 7,500.
+     - The table adopted is the one its fitted builds were made with, and
+       their fit must not exceed it; the hold over-repair is fixed first;
+       each round's area is recorded. The area goal is 7,600 um2.
+     - ``cell_area_um2`` goal of ``signoff/pqd.toml``; r40 and r41 records
+   * - DR4-2
+     - medium
+     - At 833 ps sign-off's total is about 78.7 mW, so release 3.0's 76.2
+       mW goal fails at once, and scaling the fixed 24.0 mW with the clock
+       would let about 2 mW of extra macro power pass.
+     - The 4.0 goals replace 3.0's three: 16.7 mW in the cells and 81.0 mW
+       in all, the fixed 24.0 mW unscaled.
+     - ``power_mw`` and ``cell_power_mw`` goals of ``signoff/pqd.toml``
+   * - DR4-3
+     - medium
+     - On 3.0's flow r34-s3 missed M7's capacitance by 10.4% and its ratio
+       by 10.5%, and repeaters on the lane transport would add long wires
+       through the macro channels where M7's edges are full.
+     - The lane transport never failed at 833 ps (r37, r39), so no
+       repeater was added; the fitted builds and the release build are
+       held to both figures (R8-3).
+     - r40 and r41 records; ``make check-rc-correlation`` and ``make
+       check-layer-ratios``
+   * - DR4-4
+     - low
+     - 0.909 ns also stood in the simulator's make include and in the
+       latency, counter and four-state benches as a constant.
+     - The core period is set once, in ``design.json``; the constraints
+       read it, and the make include and the benches take it by plusarg.
+       A bench run without the plusarg stops at time 0.
+     - ``make check-latency``, ``make check-counters``, ``make
+       check-xprop`` in CI
