@@ -37,10 +37,14 @@ on a sixth of its global-route length, and a fit without them fell 6% to 10% sho
   over signal nets and over clock nets.
 
 ``make layer-rc-save RUN=name`` keeps a routed build's extraction and global routes under ``build/rc_runs``, and
-``make layer-rc`` fits the table over the builds kept there. The present table was fitted over builds r32-s1 to
-r32-s3, three placements of one commit (placement seeds 1 to 3), and is frozen; the ratio reference of ``make
-check-layer-ratios`` is the mean of the same three builds (``make layer-ratios-mean``), so that the table and the
-reference rest on one population, and the release build is none of them (r31 record). Release 2.0's table was
+``make layer-rc`` fits the table over the builds kept there. The present table was fitted over builds r41-s2 to
+r41-s4, three placements of the release 4.0 flow (placement seeds 2 to 4) made on the stage margins that release 4.0
+adopts, and is frozen; the ratio reference of ``make check-layer-ratios`` is the mean of the same three builds
+(``make layer-ratios-mean``), so that the table, the reference and the margins rest on one population, and the
+release build (seed 1) is none of them (r41 record). On the refitted table every layer of the three builds is
+within 2.4% of OpenRCX and within 2.1% of the reference ratio; the 500 worst endpoints agree within 25 ps on two of
+them and miss on r41-s2 by two endpoints of the index decoder's queue (31.1 ps). Release 3.0's table was fitted
+the same way over r32-s1 to r32-s3 (r31 record). Release 2.0's table was
 fitted on one calibration build, r27, whose ratio was the reference, and M5 then moved 3.5% from it on the next
 placement. ``make layer-rc-save`` keeps each build's layer lengths with its extraction, since a refitted table
 changes the technology set-up and every stage is then built again.
@@ -286,32 +290,37 @@ endpoints that meet the stage's margin there but fail at extracted sign-off. It 
 has any, when an endpoint that fails at sign-off was not timed after the tree, and on a missing or unreadable
 report. ``make check-stage-margins-test`` shows it failing on hand-made reports under ``tests/cases/margins``.
 
-The present table was fitted over builds r32-s1 to r32-s3, three placements of release 3.0's flow made on release
-2.0's margins (r31 record), with 2,510 endpoints in the window. Release 2.0's table had been fitted over r21 and
-r25, and release 1.x's over b0, b1 and b2 (44, 66, 38 and 28 ps).
+The table is fitted in rounds. The builds of a round are made with one table, the method is run over them, and
+where its figure exceeds the table at a stage the larger figure goes into the next table and new builds are made
+on it; the table adopted is one that its own fitted builds were made with. Each round has three placements (seeds
+2 to 4), and the release build (seed 1) is never among them.
 
-============  =======  =======  ==============  ===============  ========  ==========================================
-Stage         Margin   Release  Drift, median   99th percentile  Largest   Endpoint with the largest drift
-                       2.0
-============  =======  =======  ==============  ===============  ========  ==========================================
-synthesis     0 ps     145 ps   -202.9 ps       -111.2 ps        -33.5 ps  ``u_index_decoder.release_word[7]``
-placement     59 ps    152 ps   23.4 ps         42.9 ps          58.7 ps   ``u_level_prepass.queue[197]``
-clock tree    34 ps    78 ps    5.6 ps          19.7 ps          33.8 ps   ``u_level_prepass.queue[561]``
-global route  12 ps    35 ps    -0.6 ps         8.9 ps           11.2 ps   ``u_index_prepass.queue[117]``
-============  =======  =======  ==============  ===============  ========  ==========================================
+============  ===========  ==========  ===========  ==========  ===========  ==========
+stage         round 1      fit r40     round 2      fit r41     round 3      fit r42
+              (3.0's)                  (adopted)
+============  ===========  ==========  ===========  ==========  ===========  ==========
+synthesis     0 ps         205 ps      205 ps       117 ps      205 ps       see r42
+placement     59 ps        89 ps       89 ps        128 ps      128 ps       see r42
+clock tree    34 ps        64 ps       64 ps        93 ps       93 ps        see r42
+global route  12 ps        23 ps       23 ps        25 ps       25 ps        see r42
+area          7,258 to 7,283 um2       7,262 to 7,284 um2       see r42
+============  ===========  ==========  ===========  ==========  ===========  ==========
 
-Release 2.0's synthesis and placement margins came from clock-gate enables timed against an ideal clock. With the
-gates' early clocks before the tree (section Clock gates before the tree), the first fit on 3.0 builds (r31) was
-set by four output ports on the raw reset's bounded path, which hold buffers for a reset synchronizer slowed by
-170 ps after the tree; the clock-tree stage now keeps the raw resets' port nets out of hold repair. On r32
-synthesis is pessimistic at every endpoint in the window and gets no margin.
+Release 4.0 uses round 2's table. The rounds do not reach a fixed point: the fit on round 2's builds exceeds round
+2's table at placement, clock tree and global route, and the fit grows with the table (placement 89 and then 128 ps
+for tables of 59 and 89 ps). The largest drifts are at endpoints that placement leaves far above its margin, that
+the global-route estimate brings down by up to 90 ps, and that the global-route repair then takes only to its own
+margin, such as ``u_index_decoder.queue_index[212]`` (166.5 ps at placement, 38.5 ps extracted, r41). A larger
+placement margin lifts more endpoints far above it, so more of them end in the window. Synthesis's 205 ps comes
+from one port path of round 1, the core reset synchronizer to ``s_axis_tready`` through the port gate at the west
+edge, whose wire synthesis does not see; the next largest drift there was 33 ps. Round 2's table costs no area
+against round 1's (the builds are within 25 um2) and 6 to 8 points less SLVT, because synthesis then builds faster
+logic of its own.
 
-The margins are not at a fixed point. Builds made on these margins (r34) have more endpoints near failing, and the
-method over them gives 118, 210, 104 and 15 ps: its largest drifts are at endpoints that placement left far from
-failing and that the hold repair after the tree took most of the way, such as an input-port register that took
-six hold buffers (173 ps) for a hold check that ended 53 ps over (r31 record). Release 2.0's table was likewise
-fitted on builds made on the margins before it. Every r34 build met setup on the router's extraction, and ``make
-check-stage-margins`` passes on the release build r36.
+Release 3.0's table (0, 59, 34 and 12 ps) was fitted over r32-s1 to r32-s3, three placements of release 3.0's flow
+made on release 2.0's margins, and builds made on it drifted 118, 210, 104 and 15 ps (r34), the largest at an
+input-port register that the hold repair after the tree had padded. The hold repair now pads only ends that miss
+its margin (section Hold repair), and no hold buffer is among the largest drifts of r40 or r41.
 
 Spare cells
 ===========

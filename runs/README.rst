@@ -50,6 +50,11 @@ r33                   sign-off   +12.4     0          +6.1       0         0    
 r34 (seeds 1 to 3)    route      +6.3      0          +4.2       0         0      13,405      n/r
 r35 (= r34 seed 1)    route      +6.3      0          +4.2       0         0      13,431      44,686
 r36-release-3.0       sign-off   +14.0     0          +5.9       0         0      13,442      44,638
+r37-base-4.0          sign-off   -56.9     -40,440    +7.4       0         n/r    13,723      47,730
+r38-hold-repair       sign-off   -52.6     -39,270    +0.3       0         n/r    13,590      45,657
+r39 (new RTL)         sign-off   +12.9     0          +1.7       0         n/r    13,582      45,373
+r40 (seeds 2 to 4)    route      +4.9      0          +4.8       0         0      13,562      45,281
+r41 (seeds 2 to 4)    route      +15.0     0          +2.0       0         0      13,563      45,168
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
@@ -75,9 +80,13 @@ r31 (seeds 1-3)    fitted on r27       M7 -7.1%               0.81 to 1.28     n
 r32 (seeds 1-3)    fitted on r27       n/r                    0.81 to 1.30     M7 +2.4% [m]
 r34 (seeds 1-3)    fitted on r32       M7 -10.4%              0.82 to 1.30     M7 -10.5% [m]
 r36                fitted on r32       M5 -1.6%               0.82 to 1.24     M7 -2.7% [m]
+r40 (seeds 2-4)    fitted on r32       M6 -3.7%               0.80 to 1.26     M6 -2.4% [m]
+r41 (seeds 2-4)    fitted on r32       M7 -3.3%               0.81 to 1.28     M7 -3.7% [m]
+r41, refitted      fitted on r41       M7 -2.4%               0.81 to 1.28     M7 -2.1% [n]
 =================  ==================  =====================  ===============  ================
 
-[m] against the mean of r32-s1 to r32-s3, the reference of release 3.0. Rows r31, r32 and r34 give the worst of
+[m] against the mean of r32-s1 to r32-s3, the reference of release 3.0. [n] against the mean of r41-s2 to r41-s4,
+with the table refitted on them. Rows r31, r32 and r34 give the worst of
 their three builds; r32's change is each build's own ratio against the mean of the three.
 
 r17 is release 1.1's RTL laid out by the release's flow, the power split before any measure. r18a and r18b were
@@ -105,6 +114,11 @@ set r31's margins, and r34 on the tables fitted on r32. Their rows give the wors
 own extraction. r33 is the first build on r32's tables, r35 equals r34's seed-1 build byte for byte at another
 thread count, and r36, with the tree's skew limit at 20 ps, is release 3.0. Their area is the layout's cell area
 with the macros (the flow's design area for the route rows).
+
+From r37 on, the core period is 833 ps (release 4.0). r37 is release 3.0's RTL and flow at that period, r38 the
+same with the hold repair's fixes, and r39 the prepass and input-stage changes; their sign-off rows come from
+``signoff run --only`` of the timing checks, without DRC. r40 and r41 are the margin rounds, three placements each
+at seeds 2 to 4; their rows give the worst of the three on the router's extraction, and the area of that build.
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
 changed nets alone, and reports no overflow figure. r29 is release 2.1, the metal-only ECO on r28 with five spare
