@@ -55,6 +55,7 @@ r38-hold-repair       sign-off   -52.6     -39,270    +0.3       0         n/r  
 r39 (new RTL)         sign-off   +12.9     0          +1.7       0         n/r    13,582      45,373
 r40 (seeds 2 to 4)    route      +4.9      0          +4.8       0         0      13,562      45,281
 r41 (seeds 2 to 4)    route      +15.0     0          +2.0       0         0      13,563      45,168
+r42 (seeds 2 to 4)    route      +19.0     0          +1.1       0         0      13,588      45,609
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
@@ -81,8 +82,9 @@ r32 (seeds 1-3)    fitted on r27       n/r                    0.81 to 1.30     M
 r34 (seeds 1-3)    fitted on r32       M7 -10.4%              0.82 to 1.30     M7 -10.5% [m]
 r36                fitted on r32       M5 -1.6%               0.82 to 1.24     M7 -2.7% [m]
 r40 (seeds 2-4)    fitted on r32       M6 -3.7%               0.80 to 1.26     M6 -2.4% [m]
-r41 (seeds 2-4)    fitted on r32       M7 -3.3%               0.81 to 1.28     M7 -3.7% [m]
+r41 (seeds 2-4)    fitted on r32       M6 -3.9%               0.81 to 1.28     M7 -3.7% [m]
 r41, refitted      fitted on r41       M7 -2.4%               0.81 to 1.28     M7 -2.1% [n]
+r42 (seeds 2-4)    fitted on r41       M7 +8.8%               0.81 to 1.36     M7 +8.3% [n]
 =================  ==================  =====================  ===============  ================
 
 [m] against the mean of r32-s1 to r32-s3, the reference of release 3.0. [n] against the mean of r41-s2 to r41-s4,
@@ -117,7 +119,7 @@ with the macros (the flow's design area for the route rows).
 
 From r37 on, the core period is 833 ps (release 4.0). r37 is release 3.0's RTL and flow at that period, r38 the
 same with the hold repair's fixes, and r39 the prepass and input-stage changes; their sign-off rows come from
-``signoff run --only`` of the timing checks, without DRC. r40 and r41 are the margin rounds, three placements each
+``signoff run --only`` of the timing checks, without DRC. r40 to r42 are the margin rounds, three placements each
 at seeds 2 to 4; their rows give the worst of the three on the router's extraction, and the area of that build.
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
