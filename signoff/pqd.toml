@@ -96,6 +96,15 @@ from = ["core_rst_n", "apb_rst_n"]
 reason = "raw resets, read only by the reset synchronizers and the port gates"
 
 
+# the input stage's record queues: synthesis forms the next state of each entry's done bit and of the heads'
+# complete bits otherwise than the RTL, which the rtl check compares register by register from any state; the
+# equivalence checker, with the registers free, proves the netlist equal to the RTL at every output from reset
+# (make equivalence, on release 4.0's build r43)
+[[retimed]]
+registers = ["u_in_stream.level_done*", "u_in_stream.index_done*", "u_in_stream.level_record_complete",
+             "u_in_stream.index_record_complete"]
+reason = "synthesis forms the record queues' done and complete bits otherwise than the RTL; the equivalence checker proves the netlist equal to the RTL from reset"
+
 # release 4.0, the 1.2 GHz speed grade of release 3.0; these four goals replace release 3.0's three, and were set
 # before its first layout run
 
