@@ -689,17 +689,18 @@ Review of release 3.0
        and the fit on them must not exceed it; the larger figures become the
        next table. The hold over-repair behind r34's largest drifts was
        fixed first (R8-1).
-     - r40 and r41 records (each round's table, fit, cells and area);
-       ``make check-stage-margins`` on the release build and its bad inputs
+     - r40 to r42 records (each round's table, fit, cells and area; no
+       fixed point after three rounds, open); ``make check-stage-margins``
+       on the release build r43 and its bad inputs
    * - R8-3
      - medium
      - M7's routed length moved by itself between placements: r34-s3
        missed M7's capacitance by 10.4% and its ratio by 10.5%.
      - Every fitted build is held to both correlation figures and the 3%
        ratios before the table is frozen, and the release build to both.
-     - r40 and r41 records (each fitted build's figures); ``make
+     - r40 to r42 records (each fitted build's figures); ``make
        check-rc-correlation`` and ``make check-layer-ratios`` on the
-       release build
+       release build r43 (M7 +7.0% and +6.1%, open)
    * - R8-4
      - medium
      - Release 3.0's two checks of the tree stand in ``signoff/pending``:
@@ -741,7 +742,8 @@ spare, the SLVT room and the static drop were found sound.
      - The table adopted is the one its fitted builds were made with, and
        their fit must not exceed it; the hold over-repair is fixed first;
        each round's area is recorded. The area goal is 7,600 um2.
-     - ``cell_area_um2`` goal of ``signoff/pqd.toml``; r40 and r41 records
+     - ``cell_area_um2`` goal of ``signoff/pqd.toml`` (7,285.49 um2 on
+       r43); r40 to r42 records
    * - DR4-2
      - medium
      - At 833 ps sign-off's total is about 78.7 mW, so release 3.0's 76.2
@@ -750,6 +752,7 @@ spare, the SLVT room and the static drop were found sound.
      - The 4.0 goals replace 3.0's three: 16.7 mW in the cells and 81.0 mW
        in all, the fixed 24.0 mW unscaled.
      - ``power_mw`` and ``cell_power_mw`` goals of ``signoff/pqd.toml``
+       (79.26 and 15.11 mW on r43)
    * - DR4-3
      - medium
      - On 3.0's flow r34-s3 missed M7's capacitance by 10.4% and its ratio
@@ -758,8 +761,8 @@ spare, the SLVT room and the static drop were found sound.
      - The lane transport never failed at 833 ps (r37, r39), so no
        repeater was added; the fitted builds and the release build are
        held to both figures (R8-3).
-     - r40 and r41 records; ``make check-rc-correlation`` and ``make
-       check-layer-ratios``
+     - r40 to r43 records; ``make check-rc-correlation`` and ``make
+       check-layer-ratios`` (M7 missed on r42-s4 and on r43, open)
    * - DR4-4
      - low
      - 0.909 ns also stood in the simulator's make include and in the

@@ -263,6 +263,13 @@ to +3.8 ps, -2.3 ps on the mean, and sign-off's skew of 22.4 ps against release 
 insertion delay against 207 ps and 3.76 mW of clock power against 3.50 mW. Seven gates stay between -5.1 and -6.3
 ps, all earlier than the free registers, so ``make check-clocks`` fails on them and stands in ``signoff/pending``.
 
+At 833 ps the release 4.0 build r43 has its gates' registers within -5.8 to +8.5 ps, two gates beyond 5 ps, 23.1
+ps of skew at SS, 224 ps of insertion delay and 4.72 mW of clock power. Three changes were tried against the two
+clock checks and not kept (r39 record): trial trees taken again inside placement after its repairs, a sizing step
+after the tree for gates off by more than 3 ps, and the port buffers in the trial. The tree builder repeats exactly
+on the same placement but moves a gate's branch by a whole buffer level on small changes, which neither a trial
+nor a sizing step follows.
+
 Stage margins
 =============
 

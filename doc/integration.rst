@@ -12,10 +12,10 @@ Views
 =====
 
 ``make handoff`` builds the views from a clean checkout, from the routed and
-signed-off layout, into ``build/handoff``. The views of releases 1.0, 1.1, 2.0
-and 2.1 are built the same way from their own commits, a9b3ed7, 75a0192 and
-a38c940 (which builds release 2.1's into ``build/eco2/handoff``). None of them
-is committed.
+signed-off layout, into ``build/handoff``. The views of releases 1.0, 1.1, 2.0,
+2.1 and 3.0 are built the same way from their own commits, a9b3ed7, 75a0192,
+a38c940 (which builds release 2.1's into ``build/eco2/handoff``) and afb2ed3.
+None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +202,31 @@ integration takes release 3.0's views in place of release 2.1's (run r36):
   their ports and lengths, but the order of their flops is new, since the
   flops behind one clock gate now follow each other (``doc/flow.rst``, Scan
   chains and hold).
+
+Release 4.0
+===========
+
+Release 4.0 is release 3.0's block closed at 833 ps (1.2 GHz) at SS, for the
+controller's faster part: function, programming interface, ID 0x5051_4403,
+ports and behaviour at the ports are release 3.0's. The locked limit on the
+core clock is a longest period, so release 4.0 also serves the 1.1 GHz part;
+release 3.0 serves the 1.1 GHz part only. Against release 3.0's views (run
+r36), release 4.0's (run r43) differ as follows:
+
+* the abstract's size (302.616 x 77.76 um), its 540 pins and every pin's
+  shapes are release 3.0's, text for text, and the DEF's pins section and die
+  area byte for byte; its obstructions follow the new layout;
+* the timing views keep the same 538 pins and 1,835 arcs at each corner, with
+  figures from the new layout;
+* the hand-off constraints set ``core_period`` to 833 ps and take the core
+  clock's period and the bounds of one core period on the reset and the APB
+  crossings from it (833, 5,833 and 10,833 ps against 909, 5,909 and 10,909
+  ps); each mode's budgets name another register as the mean clock arrival,
+  which the sign-off helper picks from the layout; the port budgets are
+  unchanged;
+* the GDS, netlist and SPEF describe the new layout, with 65 more registers in
+  the input stage; the scan chains keep their ports, and their lengths follow
+  the registers.
 
 Boundary
 ========
