@@ -689,8 +689,8 @@ Review of release 3.0
        and the fit on them must not exceed it; the larger figures become the
        next table. The hold over-repair behind r34's largest drifts was
        fixed first (R8-1).
-     - r40 to r42 records (each round's table, fit, cells and area; no
-       fixed point after three rounds, open); ``make check-stage-margins``
+     - r40 to r42 and r44 records (each round's table, fit, cells and area;
+       no fixed point after four rounds, open); ``make check-stage-margins``
        on the release build r43 and its bad inputs
    * - R8-3
      - medium
@@ -743,7 +743,7 @@ spare, the SLVT room and the static drop were found sound.
        their fit must not exceed it; the hold over-repair is fixed first;
        each round's area is recorded. The area goal is 7,600 um2.
      - ``cell_area_um2`` goal of ``signoff/pqd.toml`` (7,285.49 um2 on
-       r43); r40 to r42 records
+       r43); r40 to r42 and r44 records
    * - DR4-2
      - medium
      - At 833 ps sign-off's total is about 78.7 mW, so release 3.0's 76.2

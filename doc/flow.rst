@@ -302,22 +302,26 @@ where its figure exceeds the table at a stage the larger figure goes into the ne
 on it; the table adopted is one that its own fitted builds were made with. Each round has three placements (seeds
 2 to 4), and the release build (seed 1) is never among them.
 
-============  ===========  ========  ===========  ========  ===========  ========
-stage         round 1      fit on    round 2      fit on    round 3      fit on
-              table        r40       table        r41       table        r42
-============  ===========  ========  ===========  ========  ===========  ========
-synthesis     0 ps         205 ps    205 ps       117 ps    205 ps       109 ps
-placement     59 ps        89 ps     89 ps        128 ps    128 ps       128 ps
-clock tree    34 ps        64 ps     64 ps        93 ps     93 ps        99 ps
-global route  12 ps        23 ps     23 ps        25 ps     25 ps        27 ps
-area (um2)    7,258 to              7,262 to               7,295 to
-              7,283                 7,284                  7,351
-============  ===========  ========  ===========  ========  ===========  ========
+============  =========  =======  =========  =======  =========  =======  =========  =======
+stage         round 1    fit on   round 2    fit on   round 3    fit on   round 4    fit on
+              table      r40      table      r41      table      r42      table      r44 [*]
+============  =========  =======  =========  =======  =========  =======  =========  =======
+synthesis     0 ps       205 ps   205 ps     117 ps   205 ps     109 ps   205 ps     105 ps
+placement     59 ps      89 ps    89 ps      128 ps   128 ps     128 ps   128 ps     138 ps
+clock tree    34 ps      64 ps    64 ps      93 ps    93 ps      99 ps    99 ps      106 ps
+global route  12 ps      23 ps    23 ps      25 ps    25 ps      27 ps    27 ps      34 ps
+area (um2)    7,258 to            7,262 to            7,295 to            7,314 to
+              7,283               7,284               7,351               7,365
+============  =========  =======  =========  =======  =========  =======  =========  =======
+
+[*] over r44-s2 and r44-s3 only: r44-s4 has no endpoint within 50 ps of failing.
 
 Round 1's table is release 3.0's. Release 4.0 uses round 2's table. The rounds do not reach a fixed point: the fit
 on round 2's builds exceeds round 2's table at placement, clock tree and global route, and on round 3's builds the
 clock tree's fit still exceeds round 3's table by 6 ps and the global route's by 2 ps, while placement's equals it
-(r41 and r42 records). The fit grows with the table (placement 89 and then 128 ps for tables of 59 and 89 ps). The largest drifts are at endpoints that placement leaves far above its margin, that
+(r41 and r42 records). A fourth round, made after the release build, exceeds its table again at placement, clock
+tree and global route (r44). The fit grows with the table (placement 89, 128, 128 and 138 ps for tables of 59, 89,
+128 and 128 ps). The largest drifts are at endpoints that placement leaves far above its margin, that
 the global-route estimate brings down by up to 90 ps, and that the global-route repair then takes only to its own
 margin, such as ``u_index_decoder.queue_index[212]`` (166.5 ps at placement, 38.5 ps extracted, r41). A larger
 placement margin lifts more endpoints far above it, so more of them end in the window. Synthesis's 205 ps comes

@@ -57,6 +57,7 @@ r40 (seeds 2 to 4)    route      +4.9      0          +4.8       0         0    
 r41 (seeds 2 to 4)    route      +15.0     0          +2.0       0         0      13,563      45,168
 r42 (seeds 2 to 4)    route      +19.0     0          +1.1       0         0      13,588      45,609
 r43-release-4.0       sign-off   +19.4     0          +3.1       0         0      13,565      45,034
+r44 (seeds 2 to 4)    route      +20.5     0          -3.3       0         0      13,607      45,776
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
@@ -87,6 +88,7 @@ r41 (seeds 2-4)    fitted on r32       M6 -3.9%               0.81 to 1.28     M
 r41, refitted      fitted on r41       M7 -2.4%               0.81 to 1.28     M7 -2.1% [n]
 r42 (seeds 2-4)    fitted on r41       M7 +8.8%               0.81 to 1.36     M7 +8.3% [n]
 r43                fitted on r41       M7 +7.0%               0.82 to 1.33     M7 +6.1% [n]
+r44 (seeds 2-4)    fitted on r41       n/r                    n/r              M7 +5.1% [n]
 =================  ==================  =====================  ===============  ================
 
 [m] against the mean of r32-s1 to r32-s3, the reference of release 3.0. [n] against the mean of r41-s2 to r41-s4,
@@ -123,7 +125,8 @@ From r37 on, the core period is 833 ps (release 4.0). r37 is release 3.0's RTL a
 same with the hold repair's fixes, and r39 the prepass and input-stage changes; their sign-off rows come from
 ``signoff run --only`` of the timing checks, without DRC. r40 to r42 are the margin rounds, three placements each
 at seeds 2 to 4; their rows give the worst of the three on the router's extraction, and the area of that build.
-r43 is release 4.0, built at seed 1 from a clean checkout and signed off in full.
+r43 is release 4.0, built at seed 1 from a clean checkout and signed off in full, and r44 a fourth margin round made
+after it; r44-s4's hold row is its route stage's, which the ECO stage repaired.
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
 changed nets alone, and reports no overflow figure. r29 is release 2.1, the metal-only ECO on r28 with five spare
