@@ -91,3 +91,13 @@ Project checks
   (``apb_rst_n`` to a reset synchronizer, shift mode), the west input's 21.4 ps.
 
 The four open checks stand in ``signoff/pending`` with these figures.
+
+Clean rebuild and release bars
+------------------------------
+
+Release 4.0 is commit 9ddd934. ``make -k signoff`` from a clean checkout of it, with an empty HOME, built the same
+final DEF byte for byte (md5 5647015578b0...) in 38 minutes 29 seconds and ended SIGNOFF PASS with 29 checks, the
+lock and the record compared; the four pending project checks failed, so make exited 2. ``signoff run
+signoff/pqd.toml --release`` on that build passed, 29 checks in 26 minutes 52 seconds. The lines are in
+``r43-release-4.0/clean-rebuild.txt``. CI (``.ci/run``, clean clone, empty HOME) passed 10 of 10 steps in 521 s on
+that commit.
