@@ -37,6 +37,16 @@ proc route_detailed_untimed {args} {
   detailed_route {*}$args -no_timing
 }
 
+# detailed route without timing in which the nets given are routed first and keep to their guides' layers
+proc route_detailed_on_guides {nets args} {
+  detailed_route {*}$args -first_nets $nets -no_timing
+}
+
+# a range of routing layers for the nets given, which both routers and the repairs keep to where they can
+proc route_keep_layers {nets range} {
+  set_net_routing -layers $range $nets
+}
+
 # the markers left after detailed routing are mended; returns the count that remains
 proc route_finish {} {
   finish_route
