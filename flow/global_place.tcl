@@ -13,6 +13,11 @@ set_wire_rc -clock -layer M5
 # repair cells
 set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
 
+# the block's own placement regions
+if {[file exists block/global_place.tcl]} {
+  source block/global_place.tcl
+}
+
 # timing-driven global placement, below the core's free density so that lanes keep their logic near their pairs
 place_timing_driven 0.60 [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 

@@ -16,12 +16,40 @@ if {[file exists block/route.tcl]} {
   source block/route.tcl
 }
 
-# detailed route on M2 to M7, layers chosen without timing as in the global route, so that the share of each layer
-# does not move with the layer RC table (doc/flow.rst). Even without timing the router prices layers and vias by the
-# RC in force, so it routes under the kit's figures, and the fitted table comes back for timing.
+# each net keeps to the layers of its global route. Left to itself the untimed detailed router lays the long vertical
+# runs that the global route put on M7 in the rows and over the macros on M5, and takes M7 for other nets by chance,
+# so its M7 length moved by 5.6% against an unchanged global route (r45). Nets whose guides stay below the top layer
+# are held below it.
+set tech_db [ord::get_db_tech]
+set top_level [[$tech_db findLayer $tech_top_signal_layer] getRoutingLevel]
+set guided_nets {}
+set below_top {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set guide_top 0
+  foreach guide [$net getGuides] {
+    set guide_top [expr {max($guide_top, [[$guide getLayer] getRoutingLevel])}]
+  }
+  if {$guide_top == 0} {
+    continue
+  }
+  lappend guided_nets [$net getName]
+  if {$guide_top < $top_level} {
+    lappend below_top [$net getName]
+  }
+}
+set below_range M2-[[$tech_db findRoutingLayer [expr {$top_level - 1}]] getName]
+route_keep_layers [get_nets $below_top] $below_range
+puts "route: [llength $guided_nets] nets on their guides' layers, [llength $below_top] of them on $below_range"
+
+# detailed route on M2 to M7, without timing, so that the share of each layer does not move with the layer RC table
+# (doc/flow.rst). Even without timing the router prices layers and vias by the RC in force, so it routes under the
+# kit's figures, and the fitted table comes back for timing.
 file mkdir build/flow/reports
 source build/tech/rc_kit.tcl
-route_detailed_untimed -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
+route_detailed_on_guides $guided_nets -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
   -output_drc build/flow/reports/route_drc.rpt -verbose 1
 source build/tech/rc.tcl
 set remaining [route_finish]
