@@ -119,3 +119,25 @@ check-layer-ratios-test: $(LAYER_RATIOS) scripts/check_layer_ratios.py
 	echo "the layer ratio check fails a short M5 as it should"
 
 .PHONY: layer-ratios-save layer-ratios-mean check-layer-ratios check-layer-ratios-test
+
+# the core reset's port path to s_axis_tready and its five worst recovery paths at every stage
+RESET_PATHS := build/checks/reset_paths.tsv
+.PHONY: reset-paths
+reset-paths: $(FLOW_DIR)/final.odb $(RC_DIR)/rcx.spef scripts/reset_paths.tcl
+	mkdir -p $(dir $(RESET_PATHS))
+	printf 'stage\tpath\tendpoint\tslack_ps\n' > $(RESET_PATHS)
+	for stage in synthesis placement clock_tree global_route extracted; do
+	  RESET_STAGE=$$stage RESET_PATHS=$(RESET_PATHS) RESET_SPEF=$(RC_DIR)/rcx.spef $(PNR_RUN) scripts/reset_paths.tcl \
+	    > $(dir $(RESET_PATHS))/reset_paths_$$stage.log 2>&1 || { tail -20 $(dir $(RESET_PATHS))/reset_paths_$$stage.log; exit 1; }
+	done
+	column -t -s $$'\t' $(RESET_PATHS)
+
+# M7 (or LAYER) wire of the global and the detailed route, net by net, by kind of net and region
+NET_LAYERS_DIR := build/checks/net_layers
+LAYER ?= M7
+.PHONY: net-layers
+net-layers: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def scripts/net_layers.tcl scripts/net_layers.py
+	mkdir -p $(NET_LAYERS_DIR)
+	NETS_DB=$(FLOW_DIR)/final.odb NETS_DIR=$(NET_LAYERS_DIR) $(PNR_RUN) scripts/net_layers.tcl \
+	  > $(NET_LAYERS_DIR)/dump.log 2>&1 || { tail -20 $(NET_LAYERS_DIR)/dump.log; exit 1; }
+	python3 scripts/net_layers.py $(LAYER) build=$(NET_LAYERS_DIR):$(FLOW_DIR)/final.def | tee $(NET_LAYERS_DIR)/$(LAYER).txt
