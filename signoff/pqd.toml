@@ -96,14 +96,16 @@ from = ["core_rst_n", "apb_rst_n"]
 reason = "raw resets, read only by the reset synchronizers and the port gates"
 
 
-# the input stage's record queues: synthesis forms the next state of each entry's done bit and of the heads'
-# complete bits otherwise than the RTL, which the rtl check compares register by register from any state; the
-# equivalence checker, with the registers free, proves the netlist equal to the RTL at every output from reset
-# (make equivalence, on release 4.0's build r43)
+# the input stage's record queues. Synthesis keeps these ten registers and their next-state logic as the RTL has
+# them: cut at every register, each next state equals the RTL's from any state once the done bits are paired by
+# queue entry. The done bits are one-bit unpacked arrays (level_done[4], index_done[4]); the netlist names each bit
+# by its entry, but the rtl check names the RTL's bits by their packed position, entry 0 at the top, so it compares
+# each done bit with the mirror entry and the complete bits read mirrored inputs (signoff/pending, rtl_mirrored_entries).
+# The equivalence checker proves the netlist equal to the RTL at every output from reset (make equivalence).
 [[retimed]]
 registers = ["u_in_stream.level_done*", "u_in_stream.index_done*", "u_in_stream.level_record_complete",
              "u_in_stream.index_record_complete"]
-reason = "synthesis forms the record queues' done and complete bits otherwise than the RTL; the equivalence checker proves the netlist equal to the RTL from reset"
+reason = "synthesis leaves these registers as the RTL has them; the rtl check pairs each one-bit unpacked done bit with its mirror entry (entry k with 3 - k), so the done bits and the complete bits that read them compare unequal; paired by entry each next state is equal from any state, and the equivalence checker proves the netlist equal to the RTL from reset"
 
 # release 4.0, the 1.2 GHz speed grade of release 3.0; these four goals replace release 3.0's three, and were set
 # before its first layout run
