@@ -102,6 +102,13 @@ pdn_inputs := flow/pdn.tcl block/pdn.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)
 scan_inputs := flow/scan.tcl $(libraries) $(FLOW_DIR)/pdn.odb
 spares_inputs := flow/spares.tcl $(libraries) $(FLOW_DIR)/scan.odb
 global_place_settings := PLACE_SEED=$(PLACE_SEED) FLOW_THREADS=$(FLOW_THREADS)
+# an open build leaves out the setup repair of every stage after OPEN_FROM (flow/stage_margin.tcl)
+OPEN_FROM ?=
+export OPEN_FROM
+place_settings := $(if $(OPEN_FROM),OPEN_FROM=$(OPEN_FROM))
+cts_settings := $(place_settings)
+groute_settings := $(place_settings)
+eco_settings := $(place_settings)
 global_place_inputs := flow/global_place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
                        $(FLOW_DIR)/spares.odb $(SDC) $(SYNTH_DIR)/gate_latency.sdc
 stitch_inputs := flow/stitch.tcl $(libraries) $(FLOW_DIR)/global_place.odb
@@ -129,6 +136,7 @@ include scripts/checks.mk
 include scripts/rc.mk
 include scripts/margins.mk
 include scripts/mutants.mk
+include scripts/diff.mk
 include eco/eco.mk
 
 # continuous integration: through global placement and the scan chains, then the flow's own checks of that
