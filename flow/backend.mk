@@ -5,7 +5,7 @@ cts_inputs := flow/cts.tcl flow/clock_tree.tcl $(libraries) $(margins) $(TECH)/r
 groute_inputs := flow/groute.tcl flow/groute_layers.tcl $(libraries) $(margins) $(TECH)/rc.tcl \
                  $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb $(MODE_SDCS)
 route_inputs := flow/route.tcl $(wildcard block/route.tcl) $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(FLOW_DIR)/groute.odb $(SDC)
-eco_inputs := flow/eco.tcl flow/groute_layers.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(TECH)/cells/repair.dont_use \
+eco_inputs := flow/eco.tcl flow/stage_margin.tcl flow/groute_layers.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(TECH)/cells/repair.dont_use \
               $(TECH)/cells/hold.dont_use $(FLOW_DIR)/route.odb $(MODE_SDCS)
 
 cts: $(FLOW_DIR)/cts.odb

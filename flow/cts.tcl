@@ -43,8 +43,10 @@ detailed_placement
 # setup at the slow corner; the raw-reset paths to the port gates lie far behind the rest after the tree, and the
 # repair is told to close the other ends too rather than stop at those
 estimate_parasitics -placement
-repair_close_reachable
-repair_timing -setup -setup_margin [stage_margin clock_tree]
+if {![setup_repair_open clock_tree]} {
+  repair_close_reachable
+  repair_timing -setup -setup_margin [stage_margin clock_tree]
+}
 
 # the further modes for hold, in which the scan ports and chains are timed
 dict for {mode sdc} $block_hold_modes {
@@ -67,7 +69,7 @@ unset_case_analysis [get_ports $block_scan_enable]
 # go on the synchronizers' branch: on the port net they delayed every port gate's bounded path too, by 170 ps
 set_dont_touch [get_nets -of_objects [get_ports $block_reset_ports]]
 estimate_parasitics -placement
-repair_hold 8 -max_buffer_percent 30
+repair_hold 8 -max_buffer_percent 30 {*}[hold_repair_options]
 set_case_analysis 0 [get_ports $block_scan_enable]
 set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
 

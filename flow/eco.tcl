@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/stage_margin.tcl
 read_db build/flow/route.odb
 set ::clock_tree_built 1
 set_mode $block_mode
@@ -19,7 +20,7 @@ proc limit_misses {} {
 extract_for_timing $rules
 set setup_slack [worst_slack -max]
 puts [format "eco: functional setup %.1f ps, %d slew, load or fanout misses" $setup_slack [limit_misses]]
-if {$setup_slack < 0 || [limit_misses] > 0} {
+if {![setup_repair_open route] && ($setup_slack < 0 || [limit_misses] > 0)} {
   remove_fillers
   set edited 1
   set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
@@ -56,7 +57,7 @@ if {$hold_slack < $eco_hold_margin} {
   }
   global_route -start_incremental -critical_nets_percentage $groute_critical_nets
   set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
-  repair_hold $eco_hold_margin
+  repair_hold $eco_hold_margin {*}[hold_repair_options]
   detailed_placement
   global_route -end_incremental
   # priced by the kit's figures, as in the route stage

@@ -26,8 +26,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports $block_test_controls]
 repair_design
 set_case_analysis 0 [get_ports $block_test_controls]
-repair_close_reachable
-repair_timing -setup -setup_margin [stage_margin global_route]
+if {![setup_repair_open global_route]} {
+  repair_close_reachable
+  repair_timing -setup -setup_margin [stage_margin global_route]
+}
 
 # hold in every mode, with the scan enable also freed in the functional one
 dict for {mode sdc} $block_hold_modes {
@@ -45,7 +47,7 @@ set_mode $block_mode
 estimate_parasitics -global_routing
 set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
 unset_case_analysis [get_ports $block_scan_enable]
-repair_hold 5 -max_buffer_percent 30
+repair_hold 5 -max_buffer_percent 30 {*}[hold_repair_options]
 set_case_analysis 0 [get_ports $block_scan_enable]
 set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
 detailed_placement

@@ -29,7 +29,9 @@ set_case_analysis 0 [get_ports $block_test_controls]
 
 # setup at the slow corner, aiming past zero for the wires still to come
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [stage_margin placement]
+if {![setup_repair_open placement]} {
+  repair_timing -setup -setup_margin [stage_margin placement]
+}
 
 # legal rows
 detailed_placement

@@ -18,3 +18,32 @@ proc stage_margin {stage} {
   }
   error "$table: no margin for $stage"
 }
+
+# an open build, for the stage margins, is carried from the stage named in OPEN_FROM to extraction without the later
+# stages' setup repair; its hold repairs may break setup, so that hold buffers on the window's paths are not held back
+proc setup_repair_open {stage} {
+  set order {synthesis placement clock_tree global_route route}
+  if {![info exists ::env(OPEN_FROM)] || $::env(OPEN_FROM) eq ""} {
+    return 0
+  }
+  set from [lsearch -exact $order $::env(OPEN_FROM)]
+  if {$from < 0 || $from > 3} {
+    error "OPEN_FROM: '$::env(OPEN_FROM)' is not one of [lrange $order 0 3]"
+  }
+  set at [lsearch -exact $order $stage]
+  if {$at < 0} {
+    error "setup_repair_open: no stage '$stage'"
+  }
+  if {$at > $from} {
+    puts "open build from $::env(OPEN_FROM): no setup repair at $stage"
+    return 1
+  }
+  return 0
+}
+
+proc hold_repair_options {} {
+  if {[info exists ::env(OPEN_FROM)] && $::env(OPEN_FROM) ne ""} {
+    return -allow_setup_violations
+  }
+  return {}
+}

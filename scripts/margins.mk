@@ -55,3 +55,43 @@ check-stage-margins-test:
 	    || { cat $(MARGIN_CHECK_DIR)/test.log; echo "the stage margin check missed: $${case#*:}"; exit 1; }
 	done
 	echo "the stage margin check fails its bad inputs as it should"
+
+# the open method: each stage's database carried to routing and extraction with no later setup repair (OPEN_FROM),
+# in a build folder of its own beside a tree of links to the sources; each window endpoint's hold buffers are
+# counted in the open build and in this one
+OPEN_STAGES := synthesis placement clock_tree global_route
+OPEN_DIR := build/open
+MARGIN_OPEN_TABLE := build/checks/margins/stage_margins_open.tsv
+
+.PHONY: open-builds stage-margins-open margins-save-open
+
+$(MARGIN_REPORTS)/hold.tsv: $(FLOW_DIR)/final.odb $(RC_DIR)/check/endpoints_openrcx.tsv scripts/hold_chain.tcl
+	mkdir -p $(@D)
+	HOLD_DB=$(FLOW_DIR)/final.odb HOLD_ENDPOINTS=$(RC_DIR)/check/endpoints_openrcx.tsv HOLD_TSV=$@ \
+	  $(PNR_RUN) scripts/hold_chain.tcl > $(@D)/hold.log 2>&1 || { tail -20 $(@D)/hold.log; exit 1; }
+
+$(OPEN_STAGES:%=$(MARGIN_REPORTS)/open_%.tsv): $(MARGIN_REPORTS)/open_%.tsv: $(FLOW_DIR)/final.def
+	rm -rf $(OPEN_DIR)/$*
+	mkdir -p $(OPEN_DIR)/$*/build $(@D)
+	for entry in $$(ls -A | grep -vx -e build -e .git); do ln -s $(CURDIR)/$$entry $(OPEN_DIR)/$*/$$entry; done
+	cp -a $(TECH) $(SYNTH_DIR) $(STAMPS) $(OPEN_DIR)/$*/build/
+	mkdir -p $(OPEN_DIR)/$*/$(FLOW_DIR)
+	find $(FLOW_DIR) -maxdepth 1 -type f -exec cp -a {} $(OPEN_DIR)/$*/$(FLOW_DIR)/ \;
+	$(MAKE) -C $(OPEN_DIR)/$* OPEN_FROM=$* $(FLOW_DIR)/final.odb $(RC_DIR)/check/endpoints_openrcx.tsv \
+	  > $(OPEN_DIR)/$*.log 2>&1 || { tail -20 $(OPEN_DIR)/$*.log; exit 1; }
+	cd $(OPEN_DIR)/$* && HOLD_DB=$(FLOW_DIR)/final.odb HOLD_ENDPOINTS=$(RC_DIR)/check/endpoints_openrcx.tsv \
+	  HOLD_TSV=$(CURDIR)/$(MARGIN_REPORTS)/open_$*_hold.tsv $(PNR_RUN) scripts/hold_chain.tcl > hold.log 2>&1 \
+	  || { tail -20 hold.log; exit 1; }
+	grep -E "^(eco|open build)" $(OPEN_DIR)/$*/$(FLOW_DIR)/*.log > $(MARGIN_REPORTS)/open_$*.log || true
+	cp $(OPEN_DIR)/$*/$(RC_DIR)/check/endpoints_openrcx.tsv $@
+	rm -rf $(OPEN_DIR)/$*/build
+
+open-builds: $(OPEN_STAGES:%=$(MARGIN_REPORTS)/open_%.tsv) $(MARGIN_REPORTS)/hold.tsv
+
+margins-save-open: open-builds margins-save
+
+# the fit over saved runs with their open builds, against the table that those builds were made with; fails where
+# the fit exceeds that table
+stage-margins-open:
+	python3 scripts/stage_margins.py fit-open $(MARGIN_TABLE) $(MARGIN_OPEN_TABLE) \
+	  $(addprefix $(MARGIN_ARCHIVE)/,$(MARGIN_RUNS))
