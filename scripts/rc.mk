@@ -141,3 +141,19 @@ net-layers: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def scripts/net_layers.tcl s
 	NETS_DB=$(FLOW_DIR)/final.odb NETS_DIR=$(NET_LAYERS_DIR) $(PNR_RUN) scripts/net_layers.tcl \
 	  > $(NET_LAYERS_DIR)/dump.log 2>&1 || { tail -20 $(NET_LAYERS_DIR)/dump.log; exit 1; }
 	python3 scripts/net_layers.py $(LAYER) build=$(NET_LAYERS_DIR):$(FLOW_DIR)/final.def | tee $(NET_LAYERS_DIR)/$(LAYER).txt
+
+# each layer's ratio of global-route to routed length within 2% of its mean over the saved builds SPREAD_RUNS
+SPREAD_RUNS ?= $(LAYER_RC_RUNS)
+SPREAD_LIMIT := 2
+.PHONY: layer-ratio-spread layer-ratio-spread-test
+layer-ratio-spread:
+	test -n "$(SPREAD_RUNS)" || { echo "no saved builds named"; exit 1; }
+	python3 scripts/layer_spread.py $(SPREAD_LIMIT) $(foreach run,$(SPREAD_RUNS),$(RC_RUNS_DIR)/$(run)/layer_lengths.tsv)
+
+# bad input: four builds of which one has M7's routed length 4% short
+layer-ratio-spread-test:
+	if python3 scripts/layer_spread.py $(SPREAD_LIMIT) tests/cases/rc/spread/*/layer_lengths.tsv \
+	     > $(BACKEND_CHECKS)/layer_spread_test.log 2>&1; then
+	  cat $(BACKEND_CHECKS)/layer_spread_test.log; echo "the spread check passed a build with M7 4% short"; exit 1
+	fi
+	grep "FAIL spread beyond 2%: M7" $(BACKEND_CHECKS)/layer_spread_test.log
