@@ -582,3 +582,41 @@ address register to the east port is untouched, and the null-alignment loop
 keeps its one-cycle advance. The netlist is proved equal to this RTL by the
 equivalence checker in CI and by sign-off's rtl check, and the locked bench
 passes unchanged with the same cycle counts.
+
+Release 4.1
+===========
+
+Release 4.1 is release 4.0 laid out again with a flow whose estimates agree
+with extraction on every placement. Function, ID (0x5051_4403), constraints,
+the core period of 833 ps and release 4.0's four goals stay, and so do the
+outline, pins, pin order, macros, spare clusters and scan ports, so the
+abstract is release 4.0's. Release 4.0 stays buildable from commit 9ddd934.
+
+The RTL changes in one place. The reset-path report of every stage
+(``make reset-paths``) showed the port path from the core reset
+synchronizer's second stage to ``s_axis_tready`` running through the gates
+that form the core reset tree's root: synthesis shared the second stage's
+term of the port gate with the root's multiplexer, placement put those gates
+among the root's loads at the east end, and the path crossed the strip twice,
+from the synchronizer to x = 237 um and back to the west port (52.5 ps of
+slack at extraction on seed 1). The registered part of the port gate
+(``stage_second & port_open``) is now a kept wire of its own in
+``pqd_reset_sync``, so the gate is placed on the way to the ports, and the
+synchronizer itself is placed beside its port at the middle of the north
+edge. On seed 1 the port path then has 96.7 ps at extraction and the worst
+recovery path 105.3 ps against 106.4 ps. The logic is unchanged: the ports
+still close with the raw reset and open one cycle after the registers, with
+one resolving point, so the locked bench's accesses in the first cycle after
+each reset see what they saw on release 4.0.
+
+The differential runs that show release 4.0's input stage and prepass equal to
+release 3.0's at their ports are repository targets outside CI (``make
+diff-in-stream``, 26 million cycles, and ``make diff-prepass``, 2 million
+cycles, each with a ``-bad`` target that shows a one-line change caught). Both
+copies get the same random traffic, with pages, dictionaries, malformed
+sections, back-pressure and resets in mid-traffic, and every output is
+compared at every rising edge; a prepass descriptor field is compared only
+while its valid bit is set. Both copies start from all-zero storage, so
+behaviour from differing power-up contents is not covered, and neither are
+unknown values, scan mode, or record sequences that the input stage cannot
+produce.
