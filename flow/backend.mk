@@ -102,6 +102,9 @@ handoff-views: $(HANDOFF_GDS) flow/handoff.tcl flow/handoff_sdc.tcl
 	cp $(HANDOFF_GDS) $(HANDOFF)/$(DESIGN).gds
 	ls $(HANDOFF)
 
+# the views with their checks: the abstract read back, the Liberty arcs, and the scan chains on the routed netlist
+handoff: handoff-views handoff-read check-liberty-arcs check-scan-routed
+
 # no combinational arc from an input to an output in the slow view, save from the raw resets
 check-liberty-arcs: handoff-views
 	python3 scripts/check_liberty_arcs.py $(HANDOFF)/$(DESIGN)_SS.lib $(call block_setting,$$block_reset_ports)
@@ -134,7 +137,7 @@ handoff-read: handoff-views
 	  done
 	done
 
-.PHONY: handoff-views handoff-read check-scan-routed check-liberty-arcs check-liberty-arcs-test
+.PHONY: handoff handoff-views handoff-read check-scan-routed check-liberty-arcs check-liberty-arcs-test
 
 # release 1.1's final layout, built from its own commit in a worktree of its own, and the layout's ports, pins, pin
 # order and outline held to it by sign-off's frozen check
