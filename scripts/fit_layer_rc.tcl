@@ -36,4 +36,16 @@ foreach probe $tech_layers {
     }
   }
 }
+# the placement estimate's own length of each net: unit capacitance on the wire values and nothing on the layers
+foreach layer $tech_layers {
+  set_layer_rc -layer $layer -resistance 0 -capacitance 0
+}
+set_wire_rc -signal -resistance 0 -capacitance 1
+set_wire_rc -clock -resistance 0 -capacitance 1
+estimate_parasitics -placement -spef_file $out_dir/place_length.spef
+foreach scene [get_scenes] {
+  if {[get_name $scene] ne "SS"} {
+    file delete $out_dir/place_length_[get_name $scene].spef
+  }
+}
 source $::env(RC_TCL)

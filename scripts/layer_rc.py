@@ -16,6 +16,8 @@ from pathlib import Path
 METALS = [f"M{index}" for index in range(1, 10)]
 VIAS = [f"V{index}" for index in range(1, 9)]
 FIT_METALS = METALS[1:7]
+# nets shorter than this are left out of the placement wire values
+PLACEMENT_NET_UM = 20.0
 CAP_LIMIT = 0.05
 SLACK_LIMIT_PS = 25.0
 ENDPOINTS = 500
@@ -158,9 +160,12 @@ def fit(kit_path, table_path, source, *runs):
         raise Unreadable("the fit takes pairs of extraction and global-route folders")
     layers, kinds, macros = {}, {}, {}
     lengths = {metal: {} for metal in METALS}
+    placed = {}
     for number in range(len(runs) // 2):
         run_layers, run_kinds, run_macros = read_rcx(runs[2 * number])
         run_lengths, run_vias = read_groute(runs[2 * number + 1])
+        run_placed = read_spef(Path(runs[2 * number + 1]) / "place_length_SS.spef")
+        placed.update({f"{number}:{net}": values[0] for net, values in run_placed.items()})
         for net in run_layers:
             if net not in run_lengths["M2"]:
                 raise Unreadable(f"{net} of {runs[2 * number]} has no global route")
@@ -228,17 +233,23 @@ def fit(kit_path, table_path, source, *runs):
         spread = math.sqrt(sum((value - mean) ** 2 for value in per_via) / len(per_via)) / mean
         rows.append((via, kit_res, res, "-", "-", spread, count))
 
-    # wire values for placement estimates: the fitted layers weighted by the global-route length of each kind of net
+    # wire values for placement estimates, over the nets long enough for their wire to count in a path: what the
+    # global-route estimate gives them on the fitted layers, over the length that the placement estimate gives
+    # them. Short nets lie on M2 and M3 and the long ones reach M5 to M7, whose capacitance per micron is higher,
+    # and the global route runs longer than the placement's trees, so over every net the placement estimate gave
+    # the long nets 12% to 17% less capacitance than the global route (r48)
     for kind in ("signal", "clock"):
-        members = [net for net in nets if kinds[net] == kind]
-        route = {metal: sum(lengths[metal][net] for net in members) for metal in FIT_METALS}
-        total = sum(route.values())
-        res_um = sum(fitted[metal][0] * route[metal] for metal in FIT_METALS) / total
-        cap_um = sum(fitted[metal][1] * route[metal] for metal in FIT_METALS) / total
+        members = [net for net in nets if kinds[net] == kind and net in placed
+                   and sum(lengths[metal][net] for metal in FIT_METALS) >= PLACEMENT_NET_UM]
+        if not members:
+            raise Unreadable(f"no {kind} net of {PLACEMENT_NET_UM:g} um or more with a placement length")
+        placed_um = sum(placed[net] for net in members)
+        res_um = sum(fitted[metal][0] * lengths[metal][net] for metal in FIT_METALS for net in members) / placed_um
+        cap_um = sum(fitted[metal][1] * lengths[metal][net] for metal in FIT_METALS for net in members) / placed_um
         square, weight = 0.0, 0.0
         for net in members:
             actual = extracted(layers, net, "total")[3]
-            estimate = sum(fitted[metal][1] * lengths[metal][net] for metal in FIT_METALS)
+            estimate = cap_um * placed[net]
             if actual > 0:
                 square += actual * ((estimate - actual) / actual) ** 2
                 weight += actual

@@ -26,7 +26,7 @@ layer-rc-save: $(RC_DIR)/check/endpoints_openrcx.tsv $(BACKEND_CHECKS)/layer_len
 	rm -rf $(RC_RUNS_DIR)/$(RUN)
 	mkdir -p $(RC_RUNS_DIR)/$(RUN)/fit
 	cp $(RC_DIR)/rcx_layers.tsv $(BACKEND_CHECKS)/layer_lengths.tsv $(RC_RUNS_DIR)/$(RUN)/
-	cp $(RC_DIR)/check/groute_M*_SS.spef $(RC_RUNS_DIR)/$(RUN)/fit/
+	cp $(RC_DIR)/check/groute_M*_SS.spef $(RC_DIR)/check/place_length_SS.spef $(RC_RUNS_DIR)/$(RUN)/fit/
 	cp $(RC_TCL) $(RC_RUNS_DIR)/$(RUN)/rc.tcl
 	git log -1 --format=%h > $(RC_RUNS_DIR)/$(RUN)/commit
 
