@@ -292,7 +292,7 @@ area-split-releases: scripts/area_split.py $(RELEASE_11_DIR)/final.def
 CLASSES_DIR := $(CHECKS_DIR)/classes
 CLASSES_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
 
-.PHONY: path-classes path-classes-bad
+.PHONY: path-classes path-classes-bad worst-paths
 
 path-classes: scripts/path_classes.tcl scripts/path_classes.py $(FLOW_DIR)/final.def
 	mkdir -p $(CLASSES_DIR)
@@ -304,6 +304,15 @@ path-classes: scripts/path_classes.tcl scripts/path_classes.py $(FLOW_DIR)/final
 	done
 	python3 scripts/path_classes.py $(addprefix $(CLASSES_DIR)/,placement.tsv clock_tree.tsv global_route.tsv \
 	  signoff.tsv) --out $(CLASSES_DIR)/table.tsv
+
+# the ten worst endpoints on sign-off's parasitics, each with its start point and class
+worst-paths: scripts/path_classes.tcl scripts/path_classes.py $(FLOW_DIR)/final.def
+	mkdir -p $(CLASSES_DIR)
+	test -s $(CLASSES_SPEF) || { echo "no sign-off parasitics at $(CLASSES_SPEF)"; exit 1; }
+	CLASS_STAGE=signoff CLASS_DB=$(FLOW_DIR)/final.odb CLASS_SPEF=$(CLASSES_SPEF) CLASS_SLACK=100 \
+	  CLASS_TSV=$(CLASSES_DIR)/signoff_worst.tsv $(PNR_RUN) scripts/path_classes.tcl \
+	  > $(CLASSES_DIR)/signoff_worst.log 2>&1 || { tail -20 $(CLASSES_DIR)/signoff_worst.log; exit 1; }
+	python3 scripts/path_classes.py --worst 10 $(CLASSES_DIR)/signoff_worst.tsv | tee $(CLASSES_DIR)/worst.tsv
 
 # bad input: a path table without its header
 path-classes-bad: scripts/path_classes.py tests/cases/backend/no_header_paths.tsv

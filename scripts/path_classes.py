@@ -74,7 +74,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("inputs", nargs="+")
     parser.add_argument("--out")
+    parser.add_argument("--worst", type=int, help="list the worst paths of the inputs, each with its class")
     args = parser.parse_args()
+    if args.worst:
+        rows = sorted((row for path in args.inputs for row in read(path)), key=lambda row: row["slack"])
+        if len(rows) < args.worst:
+            raise SystemExit("path_classes: %d paths, fewer than the %d asked for" % (len(rows), args.worst))
+        print("slack_ps\tstartpoint\tendpoint\tclass")
+        for row in rows[:args.worst]:
+            print("%.1f\t%s\t%s\t%s" % (row["slack"], row["startpoint"], row["endpoint"], classify(row)))
+        return
     table = []
     for path in args.inputs:
         rows = read(path)
