@@ -79,9 +79,9 @@ $(OPEN_STAGES:%=$(MARGIN_REPORTS)/open_%.tsv): $(MARGIN_REPORTS)/open_%.tsv: $(F
 	find $(FLOW_DIR) -maxdepth 1 -type f -exec cp -a {} $(OPEN_DIR)/$*/$(FLOW_DIR)/ \;
 	$(MAKE) -C $(OPEN_DIR)/$* OPEN_FROM=$* $(FLOW_DIR)/final.odb $(RC_DIR)/check/endpoints_openrcx.tsv \
 	  > $(OPEN_DIR)/$*.log 2>&1 || { tail -20 $(OPEN_DIR)/$*.log; exit 1; }
-	cd $(OPEN_DIR)/$* && HOLD_DB=$(FLOW_DIR)/final.odb HOLD_ENDPOINTS=$(RC_DIR)/check/endpoints_openrcx.tsv \
-	  HOLD_TSV=$(CURDIR)/$(MARGIN_REPORTS)/open_$*_hold.tsv $(PNR_RUN) scripts/hold_chain.tcl > hold.log 2>&1 \
-	  || { tail -20 hold.log; exit 1; }
+	( cd $(OPEN_DIR)/$* && HOLD_DB=$(FLOW_DIR)/final.odb HOLD_ENDPOINTS=$(RC_DIR)/check/endpoints_openrcx.tsv \
+	  HOLD_TSV=$(CURDIR)/$(MARGIN_REPORTS)/open_$*_hold.tsv $(PNR_RUN) scripts/hold_chain.tcl > hold.log 2>&1 ) \
+	  || { tail -20 $(OPEN_DIR)/$*/hold.log; exit 1; }
 	grep -E "^(eco|open build)" $(OPEN_DIR)/$*/$(FLOW_DIR)/*.log > $(MARGIN_REPORTS)/open_$*.log || true
 	cp $(OPEN_DIR)/$*/$(RC_DIR)/check/endpoints_openrcx.tsv $@
 	rm -rf $(OPEN_DIR)/$*/build
