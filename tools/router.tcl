@@ -4,8 +4,10 @@ proc place_timing_driven {density seed} {
 }
 
 # clock tree
-proc clock_tree_build {buffers root_buffer max_skew max_slew} {
-  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $max_slew
+# the sink slew limit makes the tree builder buffer below a clock gate whose registers lie far apart
+proc clock_tree_build {buffers root_buffer max_skew max_slew max_sink_slew} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $max_slew \
+    -max_sink_slew $max_sink_slew
 }
 
 proc clock_tree_balance {max_skew max_slew} {
