@@ -772,3 +772,127 @@ spare, the SLVT room and the static drop were found sound.
        A bench run without the plusarg stops at time 0.
      - ``make check-latency``, ``make check-counters``, ``make
        check-xprop`` in CI
+
+Review of release 4.0
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R9-1
+     - high
+     - Release 4.0's build missed M7's capacitance estimate by +7.0% and
+       its ratio by +6.1%, and r42-s4 by +8.8% and +8.3%, while the global
+       route laid the same M7 length within 1% on every build.
+     - Cause (r45): without timing the detailed router keeps only the nets
+       that it routes first to their guides' layers, and laid the long
+       vertical runs of the rows and the macros on M5 and other nets on M7
+       by its own costs. Every net is now routed first on its guides'
+       layers, and nets without M7 guides are held to M2-M6; of nine
+       attempts this one left the smallest spread (2.5% against 5.6%).
+     - r45 record (net-by-net table, attempts); ``make net-layers``,
+       ``make layer-ratio-spread`` and its bad input; every layer within 1.7% of its mean over r55-s2 to r55-s5 and r56-s1
+   * - R9-2
+     - medium
+     - r41-s2 read two index-decoder queue endpoints 31.1 and 26.4 ps
+       better on the estimate than extracted.
+     - Cause: the capture registers' gated clock nets (40 registers each)
+       were globally routed on M2 to M4 and laid on M5 to M7, so the
+       estimate put their clock 15 to 17 ps late with 12 ps more slew.
+       Removed with R9-1's fix, since the nets keep their layers; single
+       nets still move between the horizontal layers within their guides.
+     - r45 and r46 records; ``make check-rc-correlation`` on every build
+       (r55 and r56: 12.8 to 23.1 ps at worst)
+   * - R9-3
+     - high
+     - The stage margins grew with the table over four rounds, because the
+       later stages' repairs lifted each stage's window endpoints back to
+       their own margins.
+     - Each stage's drift is measured open: its database is carried to
+       extraction with no later setup repair, and hold repair may break
+       setup there.
+     - ``make open-builds`` and ``make stage-margins-open`` (r55: 181, 95, 21 and 20 ps against 205, 89, 64 and 23 ps; placement open);
+       ``make check-stage-margins`` on every build
+   * - R9-4
+     - medium
+     - The differential runs that showed release 4.0's input stage and
+       prepass equal to release 3.0's at their ports were not in the
+       repository.
+     - ``make diff-in-stream`` (26 M cycles) and ``make diff-prepass`` (2 M
+       cycles), outside CI, each against release 3.0's module taken from
+       its commit.
+     - ``make diff-in-stream-bad`` and ``make diff-prepass-bad`` (a one-line
+       change caught at cycles 425 and 2,560)
+   * - R9-5
+     - low
+     - The ``[[retimed]]`` entry said synthesis forms the ten input-stage
+       registers otherwise than the RTL.
+     - Synthesis leaves them as written: cut at every register, each next
+       state equals the RTL's from any state once the one-bit unpacked done
+       bits are paired by entry. The rtl check pairs entry k with 3 - k; the
+       entry says so and ``signoff/pending`` lists it as a tool row.
+     - ``make equivalence`` (from reset); ``signoff/pending``
+       (``rtl_mirrored_entries``)
+
+Review of the release 4.1 plan
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR41-1
+     - high
+     - A change to M7 judged on two placements cannot tell a fix from
+       nothing: release 4.0's flow spread M7 by about 4.3% and had two
+       placements that met.
+     - A change is judged on the spread of every layer's ratio over at
+       least four placements before any table is fitted, against 2%.
+     - r45 (five placements, each attempt); r46 (four new placements,
+       M7 2.2%); ``make layer-ratio-spread``
+   * - DR41-2
+     - high
+     - A change to the layer use moves M7's ratio, which the fitted
+       capacitance carries, so builds made with the old table are repaired
+       and measured with an estimate about 20% off.
+     - The first builds after the change are a calibration round (r46); the
+       fitted builds are made with its refit, and the tables freeze only
+       when a refit on them moves no layer by more than about 1%.
+     - r46, r51 and r53 records (each refit's moves)
+   * - DR41-3
+     - medium
+     - In an open build a hold repair that keeps setup would leave out the
+       window endpoints' hold buffers and record their drift too small.
+     - The open builds' hold repair may break setup
+       (``-allow_setup_violations``), and each window endpoint's hold
+       buffers are counted there and in the normal build.
+     - ``make stage-margins-open`` (hold buffers more / fewer / same for
+       every stage and build)
+   * - DR41-4
+     - medium
+     - Moving the reset synchronizer to the west edge lengthens every
+       recovery path towards the east end, and a second synchronizer could
+       open the port a cycle early.
+     - The synchronizer stays one resolving point, placed at the middle
+       of the north edge beside its port; the port gate's registered term is
+       a kept wire apart from the reset tree's root. The ports open as in
+       release 4.0.
+     - ``make reset-paths`` on every build (r56: port path 89.8 ps and worst recovery path 137.7 ps at extraction); locked bench
+   * - DR41-5
+     - low
+     - If figures stay open, releasing seed 1 and listing another build's
+       figures would describe a database that does not ship.
+     - The release goes from the best routed database of the five with its
+       own figures; the record says when it is a fitted build.
+     - the release is the release seed r56-s1, which meets every figure; README

@@ -129,6 +129,36 @@ by -3.5%: its global route fell 4.1% while its routed length fell 0.6%, and the 
 M5 at -3.9%. The global route's share of M5 and M7 moves by about 3% between builds whose placements differ (r27
 record), which leaves little room under the 3% limit; M5's ratio stays open (r28 record).
 
+Detailed route on the global route's layers
+-------------------------------------------
+
+Without timing the detailed router keeps a net to its guides' layers only when the net is routed first; every
+other net is laid by the router's own wire and via costs. On release 4.0's flow it therefore brought the long
+vertical runs that the global route put on M7 in the standard-cell rows and over the macros down to M5, and lifted
+other nets from M3 and M4 to M7, while in the channels between the macros, where M5 is full of the macros' pin
+nets, it followed the global route. About 1,400 nets lost their M7 wire and 700 gained some, and which ones
+depended on the placement: M7's routed length moved by 5.6% about its mean over five placements of release 4.0's
+flow while its global route stayed within 1% (r45 record, ``make net-layers``).
+
+The route stage (``flow/route.tcl``) now routes every net first, on its guides' layers, and holds the nets whose
+guides stay below M7 to M2-M6 (``route_detailed_on_guides`` and ``route_keep_layers`` in ``tools/router.tcl``).
+Of nine attempts at the cause, judged on the same five placements before any table was fitted, this one left the
+smallest spread, 2.5% on M7 and at most 1.8% on every other layer (r45). The detailed router then lays a little
+more on M7 than the global route, since a net may use M7 wherever its M7 guides reach (ratio 0.84), and M7 carries
+about 6% of the routed wire against 4% before; its share of the global route is unchanged. ``make
+layer-ratio-spread`` gives each layer's spread over saved builds against the 2% that a change to the layer use
+must meet. On the five builds of release 4.1's final flow (r55-s2 to r55-s5 and the release build r56-s1) every
+layer stays within 1.7% of its mean (M7 0.819 to 0.843).
+
+The tables of release 4.1 were fitted in rounds on seeds 2 to 5: the calibration round r46 on release 4.0's table,
+then r51 on r46's refit, and r53 and r55 on r51's (r46 and r51 records). The refit on r55 moves M5's capacitance by
+1.5%, M7's by 1.2% and every other layer and every resistance by 0.6% at most; the table fitted on r51 is the
+release's. The placement wire values are fitted on nets of 20 um or more, as the global-route estimate of those
+nets on the fitted layers over the placement estimate's own length of them, since long nets reach M5 to M7 and run
+longer than the placement's trees (r48); the refit adds a placement estimate of every net with unit wire
+capacitance to the saved runs for it. Clock nets keep to their guides like the others; the tree is built with a
+55 ps slew limit at the registers, without which gates driving far-apart registers were left unbuffered (r54).
+
 RC correlation
 ==============
 
@@ -334,6 +364,29 @@ Release 3.0's table (0, 59, 34 and 12 ps) was fitted over r32-s1 to r32-s3, thre
 made on release 2.0's margins, and builds made on it drifted 118, 210, 104 and 15 ps (r34), the largest at an
 input-port register that the hold repair after the tree had padded. The hold repair now pads only ends that miss
 its margin (section Hold repair), and no hold buffer is among the largest drifts of r40 or r41.
+
+Margins measured open
+---------------------
+
+From release 4.1 a stage's drift is its estimate's error alone. Each fitted build's synthesis, placement,
+clock-tree and global-route databases are also carried to routing and extraction with no further setup repair
+(``OPEN_FROM=STAGE``, ``make open-builds``, each in a build folder of its own). Hold repair and legalization stay in
+those builds, since they change cells and wires that the estimate did not see, and their hold repair may break
+setup, so that an endpoint near zero slack still gets the hold buffers that the normal build gives it; the hold
+buffers in front of every window endpoint are counted in both builds. The margin of a stage is then the largest
+drift, its own slack less the open build's extracted slack, over the endpoints that the stage left within 50 ps
+above its margin (``make stage-margins-open``). Measured so, the drift depends on the table only through the cells
+that the stage itself sized. The rule of the rounds stays: the table adopted is the one that the fitted builds were
+made with, and their fit must not exceed it at any stage. ``make check-stage-margins`` still holds every normal
+build to the property that every endpoint passing after the clock tree with its margin passes at extracted
+sign-off.
+
+On release 4.1's fitted round (r55, seeds 2 to 5, table 205, 89, 64 and 23 ps) the open fit is 181, 95, 21 and 20
+ps. The clock tree's and the global route's drifts fall from 93 to 106 ps and 25 to 34 ps in release 4.0's rounds
+to 21 and 20 ps, since no later repair lifts their endpoints back to the margin, and the window endpoints' hold
+buffers are the same in the open builds but for 7 of 2,184 at synthesis. Placement's fit exceeds its table by 6 ps
+at one clock gate's enable, so by the rule the next round would be made with 95 ps there; that round was not made
+(r51 record). Synthesis's largest drift is the core reset's port path to ``s_axis_tready``.
 
 Spare cells
 ===========
