@@ -228,6 +228,35 @@ r36), release 4.0's (run r43) differ as follows:
   the input stage; the scan chains keep their ports, and their lengths follow
   the registers.
 
+Release 4.1
+===========
+
+Release 4.1 is release 4.0's block laid out again with a flow whose estimates
+hold on every placement: RTL, constraints, period (833 ps), function,
+programming interface, ID 0x5051_4403, ports and behaviour at the ports are
+release 4.0's. One kept wire was added in the core reset synchronizer
+(``doc/plan.rst``, Release 4.1); it changes no register and no behaviour.
+Against release 4.0's views, release 4.1's (run r56) differ as follows:
+
+* the abstract's size (302.616 x 77.76 um), its 540 pins, their directions and
+  every pin's shapes are release 4.0's, text for text, and the DEF's pins
+  section and die area byte for byte; its obstructions follow the new layout.
+  The release 4.0 views compared were built from release 4.0's own commit
+  with ``make handoff-views`` at seed 1 and 4 threads, so their obstructions
+  are not r43's, whose build used 8;
+* the timing views keep the same 538 pins and 1,835 arcs at each corner
+  (read back by ``make handoff``: 798 clock-to-output, 780 combinational, 126
+  setup, 123 hold, two each of width, period and the clock tree paths), with
+  figures from the new layout; read as a cell at TT with every port at the
+  clock edge, 544.1 ps of setup and 42.5 ps of hold remain;
+* the hand-off constraints of both modes are release 4.0's but for the
+  registers that each mode's port budgets take as the mean clock arrival
+  (core clock: ``u_out_stream.g_skid[1].entry[320]``, APB clock:
+  ``u_apb.state[1]``), which the sign-off helper picks from the layout; the
+  port budgets and the core period are unchanged;
+* the GDS, netlist and SPEF describe the new layout; the scan chains keep
+  their ports and lengths.
+
 Boundary
 ========
 

@@ -2,20 +2,20 @@ name,figure,value
 pqd,bench_cycles,15440
 pqd,bench_values_per_cycle,4
 pqd,bench_values_per_cycle_packed_levels,4
-pqd,cell_area_um2,7285.49
-pqd,cell_power_mw,15.1142
+pqd,cell_area_um2,7306.14
+pqd,cell_power_mw,14.7602
 pqd,core_area_um2,22714.5
 pqd,die_area_um2,23531.4
-pqd,excepted_endpoints,1146
+pqd,excepted_endpoints,1144
 pqd,exceptions,24
-pqd,hold_slack_ns,0.003067
+pqd,hold_slack_ns,0.001942
 pqd,max_delays_ns,17.499
 pqd,period_ns,0.833
-pqd,power_mw,79.2613
-pqd,setup_slack_ns,0.019396
-pqd,synth_cells,40822
-pqd,timed_endpoints,41159
-pqd,wire_length_um,349047
+pqd,power_mw,78.9029
+pqd,setup_slack_ns,0.018206
+pqd,synth_cells,39553
+pqd,timed_endpoints,41160
+pqd,wire_length_um,340902
 pqd_eco1,bench_cycles,15151
 pqd_eco1,bench_values_per_cycle,4
 pqd_eco1,bench_values_per_cycle_packed_levels,4

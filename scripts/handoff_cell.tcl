@@ -55,10 +55,10 @@ foreach arc_set [[get_lib_cells */$block_design] timing_arc_sets] {
 }
 puts "read: $block_design cell at $corner: arcs [join [lmap {role count} $roles { string cat "$role $count" }] {, }]"
 
-# the block's clocks at the top, each asynchronous to the others, with every port at the clock edge
+# the block's clocks at the top (with the core period they are written with), each asynchronous to the others, with every port at the clock edge
 set constraints [open $handoff/${block_design}_$block_mode.sdc]
 foreach line [split [read $constraints] "\n"] {
-  if {[string match create_clock* $line]} {
+  if {[string match create_clock* $line] || [string match "set core_period *" $line]} {
     eval $line
   }
 }
