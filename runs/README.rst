@@ -58,6 +58,7 @@ r41 (seeds 2 to 4)    route      +15.0     0          +2.0       0         0    
 r42 (seeds 2 to 4)    route      +19.0     0          +1.1       0         0      13,588      45,609
 r43-release-4.0       sign-off   +19.4     0          +3.1       0         0      13,565      45,034
 r44 (seeds 2 to 4)    route      +20.5     0          -3.3       0         0      13,607      45,776
+r56-release-4.1       sign-off   +18.2     0          +1.9       0         0      13,585      45,774
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
@@ -89,10 +90,20 @@ r41, refitted      fitted on r41       M7 -2.4%               0.81 to 1.28     M
 r42 (seeds 2-4)    fitted on r41       M7 +8.8%               0.81 to 1.36     M7 +8.3% [n]
 r43                fitted on r41       M7 +7.0%               0.82 to 1.33     M7 +6.1% [n]
 r44 (seeds 2-4)    fitted on r41       n/r                    n/r              M7 +5.1% [n]
+r46 (seeds 2-5)    fitted on r41       calibration [c]        n/r              M7 2.2% [s]
+r49 (seeds 2-5)    fitted on r46       M7 -4.5%               n/r              n/r
+r50 (seed 1)       fitted on r46       M2 -1.3%               n/r              n/r
+r51 (seeds 2-5)    fitted on r46       in record              n/r              n/r
+r53 (seeds 2-5)    fitted on r51       in record              n/r              n/r
+r55 (seeds 2-5)    fitted on r51       M5 -2.7%               n/r              -1.6% [o]
+r56 (seed 1)       fitted on r51       M5 -1.7%               0.83 to 1.15     +1.2% [o]
 =================  ==================  =====================  ===============  ================
 
 [m] against the mean of r32-s1 to r32-s3, the reference of release 3.0. [n] against the mean of r41-s2 to r41-s4,
-with the table refitted on them. Rows r31, r32 and r34 give the worst of
+with the table refitted on them. [c] the calibration round of the detailed route on the global route's layers, on
+the old table, which it was expected to miss (r46 record). [s] the spread of M7's ratio about its mean over the
+round (``make layer-ratio-spread``). [o] against r51's reference (M7 0.832); over r55-s2 to r55-s5 and r56 every
+layer's ratio stays within 1.7% of its mean. with the table refitted on them. Rows r31, r32 and r34 give the worst of
 their three builds; r32's change is each build's own ratio against the mean of the three.
 
 r17 is release 1.1's RTL laid out by the release's flow, the power split before any measure. r18a and r18b were
@@ -127,6 +138,13 @@ same with the hold repair's fixes, and r39 the prepass and input-stage changes; 
 at seeds 2 to 4; their rows give the worst of the three on the router's extraction, and the area of that build.
 r43 is release 4.0, built at seed 1 from a clean checkout and signed off in full, and r44 a fourth margin round made
 after it; r44-s4's hold row is its route stage's, which the ECO stage repaired.
+
+From r45 on the detailed router routes every net first on its global route's layers (r45 record: M7 net by net
+and each attempt's spread). r46 is the calibration round of that flow (seeds 2 to 5), r47 and r48 the builds that
+read the placement-to-global-route drops, r49 and r50 the builds with the reset port gate's kept wire, r51, r53 and
+r55 the fitted rounds (seeds 2 to 5, 4 threads) and r52 and r54 release-seed builds that failed sign-off on clock
+slew and, r54, on hold at FF (r51 record). r56 is release 4.1, built at seed 1 and 8 threads from a clean checkout
+of commit 079600d and signed off in full. The route rows of r45 to r55 are in their records.
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
 changed nets alone, and reports no overflow figure. r29 is release 2.1, the metal-only ECO on r28 with five spare
