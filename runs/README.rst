@@ -59,6 +59,7 @@ r42 (seeds 2 to 4)    route      +19.0     0          +1.1       0         0    
 r43-release-4.0       sign-off   +19.4     0          +3.1       0         0      13,565      45,034
 r44 (seeds 2 to 4)    route      +20.5     0          -3.3       0         0      13,607      45,776
 r56-release-4.1       sign-off   +18.2     0          +1.9       0         0      13,585      45,774
+r57 (= r56 rebuilt)   sign-off   +18.2     0          +1.9       0         0      13,585      45,774
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
@@ -144,7 +145,9 @@ and each attempt's spread). r46 is the calibration round of that flow (seeds 2 t
 read the placement-to-global-route drops, r49 and r50 the builds with the reset port gate's kept wire, r51, r53 and
 r55 the fitted rounds (seeds 2 to 5, 4 threads) and r52 and r54 release-seed builds that failed sign-off on clock
 slew and, r54, on hold at FF (r51 record). r56 is release 4.1, built at seed 1 and 8 threads from a clean checkout
-of commit 079600d and signed off in full. The route rows of r45 to r55 are in their records.
+of commit 079600d and signed off in full. The route rows of r45 to r55 are in their records. r57 is r56 built again from a
+clean clone of commit c748bbb (the same final DEF byte for byte), on which ``signoff run --release`` passed (r56
+record).
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
 changed nets alone, and reports no overflow figure. r29 is release 2.1, the metal-only ECO on r28 with five spare
