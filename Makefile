@@ -7,7 +7,18 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PRECIOUS: build/stamps/%.sha build/flow/%.odb
+
+# the level to build, from its block folder into a build folder of its own; make signoff takes every level in turn
+LEVELS := pqd pqd_tall
+LEVEL ?= pqd
+export LEVEL
+BLOCK_DIR := blocks/$(LEVEL)
+ifeq ($(wildcard $(BLOCK_DIR)/block.tcl),)
+$(error LEVEL=$(LEVEL) has no block folder: $(BLOCK_DIR)/block.tcl is missing)
+endif
+BUILD := build/$(LEVEL)
+# work that rests on the RTL alone, the same for every level
+FUNCTION_DIR := build/function
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 LANES ?= 4
@@ -17,14 +28,20 @@ PLACE_SEED ?= 1
 export FLOW_THREADS PLACE_SEED
 # sign-off's jobs in the function steps
 SIGNOFF_JOBS ?= 8
-TECH := build/tech
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
-STAMPS := build/stamps
+TECH := $(BUILD)/tech
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMPS := $(BUILD)/stamps
+.PRECIOUS: $(STAMPS)/%.sha $(FLOW_DIR)/%.odb
 
 # the block's own settings, as the layout stages read them
-block_setting = $(shell echo 'source block/block.tcl; puts [concat $(1)]' | tclsh)
+block_setting = $(shell echo 'source $(BLOCK_DIR)/block.tcl; puts [concat $(1)]' | tclsh)
 DESIGN := $(call block_setting,$$block_design)
+CELL := $(call block_setting,$$block_cell)
+TABLES := $(call block_setting,$$block_tables)
+CLOCKS := $(call block_setting,$$block_clocks)
+RESET_PORTS := $(call block_setting,$$block_reset_ports)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # the constraints as stage inputs, with the files that they read: the core period comes from the design's description
 SDC_PARTS := constraints/core_period.tcl design.json
 SDC := $(call block_setting,$$block_sdc) $(SDC_PARTS)
@@ -49,10 +66,10 @@ $(STAMPED:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	sha256sum $($*_inputs) <(echo "$($*_settings)") | sed 's#/dev/fd/[0-9]*#settings#' > $@.$$$$.new
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
-# technology set-up from the installed kit
-tech_inputs := flow/techsetup.py $(wildcard flow/cells/*.txt) $(wildcard flow/tables/layer_rc.tsv)
+# technology set-up from the installed kit, with the block's layer RC table
+tech_inputs := flow/techsetup.py $(wildcard flow/cells/*.txt) $(wildcard $(TABLES)/layer_rc.tsv)
 $(TECH)/tech.tcl: $(STAMPS)/tech.sha
-	python3 flow/techsetup.py $(TECH)
+	python3 flow/techsetup.py $(TECH) $(TABLES)/layer_rc.tsv
 tech: $(TECH)/tech.tcl
 
 # the set-up writes these beside tech.tcl
@@ -63,7 +80,7 @@ $(TECH_PARTS): $(TECH)/tech.tcl ;
 # synthesis at LANES = 4, the planned size; a quick first build counts the registers behind each clock gate, whose
 # early clock under the tree the full build then takes from the block's rule
 synth_inputs := tools/synth.tcl tools/synth_endpoints.py flow/gate_latency.py $(RTL) $(SDC) $(TECH)/tech.tcl \
-                block/block.tcl flow/stage_margin.tcl flow/tables/stage_margins.tsv
+                flow/level.tcl $(BLOCK_DIR)/block.tcl flow/stage_margin.tcl $(TABLES)/stage_margins.tsv
 synth_settings := LANES=$(LANES)
 GATE_EARLY := $(call block_setting,$$block_gate_early)
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
@@ -91,14 +108,15 @@ $(SYNTH_DIR)/lanes%/$(DESIGN).v: $(STAMPS)/lanes%.sha
 	$(SYNTH_SIZE) $(SYNTH_DIR)/lanes$*.log
 
 # layout stages, each from the database of the one before
-libraries := flow/libraries.tcl $(TECH)/tech.tcl block/block.tcl tools/router.tcl flow/endpoint_slacks.tcl
-margins := flow/stage_margin.tcl flow/tables/stage_margins.tsv
-floorplan_inputs := flow/floorplan.tcl block/floorplan.tcl $(libraries) $(TECH)/tracks.tcl $(SYNTH_DIR)/$(DESIGN).v \
-                    $(SDC)
-macros_inputs := flow/macros.tcl block/macros.tcl $(libraries) $(FLOW_DIR)/floorplan.odb
-pins_inputs := flow/pins.tcl block/pins.tcl block/pins.tsv $(libraries) $(FLOW_DIR)/macros.odb $(SDC)
+libraries := flow/libraries.tcl flow/level.tcl $(TECH)/tech.tcl $(BLOCK_DIR)/block.tcl tools/router.tcl \
+             flow/endpoint_slacks.tcl
+margins := flow/stage_margin.tcl $(TABLES)/stage_margins.tsv
+floorplan_inputs := flow/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(libraries) $(TECH)/tracks.tcl \
+                    $(SYNTH_DIR)/$(DESIGN).v $(SDC)
+macros_inputs := flow/macros.tcl $(BLOCK_DIR)/macros.tcl $(libraries) $(FLOW_DIR)/floorplan.odb
+pins_inputs := flow/pins.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pins.tsv $(libraries) $(FLOW_DIR)/macros.odb $(SDC)
 taps_inputs := flow/taps.tcl $(libraries) $(FLOW_DIR)/pins.odb
-pdn_inputs := flow/pdn.tcl block/pdn.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/taps.odb
+pdn_inputs := flow/pdn.tcl $(BLOCK_DIR)/pdn.tcl $(libraries) $(TECH)/rc.tcl $(FLOW_DIR)/taps.odb
 scan_inputs := flow/scan.tcl $(libraries) $(FLOW_DIR)/pdn.odb
 spares_inputs := flow/spares.tcl $(libraries) $(FLOW_DIR)/scan.odb
 global_place_settings := PLACE_SEED=$(PLACE_SEED) FLOW_THREADS=$(FLOW_THREADS)
@@ -109,8 +127,8 @@ place_settings := $(if $(OPEN_FROM),OPEN_FROM=$(OPEN_FROM))
 cts_settings := $(place_settings)
 groute_settings := $(place_settings)
 eco_settings := $(place_settings)
-global_place_inputs := flow/global_place.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
-                       $(FLOW_DIR)/spares.odb $(SDC) $(SYNTH_DIR)/gate_latency.sdc
+global_place_inputs := flow/global_place.tcl $(wildcard $(BLOCK_DIR)/global_place.tcl) $(libraries) $(TECH)/rc.tcl \
+                       $(TECH)/cells/repair.dont_use $(FLOW_DIR)/spares.odb $(SDC) $(SYNTH_DIR)/gate_latency.sdc
 stitch_inputs := flow/stitch.tcl $(libraries) $(FLOW_DIR)/global_place.odb
 place_inputs := flow/place.tcl $(libraries) $(margins) $(TECH)/rc.tcl $(TECH)/cells/repair.dont_use \
                 $(FLOW_DIR)/stitch.odb $(SDC) $(FLOW_DIR)/gate_latency.tcl $(FLOW_DIR)/gate_latency.tsv
@@ -151,25 +169,35 @@ $(FLOW_DIR)/ci_check.ok: $(STAMPS)/ci_check.sha
 	touch $@
 flow-ci: $(FLOW_DIR)/ci_check.ok
 
+# equivalence of a netlist against the RTL under the level's settings: netlist, RTL, synthesis folder, output folder
+# (a real path: the checker refuses paths through links)
+equivalence_run = $(MAKE) --no-print-directory -f tools/equivalence.mk EQUIV_NETLIST=$(1) RTL="$(2)" \
+  EQUIV_STAGES=$(3)/stages EQUIV_DIR=$(4) EQUIV_TECH=$(TECH)/tech.tcl EQUIV_TOP=$(DESIGN) EQUIV_CLOCKS="$(CLOCKS)" \
+  EQUIV_RESETS="$(RESET_PORTS)" EQUIV_RESET_ASSERTED=$(call block_setting,$$block_reset_asserted) \
+  EQUIV_HELD=$(call block_setting,$$block_scan_enable) EQUIV_SCAN_OUT=$(call block_setting,$$block_scan_out) \
+  EQUIV_THREADS=$(FLOW_THREADS)
+
 # equivalence of the placed netlist, scan held off, against the RTL
 equivalence: $(FLOW_DIR)/place.odb
-	$(MAKE) -f tools/equivalence.mk EQUIV_NETLIST=$(FLOW_DIR)/place.v RTL="$(RTL)"
+	$(call equivalence_run,$(FLOW_DIR)/place.v,$(RTL),$(SYNTH_DIR),$(realpath build)/$(LEVEL)/equivalence)
 
 # sign-off's early checks of constraints and taps on the placed layout
 early: $(FLOW_DIR)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place.def --out build/signoff/$(DESIGN).early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
 
 # the placed design held to the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/place.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
+	python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl $(FLOW_DIR)/place.def
 
 # the check must fail on a layout that breaks the targets
 check-floorplan-test: $(TECH)/tech.tcl
-	if python3 scripts/check_floorplan.py tests/cases/floorplan/bad_place.def > build/check_floorplan_test.log 2>&1; then
+	mkdir -p $(CHECKS_DIR)
+	if python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl tests/cases/floorplan/bad_place.def \
+	     > $(CHECKS_DIR)/check_floorplan_test.log 2>&1; then
 	  echo "check_floorplan passed a bad layout"; exit 1
 	fi
 	for miss in "orientation" "south edge" "halo" "are not fixed" "is incomplete" "complete spare cluster, over"; do
-	  grep -q "$$miss" build/check_floorplan_test.log || { echo "check_floorplan missed: $$miss"; exit 1; }
+	  grep -q "$$miss" $(CHECKS_DIR)/check_floorplan_test.log || { echo "check_floorplan missed: $$miss"; exit 1; }
 	done
 	echo "check_floorplan fails the bad layout as it should"
 
@@ -187,68 +215,90 @@ tools-check:
 	for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM) openroad verilator signoff python3; do
 	  command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }
 	done
-	python3 scripts/check_tool_names.py tools/names.txt flow block scripts constraints eco Makefile
+	python3 scripts/check_tool_names.py tools/names.txt flow blocks scripts constraints eco Makefile
 
 # the check must fail on a stage script that calls the router's own command and option
 tools-check-test:
-	mkdir -p build
-	if python3 scripts/check_tool_names.py tools/names.txt tests/cases/tools/bad_route.tcl > build/tools_check_test.log 2>&1; then
-	  cat build/tools_check_test.log; echo "the name check passed a script with the router's own command"; exit 1
+	mkdir -p $(FUNCTION_DIR)
+	if python3 scripts/check_tool_names.py tools/names.txt tests/cases/tools/bad_route.tcl > $(FUNCTION_DIR)/tools_check_test.log 2>&1; then
+	  cat $(FUNCTION_DIR)/tools_check_test.log; echo "the name check passed a script with the router's own command"; exit 1
 	fi
-	cat build/tools_check_test.log
+	cat $(FUNCTION_DIR)/tools_check_test.log
 	for line in 7 8; do
-	  grep -q "^FAIL tests/cases/tools/bad_route.tcl:$$line: " build/tools_check_test.log \
+	  grep -q "^FAIL tests/cases/tools/bad_route.tcl:$$line: " $(FUNCTION_DIR)/tools_check_test.log \
 	    || { echo "the name check missed line $$line"; exit 1; }
 	done
-	if grep -q "bad_route.tcl:5: " build/tools_check_test.log; then echo "the name check failed OpenROAD's own options"; exit 1; fi
+	if grep -q "bad_route.tcl:5: " $(FUNCTION_DIR)/tools_check_test.log; then echo "the name check failed OpenROAD's own options"; exit 1; fi
 	echo "the name check fails the script with the router's own command and option as it should"
 
-# the test command of continuous integration: the name check on its bad input, then two lanes side by side, each
-# of which stops at its first failing step. The layout lane runs the flow through global placement with its own
-# checks, equivalence of its netlist, sign-off's early run, and the project's checks, each of which is also seen to
-# fail on its bad input. The function lane runs the bench with coverage and mutants, then the mutants of
-# STATUS.HEADER_WAITING that the bench and its assertion must catch, and the case of one CTRL write that clears
-# ENABLE and sets RESYNC with the two mutants that it must catch. Each step's output is kept in build/ci and
-# printed at the end; sign-off takes 7 jobs in the function lane, so that the lanes share 15 cores with the
-# layout's 8 threads
-CI_LAYOUT_STEPS := flow-ci equivalence early check-floorplan check-floorplan-test checks
-CI_FUNCTION_STEPS := function check-header-wait-mutants check-ctrl-write
-CI_STEPS := tools-check-test $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
+# the test command of continuous integration: the name check on its bad input, then a layout lane for every level
+# that has a block folder and one function lane, side by side, each of which stops at its first failing step. A
+# layout lane runs the flow through global placement with its own checks, equivalence of its netlist, sign-off's
+# early run, and the project's checks of the level's layout and netlists, each of which is also seen to fail on its
+# bad input. The function lane runs the bench with coverage and mutants and the project's checks of the RTL, then the
+# mutants of STATUS.HEADER_WAITING that the bench and its assertion must catch, and the case of one CTRL write that
+# clears ENABLE and sets RESYNC with the two mutants that it must catch. Each step's output is kept in the lane's ci
+# folder and printed at the end. The lanes share 15 cores: sign-off takes 7 jobs in the function lane, and the
+# layout lanes 8 threads between them
+CI_LEVELS := $(foreach level,$(LEVELS),$(if $(wildcard blocks/$(level)/block.tcl),$(level)))
+CI_LAYOUT_STEPS := flow-ci equivalence early check-floorplan check-floorplan-test netlist-checks
+CI_FUNCTION_STEPS := function rtl-checks check-header-wait-mutants check-ctrl-write
+CI_STEP_COUNT := $(words tools-check-test $(CI_FUNCTION_STEPS) $(foreach level,$(CI_LEVELS),$(CI_LAYOUT_STEPS)))
 CI_SIGNOFF_JOBS := 7
+CI_FLOW_THREADS := $(if $(CI_LEVELS),$(shell expr 8 / $(words $(CI_LEVELS))),8)
 ci: tools-check
 	start=$$(date +%s)
-	rm -rf build/ci
-	mkdir -p build/ci
+	rm -rf $(FUNCTION_DIR)/ci $(addsuffix /ci,$(addprefix build/,$(CI_LEVELS)))
+	mkdir -p $(FUNCTION_DIR)/ci $(addsuffix /ci,$(addprefix build/,$(CI_LEVELS)))
 	$(MAKE) --no-print-directory tools-check-test || { echo "ci: tools-check-test failed"; exit 1; }
+	for level in $(filter-out $(CI_LEVELS),$(LEVELS)); do
+	  echo "ci: $$level has no block folder (blocks/$$level/block.tcl), so it has no layout lane"
+	done
+	# level, folder, steps
 	ci_lane() {
+	  level=$$1 folder=$$2
+	  shift 2
 	  for step in "$$@"; do
 	    begin=$$(date +%s)
-	    if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci/$$step.log 2>&1; then
-	      echo "ci: $$step passed in $$(( $$(date +%s) - begin )) s"
+	    if $(MAKE) --no-print-directory LEVEL=$$level $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
+	         FLOW_THREADS=$(CI_FLOW_THREADS) > $$folder/$$step.log 2>&1; then
+	      echo "ci: $$level $$step passed in $$(( $$(date +%s) - begin )) s"
 	    else
-	      echo "ci: $$step failed after $$(( $$(date +%s) - begin )) s"; return 1
+	      echo "ci: $$level $$step failed after $$(( $$(date +%s) - begin )) s"; return 1
 	    fi
 	  done
 	}
-	ci_lane $(CI_LAYOUT_STEPS) > build/ci/layout_lane.log 2>&1 &
-	layout=$$!
-	ci_lane $(CI_FUNCTION_STEPS) > build/ci/function_lane.log 2>&1 &
-	function=$$!
-	wait $$layout && layout_status=0 || layout_status=$$?
-	wait $$function && function_status=0 || function_status=$$?
-	for step in $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS); do
-	  [ -f build/ci/$$step.log ] || continue
-	  echo "ci: output of $$step"
-	  cat build/ci/$$step.log
+	lanes=""
+	for level in $(CI_LEVELS); do
+	  ci_lane $$level build/$$level/ci $(CI_LAYOUT_STEPS) > build/$$level/ci/lane.log 2>&1 &
+	  lanes="$$lanes $$!:build/$$level/ci"
 	done
-	cat build/ci/layout_lane.log build/ci/function_lane.log
-	passed=$$(cat build/ci/layout_lane.log build/ci/function_lane.log | grep -c " passed in " || true)
-	failed=$$(cat build/ci/layout_lane.log build/ci/function_lane.log | grep -c " failed after " || true)
-	echo "ci: $$(( passed + 1 )) of $(words $(CI_STEPS)) passed, $$failed failed, in $$(( $$(date +%s) - start )) s"
-	[ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ] && [ $$(( passed + 1 )) -eq $(words $(CI_STEPS)) ]
+	ci_lane $(LEVEL) $(FUNCTION_DIR)/ci $(CI_FUNCTION_STEPS) > $(FUNCTION_DIR)/ci/lane.log 2>&1 &
+	lanes="$$lanes $$!:$(FUNCTION_DIR)/ci"
+	failed_lanes=0
+	for lane in $$lanes; do
+	  wait $${lane%%:*} || failed_lanes=$$(( failed_lanes + 1 ))
+	done
+	for level in $(CI_LEVELS); do
+	  for step in $(CI_LAYOUT_STEPS); do
+	    [ -f build/$$level/ci/$$step.log ] || continue
+	    echo "ci: output of $$level $$step"
+	    cat build/$$level/ci/$$step.log
+	  done
+	done
+	for step in $(CI_FUNCTION_STEPS); do
+	  [ -f $(FUNCTION_DIR)/ci/$$step.log ] || continue
+	  echo "ci: output of $$step"
+	  cat $(FUNCTION_DIR)/ci/$$step.log
+	done
+	cat $$(for lane in $$lanes; do echo $${lane#*:}/lane.log; done) > $(FUNCTION_DIR)/ci/lanes.log
+	cat $(FUNCTION_DIR)/ci/lanes.log
+	passed=$$(grep -c " passed in " $(FUNCTION_DIR)/ci/lanes.log || true)
+	failed=$$(grep -c " failed after " $(FUNCTION_DIR)/ci/lanes.log || true)
+	echo "ci: $$(( passed + 1 )) of $(CI_STEP_COUNT) passed, $$failed failed, in $$(( $$(date +%s) - start )) s"
+	[ $$failed_lanes -eq 0 ] && [ $$(( passed + 1 )) -eq $(CI_STEP_COUNT) ]
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN).function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(FUNCTION_DIR)/signoff
 
 FORCE:
-

@@ -2,7 +2,7 @@
 # leaves as it is. A change has a folder of its own, eco/NAME, with its RTL and test patches (rtl.patch,
 # test.patch), the terms it joins (terms.py), its edit and report scripts (edit.tcl, report.tcl, picture.tcl) and
 # settings.mk, which names the nets and spares that its checks' bad inputs use; its sign-off configuration is
-# signoff/DESIGN_NAME.toml. The rules below stand only while such a folder is named (make ECO=NAME, or ECO set in
+# signoff/LEVEL_NAME.toml. The rules below stand only while such a folder is named (make ECO=NAME, or ECO set in
 # the Makefile); the head names none. Release 2.1's change, the last one, is rebuilt from its own commit.
 
 ECO ?=
@@ -12,7 +12,7 @@ $(error eco/$(ECO)/edit.tcl: no such change)
 endif
 include eco/$(ECO)/settings.mk
 
-ECO_DIR := build/$(ECO)
+ECO_DIR := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/$(ECO)/rtl.patch eco/$(ECO)/test.patch
 ECO_COPIED := rtl tb model tests
@@ -79,8 +79,8 @@ $(ECO_FLOW)/final.def: $(STAMPS)/$(ECO)_edit.sha
 	grep -E "^eco: [a-z_0-9]+ takes|^eco: .* nets routed again|^eco: .* markers|^slack" $(ECO_FLOW)/edit.log
 $(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.def ;
 
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py $(TECH)/tech.tcl block/block.tcl
-	python3 flow/gds.py $< $@ $(call block_setting,$$block_black_boxes) > $(ECO_FLOW)/gds.log 2>&1 \
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py $(TECH)/tech.tcl $(BLOCK_DIR)/block.tcl
+	python3 flow/gds.py $(TECH)/tech.tcl $< $@ $(call block_setting,$$block_black_boxes) > $(ECO_FLOW)/gds.log 2>&1 \
 	  || { cat $(ECO_FLOW)/gds.log; exit 1; }
 	tail -1 $(ECO_FLOW)/gds.log
 
@@ -99,7 +99,7 @@ $(ECO)-handoff: $(ECO_FLOW)/final.gds
 	HANDOFF_DB=$(ECO_FLOW)/final.odb HANDOFF_DIR=$(ECO_HANDOFF) $(MAKE) --no-print-directory handoff-views \
 	  HANDOFF=$(ECO_HANDOFF) HANDOFF_GDS=$(ECO_FLOW)/final.gds
 
-# the hand-off of both releases: the head's views in build/handoff, the change's in build/$(ECO)/handoff
+# the hand-off of both releases: the head's views in $(HANDOFF), the change's in $(ECO_HANDOFF)
 handoff: handoff-views $(ECO)-handoff
 
 .PHONY: $(ECO)-handoff handoff
@@ -108,21 +108,24 @@ handoff: handoff-views $(ECO)-handoff
 # routed netlist equals the patched RTL; the checks' own runs on bad inputs do not depend on the design and run once,
 # for the release
 ECO_CHECKS := $(ECO_DIR)/checks
-ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
+ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS) RTL_CHECKS_DIR=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
+                  XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
+# the routed netlist under the RTL's top module, which the benches instantiate
+ECO_ROUTED := $(ECO_CHECKS)/routed/$(DESIGN).v
 $(ECO)-checks: $(ECO)-handoff $(ECO_DIR)/synth/$(DESIGN).v
+	mkdir -p $(dir $(ECO_ROUTED))
+	sed -E 's/^module $(CELL)\b/module $(DESIGN)/' $(ECO_HANDOFF)/$(CELL).v > $(ECO_ROUTED)
 	$(MAKE) --no-print-directory check-latency $(ECO_CHECK_VARS)
-	$(MAKE) --no-print-directory check-xprop $(ECO_CHECK_VARS) \
-	  XPROP_NETLISTS="$(ECO_DIR)/synth/$(DESIGN).v $(ECO_HANDOFF)/$(DESIGN).v"
-	$(MAKE) --no-print-directory check-scan $(ECO_CHECK_VARS) SCAN_NETLIST=$(ECO_HANDOFF)/$(DESIGN).v
-	python3 scripts/check_liberty_arcs.py $(ECO_HANDOFF)/$(DESIGN)_SS.lib $(call block_setting,$$block_reset_ports)
+	$(MAKE) --no-print-directory check-xprop $(ECO_CHECK_VARS) XPROP_NETLISTS="$(ECO_DIR)/synth/$(DESIGN).v $(ECO_ROUTED)"
+	$(MAKE) --no-print-directory check-scan $(ECO_CHECK_VARS) SCAN_NETLIST=$(ECO_ROUTED)
+	python3 scripts/check_liberty_arcs.py $(ECO_HANDOFF)/$(CELL)_SS.lib $(RESET_PORTS)
 	mkdir -p $(ECO_CHECKS)
 	LATENCY_DB=$(ECO_FLOW)/final.odb LATENCY_TSV=$(ECO_CHECKS)/clock_latency.tsv $(PNR_RUN) scripts/clock_latency.tcl \
 	  > $(ECO_CHECKS)/clock_latency.log 2>&1 || { tail -20 $(ECO_CHECKS)/clock_latency.log; exit 1; }
 	python3 scripts/check_clocks.py $(ECO_CHECKS)/clock_latency.tsv
-	python3 scripts/check_cells.py $(ECO_FLOW)/final.def
-	python3 scripts/check_floorplan.py $(ECO_FLOW)/final.def
-	$(MAKE) --no-print-directory -f tools/equivalence.mk EQUIV_NETLIST=$(ECO_HANDOFF)/$(DESIGN).v RTL="$(ECO_RTL)" \
-	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(realpath build)/equivalence_$(ECO)_final
+	python3 scripts/check_cells.py $(ECO_FLOW)/final.def $(TECH)/tech.tcl
+	python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl $(ECO_FLOW)/final.def
+	$(call equivalence_run,$(ECO_ROUTED),$(ECO_RTL),$(ECO_DIR)/synth,$(realpath build)/$(LEVEL)/equivalence_$(ECO)_final)
 
 # RC correlation on the ECO's routed layout, and the stage margins: the release's stage reports against the ECO's
 # extracted slack
@@ -172,7 +175,7 @@ $(ECO)-layers-test: $(ECO_FLOW)/final.def $(FLOW_DIR)/final.def eco/check_layers
 check-floorplan-spares-test: $(ECO_FLOW)/final.def scripts/check_floorplan.py tests/cases/floorplan/spares_in_use.py
 	mkdir -p $(ECO_CHECKS)
 	python3 tests/cases/floorplan/spares_in_use.py $(ECO_FLOW)/final.def $(ECO_BAD_SPARES) $(ECO_CHECKS)/spares_in_use.def
-	if python3 scripts/check_floorplan.py $(ECO_CHECKS)/spares_in_use.def > $(ECO_CHECKS)/spares_test.log; then
+	if python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl $(ECO_CHECKS)/spares_in_use.def > $(ECO_CHECKS)/spares_test.log; then
 	  echo "check_floorplan passed a spare in use off its place"; exit 1
 	fi
 	for miss in "spare cluster $(ECO_BAD_CLUSTER): 1 cells are not fixed" "row point .* has no free AO22x1 spare"; do
@@ -183,35 +186,35 @@ check-floorplan-spares-test: $(ECO_FLOW)/final.def scripts/check_floorplan.py te
 .PHONY: $(ECO)-layers $(ECO)-layers-test check-floorplan-spares-test
 
 # sign-off of the ECO's configuration; as for the release, its verdict is judged after the checks have run
-ECO_SIGNOFF_OUT := build/signoff_$(ECO)
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO)
 $(ECO)-signoff-run: $(ECO_FLOW)/final.gds $(ECO_SRC)/applied $(ECO_DIR)/synth/$(DESIGN).v
-	signoff run signoff/$(DESIGN)_$(ECO).toml -j 8 --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 || true
+	mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	signoff run signoff/$(LEVEL)_$(ECO).toml -j 8 --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 || true
 	grep -E "^ *fail|^SIGNOFF" $(ECO_SIGNOFF_OUT).log || true
 
 $(ECO)-signoff: $(ECO)-signoff-run $(ECO)-checks $(ECO)-rc $(ECO)-layer-ratios $(ECO)-layers $(ECO)-layers-test \
                check-floorplan-spares-test
 	tail -1 $(ECO_SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
-# make signoff builds and judges the head's release, then the ECO on its database
-signoff: $(ECO)-signoff
+# a level's sign-off builds and judges the head's release, then the ECO on its database
+signoff-level: $(ECO)-signoff
 
 .PHONY: $(ECO)-checks $(ECO)-rc $(ECO)-layer-ratios $(ECO)-signoff-run $(ECO)-signoff
 
 # continuous integration of the ECO's sources: the patched bench with coverage and mutants, and the patched RTL's
 # synthesis proved equal to it; the ECO's layout needs the release routed, which is left to make signoff
 $(ECO)-function: $(ECO_SRC)/applied
-	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/$(DESIGN)_$(ECO).function
+	signoff run signoff/$(LEVEL)_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$(ECO).function
 
 # the patched bench again with the checks inside the block, the header-wait assertion among them
-ECO_INVARIANT_VARS = CHECKS_DIR=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" INVARIANT_DESIGN=$(ECO_DESIGN) \
+ECO_INVARIANT_VARS = CHECKS_DIR=$(ECO_CHECKS) RTL_CHECKS_DIR=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" INVARIANT_DESIGN=$(ECO_DESIGN) \
                      INVARIANT_TB="$(ECO_SRC)/tb/pqd_tb.sv $(ECO_SRC)/tb/pqd_invariants.sv"
 $(ECO)-invariants: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory check-invariants $(ECO_INVARIANT_VARS)
 
 $(ECO)-equivalence: $(ECO_DIR)/synth/$(DESIGN).v
-	$(MAKE) -f tools/equivalence.mk EQUIV_NETLIST=$(ECO_DIR)/synth/$(DESIGN).v RTL="$(ECO_RTL)" \
-	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(realpath build)/equivalence_$(ECO)
+	$(call equivalence_run,$(ECO_DIR)/synth/$(DESIGN).v,$(ECO_RTL),$(ECO_DIR)/synth,$(realpath build)/$(LEVEL)/equivalence_$(ECO))
 
 .PHONY: $(ECO)-function $(ECO)-invariants $(ECO)-equivalence
 

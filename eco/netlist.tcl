@@ -1,3 +1,3 @@
 source flow/libraries.tcl
-read_db build/flow/final.odb
+read_db $level_build/flow/final.odb
 write_verilog $::env(ECO_NETLIST)

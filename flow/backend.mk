@@ -4,7 +4,7 @@ cts_inputs := flow/cts.tcl flow/clock_tree.tcl $(libraries) $(margins) $(TECH)/r
               $(TECH)/cells/hold.dont_use $(TECH)/cells/clock.txt $(FLOW_DIR)/place.odb $(MODE_SDCS)
 groute_inputs := flow/groute.tcl flow/groute_layers.tcl $(libraries) $(margins) $(TECH)/rc.tcl \
                  $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use $(FLOW_DIR)/cts.odb $(MODE_SDCS)
-route_inputs := flow/route.tcl $(wildcard block/route.tcl) $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(FLOW_DIR)/groute.odb $(SDC)
+route_inputs := flow/route.tcl $(wildcard $(BLOCK_DIR)/route.tcl) $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(FLOW_DIR)/groute.odb $(SDC)
 eco_inputs := flow/eco.tcl flow/stage_margin.tcl flow/groute_layers.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(TECH)/cells/repair.dont_use \
               $(TECH)/cells/hold.dont_use $(FLOW_DIR)/route.odb $(MODE_SDCS)
 
@@ -18,8 +18,8 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb
 	test -s $@
 
 # the routed layout with the kit's cell layouts
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(TECH)/tech.tcl block/block.tcl
-	python3 flow/gds.py $< $@ $(call block_setting,$$block_black_boxes) > $(FLOW_DIR)/gds.log 2>&1 \
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(TECH)/tech.tcl $(BLOCK_DIR)/block.tcl
+	python3 flow/gds.py $(TECH)/tech.tcl $< $@ $(call block_setting,$$block_black_boxes) > $(FLOW_DIR)/gds.log 2>&1 \
 	  || { cat $(FLOW_DIR)/gds.log; exit 1; }
 	tail -1 $(FLOW_DIR)/gds.log
 gds: $(FLOW_DIR)/final.gds
@@ -33,8 +33,8 @@ $(BACKEND_CHECKS)/clock_latency.tsv: $(FLOW_DIR)/final.def scripts/clock_latency
 	  || { tail -20 $(BACKEND_CHECKS)/clock_latency.log; exit 1; }
 check-clocks: $(BACKEND_CHECKS)/clock_latency.tsv
 	python3 scripts/check_clocks.py $<
-check-cells: $(FLOW_DIR)/final.def
-	python3 scripts/check_cells.py $<
+check-cells: $(FLOW_DIR)/final.def $(TECH)/tech.tcl
+	python3 scripts/check_cells.py $< $(TECH)/tech.tcl
 
 # the early clock that placement took for each clock gate from its trial tree, against the routed tree
 check-gate-latency: $(FLOW_DIR)/gate_latency.tsv $(BACKEND_CHECKS)/clock_latency.tsv scripts/check_gate_latency.py
@@ -42,15 +42,18 @@ check-gate-latency: $(FLOW_DIR)/gate_latency.tsv $(BACKEND_CHECKS)/clock_latency
 backend-checks: check-clocks check-cells check-gate-latency
 
 # each check must fail on its bad input, for the reason that the input was made to show
-backend-checks-test:
+backend-checks-test: $(TECH)/tech.tcl
 	mkdir -p $(BACKEND_CHECKS)
 	for case in "check_clocks.py skewed_latency.tsv:port register" "check_clocks.py skewed_latency.tsv:has no tree" \
 	            "check_clocks.py skewed_latency.tsv:gate u_core.u_entry_gate.u_icg has its registers +15" \
 	            "check_gate_latency.py early_gate.tsv skewed_latency.tsv:routed clock 57.5 ps early" \
-	            "check_cells.py slvt_heavy.def:SLVT is" "check_cells.py crowded.def:utilization"; do
+	            "check_cells.py slvt_heavy.def $(TECH)/tech.tcl:SLVT is" \
+	            "check_cells.py crowded.def $(TECH)/tech.tcl:utilization"; do
 	  check=$${case%%:*}
 	  inputs=""
-	  for input in $${check#* }; do inputs="$$inputs tests/cases/backend/$$input"; done
+	  for input in $${check#* }; do
+	    case $$input in */*) inputs="$$inputs $$input" ;; *) inputs="$$inputs tests/cases/backend/$$input" ;; esac
+	  done
 	  if python3 scripts/$${check%% *} $$inputs > $(BACKEND_CHECKS)/test.log 2>&1; then
 	    echo "scripts/$$check passed a bad input"; exit 1
 	  fi
@@ -65,41 +68,65 @@ routed-picture: $(FLOW_DIR)/final.def
 	convert $(FLOW_DIR)/routed.png -resize 800x -colors 32 runs/$(RUN)/routed.png
 	ls -l runs/$(RUN)/routed.png
 
-# from a clean checkout to GDS, then sign-off in both modes and the project's own checks; sign-off's verdict is
-# judged last, so that the checks run even where it fails, and what it leaves open stands in signoff/pending
-SIGNOFF_OUT := build/signoff_full
+# a level from a clean checkout to GDS, then sign-off in both modes and the project's own checks; sign-off's verdict
+# is judged last, so that the checks run even where it fails, and what it leaves open stands in signoff/pending
+SIGNOFF_OUT := $(BUILD)/signoff/full
 signoff-run: $(FLOW_DIR)/final.gds
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || true
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || true
 	grep -E "^ *fail|^SIGNOFF" $(SIGNOFF_OUT).log || true
-check-scan-routed: handoff-views
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(DESIGN).v
 
-signoff: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks check-scan-routed \
-         check-liberty-arcs check-liberty-arcs-test check-rc-correlation check-rc-correlation-test layer-lengths \
-         layer-lengths-test check-layer-ratios check-layer-ratios-test check-stage-margins check-stage-margins-test
+# the scan chains of the routed netlist, under the RTL's top module, which the bench instantiates
+check-scan-routed: handoff-views
+	mkdir -p $(CHECKS_DIR)/routed
+	sed -E 's/^module $(CELL)\b/module $(DESIGN)/' $(HANDOFF)/$(CELL).v > $(CHECKS_DIR)/routed/$(DESIGN).v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_DIR)/routed/$(DESIGN).v
+
+signoff-level: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks \
+               check-scan-routed check-liberty-arcs check-liberty-arcs-test check-rc-correlation \
+               check-rc-correlation-test layer-lengths layer-lengths-test check-layer-ratios check-layer-ratios-test \
+               check-stage-margins check-stage-margins-test
 	tail -1 $(SIGNOFF_OUT).log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
+# every level in turn, each at FLOW_THREADS; a level without a block folder is named and fails the run at the end
+signoff:
+	status=0
+	for level in $(LEVELS); do
+	  if [ ! -f blocks/$$level/block.tcl ]; then
+	    echo "signoff: $$level has no block folder (blocks/$$level/block.tcl), so it is not built"
+	    status=1
+	    continue
+	  fi
+	  echo "signoff: $$level"
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || { echo "signoff: $$level failed"; status=1; }
+	done
+	exit $$status
+
 .PHONY: cts groute route eco gds final check-clocks check-cells check-gate-latency backend-checks backend-checks-test routed-picture \
-        signoff-run signoff
+        signoff-run check-scan-routed signoff-level signoff
 
 # hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist, and the constraints of every mode, which
 # stand alone; the timing views are written from the functional mode's
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 HANDOFF_GDS ?= $(FLOW_DIR)/final.gds
 handoff-views: $(HANDOFF_GDS) flow/handoff.tcl flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF)/views
 	for mode in $(MODES); do
 	  HANDOFF_MODE=$$mode $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }
-	  if grep -n "^\s*source\b" $(HANDOFF)/$(DESIGN)_$$mode.sdc; then
-	    echo "$(HANDOFF)/$(DESIGN)_$$mode.sdc sources a file"; exit 1
+	  if grep -n "^\s*source\b" $(HANDOFF)/$(CELL)_$$mode.sdc; then
+	    echo "$(HANDOFF)/$(CELL)_$$mode.sdc sources a file"; exit 1
 	  fi
 	done
 	for corner in SS TT FF; do
 	  HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }
 	done
-	cp $(HANDOFF_GDS) $(HANDOFF)/$(DESIGN).gds
+	if [ "$(CELL)" = "$(DESIGN)" ]; then
+	  cp $(HANDOFF_GDS) $(HANDOFF)/$(CELL).gds
+	else
+	  python3 flow/gds_cell.py $(HANDOFF_GDS) $(CELL) $(HANDOFF)/$(CELL).gds
+	fi
 	ls $(HANDOFF)
 
 # the views with their checks: the abstract read back, the Liberty arcs, and the scan chains on the routed netlist
@@ -107,7 +134,7 @@ handoff: handoff-views handoff-read check-liberty-arcs check-scan-routed
 
 # no combinational arc from an input to an output in the slow view, save from the raw resets
 check-liberty-arcs: handoff-views
-	python3 scripts/check_liberty_arcs.py $(HANDOFF)/$(DESIGN)_SS.lib $(call block_setting,$$block_reset_ports)
+	python3 scripts/check_liberty_arcs.py $(HANDOFF)/$(CELL)_SS.lib $(RESET_PORTS)
 
 # the check must fail on a view with such an arc, and pass the reset's arc
 check-liberty-arcs-test:
@@ -121,11 +148,15 @@ check-liberty-arcs-test:
 	if grep -q "reset_n ->" $(HANDOFF)/arcs_test.log; then echo "check_liberty_arcs failed the reset's arc"; exit 1; fi
 	echo "check_liberty_arcs fails the view with an arc from an input as it should"
 
-# the views read afresh as chip integration reads them: the block as one cell of a top by its abstract and Liberty,
-# and flat by its netlist, the kit's Liberty, its SPEF and the hand-off constraints, at each corner
+# the views read afresh as chip integration reads them, under the block's cell name: the GDS by its top cell, the
+# block as one cell of a top by its abstract and Liberty, and flat by its netlist, the kit's Liberty, its SPEF and
+# the hand-off constraints, at each corner
 HANDOFF_READ := $(HANDOFF)/read
 handoff-read: handoff-views
 	mkdir -p $(HANDOFF_READ)
+	python3 flow/gds_cell.py $(HANDOFF)/$(CELL).gds $(CELL)
+	grep -Eq "^\s*FOREIGN $(CELL) " $(HANDOFF)/$(CELL).lef \
+	  || { echo "read: FAIL the abstract $(HANDOFF)/$(CELL).lef does not name the GDS cell $(CELL)"; exit 1; }
 	for corner in SS TT FF; do
 	  READ_CORNER=$$corner openroad -no_init -exit scripts/handoff_cell.tcl > $(HANDOFF_READ)/cell_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_READ)/cell_$$corner.log; exit 1; }
@@ -142,7 +173,7 @@ handoff-read: handoff-views
 # release 1.1's final layout, built from its own commit in a worktree of its own, and the layout's ports, pins, pin
 # order and outline held to it by sign-off's frozen check
 RELEASE_11 := 75a0192
-RELEASE_11_DIR := build/release-1.1
+RELEASE_11_DIR := $(BUILD)/release-1.1
 $(RELEASE_11_DIR)/final.def:
 	rm -rf $(RELEASE_11_DIR)/src
 	git worktree prune
@@ -152,10 +183,10 @@ $(RELEASE_11_DIR)/final.def:
 
 # the pins are placed from a table written from that layout
 pin-table: $(RELEASE_11_DIR)/final.def scripts/pin_table.py
-	python3 scripts/pin_table.py $< block/pins.tsv "release 1.1's final layout (commit $(RELEASE_11))"
+	python3 scripts/pin_table.py $< $(BLOCK_DIR)/pins.tsv "release 1.1's final layout (commit $(RELEASE_11))"
 
 check-base-pins: $(RELEASE_11_DIR)/final.def $(FLOW_DIR)/final.gds
-	signoff run signoff/pqd_base.toml --only frozen --out build/signoff/pqd_base.frozen
+	signoff run signoff/$(LEVEL)_base.toml --only frozen --out $(BUILD)/signoff/base_frozen
 
 .PHONY: pin-table check-base-pins
 
@@ -164,7 +195,7 @@ check-base-pins: $(RELEASE_11_DIR)/final.def $(FLOW_DIR)/final.gds
 # gives the gates' sizes and early clocks, and each enable's slack on the placed database with them is set beside
 # its slack under a tree built there
 RELEASE_20 := a38c940
-RELEASE_20_DIR := build/release-2.0
+RELEASE_20_DIR := $(BUILD)/release-2.0
 $(RELEASE_20_DIR)/src/build/flow/place.odb:
 	rm -rf $(RELEASE_20_DIR)/src
 	git worktree prune

@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db build/flow/stitch.odb
+read_db $level_build/flow/stitch.odb
 
 # constraints that match nothing: every pattern of every query in the SDC is counted as it is read
 set unmatched {}
@@ -34,7 +34,7 @@ foreach miss $unmatched {
 # unconstrained endpoints; a scan input fed only from a scan input port counts as excepted, since the SDC declares
 # those ports false in the functional mode, and so does the clock pin of a spare flop, which is tied until an ECO
 # uses the flop
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 estimate_parasitics -placement
 sta::with_output_to_variable setup_report {
   check_setup -verbose

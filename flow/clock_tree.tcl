@@ -24,7 +24,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock"
 # 2 ps and 16 ps at 20 ps. Without a limit at the registers it left gates driving 36 registers over 100 um of wire
 # unbuffered, and the clock pins reached 69 ps of slew at TT against sign-off's 60 (r52, r54); with 55 ps there,
 # 58.6 ps at worst on r54's placement
-set clock_buffers [split [string trim [exec grep -v {^#} build/tech/cells/clock.txt]] "\n"]
+set clock_buffers [split [string trim [exec grep -v {^#} $level_build/tech/cells/clock.txt]] "\n"]
 clock_tree_build $clock_buffers BUFx16f_ASAP7_75t_L 20 50 55
 
 # nets of the core tree that clock registers and are reached through buffers alone, not through clock gates

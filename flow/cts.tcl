@@ -1,16 +1,16 @@
 source flow/libraries.tcl
 source flow/stage_margin.tcl
-read_db build/flow/place.odb
+read_db $level_build/flow/place.odb
 set_mode $block_mode
 read_sdc $block_sdc
 
 # the clock gates' latencies of the stages before stay out: the tree is timed as built
 set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name =~ *CLK"]
 unset_clock_latency $gate_pins
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 set_wire_rc -clock -layer M5
-set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+set_dont_use [split [string trim [read [open $level_build/tech/cells/repair.dont_use]]] "\n"]
 estimate_parasitics -placement
 
 # a buffer at each port that switches, so that no port meets logic directly
@@ -62,7 +62,7 @@ set_mode $block_mode
 # hold in every mode, with the scan enable also freed in the functional one, since held at 1 it stops the clock gates'
 # edges in this timer and leaves the chains behind them untimed in shift; delay cells and small buffers only, and
 # every macro input gets its 50 ps with a little to spare
-set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
+set_dont_use [split [string trim [read [open $level_build/tech/cells/hold.dont_use]]] "\n"]
 unset_case_analysis [get_ports $block_scan_enable]
 
 # the raw resets' port nets stay as they are, so that hold buffers for the reset synchronizers' inputs in shift
@@ -71,23 +71,23 @@ set_dont_touch [get_nets -of_objects [get_ports $block_reset_ports]]
 estimate_parasitics -placement
 repair_hold 8 -max_buffer_percent 30 {*}[hold_repair_options]
 set_case_analysis 0 [get_ports $block_scan_enable]
-set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+set_dont_use [split [string trim [read [open $level_build/tech/cells/repair.dont_use]]] "\n"]
 
 # legal rows
 detailed_placement
 check_placement
 global_connect
 
-write_db build/flow/cts.odb
-write_def build/flow/cts.def
+write_db $level_build/flow/cts.odb
+write_def $level_build/flow/cts.def
 
 # reports at the slow corner for setup and the fast one for hold
 estimate_parasitics -placement
-file mkdir build/flow/reports
-report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/cts_setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/cts_hold.rpt
+file mkdir $level_build/flow/reports
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > $level_build/flow/reports/cts_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 > $level_build/flow/reports/cts_hold.rpt
 source flow/endpoint_slacks.tcl
-write_endpoint_slacks build/flow/reports/cts_endpoints.tsv
+write_endpoint_slacks $level_build/flow/reports/cts_endpoints.tsv
 report_clock_skew -setup -corner SS
 report_clock_skew -hold -corner FF
 foreach scene [get_scenes] {

@@ -1,11 +1,11 @@
 source flow/libraries.tcl
 source flow/stage_margin.tcl
-read_db build/flow/route.odb
+read_db $level_build/flow/route.odb
 set ::clock_tree_built 1
 set_mode $block_mode
 read_sdc $block_sdc
 set_propagated_clock [all_clocks]
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 source flow/groute_layers.tcl
 set rules $tech_platform/rcx_patterns.rules
@@ -23,7 +23,7 @@ puts [format "eco: functional setup %.1f ps, %d slew, load or fanout misses" $se
 if {![setup_repair_open route] && ($setup_slack < 0 || [limit_misses] > 0)} {
   remove_fillers
   set edited 1
-  set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+  set_dont_use [split [string trim [read [open $level_build/tech/cells/repair.dont_use]]] "\n"]
 
   # the wires are final, so the stage margins' allowance for wires to come does not apply here
   set eco_setup_margin 2
@@ -56,15 +56,15 @@ if {$hold_slack < $eco_hold_margin} {
     set edited 1
   }
   global_route -start_incremental -critical_nets_percentage $groute_critical_nets
-  set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
+  set_dont_use [split [string trim [read [open $level_build/tech/cells/hold.dont_use]]] "\n"]
   repair_hold $eco_hold_margin {*}[hold_repair_options]
   detailed_placement
   global_route -end_incremental
   # priced by the kit's figures, as in the route stage
-  source build/tech/rc_kit.tcl
+  source $level_build/tech/rc_kit.tcl
   route_detailed_untimed -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
-    -output_drc build/flow/reports/eco_drc.rpt
-  source build/tech/rc.tcl
+    -output_drc $level_build/flow/reports/eco_drc.rpt
+  source $level_build/tech/rc.tcl
 }
 
 # the fill goes back in, and the routes are checked once more
@@ -79,17 +79,17 @@ if {$edited} {
 }
 route_check
 
-write_db build/flow/eco.odb
-write_def build/flow/eco.def
-write_db build/flow/final.odb
-write_def build/flow/final.def
+write_db $level_build/flow/eco.odb
+write_def $level_build/flow/eco.def
+write_db $level_build/flow/final.odb
+write_def $level_build/flow/final.def
 
 # timing on extracted wires
 extract_for_timing $rules
-report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/eco_setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/eco_hold.rpt
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > $level_build/flow/reports/eco_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 > $level_build/flow/reports/eco_hold.rpt
 source flow/endpoint_slacks.tcl
-write_endpoint_slacks build/flow/reports/final_endpoints.tsv
+write_endpoint_slacks $level_build/flow/reports/final_endpoints.tsv
 foreach scene [get_scenes] {
   set name [get_name $scene]
   puts [format "slack %s: setup %.1f, hold %.1f" $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]]

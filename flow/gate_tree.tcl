@@ -1,13 +1,13 @@
 source flow/libraries.tcl
-set database [expr {[info exists ::env(GATE_TREE_DB)] ? $::env(GATE_TREE_DB) : "build/flow/stitch.odb"}]
-set out_dir [expr {[info exists ::env(GATE_TREE_DIR)] ? $::env(GATE_TREE_DIR) : "build/flow"}]
+set database [expr {[info exists ::env(GATE_TREE_DB)] ? $::env(GATE_TREE_DB) : "$level_build/flow/stitch.odb"}]
+set out_dir [expr {[info exists ::env(GATE_TREE_DIR)] ? $::env(GATE_TREE_DIR) : "$level_build/flow"}]
 read_db $database
 set_mode $block_mode
 read_sdc $block_sdc
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 set_wire_rc -clock -layer M5
-set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+set_dont_use [split [string trim [read [open $level_build/tech/cells/repair.dont_use]]] "\n"]
 estimate_parasitics -placement
 
 # the enable of each clock gate, ideal clocks

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Stream a routed DEF to GDS with the kit's cell layouts, keeping each cell as an instance.
 
-Usage: gds.py ROUTED.def OUT.gds [BLACK_BOX_MASTER..]
+Usage: gds.py TECH.tcl ROUTED.def OUT.gds [BLACK_BOX_MASTER..]
 """
 
 import re
@@ -10,15 +10,14 @@ from pathlib import Path
 
 import klayout.db as db
 
-root = Path(__file__).resolve().parent.parent
-def_path, gds_path = Path(sys.argv[1]), Path(sys.argv[2])
+def_path, gds_path = Path(sys.argv[2]), Path(sys.argv[3])
 
 # macros that the kit ships without a layout, as the block names them; they stay empty cells, which sign-off reads
 # as black boxes by their LEF
-black_boxes = set(sys.argv[3:])
+black_boxes = set(sys.argv[4:])
 
 # the kit's files, as the technology set-up found them
-tech_text = (root / "build" / "tech" / "tech.tcl").read_text()
+tech_text = Path(sys.argv[1]).read_text()
 
 
 def tcl_paths(name):

@@ -1,25 +1,25 @@
 source flow/libraries.tcl
-read_db build/flow/spares.odb
+read_db $level_build/flow/spares.odb
 read_sdc $block_sdc
 
 # each clock gate's enable against the clock that the gate will see under the tree, by synthesis's rule
-read_sdc build/synth/gate_latency.sdc
-source build/tech/rc.tcl
+read_sdc $level_build/synth/gate_latency.sdc
+source $level_build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 
 # the tree will run on M5, which has a third of the platform's clock wire resistance
 set_wire_rc -clock -layer M5
 
 # repair cells
-set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+set_dont_use [split [string trim [read [open $level_build/tech/cells/repair.dont_use]]] "\n"]
 
 # the block's own placement regions
-if {[file exists block/global_place.tcl]} {
-  source block/global_place.tcl
+if {[file exists $level_block/global_place.tcl]} {
+  source $level_block/global_place.tcl
 }
 
-# timing-driven global placement, below the core's free density so that lanes keep their logic near their pairs
-place_timing_driven 0.60 [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+# timing-driven global placement at the block's density
+place_timing_driven $block_place_density [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 
-write_db build/flow/global_place.odb
-write_def build/flow/global_place.def
+write_db $level_build/flow/global_place.odb
+write_def $level_build/flow/global_place.def

@@ -1,20 +1,20 @@
 source flow/libraries.tcl
 source flow/stage_margin.tcl
-read_db build/flow/cts.odb
+read_db $level_build/flow/cts.odb
 set ::clock_tree_built 1
 set_mode $block_mode
 read_sdc $block_sdc
 set_propagated_clock [all_clocks]
-source build/tech/rc.tcl
-set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+source $level_build/tech/rc.tcl
+set_dont_use [split [string trim [read [open $level_build/tech/cells/repair.dont_use]]] "\n"]
 
 # signals on M2 to M7 above the M1 rails, clocks on M4 to M7; M8 and M9 carry only the supply
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 source flow/groute_layers.tcl
 
-file mkdir build/flow/reports
+file mkdir $level_build/flow/reports
 global_route -critical_nets_percentage $groute_critical_nets \
-  -congestion_report_file build/flow/reports/groute_congestion.rpt -verbose
+  -congestion_report_file $level_build/flow/reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "groute: before repair"
 report_worst_slack -max -digits 1
@@ -45,26 +45,26 @@ set_mode $block_mode
 # the further modes' scenes get the global routes' parasitics too: defined after the estimate, they were timed without
 # wires, and the repair put 1,557 hold buffers where 710 mend what their parasitics show (r37)
 estimate_parasitics -global_routing
-set_dont_use [split [string trim [read [open build/tech/cells/hold.dont_use]]] "\n"]
+set_dont_use [split [string trim [read [open $level_build/tech/cells/hold.dont_use]]] "\n"]
 unset_case_analysis [get_ports $block_scan_enable]
 repair_hold 5 -max_buffer_percent 30 {*}[hold_repair_options]
 set_case_analysis 0 [get_ports $block_scan_enable]
-set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+set_dont_use [split [string trim [read [open $level_build/tech/cells/repair.dont_use]]] "\n"]
 detailed_placement
 check_placement
 global_connect
-global_route -end_incremental -congestion_report_file build/flow/reports/groute_congestion_final.rpt
+global_route -end_incremental -congestion_report_file $level_build/flow/reports/groute_congestion_final.rpt
 
-write_db build/flow/groute.odb
-write_def build/flow/groute.def
+write_db $level_build/flow/groute.odb
+write_def $level_build/flow/groute.def
 
 # reports at the slow corner for setup and the fast one for hold
 estimate_parasitics -global_routing
-report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/groute_setup.rpt
-report_checks -path_delay max -corner SS -group_path_count 200 -format end > build/flow/reports/groute_setup_end.rpt
-report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/groute_hold.rpt
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > $level_build/flow/reports/groute_setup.rpt
+report_checks -path_delay max -corner SS -group_path_count 200 -format end > $level_build/flow/reports/groute_setup_end.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 > $level_build/flow/reports/groute_hold.rpt
 source flow/endpoint_slacks.tcl
-write_endpoint_slacks build/flow/reports/groute_endpoints.tsv
+write_endpoint_slacks $level_build/flow/reports/groute_endpoints.tsv
 report_clock_skew -setup -corner SS
 report_clock_skew -hold -corner FF
 puts "groute: after repair"

@@ -1,12 +1,12 @@
 source flow/libraries.tcl
-read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/flow/final.odb"}]
+read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$level_build/flow/final.odb"}]
 set mode $::env(HANDOFF_MODE)
 set sdc [expr {$mode eq $block_mode ? $block_sdc : [dict get $block_hold_modes $mode]}]
-set out [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]/${block_design}_$mode.sdc
+set out [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$level_build/handoff"}]/${block_cell}_$mode.sdc
 
 # the project's constraints on the routed layout, every corner loaded, so that each budget's reference register is
 # the one nearest the mean arrival at all corners
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 extract_for_timing $tech_platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $sdc

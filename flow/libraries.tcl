@@ -1,5 +1,6 @@
-source build/tech/tech.tcl
-source block/block.tcl
+source flow/level.tcl
+source $level_build/tech/tech.tcl
+source $level_block/block.tcl
 source tools/router.tcl
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 

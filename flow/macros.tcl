@@ -1,7 +1,7 @@
 source flow/libraries.tcl
-read_db build/flow/floorplan.odb
+read_db $level_build/flow/floorplan.odb
 
-source block/macros.tcl
+source $level_block/macros.tcl
 
 # every macro placed and fixed
 foreach inst [[ord::get_db_block] getInsts] {
@@ -12,5 +12,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-write_db build/flow/macros.odb
-write_def build/flow/macros.def
+write_db $level_build/flow/macros.odb
+write_def $level_build/flow/macros.def

@@ -1,8 +1,8 @@
 source flow/libraries.tcl
-read_db build/flow/macros.odb
+read_db $level_build/flow/macros.odb
 read_sdc $block_sdc
 
-source block/pins.tcl
+source $level_block/pins.tcl
 
-write_db build/flow/pins.odb
-write_def build/flow/pins.def
+write_db $level_build/flow/pins.odb
+write_def $level_build/flow/pins.def

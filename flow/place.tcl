@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 source flow/stage_margin.tcl
-read_db build/flow/stitch.odb
+read_db $level_build/flow/stitch.odb
 read_sdc $block_sdc
 
 # each clock gate at the size that a trial tree of this placement gave it, so that its enable is repaired for that
@@ -8,17 +8,17 @@ read_sdc $block_sdc
 # the gates again: held at the trial's sizes, they left the tree's skew at 37 ps and its gates' registers up to 21 ps
 # off the free ones near them (r32, r33)
 set block [ord::get_db_block]
-foreach line [lrange [split [string trim [read [open build/flow/gate_latency.tsv]]] "\n"] 1 end] {
+foreach line [lrange [split [string trim [read [open $level_build/flow/gate_latency.tsv]]] "\n"] 1 end] {
   lassign [split $line "\t"] gate clock early master tree_master
   if {$tree_master ne $master} {
     [$block findInst $gate] swapMaster [[ord::get_db] findMaster $tree_master]
   }
 }
-source build/flow/gate_latency.tcl
-source build/tech/rc.tcl
+source $level_build/flow/gate_latency.tcl
+source $level_build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 set_wire_rc -clock -layer M5
-set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+set_dont_use [split [string trim [read [open $level_build/tech/cells/repair.dont_use]]] "\n"]
 estimate_parasitics -placement
 
 # slew, load and fanout; repair leaves the nets of held ports alone, so the test controls are freed for it, which
@@ -40,18 +40,18 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-write_db build/flow/place.odb
-write_def build/flow/place.def
-write_verilog -remove_cells [list $tech_tap_cell] build/flow/place.v
+write_db $level_build/flow/place.odb
+write_def $level_build/flow/place.def
+write_verilog -remove_cells [list $tech_tap_cell] $level_build/flow/place.v
 
 # reports at the slow corner for setup and the fast one for hold
 estimate_parasitics -placement
-file mkdir build/flow/reports
-report_checks -path_delay max -corner SS -group_path_count 20 -format end > build/flow/reports/place_setup_end.rpt
-report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/place_setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/place_hold.rpt
+file mkdir $level_build/flow/reports
+report_checks -path_delay max -corner SS -group_path_count 20 -format end > $level_build/flow/reports/place_setup_end.rpt
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > $level_build/flow/reports/place_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 > $level_build/flow/reports/place_hold.rpt
 source flow/endpoint_slacks.tcl
-write_endpoint_slacks build/flow/reports/place_endpoints.tsv
+write_endpoint_slacks $level_build/flow/reports/place_endpoints.tsv
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -1,9 +1,9 @@
 source flow/libraries.tcl
-read_db build/flow/groute.odb
+read_db $level_build/flow/groute.odb
 set ::clock_tree_built 1
 read_sdc $block_sdc
 set_propagated_clock [all_clocks]
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 
 # fill every row before the wires are laid, so that the router sees the fill cells' metal and sign-off finds no gap
@@ -12,8 +12,8 @@ global_connect
 check_placement
 
 # the block's own preparation, such as keep-outs at macro pins
-if {[file exists block/route.tcl]} {
-  source block/route.tcl
+if {[file exists $level_block/route.tcl]} {
+  source $level_block/route.tcl
 }
 
 # each net keeps to the layers of its global route. Left to itself the untimed detailed router lays the long vertical
@@ -47,25 +47,25 @@ puts "route: [llength $guided_nets] nets on their guides' layers, [llength $belo
 # detailed route on M2 to M7, without timing, so that the share of each layer does not move with the layer RC table
 # (doc/flow.rst). Even without timing the router prices layers and vias by the RC in force, so it routes under the
 # kit's figures, and the fitted table comes back for timing.
-file mkdir build/flow/reports
-source build/tech/rc_kit.tcl
+file mkdir $level_build/flow/reports
+source $level_build/tech/rc_kit.tcl
 route_detailed_on_guides $guided_nets -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
-  -output_drc build/flow/reports/route_drc.rpt -verbose 1
-source build/tech/rc.tcl
+  -output_drc $level_build/flow/reports/route_drc.rpt -verbose 1
+source $level_build/tech/rc.tcl
 set remaining [route_finish]
 puts "route: $remaining router markers left"
 route_check
 
-write_db build/flow/route.odb
-write_def build/flow/route.def
+write_db $level_build/flow/route.odb
+write_def $level_build/flow/route.def
 
 # timing on extracted wires, at the slow corner for setup and the fast one for hold
 extract_for_timing $tech_platform/rcx_patterns.rules
-report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > build/flow/reports/route_setup.rpt
-report_checks -path_delay max -corner SS -group_path_count 200 -format end > build/flow/reports/route_setup_end.rpt
-report_checks -path_delay min -corner FF -group_path_count 5 > build/flow/reports/route_hold.rpt
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} > $level_build/flow/reports/route_setup.rpt
+report_checks -path_delay max -corner SS -group_path_count 200 -format end > $level_build/flow/reports/route_setup_end.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 > $level_build/flow/reports/route_hold.rpt
 source flow/endpoint_slacks.tcl
-write_endpoint_slacks build/flow/reports/route_endpoints.tsv
+write_endpoint_slacks $level_build/flow/reports/route_endpoints.tsv
 report_clock_skew -setup -corner SS
 report_clock_skew -hold -corner FF
 report_worst_slack -max -digits 1

@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db build/flow/pdn.odb
+read_db $level_build/flow/pdn.odb
 
 # every flop becomes its scan twin of the same drive and Vt; chains are stitched by location after global placement
 set block [ord::get_db_block]
@@ -55,5 +55,5 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-write_db build/flow/scan.odb
-write_def build/flow/scan.def
+write_db $level_build/flow/scan.odb
+write_def $level_build/flow/scan.def

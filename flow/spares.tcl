@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db build/flow/scan.odb
+read_db $level_build/flow/scan.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -191,5 +191,5 @@ if {$farthest > $reach} {
   error "spares: a row point lies beyond the $block_spare_reach um reach"
 }
 
-write_db build/flow/spares.odb
-write_def build/flow/spares.def
+write_db $level_build/flow/spares.odb
+write_def $level_build/flow/spares.def

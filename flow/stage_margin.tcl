@@ -1,6 +1,6 @@
 # setup margin of a stage in ps, from the first two columns of the table; comment lines start with '#'
 proc stage_margin {stage} {
-  set table flow/tables/stage_margins.tsv
+  set table $::block_tables/stage_margins.tsv
   set file [open $table]
   set lines [lsearch -all -inline -not -regexp [split [read $file] "\n"] {^#|^\s*$}]
   close $file

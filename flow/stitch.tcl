@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db build/flow/global_place.odb
+read_db $level_build/flow/global_place.odb
 
 # scan chains by location, as many on each clock as the block's plan gives
 set block [ord::get_db_block]
@@ -73,11 +73,18 @@ foreach inst [$block getInsts] {
     error "stitch: [$inst getName] is clocked from '$port'"
   }
   lassign [$inst getLocation] x y
-  dict lappend flops $port [list $x $y $inst]
+  switch $block_scan_flow {
+    east { set along $x; set across $y }
+    west { set along [expr {-$x}]; set across $y }
+    south { set along [expr {-$y}]; set across $x }
+    north { set along $y; set across $x }
+    default { error "stitch: block_scan_flow is '$block_scan_flow', not east, west, north or south" }
+  }
+  dict lappend flops $port [list $along $across $inst]
   dict set gate_of $inst [clock_gate [$inst findITerm CLK]]
 }
 
-# each clock's flops in runs along the strip, each run walked in columns of 5 um, up and down in turn. The flops
+# each clock's flops in runs along the data flow, each run walked in bands of 5 um across it, to and fro. The flops
 # behind one clock gate follow each other from where the walk first meets them: a shift from one gated branch to
 # another has its launch and capture clocks parted above both gates, where the derates of two long branches count
 # against hold, and such shifts took most of release 2.0's hold buffers
@@ -86,9 +93,9 @@ set column [expr {5 * $dbu}]
 proc walk {members column gate_of} {
   set ordered {}
   foreach member $members {
-    lassign $member x y inst
-    set band [expr {$x / $column}]
-    set key [expr {$band % 2 ? -$y : $y}]
+    lassign $member along across inst
+    set band [expr {$along / $column}]
+    set key [expr {$band % 2 ? -$across : $across}]
     lappend ordered [list $band $key $inst]
   }
   set walked [lmap member [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $member 2 }]
@@ -115,7 +122,7 @@ set chains {}
 dict for {port count} $block_scan_chains {
   set members [dict get $flops $port]
 
-  # several chains of one clock are cut from its flops in order of x
+  # several chains of one clock are cut from its flops in the order of the data flow
   if {$count > 1} {
     set members [lsort -integer -index 0 $members]
   }
@@ -179,5 +186,5 @@ foreach chain $chains {
   incr index
 }
 
-write_db build/flow/stitch.odb
-write_def build/flow/stitch.def
+write_db $level_build/flow/stitch.odb
+write_def $level_build/flow/stitch.def

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Write the flow's ASAP7 set-up into build/tech from the installed kit."""
+"""Write the flow's ASAP7 set-up into a level's tech folder from the installed kit and the block's layer RC table.
+
+Usage: techsetup.py OUT_DIR LAYER_RC.tsv
+"""
 
 import fnmatch
 import gzip
@@ -9,7 +12,9 @@ import sys
 from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
-out = Path(sys.argv[1]) if len(sys.argv) > 1 else root / "build" / "tech"
+if len(sys.argv) != 3:
+    sys.exit("usage: techsetup.py OUT_DIR LAYER_RC.tsv")
+out, fitted = Path(sys.argv[1]), Path(sys.argv[2])
 platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 if not platform.is_dir():
     sys.exit(f"techsetup: no ASAP7 platform at {platform}")
@@ -112,7 +117,6 @@ if len({line.split()[1] for line in tracks}) != len(layers):
 
 # layer rc fitted to extraction on the block where the table is present, else the platform's; M8 and M9 get the
 # extraction rules' resistance, which the platform leaves out
-fitted = root / "flow" / "tables" / "layer_rc.tsv"
 if fitted.is_file():
     rc = []
     wire = []
@@ -128,7 +132,7 @@ if fitted.is_file():
         else:
             rc.append(f"set_layer_rc -layer {name} -resistance {resistance} -capacitance {capacitance}")
     rc += wire
-    source = "flow/tables/layer_rc.tsv"
+    source = str(fitted)
 kit_rc = [line for line in (platform / "setRC.tcl").read_text().splitlines()
           if line.startswith(("set_layer_rc", "set_wire_rc"))]
 if not fitted.is_file():

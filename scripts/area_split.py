@@ -357,6 +357,8 @@ def logic_units(instances, masters, aliases):
 
 
 def split(arguments):
+    if not arguments.lef and not arguments.tech:
+        fail("name the set-up with --tech or the LEFs with --lef")
     lefs = list(arguments.lef) if arguments.lef else tech_lefs(arguments.tech)
     masters = read_lefs(lefs)
     layout = read_components(arguments.def_file)
@@ -610,10 +612,10 @@ def main():
                                                  "its synthesized netlist and the kit's LEFs.")
     commands = parser.add_subparsers(dest="command", required=True)
     one = commands.add_parser("split", help="the split of one build")
-    one.add_argument("--def", dest="def_file", required=True, help="the layout, such as build/flow/final.def")
+    one.add_argument("--def", dest="def_file", required=True, help="the layout, such as a build's final DEF")
     one.add_argument("--netlist", required=True, help="the synthesized netlist that the layout was made from")
     one.add_argument("--eco-netlist", help="the synthesized netlist of a functional ECO on that layout")
-    one.add_argument("--tech", default="build/tech/tech.tcl", help="the set-up that names the LEFs")
+    one.add_argument("--tech", help="the set-up that names the LEFs (a level's tech/tech.tcl)")
     one.add_argument("--lef", action="append", help="a LEF of cells or macros, instead of those of --tech")
     one.add_argument("--signoff-area", help="sign-off's cell_area_um2 of the build, as it was printed")
     one.add_argument("--label", help="the build's name in the output")

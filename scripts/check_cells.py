@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 """Hold a routed layout to the SLVT share and the utilization targets.
 
-Usage: check_cells.py ROUTED.def
+Usage: check_cells.py ROUTED.def TECH.tcl
 """
 
 import re
 import sys
 from pathlib import Path
 
-root = Path(__file__).resolve().parent.parent
 failures = []
 
 
@@ -18,7 +17,7 @@ def fail(text):
 
 
 # sizes and classes of the kit's cells and macros
-tech = (root / "build" / "tech" / "tech.tcl").read_text()
+tech = Path(sys.argv[2]).read_text()
 sizes, classes = {}, {}
 for lef in re.findall(r"(/\S+\.lef)", tech):
     for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", Path(lef).read_text(), re.M | re.S):

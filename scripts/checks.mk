@@ -2,28 +2,31 @@
 
 include tools/check_sim.mk
 
-CHECKS_DIR := build/checks
+# checks of the level's layout and netlists, and checks of the RTL, which every level shares
+CHECKS_DIR := $(BUILD)/checks
+RTL_CHECKS_DIR := $(FUNCTION_DIR)/checks
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_MACROS := models/fakeregfile_128x64.sv models/fakeram_256x64.sv
 CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
-XPROP_NETLISTS ?= build/synth/pqd.v build/flow/place.v
-SCAN_NETLIST ?= build/flow/place.v
+XPROP_NETLISTS ?= $(SYNTH_DIR)/$(DESIGN).v $(FLOW_DIR)/place.v
+SCAN_NETLIST ?= $(FLOW_DIR)/place.v
 
-.PHONY: checks check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad check-counters \
-        check-counters-bad
+.PHONY: checks netlist-checks rtl-checks check-latency check-latency-bad check-xprop check-xprop-bad check-scan \
+        check-scan-bad check-counters check-counters-bad
 
-checks: check-latency check-latency-bad check-xprop check-xprop-bad check-scan check-scan-bad check-counters \
-        check-counters-bad check-invariants
+checks: netlist-checks rtl-checks
+netlist-checks: check-xprop check-xprop-bad check-scan check-scan-bad
+rtl-checks: check-latency check-latency-bad check-counters check-counters-bad check-invariants
 
 # the placed netlist is written with the placed database
-build/flow/place.v: build/flow/place.odb ;
+$(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb ;
 
 $(CHECK_CELLS): scripts/cell_models.py
 	python3 scripts/cell_models.py $@
 
 # latency from the gather address register to the east port, m_axis_tready high
 
-LATENCY_DIR := $(CHECKS_DIR)/latency
+LATENCY_DIR := $(RTL_CHECKS_DIR)/latency
 LATENCY_SOURCES = $(CHECK_RTL) $(CHECK_MACROS) tb/cell_models.sv tests/latency/latency_tb.sv
 LATENCY_BAD_SOURCES = $(filter-out rtl/pqd_out_stream.sv,$(LATENCY_SOURCES)) $(LATENCY_DIR)/bad/rtl/pqd_out_stream.sv
 
@@ -75,7 +78,7 @@ define xprop_runs
 	$(call CHECK_FOUR_STATE,$(XPROP_DIR)/rtl.f,xprop_tb,$(2)) > $(XPROP_DIR)/rtl$(1).log 2>&1 || true
 	echo "rtl=$(XPROP_DIR)/rtl$(1).log" > $(XPROP_DIR)/runs$(1)
 	for netlist in $(XPROP_NETLISTS); do
-	  label=$$(echo $${netlist%.v} | sed 's#^build/##; s#/#_#g')
+	  label=$$(echo $${netlist%.v} | sed 's#^$(BUILD)/##; s#/#_#g')
 	  printf '%s\n' $(CHECK_CELLS) $$netlist $(CHECK_MACROS) $(XPROP_TB) > $(XPROP_DIR)/$$label.f
 	  $(call CHECK_FOUR_STATE_GATES,$(XPROP_DIR)/$$label.f,xprop_tb,$(2)) > $(XPROP_DIR)/$${label}$(1).log 2>&1 || true
 	  echo "$$label=$(XPROP_DIR)/$${label}$(1).log" >> $(XPROP_DIR)/runs$(1)
@@ -106,7 +109,7 @@ SCAN_DIR := $(CHECKS_DIR)/scan
 
 define scan_run
 	mkdir -p $(2)
-	python3 scripts/check_scan.py trace $(1) $(2)/chains.json > $(2)/trace.log || true
+	python3 scripts/check_scan.py --level $(LEVEL) trace $(1) $(2)/chains.json > $(2)/trace.log || true
 	cat $(2)/trace.log
 	printf '%s\n' $(CHECK_CELLS) $(1) $(CHECK_MACROS) tests/scan/scan_tb.sv > $(2)/scan.f
 	$(call CHECK_FOUR_STATE_GATES,$(2)/scan.f,scan_tb,$$(python3 scripts/check_scan.py plusargs $(2)/chains.json)) \
@@ -138,7 +141,7 @@ check-scan-bad: tests/cases/scan/bad_chains.v $(CHECK_CELLS) tests/scan/scan_tb.
 # VALUES_SENT and VALUES_FILTERED across bits 18, 24 and 31 and the wrap, on the core registers behind the APB slave,
 # read over APB and compared every core cycle with the bench's own counts
 
-COUNTERS_DIR := $(CHECKS_DIR)/counters
+COUNTERS_DIR := $(RTL_CHECKS_DIR)/counters
 COUNTERS_RTL := rtl/pqd_sync.sv rtl/pqd_reset_sync.sv rtl/pqd_apb_slave.sv rtl/pqd_core_regs.sv
 COUNTERS_TB := tests/counters/counters_tb.sv
 COUNTERS_PASSED = [ "$$(cat $(1)/status)" = 0 ] && grep -q "^COUNTERS PASS" $(1)/run.log \
@@ -188,7 +191,7 @@ check-counters-bad: $(COUNTERS_RTL) $(COUNTERS_TB) $(wildcard tests/cases/counte
 
 # every run of the testbench again, with the checks on signals inside the block that pqd_invariants adds; sign-off
 # runs pqd_tb alone, since it also runs it on netlists, where these names do not exist
-INVARIANT_DIR := $(CHECKS_DIR)/invariants
+INVARIANT_DIR := $(RTL_CHECKS_DIR)/invariants
 INVARIANT_TB ?= tb/pqd_tb.sv tb/pqd_invariants.sv
 INVARIANT_DESIGN ?= design.json
 INVARIANT_SOURCES := $(CHECK_RTL) $(CHECK_MACROS) tb/cell_models.sv $(INVARIANT_TB)
@@ -216,7 +219,7 @@ check-invariants: $(INVARIANT_DIR)/Vpqd_invariants
 # supply grid variants before routing; sign-off's ir item judges the routed block
 grid-drop: $(FLOW_DIR)/place.odb scripts/grid_drop.py scripts/grid_drop.tcl
 	mkdir -p $(FLOW_DIR)/grid
-	python3 scripts/grid_drop.py signoff/$(DESIGN).toml $(FLOW_DIR)/grid 0.7
+	python3 scripts/grid_drop.py $(SIGNOFF_CONFIG) $(FLOW_DIR)/grid 0.7
 	$(PNR_RUN) scripts/grid_drop.tcl > $(FLOW_DIR)/grid/drop.log 2>&1 || { tail -20 $(FLOW_DIR)/grid/drop.log; exit 1; }
 	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(FLOW_DIR)/grid/drop.log
 
@@ -269,7 +272,7 @@ area-split-bad: scripts/area_split.py $(AREA_DEF) $(AREA_NETLIST) $(AREA_TECH)
 # release 1.1 (r16, a functional ECO on release 1.0's layout) beside release 2.0 (r28), from the builds kept of
 # them, against the cell_area_um2 of their sign-off records
 AREA_R16 := $(RELEASE_11_DIR)/src/build
-AREA_R28 := build/release-2.0/src/build
+AREA_R28 := $(RELEASE_20_DIR)/src/build
 AREA_RELEASES := runs/r30-base-3.0/area-split-r16-r28.txt
 area_record = $$(sed -n 's/^figures: .*cell_area_um2=\([0-9.]*\).*/\1/p' $(1) | tail -1 | grep . || echo missing)
 
@@ -290,7 +293,7 @@ area-split-releases: scripts/area_split.py $(RELEASE_11_DIR)/final.def
 # failing setup paths of a build sorted into path classes, at placement, after the tree, at global route and on the
 # routed layout with sign-off's parasitics (CLASSES_SPEF, from a sign-off run of the timing checks)
 CLASSES_DIR := $(CHECKS_DIR)/classes
-CLASSES_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+CLASSES_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 
 .PHONY: path-classes path-classes-bad worst-paths
 
@@ -303,7 +306,7 @@ path-classes: scripts/path_classes.tcl scripts/path_classes.py $(FLOW_DIR)/final
 	    > $(CLASSES_DIR)/$${stage%%:*}.log 2>&1 || { tail -20 $(CLASSES_DIR)/$${stage%%:*}.log; exit 1; }
 	done
 	python3 scripts/path_classes.py $(addprefix $(CLASSES_DIR)/,placement.tsv clock_tree.tsv global_route.tsv \
-	  signoff.tsv) --out $(CLASSES_DIR)/table.tsv
+	  signoff.tsv) --out $(CLASSES_DIR)/table.tsv --reset-ports $(RESET_PORTS)
 
 # the ten worst endpoints on sign-off's parasitics, each with its start point and class
 worst-paths: scripts/path_classes.tcl scripts/path_classes.py $(FLOW_DIR)/final.def
@@ -312,11 +315,13 @@ worst-paths: scripts/path_classes.tcl scripts/path_classes.py $(FLOW_DIR)/final.
 	CLASS_STAGE=signoff CLASS_DB=$(FLOW_DIR)/final.odb CLASS_SPEF=$(CLASSES_SPEF) CLASS_SLACK=100 \
 	  CLASS_TSV=$(CLASSES_DIR)/signoff_worst.tsv $(PNR_RUN) scripts/path_classes.tcl \
 	  > $(CLASSES_DIR)/signoff_worst.log 2>&1 || { tail -20 $(CLASSES_DIR)/signoff_worst.log; exit 1; }
-	python3 scripts/path_classes.py --worst 10 $(CLASSES_DIR)/signoff_worst.tsv | tee $(CLASSES_DIR)/worst.tsv
+	python3 scripts/path_classes.py --worst 10 $(CLASSES_DIR)/signoff_worst.tsv --reset-ports $(RESET_PORTS) \
+	  | tee $(CLASSES_DIR)/worst.tsv
 
 # bad input: a path table without its header
 path-classes-bad: scripts/path_classes.py tests/cases/backend/no_header_paths.tsv
-	if python3 scripts/path_classes.py tests/cases/backend/no_header_paths.tsv > $(CLASSES_DIR).bad.log 2>&1; then
+	if python3 scripts/path_classes.py tests/cases/backend/no_header_paths.tsv --reset-ports $(RESET_PORTS) \
+	     > $(CLASSES_DIR).bad.log 2>&1; then
 	  echo "the path sorter read a table without its header"; exit 1
 	fi
 	grep "lacks stage" $(CLASSES_DIR).bad.log
@@ -324,7 +329,7 @@ path-classes-bad: scripts/path_classes.py tests/cases/backend/no_header_paths.ts
 # hold buffers on the input ports' paths, and how far above zero each buffered port's worst hold check ends on
 # sign-off's parasitics (PORT_HOLD_SPEF_DIR, a sign-off run's parasitics folder)
 PORT_HOLD_DIR := $(CHECKS_DIR)/port_hold
-PORT_HOLD_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+PORT_HOLD_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
 .PHONY: port-hold port-hold-bad
 

@@ -3,11 +3,11 @@ read_db $::env(LATENCY_DB)
 set ::clock_tree_built 1
 read_sdc $block_sdc
 set_propagated_clock [all_clocks]
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 extract_for_timing $tech_platform/rcx_patterns.rules
 
 # registers that launch to or capture from the ports with budgets; clocks, resets and scan ports have none
-set budget_ports [get_ports {s_axis_* m_axis_* apb_p* apb_irq}]
+set budget_ports [get_ports $block_budget_ports]
 set port_registers {}
 foreach port [get_ports -filter "direction == input" $budget_ports] {
   foreach pin [get_fanout -from $port -endpoints_only -flat] {

@@ -2,7 +2,7 @@
 
 .PHONY: diff-in-stream diff-prepass diff-in-stream-bad diff-prepass-bad
 
-DIFF_DIR := build/diff
+DIFF_DIR := $(FUNCTION_DIR)/diff
 DIFF_RELEASE := afb2ed3
 # a -bad run that reaches this many cycles without a mismatch has passed
 DIFF_BAD_CYCLES := 2000000

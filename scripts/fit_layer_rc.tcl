@@ -2,8 +2,8 @@ source flow/libraries.tcl
 set_thread_count 4
 read_db $::env(RC_DB)
 set ::clock_tree_built 1
-set_mode func
-read_sdc constraints/pqd_func.sdc
+set_mode $block_mode
+read_sdc $block_sdc
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers

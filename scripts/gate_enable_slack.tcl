@@ -2,10 +2,10 @@ source flow/libraries.tcl
 read_db $::env(GATE_DB)
 set_mode $block_mode
 read_sdc $block_sdc
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 set_wire_rc -clock -layer M5
-set_dont_use [split [string trim [read [open build/tech/cells/repair.dont_use]]] "\n"]
+set_dont_use [split [string trim [read [open $level_build/tech/cells/repair.dont_use]]] "\n"]
 
 # before the tree: the gates at the trial tree's sizes, with their early clocks, as placement takes them
 set block [ord::get_db_block]

@@ -1,8 +1,8 @@
 source flow/libraries.tcl
-read_db build/flow/place.odb
+read_db $level_build/flow/place.odb
 read_sdc $block_sdc
-source build/tech/rc.tcl
-set out_dir build/flow/grid
+source $level_build/tech/rc.tcl
+set out_dir $level_build/flow/grid
 
 # static drop at the typical corner on the placed database, with the cells' power at the timer's default activity
 foreach net {VDD VSS} {

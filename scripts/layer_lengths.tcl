@@ -1,4 +1,5 @@
-source build/tech/tech.tcl
+source flow/level.tcl
+source $level_build/tech/tech.tcl
 read_db $::env(LENGTHS_DB)
 
 # the signal layers between the ends of the range

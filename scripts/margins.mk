@@ -4,10 +4,10 @@
 # wires of sign-off's extraction, gathered in one folder; make margins-save RUN=name keeps them as a run that the
 # table can be fitted over, and MARGIN_RUNS names those runs
 MARGIN_REPORTS := $(FLOW_DIR)/margins
-MARGIN_ARCHIVE ?= build/drift
+MARGIN_ARCHIVE ?= $(BUILD)/drift
 MARGIN_RUNS ?= b0 b1 b2
-MARGIN_TABLE := flow/tables/stage_margins.tsv
-MARGIN_CHECK_DIR := build/checks/margins
+MARGIN_TABLE := $(TABLES)/stage_margins.tsv
+MARGIN_CHECK_DIR := $(CHECKS_DIR)/margins
 
 .PHONY: stage-margins margins-save check-stage-margins check-stage-margins-test
 
@@ -27,6 +27,7 @@ margins-save: $(MARGIN_REPORTS)/extracted_endpoints.tsv
 	git log -1 --format=%h > $(MARGIN_ARCHIVE)/$(RUN)/commit
 
 stage-margins:
+	$(own_tables)
 	python3 scripts/stage_margins.py fit $(MARGIN_TABLE) $(addprefix $(MARGIN_ARCHIVE)/,$(MARGIN_RUNS))
 
 check-stage-margins: $(MARGIN_REPORTS)/extracted_endpoints.tsv $(MARGIN_TABLE)
@@ -60,8 +61,8 @@ check-stage-margins-test:
 # in a build folder of its own beside a tree of links to the sources; each window endpoint's hold buffers are
 # counted in the open build and in this one
 OPEN_STAGES := synthesis placement clock_tree global_route
-OPEN_DIR := build/open
-MARGIN_OPEN_TABLE := build/checks/margins/stage_margins_open.tsv
+OPEN_DIR := $(BUILD)/open
+MARGIN_OPEN_TABLE := $(MARGIN_CHECK_DIR)/stage_margins_open.tsv
 
 .PHONY: open-builds stage-margins-open margins-save-open
 
@@ -72,9 +73,9 @@ $(MARGIN_REPORTS)/hold.tsv: $(FLOW_DIR)/final.odb $(RC_DIR)/check/endpoints_open
 
 $(OPEN_STAGES:%=$(MARGIN_REPORTS)/open_%.tsv): $(MARGIN_REPORTS)/open_%.tsv: $(FLOW_DIR)/final.def
 	rm -rf $(OPEN_DIR)/$*
-	mkdir -p $(OPEN_DIR)/$*/build $(@D)
+	mkdir -p $(OPEN_DIR)/$*/$(BUILD) $(@D)
 	for entry in $$(ls -A | grep -vx -e build -e .git); do ln -s $(CURDIR)/$$entry $(OPEN_DIR)/$*/$$entry; done
-	cp -a $(TECH) $(SYNTH_DIR) $(STAMPS) $(OPEN_DIR)/$*/build/
+	cp -a $(TECH) $(SYNTH_DIR) $(STAMPS) $(OPEN_DIR)/$*/$(BUILD)/
 	mkdir -p $(OPEN_DIR)/$*/$(FLOW_DIR)
 	find $(FLOW_DIR) -maxdepth 1 -type f -exec cp -a {} $(OPEN_DIR)/$*/$(FLOW_DIR)/ \;
 	$(MAKE) -C $(OPEN_DIR)/$* OPEN_FROM=$* $(FLOW_DIR)/final.odb $(RC_DIR)/check/endpoints_openrcx.tsv \

@@ -25,8 +25,8 @@ def read_table(path):
     return rows
 
 
-def tech_list(name):
-    script = f"source build/tech/tech.tcl; puts [concat ${name}]"
+def tech_list(tech, name):
+    script = f"source {tech}; puts [concat ${name}]"
     return subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=root, check=True).stdout.split()
 
 
@@ -126,12 +126,12 @@ def relation_cells(miter, scope, relation):
     return miter[:end] + "\n" + "\n".join(cells) + miter[end:]
 
 
-def formal(row, work):
+def formal(row, work, tech):
     mutant = source_copy(work, row["patch"])
     scope = row["scope"].split(",")
     constants = [] if row["constants"] == "-" else row["constants"].split(",")
     (work / "miter.ys").write_text(miter_script(root, mutant, scope, constants, row["steps"],
-                                                tech_list("tech_macro_libs")))
+                                                tech_list(tech, "tech_macro_libs")))
     with open(work / "miter.log", "w") as log:
         if subprocess.run(["yosys", "-q", "-l", "miter.log", "miter.ys"], cwd=work, stdout=log,
                           stderr=subprocess.STDOUT).returncode != 0:
@@ -167,13 +167,14 @@ def formal(row, work):
     return verdict
 
 
-def equivalence(row, work):
+def equivalence(row, work, tech):
     top, _, extra = row["scope"].partition(":")
-    command = ["make", "-s", "-f", "tools/mutant_equivalence.mk", f"MUTANT_NAME={row['name']}",
+    command = ["make", "-s", "-f", "tools/mutant_equivalence.mk", f"MUTANT_NAME={row['name']}", f"MUTANT_DIR={work}",
+               f"MUTANT_TECH={tech}",
                f"MUTANT_PATCH={'' if row['patch'] == '-' else row['patch']}", f"MUTANT_TOP={top}",
                f"MUTANT_EXTRA={extra}", f"MUTANT_BUDGET={row['limit_s']}",
                f"MUTANT_CONSTANTS={'' if row['constants'] == '-' else row['constants']}"]
-    with open(root / "build" / "mutants" / f"{row['name']}.log", "w") as log:
+    with open(work.parent / f"{row['name']}.log", "w") as log:
         subprocess.run(command, cwd=root, stdout=log, stderr=subprocess.STDOUT)
     verdict = work / "verdict"
     return verdict.read_text().split()[0] if verdict.exists() else "open"
@@ -183,6 +184,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table")
     parser.add_argument("names", nargs="*")
+    parser.add_argument("--tech", required=True, help="the technology set-up that names the Liberty files")
+    parser.add_argument("--work", required=True, help="the folder of the proofs' runs")
     args = parser.parse_args()
 
     rows = read_table(root / args.table)
@@ -193,7 +196,7 @@ def main():
             sys.exit(f"no row named {' '.join(args.names)}")
     else:
         rows = [row for row in rows if row["expect"] != "open"]
-    base = (root / "build").resolve() / "mutants"
+    base = Path(args.work).resolve()
     base.mkdir(parents=True, exist_ok=True)
 
     misses = 0
@@ -203,7 +206,7 @@ def main():
             shutil.rmtree(work, ignore_errors=True)
             work.mkdir(parents=True)
         start = time.monotonic()
-        verdict = formal(row, work) if row["prover"] == "formal" else equivalence(row, work)
+        verdict = formal(row, work, args.tech) if row["prover"] == "formal" else equivalence(row, work, args.tech)
         seconds = time.monotonic() - start
         mark = "ok" if verdict == row["expect"] else "MISS"
         misses += mark == "MISS"

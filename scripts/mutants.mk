@@ -6,13 +6,14 @@ MUTANTS ?=
 
 .PHONY: mutant-proofs
 mutant-proofs: $(TECH)/tech.tcl
-	python3 scripts/mutant_proofs.py tests/cases/mutants/proofs.tsv $(MUTANTS)
+	python3 scripts/mutant_proofs.py tests/cases/mutants/proofs.tsv $(MUTANTS) --tech $(TECH)/tech.tcl \
+	  --work $(FUNCTION_DIR)/mutants
 
 # mutants of STATUS.HEADER_WAITING that the bench must catch: the bench alone catches the bit without the head's
 # valid bit, which reads 1 after a core reset that cut a header wait, and the bit without the header kind; the
 # assertion catches a bit that follows BITMAP_READY a cycle late, which no APB read can see. Arguments: mutant, top,
 # runs, and the message that each run must fail with (008 is STATUS).
-HEADER_WAIT_DIR := build/checks/header_wait
+HEADER_WAIT_DIR := $(RTL_CHECKS_DIR)/header_wait
 define header_wait_mutant
 	rm -rf $(HEADER_WAIT_DIR)/$(1)
 	mkdir -p $(HEADER_WAIT_DIR)/$(1)
@@ -46,7 +47,7 @@ check-header-wait-mutants: $(RTL) tb/pqd_tb.sv tb/pqd_invariants.sv $(wildcard t
 # so the case runs here, with the assertions of pqd_invariants around the bench, and must catch two mutants that arm
 # the discard instead: one starts the discard in the cycle after the write, the other closes the input in the
 # write's own cycle.
-CTRL_WRITE_DIR := build/checks/ctrl_write
+CTRL_WRITE_DIR := $(RTL_CHECKS_DIR)/ctrl_write
 
 # folder, prefix of the RTL copy, top
 define ctrl_write_build

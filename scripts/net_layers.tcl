@@ -1,4 +1,5 @@
-source build/tech/tech.tcl
+source flow/level.tcl
+source $level_build/tech/tech.tcl
 read_db $::env(NETS_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]

@@ -1,6 +1,6 @@
 """Sorts failing setup paths into the block's path classes and reports WNS, TNS and endpoint count per class.
 
-    python3 scripts/path_classes.py FILE.tsv [FILE.tsv ...] [--out TABLE.tsv]
+    python3 scripts/path_classes.py FILE.tsv [FILE.tsv ...] [--out TABLE.tsv] --reset-ports PORT...
 
 Each input is written by scripts/path_classes.tcl for one stage of one build. A path goes to the first class in
 CLASSES whose rule takes it; a failing path that no rule takes goes to 'other (UNIT)' by its endpoint's unit, and is
@@ -12,7 +12,8 @@ import re
 import sys
 from collections import OrderedDict
 
-RESET_PORTS = {"core_rst_n", "apb_rst_n"}
+# the block's raw resets, from --reset-ports
+RESET_PORTS = set()
 
 
 def unit(pin):
@@ -75,7 +76,9 @@ def main():
     parser.add_argument("inputs", nargs="+")
     parser.add_argument("--out")
     parser.add_argument("--worst", type=int, help="list the worst paths of the inputs, each with its class")
+    parser.add_argument("--reset-ports", nargs="+", required=True, help="the block's raw reset ports")
     args = parser.parse_args()
+    RESET_PORTS.update(args.reset_ports)
     if args.worst:
         rows = sorted((row for path in args.inputs for row in read(path)), key=lambda row: row["slack"])
         if len(rows) < args.worst:

@@ -11,12 +11,12 @@ if {$stage ne "placement"} {
 }
 set_mode $block_mode
 read_sdc $block_sdc
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 set_routing_layers -signal $tech_signal_layers -clock $tech_clock_layers
 switch $stage {
   placement {
     # the clock gates' early clocks under the tree, as placement timed them
-    source build/flow/gate_latency.tcl
+    source $level_build/flow/gate_latency.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }

@@ -17,7 +17,7 @@ dict for {mode sdc} $block_hold_modes {
   set_propagated_clock [all_clocks]
 }
 set_mode $block_mode
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(PORT_HOLD_SPEF_DIR)]} {
   foreach corner $tech_corners {
@@ -31,7 +31,7 @@ set out [open $::env(PORT_HOLD_TSV) w]
 puts $out "port\thold_buffers\tbuffer_delay_ps\tworst_hold_ps\tworst_scene\tworst_endpoint"
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
-  if {$name in {core_clk apb_clk}} continue
+  if {$name in $block_clocks} continue
 
   # the worst hold check from the port over every mode and corner, and the hold buffers on the path to it
   set worst ""

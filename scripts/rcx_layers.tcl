@@ -1,4 +1,5 @@
-source build/tech/tech.tcl
+source flow/level.tcl
+source $level_build/tech/tech.tcl
 set_thread_count 4
 read_lef $tech_lef
 foreach lef [concat $tech_cell_lefs $tech_macro_lefs] {

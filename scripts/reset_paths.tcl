@@ -5,7 +5,7 @@ source flow/libraries.tcl
 # block on sign-off's extraction
 set stage $::env(RESET_STAGE)
 array set databases {synthesis floorplan placement place clock_tree cts global_route groute extracted final}
-read_db build/flow/$databases($stage).odb
+read_db $level_build/flow/$databases($stage).odb
 if {$stage in {clock_tree global_route extracted}} {
   set ::clock_tree_built 1
 }
@@ -13,20 +13,20 @@ read_sdc $block_sdc
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
-source build/tech/rc.tcl
+source $level_build/tech/rc.tcl
 switch $stage {
   placement - clock_tree { estimate_parasitics -placement }
   global_route { estimate_parasitics -global_routing }
   extracted { read_spef $::env(RESET_SPEF) }
 }
 
-set source [get_pins -hier u_core_reset_sync.stage_second*/CLK]
+set source [get_pins -hier $block_reset_release/CLK]
 if {[llength $source] != 1} {
   error "reset paths: [llength $source] second stages of the core reset synchronizer at $stage"
 }
-set port [find_timing_paths -path_delay max -corner SS -from $source -to [get_ports s_axis_tready]]
+set port [find_timing_paths -path_delay max -corner SS -from $source -to [get_ports $block_reset_output]]
 if {[llength $port] != 1} {
-  error "reset paths: no path to s_axis_tready at $stage"
+  error "reset paths: no path to $block_reset_output at $stage"
 }
 set paths [concat $port [find_timing_paths -path_delay max -corner SS -from $source -to [all_registers -data_pins] \
   -group_path_count 5 -endpoint_path_count 1]]

@@ -2,9 +2,9 @@ include = "signoff/pqd.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/pqd.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/pqd/synth/pqd.v"
+def = "build/pqd/flow/final.def"
+gds = "build/pqd/flow/final.gds"
 
 [[mode]]
 name = "func"

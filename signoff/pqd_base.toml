@@ -3,6 +3,6 @@
 include = "signoff/pqd.toml"
 
 [frozen]
-start = "build/release-1.1/final.def"
+start = "build/pqd/release-1.1/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 keeps release 1.1's outline, pin sides, pin order and pin positions"

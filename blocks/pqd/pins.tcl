@@ -4,14 +4,14 @@ set block [ord::get_db_block]
 # follow the data flow: input stream west, output stream east, APB and scan at the west end of the north edge,
 # core clock and reset mid-north, nothing on the south edge
 set placed [dict create]
-set table [open block/pins.tsv]
+set table [open $level_block/pins.tsv]
 foreach line [split [read $table] "\n"] {
   if {$line eq "" || [string match "#*" $line] || [string match "pin\t*" $line]} {
     continue
   }
   lassign [split $line "\t"] name layer x y width height
   if {[$block findBTerm $name] eq "NULL"} {
-    error "pins: $name of block/pins.tsv is no port"
+    error "pins: $name of $level_block/pins.tsv is no port"
   }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
   dict set placed $name 1
@@ -20,6 +20,6 @@ close $table
 
 foreach term [$block getBTerms] {
   if {[$term getSigType] ni {POWER GROUND} && ![dict exists $placed [$term getName]]} {
-    error "pins: port [$term getName] has no place in block/pins.tsv"
+    error "pins: port [$term getName] has no place in $level_block/pins.tsv"
   }
 }

@@ -1,6 +1,13 @@
 # design
 set block_design pqd
 
+# the name that the hand-off views carry: netlist module, abstract, Liberty cell, GDS top cell and SPEF design
+set block_cell pqd
+
+# the tables that the estimates and repairs read (layer RC, layer ratios, stage margins); a block may name another
+# block's tables until it has fitted its own
+set block_tables blocks/pqd/tables
+
 # functional mode, in which the repairs close setup
 set block_mode func
 set block_sdc constraints/pqd_func.sdc
@@ -11,6 +18,9 @@ set block_hold_modes {shift constraints/pqd_shift.sdc}
 # the clock whose register tree the macros join
 set block_macro_clock core_clk
 
+# every clock port
+set block_clocks {core_clk apb_clk}
+
 # before the tree, synthesis times a clock gate's enable this many ps early at SS, plus the second figure for each
 # doubling of the registers behind it: the enable slack that release 2.0's gates lost across a trial tree on its
 # placement (r28, fitted over all 145 gates)
@@ -18,6 +28,15 @@ set block_gate_early {12.2 18.3}
 
 # raw resets, the only inputs that may reach an output in the functional mode, through the port gates
 set block_reset_ports {core_rst_n apb_rst_n}
+set block_reset_asserted 0
+
+# the core reset synchronizer's last stage and the output that it reaches through the port gate, whose paths make
+# reset-paths reports
+set block_reset_release u_core_reset_sync.stage_second*
+set block_reset_output s_axis_tready
+
+# ports with budgets in the functional constraints, whose registers the clock checks list apart
+set block_budget_ports {s_axis_* m_axis_* apb_p* apb_irq}
 
 # test controls, held by case analysis in the functional mode; the repairs free them, so that scan_en gets its
 # buffer tree
@@ -29,12 +48,19 @@ set block_scan_chains {core_clk 8 apb_clk 1}
 set block_scan_in scan_in
 set block_scan_out scan_out
 
+# the data flow's direction (east, west, north or south): the chains of a clock are cut in its order, and each is
+# walked in bands of 5 um across it
+set block_scan_flow east
+
 # the reset synchronizers stay plain flops, out of the chains: scan_mode bypasses them in test, so their state
 # reaches nothing that a test observes, and shifting through them would pulse the functional reset
 set block_scan_exclude {^u_\w*reset\w*sync\.}
 
 # a chain must not end on a synchronizer's first flop, which would then drive scan_out straight
 set block_sync_first *stage_first*
+
+# global placement's target density, below the core's free density so that lanes keep their logic near their pairs
+set block_place_density 0.60
 
 # macros that the kit ships without a layout; they stay empty cells in the GDS, which sign-off reads as black boxes
 # by their LEF
