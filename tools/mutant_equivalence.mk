@@ -1,8 +1,8 @@
 # a mutant of the RTL against the RTL, at the ports of MUTANT_TOP: both are written as references, and the mutant's
 # is mapped to gate cells for the candidate side
 # make -f tools/mutant_equivalence.mk MUTANT_NAME=seed3_2 MUTANT_PATCH=tests/cases/mutants/seed3_2.patch \
-#   MUTANT_TOP=pqd_index_decoder
-# exit 0 when equivalent; the verdict word (equal, differs, open) is written to build/mutants/NAME/verdict
+#   MUTANT_TOP=pqd_index_decoder MUTANT_DIR=/real/path/seed3_2 MUTANT_TECH=build/pqd/tech/tech.tcl
+# exit 0 when equivalent; the verdict word (equal, differs, open) is written to MUTANT_DIR/verdict
 
 include tools/tools.mk
 
@@ -15,9 +15,8 @@ MUTANT_EXTRA ?=
 MUTANT_BUDGET ?= 600
 MUTANT_CONSTANTS ?=
 MUTANT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# the checker refuses paths through links and inputs in its own folder: it runs in the real folder, inputs one below
-MUTANT_DIR := $(realpath build)/mutants/$(MUTANT_NAME)
-MUTANT_LIBERTY := $(shell tclsh <<< 'source build/tech/tech.tcl; puts [concat $$tech_libs(SS) $$tech_macro_libs]')
+# the checker refuses paths through links and inputs in its own folder: MUTANT_DIR is a real folder, inputs one below
+MUTANT_LIBERTY := $(shell tclsh <<< 'source $(MUTANT_TECH); puts [concat $$tech_libs(SS) $$tech_macro_libs]')
 MUTANT_REF = $(SYNTH) ref --top $(MUTANT_TOP) $(addprefix --lib ,$(MUTANT_LIBERTY)) \
              $(if $(filter pqd,$(MUTANT_TOP)),--remove-port scan_out)
 
@@ -30,6 +29,7 @@ endif
 
 .PHONY: mutant
 mutant:
+	[ -n "$(MUTANT_DIR)" ] && [ -n "$(MUTANT_TECH)" ] || { echo "mutant: name MUTANT_DIR and MUTANT_TECH"; exit 1; }
 	rm -rf $(MUTANT_DIR)
 	mkdir -p $(MUTANT_DIR)/in $(MUTANT_DIR)/source
 	cp -r rtl $(MUTANT_DIR)/source/

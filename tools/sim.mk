@@ -1,6 +1,6 @@
 # testbench runs: the simulator (four-state) and Verilator (the sign-off bench tool)
 
-BENCH_DIR := build/tb
+BENCH_DIR := build/function/tb
 # the core period that the design's description sets (the Makefile reads it)
 BENCH_PERIOD = $(CORE_PERIOD_NS)
 BENCH_THREADS ?= 2

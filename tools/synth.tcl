@@ -4,8 +4,9 @@ set lanes [lindex $argv 1]
 set sources [lrange $argv 2 end]
 file mkdir $out
 
-source build/tech/tech.tcl
-source block/block.tcl
+source flow/level.tcl
+source $level_build/tech/tech.tcl
+source $level_block/block.tcl
 source flow/stage_margin.tcl
 set_thread_count 8
 
@@ -15,7 +16,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # cell libraries at the slow corner, macros last
-set dont_use [split [string trim [read [open build/tech/cells/synthesis.dont_use]]] "\n"]
+set dont_use [split [string trim [read [open $level_build/tech/cells/synthesis.dont_use]]] "\n"]
 read_liberty -dont_use $dont_use $tech_libs(SS)
 read_liberty $tech_macro_libs
 read_lef -tech $tech_lef
@@ -27,13 +28,16 @@ read_rtl -top $block_design -parameter LANES=$lanes {*}$sources
 # fails here is only a warning (SDC-002), so the clocks are checked against that description before going on
 read_sdc -read_dir /opt/signoff -read_dir [pwd] $block_sdc
 set described [open design.json]
-regexp {"port"\s*:\s*"core_clk"\s*,\s*"period_ns"\s*:\s*([0-9.]+)} [read $described] -> described_period
-close $described
-set read_period [get_property [get_clocks core_clk] period]
-if {abs($read_period - 1000.0 * $described_period) > 0.5} {
-  error "synthesis: core_clk period $read_period ps read from $block_sdc, $described_period ns described"
+set pattern "\"port\"\\s*:\\s*\"$block_macro_clock\"\\s*,\\s*\"period_ns\"\\s*:\\s*(\[0-9.\]+)"
+if {![regexp $pattern [read $described] -> described_period]} {
+  error "synthesis: design.json describes no period for $block_macro_clock"
 }
-puts "synthesis: core_clk period $read_period ps"
+close $described
+set read_period [get_property [get_clocks $block_macro_clock] period]
+if {abs($read_period - 1000.0 * $described_period) > 0.5} {
+  error "synthesis: $block_macro_clock period $read_period ps read from $block_sdc, $described_period ns described"
+}
+puts "synthesis: $block_macro_clock period $read_period ps"
 
 # a quick first build counts the registers behind each clock gate; the full build then times each gate's enable
 # against the early clock that the gate will see under the tree

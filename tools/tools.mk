@@ -26,7 +26,7 @@ PNR_RUN = $(PNR) -exit
 # pictures come from OpenROAD, which draws and reads DEF
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
-# equivalence of the placed netlist, scan disabled, against the RTL
-EQUIV_REF = $(SYNTH) ref --top pqd --remove-port scan_out
+# equivalence of a layout netlist, scan disabled, against the RTL; the top and the scan outputs are the level's
+EQUIV_REF = $(SYNTH) ref --top $(EQUIV_TOP) --remove-port $(EQUIV_SCAN_OUT)
 EQUIV_RUN = $(EQUIV) --config
 EQUIV_JOB = tools/equivalence.yaml
