@@ -36,6 +36,8 @@ STAMPS := $(BUILD)/stamps
 
 # the block's own settings, as the layout stages read them
 block_setting = $(shell echo 'source $(BLOCK_DIR)/block.tcl; puts [concat $(1)]' | tclsh)
+# a list setting as words for the shell, each in double quotes
+block_words = $(shell echo 'source $(BLOCK_DIR)/block.tcl; puts [join [lmap word $(1) {string cat {"} $$word {"}}]]' | tclsh)
 DESIGN := $(call block_setting,$$block_design)
 CELL := $(call block_setting,$$block_cell)
 TABLES := $(call block_setting,$$block_tables)
@@ -189,14 +191,18 @@ early: $(FLOW_DIR)/place.odb
 check-floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl $(FLOW_DIR)/place.def
 
-# the check must fail on a layout that breaks the targets
-check-floorplan-test: $(TECH)/tech.tcl
+# the check must fail on the block's bad layout, with each failure that the layout was made to show
+FLOORPLAN_BAD := $(call block_setting,$$block_floorplan_bad)
+check-floorplan-test: $(TECH)/tech.tcl $(FLOORPLAN_BAD)
+	test -n "$(FLOORPLAN_BAD)" || { echo "$(BLOCK_DIR)/block.tcl gives no block_floorplan_bad"; exit 1; }
 	mkdir -p $(CHECKS_DIR)
-	if python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl tests/cases/floorplan/bad_place.def \
+	if python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl $(FLOORPLAN_BAD) \
 	     > $(CHECKS_DIR)/check_floorplan_test.log 2>&1; then
 	  echo "check_floorplan passed a bad layout"; exit 1
 	fi
-	for miss in "orientation" "south edge" "halo" "are not fixed" "is incomplete" "complete spare cluster, over"; do
+	misses=($(call block_words,$$block_floorplan_bad_lines))
+	[ $${#misses[@]} -gt 0 ] || { echo "$(BLOCK_DIR)/block.tcl gives no block_floorplan_bad_lines"; exit 1; }
+	for miss in "$${misses[@]}"; do
 	  grep -q "$$miss" $(CHECKS_DIR)/check_floorplan_test.log || { echo "check_floorplan missed: $$miss"; exit 1; }
 	done
 	echo "check_floorplan fails the bad layout as it should"

@@ -120,20 +120,25 @@ check-scan: $(SCAN_NETLIST) $(CHECK_CELLS) $(CHECK_MACROS) tests/scan/scan_tb.sv
 	$(call scan_run,$(SCAN_NETLIST),$(SCAN_DIR)/netlist)
 	python3 scripts/check_scan.py report $(SCAN_DIR)/netlist/run.log $(SCAN_DIR)/netlist/chains.json
 
-# bad input: a small netlist with an unclocked flop, a flop out of shift, a chain on a constant and one cut short
-# that runs through a spare flop
-check-scan-bad: tests/cases/scan/bad_chains.v $(CHECK_CELLS) tests/scan/scan_tb.sv
-	$(call scan_run,tests/cases/scan/bad_chains.v,$(SCAN_DIR)/bad)
+# bad input: the block's faulty chains, on which the sound ones must pass and each fault be named; pqd's is a small
+# netlist with an unclocked flop, a flop out of shift, a chain on a constant and one cut short that runs through a
+# spare flop
+SCAN_BAD := $(call block_setting,$$block_scan_bad)
+check-scan-bad: $(SCAN_BAD) $(CHECK_CELLS) tests/scan/scan_tb.sv
+	sound=($(call block_words,$$block_scan_bad_sound))
+	misses=($(call block_words,$$block_scan_bad_lines))
+	[ -n "$(SCAN_BAD)" ] && [ $${#sound[@]} -gt 0 ] && [ $${#misses[@]} -gt 0 ] \
+	  || { echo "$(BLOCK_DIR)/block.tcl gives no block_scan_bad, block_scan_bad_sound or block_scan_bad_lines"; exit 1; }
+	$(call scan_run,$(SCAN_BAD),$(SCAN_DIR)/bad)
 	if python3 scripts/check_scan.py report $(SCAN_DIR)/bad/run.log $(SCAN_DIR)/bad/chains.json > $(SCAN_DIR)/bad/report.log; then
 	  cat $(SCAN_DIR)/bad/report.log; echo "the scan check passed the faulty chains"; exit 1
 	fi
 	cat $(SCAN_DIR)/bad/report.log
-	for chain in 0 1 2 4 7; do
-	  grep -q "^chain $$chain: 4 flops.*: pass$$" $(SCAN_DIR)/bad/report.log \
-	    || { echo "the scan check failed the sound chain $$chain"; exit 1; }
+	for chain in "$${sound[@]}"; do
+	  grep -q "^$$chain.*: pass$$" $(SCAN_DIR)/bad/report.log \
+	    || { echo "the scan check failed the sound chain: $$chain"; exit 1; }
 	done
-	for miss in "chain 3: 0 mismatches, [1-9]" "chain 5: c5_f2 has SE from TIELO" "chain 6 does not reach" \
-	            "chain 8 does not reach" "spare flop spare_c8_f1 is on a chain"; do
+	for miss in "$${misses[@]}"; do
 	  grep -q "^FAIL $$miss" $(SCAN_DIR)/bad/report.log || { echo "the scan check missed: $$miss"; exit 1; }
 	done
 	echo "the scan check fails the faulty chains as it should"

@@ -72,3 +72,12 @@ set block_spare_prefix spare_
 set block_spare_reach 25.0
 set block_spare_cells {TIELOx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
   AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}
+
+# bad inputs of the floorplan and scan checks, with the lines that each check must print on them: the floorplan
+# check's failures, and the scan check's sound chains (each line's start) and its failures
+set block_floorplan_bad tests/cases/floorplan/bad_place.def
+set block_floorplan_bad_lines {orientation {south edge} halo {are not fixed} {is incomplete} {complete spare cluster, over}}
+set block_scan_bad tests/cases/scan/bad_chains.v
+set block_scan_bad_sound {{chain 0: 4 flops} {chain 1: 4 flops} {chain 2: 4 flops} {chain 4: 4 flops} {chain 7: 4 flops}}
+set block_scan_bad_lines {{chain 3: 0 mismatches, [1-9]} {chain 5: c5_f2 has SE from TIELO} {chain 6 does not reach}
+  {chain 8 does not reach} {spare flop spare_c8_f1 is on a chain}}
