@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
-"""Hold a placed layout and the flow's settings to the floorplan and scan targets.
+"""Hold a placed layout and the flow's settings to the floorplan and scan targets of its level.
 
-Usage: check_floorplan.py PLACED.def
+Usage: check_floorplan.py [--level NAME] [--tech TECH.tcl] PLACED.def
 """
 
+import argparse
+import fnmatch
 import math
 import re
-import subprocess
+import statistics
 import sys
 from pathlib import Path
+
+from block_settings import Settings, SettingsError, level_name, split_list
 
 root = Path(__file__).resolve().parent.parent
 failures = []
@@ -31,10 +35,73 @@ def tcl_value(path, name):
     return match.group(1).strip()
 
 
+parser = argparse.ArgumentParser()
+parser.add_argument("layout")
+parser.add_argument("--level", default=level_name())
+parser.add_argument("--tech")
+arguments = parser.parse_args()
+
+# the level's targets, every one read before the layout so that a missing setting stops the check at once
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FW", "MX": "FS", "MXR90": "FE"}
+EDGES = ("north", "south", "west", "east")
+NUMBERS = "zero one two three four five six seven eight nine ten eleven twelve".split()
+try:
+    settings = Settings(arguments.level)
+    aspect = settings.number("block_check_aspect")
+    aspect_tolerance = settings.number("block_check_aspect_tolerance")
+    long_edges = settings.list("block_check_long_edges")
+    die_area_range = settings.numbers("block_check_die_area", 2)
+    core_utilization, placed_utilization = settings.numbers("block_check_utilization", 2)
+    macro_counts = [(int(count), note) for count, note in settings.pairs("block_check_macro_counts")]
+    macro_rules = [(pattern, edge, split_list(names))
+                   for pattern, edge, names in settings.groups("block_check_macros", 3)]
+    macro_edge_distance = settings.number("block_check_macro_edge_distance")
+    halo = settings.number("block_check_macro_halo")
+    macro_pair = re.compile(settings.text("block_check_macro_pair"))
+    pair_gap = settings.number("block_check_pair_gap")
+    edge_pairs = [(edge, int(count)) for edge, count in settings.pairs("block_check_edge_pairs")]
+    want = [(prefix, side, tuple(float(value) for value in split_list(span)) or None)
+            for prefix, side, span in settings.groups("block_check_pins", 3)]
+    bare_edge = settings.text("block_check_bare_edge")
+    min_pins = int(settings.number("block_check_min_pins"))
+    scan_direction = settings.text("block_check_scan_direction")
+    slvt_limit = settings.number("block_check_slvt_share")
+    bottom_layer, top_layer = settings.list("block_check_signal_layers")
+    supply_pin_layer = settings.text("block_check_supply_pins")
+    spare_prefix = settings.text("block_spare_prefix")
+    spare_reach = settings.number("block_spare_reach")
+    spare_masters = settings.list("block_spare_cells")
+    scan_chains = [(port, int(count)) for port, count in settings.pairs("block_scan_chains")]
+    scan_in = settings.text("block_scan_in")
+    scan_out = settings.text("block_scan_out")
+    reset_sync = re.compile(settings.text("block_scan_exclude"))
+except (SettingsError, ValueError, re.error) as error:
+    sys.exit(f"FAIL {error}")
+for edge in long_edges + [edge for _, edge, _ in macro_rules] + [edge for edge, _ in edge_pairs] + \
+        [side for _, side, _ in want] + [bare_edge]:
+    if edge not in EDGES:
+        sys.exit(f"FAIL {settings.file.name} names an edge '{edge}'")
+if sorted(long_edges) not in (["north", "south"], ["east", "west"]):
+    sys.exit(f"FAIL block_check_long_edges is '{' '.join(long_edges)}', not two opposite edges")
+if scan_direction not in EDGES:
+    sys.exit(f"FAIL block_check_scan_direction is '{scan_direction}', not an edge")
+for _, _, names in macro_rules:
+    unknown = [name for name in names if name not in ORIENTATIONS]
+    if unknown or not names:
+        sys.exit(f"FAIL block_check_macros names an orientation '{' '.join(unknown)}'")
+for prefix, _, span in want:
+    if span and (len(span) != 2 or not 0 <= span[0] <= span[1] <= 1):
+        sys.exit(f"FAIL the span of {prefix} in block_check_pins is not two fractions of an edge")
+layer_numbers = [int(layer[1:]) if re.fullmatch(r"M\d", layer) else None
+                 for layer in (bottom_layer, top_layer, supply_pin_layer)]
+if None in layer_numbers:
+    sys.exit("FAIL block_check_signal_layers and block_check_supply_pins must name metal layers M1 to M9")
+bottom_number, top_number, supply_number = layer_numbers
+
 # sizes of every cell and macro, from the kit's LEF files that the technology set-up names
-tech = root / "build" / "tech" / "tech.tcl"
+tech = Path(arguments.tech) if arguments.tech else root / "build" / settings.level / "tech" / "tech.tcl"
 if not tech.is_file():
-    sys.exit("FAIL no build/tech/tech.tcl: run the technology set-up first")
+    sys.exit(f"FAIL no {tech}: run the technology set-up first")
 lefs = re.findall(r"(/\S+\.lef)", tech.read_text())
 sizes, classes = {}, {}
 for lef in lefs:
@@ -47,7 +114,9 @@ for lef in lefs:
             classes[name] = kind.group(1) if kind else ""
 
 # the placed layout
-def_path = Path(sys.argv[1])
+def_path = Path(arguments.layout)
+if not def_path.is_file():
+    sys.exit(f"FAIL no layout {def_path}")
 text = def_path.read_text()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -82,30 +151,51 @@ unplaced = len(re.findall(r"^\s*- \S+ \S+\s*;", components, re.M))
 if unplaced:
     fail(f"{unplaced} instances are not placed")
 
-# utilization: the core was sized for 52% of the synthesized cells and macros
-floorplan = root / "block" / "floorplan.tcl"
-if tcl_value(floorplan, "utilization") != "0.52":
-    fail("floorplan.tcl no longer sizes the core for 52% utilization")
+# utilization: the core was sized for the planned share of the synthesized cells and macros
+floorplan = settings.folder / "floorplan.tcl"
+planned = tcl_value(floorplan, "utilization")
+if not planned or not re.fullmatch(r"[\d.]+", planned) or float(planned) != core_utilization:
+    fail(f"floorplan.tcl no longer sizes the core for {core_utilization:.0%} utilization")
 core_area = (core[2] - core[0]) * (core[3] - core[1])
 used = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, _, b in cells + macros)
 utilization = used / core_area
 width, height = die[2] - die[0], die[3] - die[1]
 print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, die {width:.2f} x {height:.2f} um, "
       f"utilization {100 * utilization:.1f}% placed")
-if not 3.6 <= width / height <= 4.4:
-    fail(f"outline is {width / height:.2f}:1, not 4:1 with the long edges north and south")
-if utilization > 0.70:
-    fail(f"placed utilization {100 * utilization:.1f}% is over 70%, too full to route and repair")
+ratio = width / height if "north" in long_edges else height / width
+if not aspect * (1 - aspect_tolerance) <= ratio <= aspect * (1 + aspect_tolerance):
+    fail(f"outline is {ratio:.2f}:1, not {aspect:g}:1 with the long edges {long_edges[0]} and {long_edges[1]}")
+if not die_area_range[0] <= width * height <= die_area_range[1]:
+    fail(f"die area {width * height:,.0f} um2 lies outside {die_area_range[0]:,.0f} to {die_area_range[1]:,.0f} um2")
+if utilization > placed_utilization:
+    fail(f"placed utilization {100 * utilization:.1f}% is over {placed_utilization:.0%}, too full to route and repair")
 
-# macros: count, orientation, south edge, halo and keep-out
-if len(macros) not in (8, 10):
-    fail(f"{len(macros)} macros, want 10 (or 8 at three lanes)")
+
+# how far a box stands from an edge of the core
+def edge_distance(box, edge):
+    return {"south": box[1] - core[1], "north": core[3] - box[3], "west": box[0] - core[0],
+            "east": core[2] - box[2]}[edge]
+
+
+# macros: count, orientation, edge, halo and keep-out; a macro takes the rule of its nearest edge among those
+# whose pattern matches its name
+macro_failures = len(failures)
+if len(macros) not in [count for count, _ in macro_counts]:
+    others = " or ".join(f"{count} {note}".strip() for count, note in macro_counts[1:])
+    fail(f"{len(macros)} macros, want {macro_counts[0][0]}" + (f" (or {others})" if others else ""))
+edge_of_macro = {}
 for name, master, orient, box in macros:
-    if orient not in ("N", "FN"):
-        fail(f"macro {name} has orientation {orient}, want R0 or MY")
-    if box[1] - core[1] > 0.5:
-        fail(f"macro {name} stands {box[1] - core[1]:.2f} um off the south edge")
-halo = 1.0
+    plain_name = name.replace("\\", "")
+    rules = [(edge, names) for pattern, edge, names in macro_rules if fnmatch.fnmatchcase(plain_name, pattern)]
+    if not rules:
+        fail(f"macro {name} matches no macro rule of the level")
+        continue
+    edge, names = min(rules, key=lambda rule: edge_distance(box, rule[0]))
+    edge_of_macro[name] = edge
+    if orient not in [ORIENTATIONS[each] for each in names]:
+        fail(f"macro {name} has orientation {orient}, want {' or '.join(names)}")
+    if edge_distance(box, edge) > macro_edge_distance:
+        fail(f"macro {name} stands {edge_distance(box, edge):.2f} um off the {edge} edge")
 intruders = 0
 for name, master, orient, box in cells:
     if classes[master] == "CORE WELLTAP":
@@ -115,22 +205,44 @@ for name, master, orient, box in cells:
            box[1] < mbox[3] + halo - 1e-3 and mbox[1] - halo + 1e-3 < box[3]:
             intruders += 1
             if intruders <= 5:
-                fail(f"cell {name} lies within the 1 um halo of {macro}")
+                fail(f"cell {name} lies within the {halo:g} um halo of {macro}")
 if intruders:
     fail(f"{intruders} cells in macro halos")
-else:
-    passed(f"{len(macros)} macros in R0 or MY on the south edge, halos clear")
+elif len(failures) == macro_failures:
+    orientation_names = " or ".join(dict.fromkeys(each for _, _, names in macro_rules for each in names))
+    edge_names = list(dict.fromkeys(edge for _, edge, _ in macro_rules))
+    edge_text = edge_names[0] if len(edge_names) == 1 else ", ".join(edge_names[:-1]) + f" and {edge_names[-1]}"
+    passed(f"{len(macros)} macros in {orientation_names} on the {edge_text} edge{'s' if len(edge_names) > 1 else ''}, "
+           "halos clear")
+
+# a lane's two macros stand together on one edge, and each edge holds its number of pairs
+pairs = {}
+for name, master, orient, box in macros:
+    match = macro_pair.search(name.replace("\\", ""))
+    if match:
+        pairs.setdefault(match.group(1), []).append((name, box))
+pairs_on = {}
+for key, members in sorted(pairs.items()):
+    if len(members) != 2:
+        fail(f"macro pair {key} holds {len(members)} macros, want 2")
+        continue
+    (first, first_box), (second, second_box) = members
+    edges = [edge_of_macro.get(first), edge_of_macro.get(second)]
+    if edges[0] != edges[1]:
+        fail(f"the macros of pair {key} stand on the {edges[0]} and {edges[1]} edges")
+        continue
+    along = 0 if edges[0] in ("north", "south") else 1
+    gap = max(first_box[along], second_box[along]) - min(first_box[along + 2], second_box[along + 2])
+    if gap > pair_gap + 1e-3:
+        fail(f"the macros of pair {key} stand {gap:.2f} um apart along the {edges[0]} edge, over {pair_gap:g} um")
+    pairs_on[edges[0]] = pairs_on.get(edges[0], 0) + 1
+for edge, count in edge_pairs:
+    if pairs_on.get(edge, 0) != count:
+        found = pairs_on.get(edge, 0)
+        fail(f"{found} macro pair{'' if found == 1 else 's'} on the {edge} edge, want {count}")
 
 # spare cells: clusters of every listed master, fixed, and every point of the rows within the reach of each cell
 # of a complete cluster; the rows are sampled every half micron
-settings = subprocess.run(["tclsh"], input="source block/block.tcl\n"
-                          "puts $block_spare_prefix\nputs $block_spare_reach\nputs $block_spare_cells\n",
-                          cwd=root, capture_output=True, text=True)
-if settings.returncode or len(settings.stdout.splitlines()) != 3:
-    sys.exit(f"FAIL block/block.tcl gives no spare settings: {settings.stderr.strip()}")
-spare_prefix, spare_reach, spare_masters = settings.stdout.splitlines()
-spare_reach = float(spare_reach)
-spare_masters = spare_masters.split()
 clusters = {}
 for name, master, orient, box in cells:
     if not name.startswith(spare_prefix):
@@ -224,56 +336,59 @@ for block in re.split(r"^\s*- ", pins, flags=re.M)[1:]:
         continue
     x, y = int(place.group(1)) / units, int(place.group(2)) / units
     sides = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
-    edge_of[name] = (min(sides, key=sides.get), x)
-want = [("s_axis_", "west", None), ("m_axis_", "east", None),
-        ("apb_", "north", (0.0, 0.25)), ("scan_", "north", (0.0, 0.25)),
-        ("core_clk", "north", (0.4, 0.6)), ("core_rst_n", "north", (0.4, 0.6))]
-for name, (edge, x) in sorted(edge_of.items()):
-    if edge == "south":
-        fail(f"pin {name} is on the south edge")
+    edge_of[name] = (min(sides, key=sides.get), x, y)
+
+# a span runs along its edge from the west end, or from the south end of a west or east edge
+for name, (edge, x, y) in sorted(edge_of.items()):
+    if edge == bare_edge:
+        fail(f"pin {name} is on the {bare_edge} edge")
     for prefix, side, span in want:
         if name.startswith(prefix):
             if edge != side:
                 fail(f"pin {name} is on the {edge} edge, want {side}")
-            elif span and not span[0] <= x / width <= span[1]:
-                fail(f"pin {name} lies at {x:.1f} um, outside {span[0]:.0%} to {span[1]:.0%} of the north edge")
+                continue
+            position, start, length = (x, die[0], width) if side in ("north", "south") else (y, die[1], height)
+            if span and not span[0] <= (position - start) / length <= span[1]:
+                fail(f"pin {name} lies at {position:.1f} um, outside {span[0]:.0%} to {span[1]:.0%} of the {side} edge")
 unsigned = [name for name in edge_of if not any(name.startswith(p) for p, _, _ in want)]
 if unsigned:
     fail(f"pins with no side in the plan: {' '.join(unsigned[:5])}")
-if len(edge_of) < 500:
+if len(edge_of) < min_pins:
     fail(f"only {len(edge_of)} placed pins")
 
-# threshold voltages: SLVT at most 35% of the instances
+# threshold voltages: the SLVT share of the instances
 logic = [c for c in cells if classes[c[1]] != "CORE WELLTAP"]
 slvt = sum(1 for c in logic if c[1].endswith("_ASAP7_75t_SL"))
 share = slvt / max(len(logic), 1)
-if share > 0.35:
-    fail(f"SLVT is {100 * share:.1f}% of {len(logic)} instances, over 35%")
+if share > slvt_limit:
+    fail(f"SLVT is {100 * share:.1f}% of {len(logic)} instances, over {slvt_limit:.0%}")
 else:
     passed(f"SLVT is {100 * share:.1f}% of {len(logic)} instances")
 
-# routing layers: signals up to M7, supplies only on M8 and M9
-if tcl_value(tech, "tech_top_signal_layer") != "M7":
-    fail("the set-up routes signals above M7")
+# routing layers: signals up to the top signal layer, supplies alone above it
+supply_layers = [f"M{number}" for number in range(top_number + 1, supply_number + 1)]
+if tcl_value(tech, "tech_top_signal_layer") != top_layer:
+    fail(f"the set-up routes signals above {top_layer}")
 signal_layers = tcl_value(tech, "tech_signal_layers")
-if not signal_layers or not re.fullmatch(r"M[1-7]-M[1-7]", signal_layers):
-    fail(f"signal layers {signal_layers} leave M1 to M7")
+allowed = f"M[{bottom_number}-{top_number}]"
+if not signal_layers or not re.fullmatch(f"{allowed}-{allowed}", signal_layers):
+    fail(f"signal layers {signal_layers} leave {bottom_layer} to {top_layer}")
 nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
-if nets and re.search(r"\b(?:ROUTED|NEW) M[89]\b", nets.group(1)):
-    fail("signal wires on M8 or M9")
-pdn = (root / "block" / "pdn.tcl").read_text()
-if not re.search(r"define_pdn_grid -name core .*-pins M9", pdn):
-    fail("the supply pins are not on M9")
-if re.search(r"add_pdn_stripe .*-layer M7", pdn):
-    fail("the grid puts straps on M7, a signal layer")
-passed(f"signal layers {signal_layers}, supply pins on M9")
+if nets and supply_layers and re.search(rf"\b(?:ROUTED|NEW) (?:{'|'.join(supply_layers)})\b", nets.group(1)):
+    fail(f"signal wires on {' or '.join(supply_layers)}")
+pdn = (settings.folder / "pdn.tcl").read_text()
+if not re.search(rf"define_pdn_grid -name core .*-pins {supply_pin_layer}\b", pdn):
+    fail(f"the supply pins are not on {supply_pin_layer}")
+if re.search(rf"add_pdn_stripe .*-layer {top_layer}\b", pdn):
+    fail(f"the grid puts straps on {top_layer}, a signal layer")
+passed(f"signal layers {signal_layers}, supply pins on {supply_pin_layer}")
 
-# scan: every flop a scan flop, chains of one until stitched, then nine chains from scan_in to scan_out
-# the reset synchronizers alone stay plain flops, out of the chains; spare flops are neither, since their clock is
-# tied until an ECO uses them
-reset_sync = re.compile(r"^u_\w*reset\w*sync\.")
+# scan: every flop a scan flop, chains of one until stitched, then the planned chains from the scan inputs to the
+# scan outputs; the flops that the level keeps out of the chains (the reset synchronizers) stay plain flops, and
+# spare flops are neither, since their clock is tied until an ECO uses them
+chain_count = sum(count for _, count in scan_chains)
 every_flop = [c for c in cells if re.match(r"(DFF|SDF)", c[1]) and not c[0].startswith(spare_prefix)]
-synchronizers = [c for c in every_flop if reset_sync.match(c[0].replace("\\", ""))]
+synchronizers = [c for c in every_flop if reset_sync.search(c[0].replace("\\", ""))]
 flops = [c for c in every_flop if c not in synchronizers]
 plain = [c for c in flops if c[1].startswith("DFF")]
 chained_synchronizers = [c for c in synchronizers if c[1].startswith("SDF")]
@@ -321,32 +436,50 @@ def port_loads(net):
     return [pin for each in through_buffers(net) for inst, pin in pins_of[each] if inst == "PIN"]
 
 
-stitched = any(scan_loads(net_of[("PIN", f"scan_in[{n}]")]) for n in range(9) if ("PIN", f"scan_in[{n}]") in net_of)
+chain_clocks = [port for port, count in scan_chains for _ in range(count)]
+stitched = any(scan_loads(net_of[("PIN", f"{scan_in}[{n}]")]) for n in range(chain_count)
+               if ("PIN", f"{scan_in}[{n}]") in net_of)
 if not stitched:
-    fail("scan chains are not stitched: no scan_in reaches a scan input")
+    fail(f"scan chains are not stitched: no {scan_in} reaches a scan input")
 else:
     visited = set()
-    for n in range(9):
-        net = net_of.get(("PIN", f"scan_in[{n}]"))
-        length = 0
+    chains = []
+    for n in range(chain_count):
+        net = net_of.get(("PIN", f"{scan_in}[{n}]"))
+        members = []
         while net is not None:
-            if f"scan_out[{n}]" in port_loads(net):
+            if f"{scan_out}[{n}]" in port_loads(net):
                 break
             following = scan_loads(net)
             if len(following) != 1 or following[0] in visited:
-                fail(f"scan chain {n} breaks after {length} flops")
+                fail(f"scan chain {n} breaks after {len(members)} flops")
                 break
             visited.add(following[0])
-            length += 1
+            members.append(following[0])
             net = net_of.get((following[0], "QN"))
         else:
-            fail(f"scan chain {n} does not reach scan_out[{n}]")
-        print(f"scan chain {n}: {length} flops")
+            fail(f"scan chain {n} does not reach {scan_out}[{n}]")
+        print(f"scan chain {n}: {len(members)} flops")
+        chains.append(members)
     unchained = {name.replace("\\", "") for name in flop_names} - {name.replace("\\", "") for name in visited}
     if unchained:
         fail(f"{len(unchained)} flops are on no scan chain")
     else:
-        passed(f"nine scan chains hold all {len(flops)} flops")
+        number = NUMBERS[chain_count] if chain_count < len(NUMBERS) else str(chain_count)
+        passed(f"{number} scan chains hold all {len(flops)} flops")
+
+    # the chains of one clock are cut in turn along the data flow, so each lies further towards its edge
+    centre_of = {c[0]: ((c[3][0] + c[3][2]) / 2, (c[3][1] + c[3][3]) / 2) for c in cells}
+    axis = 0 if scan_direction in ("west", "east") else 1
+    sign = 1 if scan_direction in ("east", "north") else -1
+    medians = [statistics.median(centre_of[name][axis] for name in members if name in centre_of)
+               if any(name in centre_of for name in members) else None for members in chains]
+    for n in range(1, chain_count):
+        if chain_clocks[n] != chain_clocks[n - 1] or None in (medians[n], medians[n - 1]):
+            continue
+        if sign * (medians[n] - medians[n - 1]) <= 0:
+            fail(f"scan chain {n} does not lie {scan_direction} of chain {n - 1} on {chain_clocks[n]}: the median "
+                 f"{'xy'[axis]} of their flops is {medians[n]:.1f} against {medians[n - 1]:.1f} um")
 
 if failures:
     print(f"check_floorplan: {len(failures)} failures")

@@ -3,13 +3,13 @@
 import argparse
 import json
 import re
-import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
 
-CHAINS = 9
-PORT_NAMES = {"scan_en", "core_clk", "apb_clk"}
+from block_settings import Settings, SettingsError, level_name
+
+NUMBERS = "zero one two three four five six seven eight nine ten eleven twelve".split()
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
@@ -20,7 +20,9 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, ports, scan_out):
+        self.ports = ports
+        self.scan_out = scan_out
         text = Path(path).read_text()
         body = text[text.index(");") + 2:]
         self.cells = {}
@@ -55,7 +57,7 @@ class Netlist:
             if current in seen:
                 continue
             seen.add(current)
-            if current != net and current.startswith("scan_out") and ("port", current, inversion) not in reached:
+            if current != net and current.startswith(self.scan_out) and ("port", current, inversion) not in reached:
                 reached.append(("port", current, inversion))
             for alias in self.aliases.get(current, []):
                 reached.append(("port", alias, inversion))
@@ -74,7 +76,7 @@ class Netlist:
         """The port behind a net, back through buffers, inverters and, for clocks, clock gates."""
         inversion = 0
         for _ in range(200):
-            if net in PORT_NAMES:
+            if net in self.ports:
                 return net, inversion
             if net not in self.driver:
                 return None, inversion
@@ -94,27 +96,28 @@ class Netlist:
 
 
 
-def spare_prefix():
-    """The name prefix of the spare cells, whose flops have a tied clock and join no chain until an ECO uses them."""
-    root = Path(__file__).resolve().parent.parent
-    result = subprocess.run(["tclsh"], input="source block/block.tcl\nputs $block_spare_prefix\n", cwd=root,
-                            capture_output=True, text=True)
-    if result.returncode or not result.stdout.strip():
-        sys.exit(f"FAIL block/block.tcl gives no spare prefix: {result.stderr.strip()}")
-    return result.stdout.strip()
-
-
-def trace(netlist_path, output):
-    netlist = Netlist(netlist_path)
-    prefix = spare_prefix()
+def trace(netlist_path, output, level):
+    # the level's chains, scan ports and enable, and the prefix of the spare cells, whose flops have a tied clock and
+    # join no chain until an ECO uses them
+    try:
+        settings = Settings(level)
+        chain_plan = [(port, int(count)) for port, count in settings.pairs("block_scan_chains")]
+        scan_in = settings.text("block_scan_in")
+        scan_out = settings.text("block_scan_out")
+        scan_enable = settings.text("block_scan_enable")
+        prefix = settings.text("block_spare_prefix")
+    except (SettingsError, ValueError) as error:
+        sys.exit(f"FAIL {error}")
+    clocks_planned = [port for port, _ in chain_plan]
+    netlist = Netlist(netlist_path, {scan_enable, *clocks_planned}, scan_out)
     flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and not name.startswith(prefix)]
     spares = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and name.startswith(prefix)]
     failures = []
     chains = []
     on_chain = set()
-    for index in range(CHAINS):
-        start = f"scan_in[{index}]"
-        port = f"scan_out[{index}]"
+    for index in range(sum(count for _, count in chain_plan)):
+        start = f"{scan_in}[{index}]"
+        port = f"{scan_out}[{index}]"
         net = start
         members = []
         inversion = 0
@@ -122,7 +125,7 @@ def trace(netlist_path, output):
         while True:
             reached = netlist.forward(net)
             next_flops = [item for item in reached if item[0] == "flop"]
-            ports = [item for item in reached if item[0] == "port" and item[1].startswith("scan_out")]
+            ports = [item for item in reached if item[0] == "port" and item[1].startswith(scan_out)]
             if ports:
                 if next_flops or len(ports) > 1 or ports[0][1] != port:
                     failures.append(f"chain {index}: net {net} reaches {[item[1] for item in reached]}")
@@ -142,7 +145,7 @@ def trace(netlist_path, output):
             members.append(flop)
             pins = netlist.pins[flop]
             enable, enable_inversion = netlist.source(pins.get("SE", ""))
-            if enable != "scan_en" or enable_inversion:
+            if enable != scan_enable or enable_inversion:
                 failures.append(f"chain {index}: {flop} has SE from {enable} (inverted {enable_inversion})")
             inversion ^= path_inversion ^ 1
             net = pins.get("QN", "")
@@ -157,13 +160,15 @@ def trace(netlist_path, output):
         if not reached_port:
             failures.append(f"chain {index} does not reach {port}")
 
-    # eight chains on core_clk and one on apb_clk, each on its clock port alone
+    # the planned number of chains on each clock port, each chain on its clock port alone
     for chain in chains:
-        if len(chain["clocks"]) != 1 or chain["clocks"][0] not in ("core_clk", "apb_clk"):
+        if len(chain["clocks"]) != 1 or chain["clocks"][0] not in clocks_planned:
             failures.append(f"chain {chain['index']}: clocked from {chain['clocks']}")
     domains = sorted(chain["clocks"][0] for chain in chains if len(chain["clocks"]) == 1)
-    if domains != ["apb_clk"] + ["core_clk"] * 8:
-        failures.append(f"chain clocks {domains}, not eight on core_clk and one on apb_clk")
+    if domains != sorted(port for port, count in chain_plan for _ in range(count)):
+        plan = " and ".join(f"{NUMBERS[count] if count < len(NUMBERS) else count} on {port}"
+                            for port, count in chain_plan)
+        failures.append(f"chain clocks {domains}, not {plan}")
 
     off_chain = [flop for flop in flops if flop not in on_chain]
     if off_chain:
@@ -232,8 +237,10 @@ def report(log, trace_file):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", default=argparse.SUPPRESS)
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("trace")
+    command.add_argument("--level", default=argparse.SUPPRESS)
     command.add_argument("netlist")
     command.add_argument("output")
     command = commands.add_parser("plusargs")
@@ -243,7 +250,7 @@ def main():
     command.add_argument("trace")
     arguments = parser.parse_args()
     if arguments.command == "trace":
-        return trace(arguments.netlist, arguments.output)
+        return trace(arguments.netlist, arguments.output, level_name(getattr(arguments, "level", None)))
     if arguments.command == "plusargs":
         return plusargs(arguments.trace)
     return report(arguments.log, arguments.trace)

@@ -81,3 +81,49 @@ set block_scan_bad tests/cases/scan/bad_chains.v
 set block_scan_bad_sound {{chain 0: 4 flops} {chain 1: 4 flops} {chain 2: 4 flops} {chain 4: 4 flops} {chain 7: 4 flops}}
 set block_scan_bad_lines {{chain 3: 0 mismatches, [1-9]} {chain 5: c5_f2 has SE from TIELO} {chain 6 does not reach}
   {chain 8 does not reach} {spare flop spare_c8_f1 is on a chain}}
+
+# project checks
+
+# outline: the long edge over the short one, within the tolerance, and the die area in um2
+set block_check_aspect 4
+set block_check_aspect_tolerance 0.1
+set block_check_long_edges {north south}
+set block_check_die_area {23531 23532}
+
+# the core is sized for the first figure of the synthesized cells and macros; placement may fill it to the second
+set block_check_utilization {0.52 0.70}
+
+# macro counts accepted, each with the case it stands for
+set block_check_macro_counts {10 {} 8 {at three lanes}}
+
+# by instance pattern, the edge that a macro stands against and its orientations there; a macro that matches
+# several rules takes that of its nearest edge
+set block_check_macros {* south {R0 MY}}
+set block_check_macro_edge_distance 0.5
+set block_check_macro_halo 1.0
+
+# a lane's two dictionary macros, paired by the pattern's group, stand on one edge at most this many um apart. No
+# edge is given a count of pairs, because the block may also be built with three lanes
+set block_check_macro_pair {^u_lane\[(\d+)\]\..*u_dict_}
+set block_check_pair_gap 10.0
+set block_check_edge_pairs {}
+
+# pins by port prefix: edge, and span along it as fractions from its west or south end ({} for anywhere)
+set block_check_pins {
+  s_axis_ west {}
+  m_axis_ east {}
+  apb_ north {0.0 0.25}
+  scan_ north {0.0 0.25}
+  core_clk north {0.4 0.6}
+  core_rst_n north {0.4 0.6}
+}
+set block_check_bare_edge south
+set block_check_min_pins 500
+
+# the chains of one clock follow each other towards this edge
+set block_check_scan_direction east
+
+# SLVT share of the instances, signal layers, and the layer of the supply pins
+set block_check_slvt_share 0.35
+set block_check_signal_layers {M1 M7}
+set block_check_supply_pins M9
