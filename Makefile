@@ -260,26 +260,26 @@ ci: tools-check
 	for level in $(filter-out $(CI_LEVELS),$(LEVELS)); do
 	  echo "ci: $$level has no block folder (blocks/$$level/block.tcl), so it has no layout lane"
 	done
-	# level, folder, steps
+	# level, folder, name of the lane, steps
 	ci_lane() {
-	  level=$$1 folder=$$2
-	  shift 2
+	  level=$$1 folder=$$2 lane=$$3
+	  shift 3
 	  for step in "$$@"; do
 	    begin=$$(date +%s)
 	    if $(MAKE) --no-print-directory LEVEL=$$level $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
 	         FLOW_THREADS=$(CI_FLOW_THREADS) > $$folder/$$step.log 2>&1; then
-	      echo "ci: $$level $$step passed in $$(( $$(date +%s) - begin )) s"
+	      echo "ci: $$lane $$step passed in $$(( $$(date +%s) - begin )) s"
 	    else
-	      echo "ci: $$level $$step failed after $$(( $$(date +%s) - begin )) s"; return 1
+	      echo "ci: $$lane $$step failed after $$(( $$(date +%s) - begin )) s"; return 1
 	    fi
 	  done
 	}
 	lanes=""
 	for level in $(CI_LEVELS); do
-	  ci_lane $$level build/$$level/ci $(CI_LAYOUT_STEPS) > build/$$level/ci/lane.log 2>&1 &
+	  ci_lane $$level build/$$level/ci $$level $(CI_LAYOUT_STEPS) > build/$$level/ci/lane.log 2>&1 &
 	  lanes="$$lanes $$!:build/$$level/ci"
 	done
-	ci_lane $(LEVEL) $(FUNCTION_DIR)/ci $(CI_FUNCTION_STEPS) > $(FUNCTION_DIR)/ci/lane.log 2>&1 &
+	ci_lane $(LEVEL) $(FUNCTION_DIR)/ci function $(CI_FUNCTION_STEPS) > $(FUNCTION_DIR)/ci/lane.log 2>&1 &
 	lanes="$$lanes $$!:$(FUNCTION_DIR)/ci"
 	failed_lanes=0
 	for lane in $$lanes; do

@@ -6,18 +6,18 @@ The layout flow takes the synthesized netlist of a block through floorplan, macr
 supply grid, scan insertion, spare cells, global placement, scan stitching, placement, clock tree synthesis, global
 route, detailed route and an ECO stage, each a Tcl script in ``flow/`` that reads the database of the stage before
 and saves its own. The technology set-up (``flow/techsetup.py``) writes layers, tracks, routing limits, corners, Vt
-libraries and cell lists into ``build/tech`` from the installed ASAP7 kit at build time. Two tables in
-``flow/tables`` tune the flow to the block: the layer RC that the estimates use, and the setup margin that each
-stage's repair aims past zero. Both are generated files with their own make targets, and the sections below give how
-they were made and checked.
+libraries and cell lists into the level's ``build/LEVEL/tech`` from the installed ASAP7 kit at build time. Two
+tables in the block's tables folder (``blocks/pqd/tables`` for ``pqd``) tune the flow to the block: the layer RC
+that the estimates use, and the setup margin that each stage's repair aims past zero. Both are generated files with
+their own make targets, and the sections below give how they were made and checked.
 
 Layer RC
 ========
 
 The estimates of placement and global route take one resistance and one capacitance per micron for each routing
 layer and one resistance for each via layer (``set_layer_rc``), and one pair for signal and for clock wires
-(``set_wire_rc``). ``flow/tables/layer_rc.tsv`` holds the fitted values beside the platform's, and the technology
-set-up writes ``build/tech/rc.tcl`` from it.
+(``set_wire_rc``). The block's ``tables/layer_rc.tsv`` holds the fitted values beside the platform's, and the
+technology set-up writes ``build/LEVEL/tech/rc.tcl`` from it.
 
 The reference is OpenRCX with the kit's rules (``rcx_patterns.rules``), the extraction that sign-off's parasitics
 use. OpenRCX runs on the routed DEF with one resistor for each wire or via shape, so that the resistance and the
@@ -36,7 +36,7 @@ on a sixth of its global-route length, and a fit without them fell 6% to 10% sho
 - The wire values for placement are the fitted layer values weighted by the global-route length of each layer,
   over signal nets and over clock nets.
 
-``make layer-rc-save RUN=name`` keeps a routed build's extraction and global routes under ``build/rc_runs``, and
+``make layer-rc-save RUN=name`` keeps a routed build's extraction and global routes under ``build/LEVEL/rc_runs``, and
 ``make layer-rc`` fits the table over the builds kept there. The present table was fitted over builds r41-s2 to
 r41-s4, three placements of the release 4.0 flow (placement seeds 2 to 4) made on the stage margins that release 4.0
 adopts, and is frozen; the ratio reference of ``make check-layer-ratios`` is the mean of the same three builds
@@ -75,10 +75,10 @@ detailed router still prices layers and vias by the RC in force: from r26's glob
 under r23's fit, 13,687 um under r20's table and 12,365 um under the kit's values, while the global route was the
 same, to the micron, under both tables (r27 record). A refit after a calibration build therefore moved the routed
 split that it was fitted on, which is what M7 missed on r25 and r26. The route stage and the ECO's reroute now run
-the detailed router under the kit's RC (``build/tech/rc_kit.tcl``, which the technology set-up writes from the
+the detailed router under the kit's RC (``build/LEVEL/tech/rc_kit.tcl``, which the technology set-up writes from the
 platform's values) and load the fitted table again for timing, so neither router's split depends on the fitted
 table. ``make layer-lengths`` writes the global-route and routed length of each layer and their ratio on the final
-database to ``build/flow/checks/layer_lengths.tsv``, and ``make signoff`` runs it.
+database to ``build/LEVEL/flow/checks/layer_lengths.tsv``, and ``make signoff`` runs it.
 
 =====  ======  ======  ======  ======  ======  ======  ==========
        with timing (r18a old)   without (r18a new)
@@ -121,8 +121,8 @@ are within 10% of the routed length. M2 is not, for the pin wiring, and M7 is no
 The table was refitted on calibration build r20, with 0.25 on every layer, then on r23 with the present
 adjustments, and then on r27 with the detailed route under the kit's RC (r20, r22 and r27 records). Each build
 after the calibration must keep every layer's ratio of global-route to detailed-route length within 3% of the
-calibration build's ratio (``flow/tables/layer_ratios.tsv``): on a layer where the ratio moves by more, the fitted
-capacitance no longer holds the 5% correlation. ``make check-layer-ratios`` checks it on the final database, and
+calibration build's ratio (the block's ``tables/layer_ratios.tsv``): on a layer where the ratio moves by more, the
+fitted capacitance no longer holds the 5% correlation. ``make check-layer-ratios`` checks it on the final database, and
 ``make check-layer-ratios-test`` shows it failing on the calibration lengths with M5's global route 5% shorter;
 ``make signoff`` runs both. On r28 M7 holds it (+1.5%) and passes its correlation (+1.6%), but M5's ratio moved
 by -3.5%: its global route fell 4.1% while its routed length fell 0.6%, and the RC correlation still passes on
@@ -164,7 +164,7 @@ RC correlation
 
 ``make check-rc-correlation`` holds the global-route estimate to OpenRCX on the final routed block, and ``make
 signoff`` runs it. In one router session on the final database the saved global routes are estimated with
-``build/tech/rc.tcl``, and the setup slack of every endpoint is taken at SS in the functional mode with
+``build/LEVEL/tech/rc.tcl``, and the setup slack of every endpoint is taken at SS in the functional mode with
 propagated clocks, first on the estimate and then with the OpenRCX SPEF read.
 
 - Capacitance: for each layer, the global-route length on it times its capacitance (the check confirms that these
@@ -173,7 +173,7 @@ propagated clocks, first on the estimate and then with the OpenRCX SPEF read.
   extracted slack. The target is 25 ps.
 
 The check fails on either target, on a routed net that the SPEF leaves unannotated, and on an input that is
-missing or cannot be read. It writes ``build/flow/checks/rc_correlation.rpt``. ``make check-rc-correlation-test``
+missing or cannot be read. It writes ``build/LEVEL/flow/checks/rc_correlation.rpt``. ``make check-rc-correlation-test``
 runs it with ``tests/cases/rc/m4_heavy.tcl`` (M4 capacitance a fifth too high) and passes only if the check fails
 on M4.
 
@@ -214,14 +214,14 @@ The stages before the tree time each gate's enable against the clock that the ga
 behind it keep the leaves' arrival:
 
 - Synthesis builds the block twice. The first, quick build counts the registers behind each gate, and the second
-  takes each gate's clock pin early by the block's rule, ``block_gate_early`` in ``block/block.tcl``: 12.2 ps plus
+  takes each gate's clock pin early by the block's rule, ``block_gate_early`` in the block's ``block.tcl``: 12.2 ps plus
   18.3 ps for each doubling of the registers. The rule is the enable slack that release 2.0's gates lost across a
   trial tree of its placement, fitted over all 145 gates (r28, a residual of 25 ps standard deviation).
-  ``flow/gate_latency.py`` writes the file, ``build/synth/gate_latency.sdc``, which global placement also reads.
+  ``flow/gate_latency.py`` writes the file, ``build/LEVEL/synth/gate_latency.sdc``, which global placement also reads.
 - A trial tree (``flow/gate_tree.tcl``) is built on the stitched placement as the clock-tree stage builds it, and
-  thrown away. It writes ``build/flow/gate_latency.tcl``: each gate's clock pin as early as the trial tree clocks
+  thrown away. It writes ``build/LEVEL/flow/gate_latency.tcl``: each gate's clock pin as early as the trial tree clocks
   it against the mean arrival of the free registers of its clock at SS, and each clock's edge at the registers as
-  the mean edge at their clock pins. ``build/flow/gate_latency.tsv`` gives each gate's size in the trial tree.
+  the mean edge at their clock pins. ``build/LEVEL/flow/gate_latency.tsv`` gives each gate's size in the trial tree.
 - Placement sets each gate to that size, so that the enables are repaired for the setup time and the load of the
   gates that the tree will keep, and then reads the latencies. The tree may size the gates again. Held at the
   trial's sizes with ``set_dont_touch``, they left r33's tree with 37.4 ps of skew at SS, but the r34 builds
@@ -305,8 +305,8 @@ Stage margins
 
 Each stage times the block with its own estimate of wires and clocks, so a repair that stops at zero slack can
 leave endpoints that fail once the block is routed and extracted. The setup margin of a stage is the slack that
-its repair leaves beyond zero. ``flow/tables/stage_margins.tsv`` gives it for synthesis, placement, clock tree and
-global route. Synthesis aims at that much less than the period of the clock that the macros share; the other
+its repair leaves beyond zero. The block's ``tables/stage_margins.tsv`` gives it for synthesis, placement, clock
+tree and global route. Synthesis aims at that much less than the period of the clock that the macros share; the other
 stages give it to ``repair_timing -setup_margin``. The ECO stage keeps a margin of 2 ps of its own.
 
 Every stage writes the setup slack of each endpoint at SS in the functional mode: synthesis from its own
@@ -321,7 +321,7 @@ repaired, and their drift says little about a critical path. The largest drift i
 because the target asks that every endpoint which meets the clock-tree margin also meets timing at sign-off. A
 stage that is pessimistic gets no negative margin.
 
-``make margins-save RUN=name`` keeps a build's endpoint slacks under ``build/drift``, and ``make stage-margins``
+``make margins-save RUN=name`` keeps a build's endpoint slacks under ``build/LEVEL/drift``, and ``make stage-margins``
 fits the table over the builds named in ``MARGIN_RUNS``. ``make check-stage-margins`` counts, for each stage, the
 endpoints that meet the stage's margin there but fail at extracted sign-off. It fails when the clock-tree stage
 has any, when an endpoint that fails at sign-off was not timed after the tree, and on a missing or unreadable
@@ -627,12 +627,36 @@ to V6: each new V1 via draws its landing on M1 over the spare's pin, although no
 Taking the flow to a new block
 ==============================
 
-The stage scripts in ``flow/`` name no object of ``pqd``. Each stage reads the block's settings from
-``block/block.tcl`` and sources the block's own design scripts from ``block/`` where the layout is the block's
-choice. A new block brings its own ``block/`` folder, constraints, ``design.json`` and sign-off configuration,
-and takes the rest as it is.
+The project holds one or more signoff levels, each a block with a folder of its own, ``blocks/LEVEL/``, and
+``LEVELS`` in the Makefile lists them (``pqd pqd_tall``). The make variable ``LEVEL`` picks the level to build
+(``pqd`` by default) and is passed to every stage as the environment variable of the same name. Every file built
+for a level stands under ``build/LEVEL/``: the technology set-up, synthesis, the stage databases, stamps, checks,
+hand-off views, CI logs and sign-off output, so that two levels share no built file. Work that rests on the RTL
+alone (the bench, coverage and mutants, the checks of the RTL, the differential runs) stands in
+``build/function/``. ``make LEVEL=NAME`` fails at once, naming the folder, where ``blocks/NAME/block.tcl`` is
+missing.
 
-``block/block.tcl`` holds only ``set`` commands, because the Makefile reads it with ``tclsh`` as well.
+Every stage and project Tcl script sources ``flow/level.tcl``, directly or through ``flow/libraries.tcl``. It gives
+``level``, the block folder ``level_block`` and the build folder ``level_build``, and fails where ``LEVEL`` is unset
+or the block folder is missing. Python scripts take their paths as arguments from the Makefile, or the level from
+``LEVEL`` (``scripts/block_settings.py``). No script names a build folder or a block folder by itself.
+
+A block folder holds the settings ``block.tcl``, the design scripts ``floorplan.tcl``, ``macros.tcl``,
+``pins.tcl`` with ``pins.tsv``, ``pdn.tcl`` and, where needed, ``global_place.tcl`` and ``route.tcl``, and its
+tables. The design scripts are sourced by the stage of the same name after it has read its database:
+``floorplan.tcl`` (the outline), ``macros.tcl`` (macro placement), ``pins.tcl`` (for ``pqd`` each pin placed from
+``pins.tsv``, which ``make pin-table`` writes from release 1.1's final layout; a new block may start from pin
+constraints and ``place_pins``), ``pdn.tcl`` (supply connections and grid definitions), ``global_place.tcl``
+(placement regions) and ``route.tcl`` (keep-outs before detailed routing, such as those at the page buffers'
+pins). A level also brings its sign-off configuration ``signoff/LEVEL.toml``, and constraints of its own where
+they differ. ``design.json`` and the RTL are shared, so synthesis, sign-off and the benches see the top module
+``pqd`` on every level.
+
+Settings
+--------
+
+``block.tcl`` holds only ``set`` commands, because the Makefile reads it with ``tclsh`` as well. Its last section,
+headed ``project checks``, holds the targets of ``scripts/check_floorplan.py`` and ``scripts/check_scan.py``.
 
 .. list-table::
    :header-rows: 1
@@ -641,8 +665,14 @@ and takes the rest as it is.
      - meaning
      - ``pqd``
    * - ``block_design``
-     - top module, and the name of the netlist and of every hand-off file
+     - RTL top module, and the name of the netlists and databases
      - ``pqd``
+   * - ``block_cell``
+     - cell name of the hand-off views: netlist module, LEF macro, Liberty cell, GDS top cell, SPEF design
+     - ``pqd``
+   * - ``block_tables``
+     - folder of the layer RC, layer ratio and stage margin tables
+     - ``blocks/pqd/tables``
    * - ``block_mode``, ``block_sdc``
      - functional mode, in which the repairs close setup, and its SDC
      - ``func``, ``constraints/pqd_func.sdc``
@@ -650,20 +680,39 @@ and takes the rest as it is.
      - further modes and their SDC, timed for hold beside the functional one
      - ``shift constraints/pqd_shift.sdc``
    * - ``block_macro_clock``
-     - clock port whose register tree the macros join; synthesis takes its margin off this clock's period
+     - clock port whose register tree the macros join; synthesis takes its margin off this clock's period and
+       holds that period to ``design.json``
      - ``core_clk``
-   * - ``block_reset_ports``
-     - raw resets, the only inputs that may reach an output in the functional mode
-     - ``core_rst_n apb_rst_n``
+   * - ``block_clocks``
+     - every clock port
+     - ``core_clk apb_clk``
+   * - ``block_gate_early``
+     - early clock of a clock gate before the tree, in ps, and its addition for each doubling of its registers
+     - ``12.2 18.3``
+   * - ``block_reset_ports``, ``block_reset_asserted``
+     - raw resets, the only inputs that may reach an output in the functional mode, and their asserted level
+     - ``core_rst_n apb_rst_n``, ``0``
+   * - ``block_reset_release``, ``block_reset_output``
+     - the core reset synchronizer's last stage, and the output that it reaches through the port gate
+     - ``u_core_reset_sync.stage_second*``, ``s_axis_tready``
+   * - ``block_budget_ports``
+     - ports with budgets in the functional constraints
+     - ``s_axis_* m_axis_* apb_p* apb_irq``
    * - ``block_scan_enable``, ``block_test_controls``
      - scan enable, and the ports held by case analysis in the functional mode and freed for repair
      - ``scan_en``, ``scan_en scan_mode``
    * - ``block_scan_chains``, ``block_scan_in``, ``block_scan_out``
      - chains on each clock port in chain order, and the scan port buses
      - ``core_clk 8 apb_clk 1``, ``scan_in``, ``scan_out``
+   * - ``block_scan_flow``
+     - direction of the data flow, in whose order a clock's chains are cut and across which each is walked
+     - ``east``
    * - ``block_scan_exclude``, ``block_sync_first``
      - flip-flops kept out of the chains, and synchronizer first stages, which must not end a chain
      - the reset synchronizers, ``*stage_first*``
+   * - ``block_place_density``
+     - target density of global placement
+     - ``0.60``
    * - ``block_black_boxes``
      - macros that the kit ships without a layout
      - ``fakeram_256x64 fakeregfile_128x64``
@@ -671,28 +720,128 @@ and takes the rest as it is.
      - name prefix of the spare cells, the largest distance from a row to a cluster and the tile size, in um, and
        the cells of one cluster in row order, the tie-low cell among them
      - ``spare_``, ``25.0``, the eleven cells of the table under Spare cells
+   * - ``block_floorplan_bad``, ``block_floorplan_bad_lines``
+     - bad layout of the floorplan check, and the failures that the check must print on it
+     - ``tests/cases/floorplan/bad_place.def``, six failures
+   * - ``block_scan_bad``, ``block_scan_bad_sound``, ``block_scan_bad_lines``
+     - bad netlist of the scan check, the chains that must pass on it and the failures that it must print
+     - ``tests/cases/scan/bad_chains.v``, chains 0, 1, 2, 4 and 7, five failures
 
-The block's design scripts are sourced by the stage of the same name after it has read its database:
-``block/floorplan.tcl`` (the outline), ``block/macros.tcl`` (macro placement), ``block/pins.tcl`` (each pin
-placed from ``block/pins.tsv``, which ``make pin-table`` writes from release 1.1's final layout, so that release
-2.0 keeps release 1.1's pins; a new block starts from pin constraints and ``place_pins`` instead), ``block/pdn.tcl`` (supply connections and grid definitions) and, where needed,
-``block/route.tcl`` (keep-outs before detailed routing, such as those at the page buffers' pins).
+Files that read the settings
+----------------------------
 
-The block also supplies its RTL list and top in ``design.json``, an SDC for each mode and ``signoff/NAME.toml``.
-The functional SDC holds the test controls at 0 by case analysis, and its port budgets count from the mean clock
-arrival through the sign-off helper, so that they follow the tree when the stages read the SDC again after it is
-built. The scan ports stand in the RTL, one bit for each chain, with the outputs tied off, since the stitch
-stage rewires them. The synthesis script and the equivalence job in ``tools/`` name the design's scan outputs and
-the clocks, and are adapted with the block, as are the project's checks in ``scripts/`` and ``tests/``, which know
-this block's ports and registers.
+Each file below named a file, port, register or figure of ``pqd`` up to release 4.1 and reads it from the level
+now. ``pqd``'s settings keep the old values, and its layout rebuilt with them is release 4.1's, every stage's DEF
+and the synthesized netlist byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - named
+     - reads now
+   * - ``flow/*.tcl``, ``scripts/*.tcl``, ``eco/netlist.tcl``
+     - ``build/flow``, ``build/tech``, ``build/synth``, ``block/``
+     - ``level_build`` and ``level_block`` of ``flow/level.tcl``
+   * - ``flow/stage_margin.tcl``
+     - ``flow/tables/stage_margins.tsv``
+     - ``block_tables``
+   * - ``flow/techsetup.py``
+     - ``build/tech``, ``flow/tables/layer_rc.tsv``
+     - the tech folder and the table, as arguments
+   * - ``flow/global_place.tcl``
+     - the density 0.60
+     - ``block_place_density``
+   * - ``flow/stitch.tcl``
+     - chains cut in order of x and walked in columns along the strip
+     - ``block_scan_flow``
+   * - ``flow/handoff.tcl``, ``flow/handoff_sdc.tcl``
+     - views named ``pqd``
+     - ``block_cell``; ``flow/gds_cell.py`` names the GDS top cell
+   * - ``flow/gds.py``, ``scripts/check_cells.py``
+     - ``build/tech/tech.tcl``
+     - the level's set-up, as an argument
+   * - ``tools/synth.tcl``
+     - ``core_clk`` in the period check
+     - ``block_macro_clock``
+   * - ``tools/tools.mk``, ``tools/equivalence.mk``, ``tools/equivalence.yaml``
+     - tops, clocks, resets, ``scan_en``, ``scan_out``
+     - ``block_design``, ``block_clocks``, ``block_reset_ports``, ``block_reset_asserted``, ``block_scan_enable``,
+       ``block_scan_out``, written into the level's job file
+   * - ``scripts/fit_layer_rc.tcl``
+     - ``constraints/pqd_func.sdc`` and the mode ``func``
+     - ``block_sdc``, ``block_mode``
+   * - ``scripts/clock_latency.tcl``
+     - the budget ports
+     - ``block_budget_ports``
+   * - ``scripts/port_hold.tcl``
+     - ``core_clk``, ``apb_clk``
+     - ``block_clocks``
+   * - ``scripts/reset_paths.tcl``
+     - ``u_core_reset_sync``, ``s_axis_tready``
+     - ``block_reset_release``, ``block_reset_output``
+   * - ``scripts/path_classes.py``
+     - ``core_rst_n``, ``apb_rst_n``
+     - ``block_reset_ports``, as an argument
+   * - ``scripts/handoff_cell.tcl``, ``scripts/handoff_flat.tcl``
+     - ``pqd`` views in ``build/handoff``
+     - ``block_cell``, in the level's hand-off folder
+   * - ``scripts/check_floorplan.py``, ``scripts/check_scan.py``
+     - sides, outline, macro edges, pins and chains of ``pqd``
+     - the ``project checks`` section and the scan settings
+   * - ``scripts/mutant_proofs.py``, ``tools/mutant_equivalence.mk``
+     - ``build/tech``, ``build/mutants``
+     - the set-up and work folder, as arguments
+   * - ``Makefile``, ``flow/backend.mk``, ``scripts/*.mk``, ``eco/eco.mk``
+     - ``block/``, ``build/``, ``flow/tables``, ``signoff/pqd.toml``, hand-off files named ``pqd``
+     - ``BLOCK_DIR``, ``BUILD``, ``TABLES``, ``SIGNOFF_CONFIG`` and ``CELL`` of the level
+   * - ``signoff/pqd.toml``
+     - ``build/synth``, ``build/flow``
+     - ``build/pqd/``
+
+The project's RTL-level steps (the bench, coverage, mutants, the latency, counter and invariant checks, the
+differential runs and their tests) name the RTL's modules and ports and read ``design.json``, which every level
+shares. Three diagnostics still know ``pqd``'s RTL or floorplan: ``scripts/path_classes.py`` sorts paths by its
+units, ``scripts/net_layers.py`` takes its macros to stand in one row along the south edge, and the targets of
+earlier releases (``make pin-table``, ``check-base-pins``, ``gate-enable-release-2.0``,
+``area-split-releases``) rebuild ``pqd``'s own history.
+
+Tables
+------
+
+The three tables stand in the folder that ``block_tables`` names, ``blocks/pqd/tables`` for ``pqd``. A new block
+may name another block's folder until it has fitted its own. The fitting targets (``make layer-rc``,
+``layer-ratios-save``, ``layer-ratios-mean``, ``stage-margins``) write only a tables folder inside the level's own
+block folder, and stop otherwise, so that a level that reads another block's tables never rewrites them. Both
+tables were fitted on ``pqd``: a new block is built once and has both refitted on its own builds, since the share
+of wire that the router moves between layers, and the drift of a stage, follow the block's wire lengths and tree
+depth.
+
+Hand-off cell name
+------------------
+
+The databases, the netlists and the GDS that sign-off reads keep the RTL's top module. ``make handoff`` writes the
+views under ``block_cell`` where it differs: the Liberty cell by the timing model's own cell name, and the
+netlist module, the LEF macro and the SPEF design by a replacement of that line alone in ``flow/handoff.tcl``,
+which fails where the line is missing. ``flow/gds_cell.py`` writes the GDS with its top cell renamed. ``make
+handoff-read`` reads every view back under the cell name, the GDS by its top cell, and the scan check of the
+routed netlist takes a copy with the RTL's module name, which its bench instantiates.
+
+Building and signing off the levels
+-----------------------------------
+
+``make`` builds ``pqd``, and ``make LEVEL=NAME TARGET`` any level's target. ``make signoff`` builds and signs off
+every level of ``LEVELS`` in turn (``make LEVEL=NAME signoff-level`` for one), each at ``FLOW_THREADS``; a level
+without a block folder is named and fails the run after the others. Each level's sign-off configuration is
+``signoff/LEVEL.toml``, and every sign-off run writes to its own folder under ``build/LEVEL/signoff/``. ``make
+ci`` runs a layout lane for every level that has a block folder, beside one function lane, and names each level
+that has none. With two layout lanes each takes 4 threads, and from a clean build the two lanes take about 5
+minutes side by side, as long as the function lane.
 
 The block takes the stage scripts, the Makefile and ``flow/backend.mk``, the technology set-up and the cell lists
 in ``flow/cells/`` as they are. The flow assumes ASAP7's plain flip-flops ``DFFHQN`` with the scan twins ``SDFH``,
-the supplies ``VDD`` and ``VSS``, and the slow and fast corners for hold. The thread count stays at 8, because
-the repairs give exactly the same layout only at a fixed thread count. The layer RC and stage margin tables are
-read as they are, but both were fitted on ``pqd``: a new block should be built once and have both refitted on its
-own builds, since the share of wire that the router moves between layers, and the drift of a stage, follow the
-block's wire lengths and tree depth.
+the supplies ``VDD`` and ``VSS``, and the slow and fast corners for hold. The repairs give exactly the same layout
+only at a fixed thread count and seed.
 
 A block at another period, like ``pqd`` release 4.0 at 833 ps after release 3.0 at 909 ps, changes the first
 clock's ``period_ns`` in ``design.json`` and nothing else by hand. Both modes' constraints read the period there
