@@ -191,15 +191,18 @@ early: $(FLOW_DIR)/place.odb
 check-floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl $(FLOW_DIR)/place.def
 
-# the check must fail on the block's bad layout, with each failure that the layout was made to show
+# the check must fail on each of the block's bad layouts, with each failure that the layouts were made to show
 FLOORPLAN_BAD := $(call block_setting,$$block_floorplan_bad)
 check-floorplan-test: $(TECH)/tech.tcl $(FLOORPLAN_BAD)
 	test -n "$(FLOORPLAN_BAD)" || { echo "$(BLOCK_DIR)/block.tcl gives no block_floorplan_bad"; exit 1; }
 	mkdir -p $(CHECKS_DIR)
-	if python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl $(FLOORPLAN_BAD) \
-	     > $(CHECKS_DIR)/check_floorplan_test.log 2>&1; then
-	  echo "check_floorplan passed a bad layout"; exit 1
-	fi
+	: > $(CHECKS_DIR)/check_floorplan_test.log
+	for layout in $(FLOORPLAN_BAD); do
+	  if python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl $$layout \
+	       >> $(CHECKS_DIR)/check_floorplan_test.log 2>&1; then
+	    echo "check_floorplan passed the bad layout $$layout"; exit 1
+	  fi
+	done
 	misses=($(call block_words,$$block_floorplan_bad_lines))
 	[ $${#misses[@]} -gt 0 ] || { echo "$(BLOCK_DIR)/block.tcl gives no block_floorplan_bad_lines"; exit 1; }
 	for miss in "$${misses[@]}"; do

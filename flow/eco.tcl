@@ -42,7 +42,13 @@ dict for {mode sdc} $block_hold_modes {
 }
 set_mode $block_mode
 
-# extracted again, so that the further modes' scenes are timed on the routed wires as well
+# extracted again, so that the further modes' scenes are timed on the routed wires as well. A block may repair hold
+# on the kit's via resistances, which sign-off's extraction uses, in place of the table's
+if {$block_eco_hold_rc eq "kit"} {
+  source $level_build/tech/rc_kit.tcl
+} elseif {$block_eco_hold_rc ne "table"} {
+  error "eco: block_eco_hold_rc is '$block_eco_hold_rc', not table or kit"
+}
 extract_for_timing $rules
 set hold_slack [worst_slack -min]
 puts [format "eco: hold %.1f ps in both modes" $hold_slack]
@@ -64,6 +70,9 @@ if {$hold_slack < $eco_hold_margin} {
   source $level_build/tech/rc_kit.tcl
   route_detailed_untimed -bottom_routing_layer M2 -top_routing_layer $tech_top_signal_layer \
     -output_drc $level_build/flow/reports/eco_drc.rpt
+  source $level_build/tech/rc.tcl
+}
+if {$block_eco_hold_rc eq "kit"} {
   source $level_build/tech/rc.tcl
 }
 

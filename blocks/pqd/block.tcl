@@ -62,6 +62,9 @@ set block_sync_first *stage_first*
 # global placement's target density, below the core's free density so that lanes keep their logic near their pairs
 set block_place_density 0.60
 
+# the RC that the ECO stage repairs hold on: the table's (table) or the kit's via resistances (kit)
+set block_eco_hold_rc table
+
 # macros that the kit ships without a layout; they stay empty cells in the GDS, which sign-off reads as black boxes
 # by their LEF
 set block_black_boxes {fakeram_256x64 fakeregfile_128x64}
