@@ -1,0 +1,139 @@
+include = "signoff/pqd_tall.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pqd_tall/synth/pqd.v"
+def = "build/pqd_tall/flow/final.def"
+gds = "build/pqd_tall/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pqd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pqd_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# scan is stitched after synthesis: its ports are rewired and scan_en holds the chains off in functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in and stitched into nine chains after the floorplan"
+
+# static drop fed from the bumps, pqd's pattern turned to the tall outline: three columns of bumps 36 um apart, each
+# with a bump every 43.2 um down the block, alternating between the rails and offset by one bump from column to
+# column, so that each rail has a bump about every 50 um; a 16 um pad stands on one M9 strap of its net, fed at
+# three points along it
+[power]
+sources.VDD = [
+    ["M9", 22.38, 17.2], ["M9", 22.38, 23.2], ["M9", 22.38, 29.2], ["M9", 22.38, 103.6],
+    ["M9", 22.38, 109.6], ["M9", 22.38, 115.6], ["M9", 22.38, 190.0], ["M9", 22.38, 196.0],
+    ["M9", 22.38, 202.0], ["M9", 58.38, 60.4], ["M9", 58.38, 66.4], ["M9", 58.38, 72.4],
+    ["M9", 58.38, 146.8], ["M9", 58.38, 152.8], ["M9", 58.38, 158.8], ["M9", 94.38, 17.2],
+    ["M9", 94.38, 23.2], ["M9", 94.38, 29.2], ["M9", 94.38, 103.6], ["M9", 94.38, 109.6],
+    ["M9", 94.38, 115.6], ["M9", 94.38, 190.0], ["M9", 94.38, 196.0], ["M9", 94.38, 202.0],
+]
+sources.VSS = [
+    ["M9", 19.38, 60.4], ["M9", 19.38, 66.4], ["M9", 19.38, 72.4], ["M9", 19.38, 146.8],
+    ["M9", 19.38, 152.8], ["M9", 19.38, 158.8], ["M9", 55.38, 17.2], ["M9", 55.38, 23.2],
+    ["M9", 55.38, 29.2], ["M9", 55.38, 103.6], ["M9", 55.38, 109.6], ["M9", 55.38, 115.6],
+    ["M9", 55.38, 190.0], ["M9", 55.38, 196.0], ["M9", 55.38, 202.0], ["M9", 91.38, 60.4],
+    ["M9", 91.38, 66.4], ["M9", 91.38, 72.4], ["M9", 91.38, 146.8], ["M9", 91.38, 152.8],
+    ["M9", 91.38, 158.8],
+]
+
+# one CTRL write that clears ENABLE and sets RESYNC while a beat waits, a case of its own beside the bench's twelve
+# runs, which are the most that the bench takes
+[[extra_bench]]
+top = "pqd_tb"
+files = ["tb/pqd_tb.sv"]
+plusargs = ["+test=ctrlwrite"]
+
+# byte lanes of the APB address are not decoded, as the interface specifies
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-addressed and apb_paddr bits 1:0 are ignored"
+
+# crossings between the APB and core domains, all through pqd_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_psel", "apb_penable"]
+to = ["u_core_regs.u_select_sync.stage_first", "u_core_regs.u_enable_sync.stage_first"]
+reason = "APB select and enable are sampled in the core domain to see a fresh access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_core_regs.acknowledge", "u_core_regs.irq_level", "u_core_regs.reset_notice"]
+reason = "four-phase request and acknowledge, the interrupt level and the core's reset notice"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_write_data"]
+to = ["u_core_regs.address", "u_core_regs.write", "u_core_regs.write_data"]
+reason = "held while the request is high; the core captures them from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_data", "u_core_regs.response_error"]
+to = ["u_apb.read_data", "u_apb.error"]
+reason = "held while the acknowledge is high; the APB side reads them from the synchronized acknowledge"
+
+# resets: asserted asynchronously, released through two-flop synchronizers in each domain that they reach; the
+# entry holds for the functional mode alone, since scan_mode bypasses the synchronizers while the chains shift and
+# sign-off searches no crossing in that mode
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "apb_rst_n"]
+reason = "raw resets, read only by the reset synchronizers and the port gates"
+
+
+# the input stage's record queues. Synthesis keeps these ten registers and their next-state logic as the RTL has
+# them: cut at every register, each next state equals the RTL's from any state once the done bits are paired by
+# queue entry. The done bits are one-bit unpacked arrays (level_done[4], index_done[4]); the netlist names each bit
+# by its entry, but the rtl check names the RTL's bits by their packed position, entry 0 at the top, so it compares
+# each done bit with the mirror entry and the complete bits read mirrored inputs (signoff/pending, rtl_mirrored_entries).
+# The equivalence checker proves the netlist equal to the RTL at every output from reset (make equivalence).
+[[retimed]]
+registers = ["u_in_stream.level_done*", "u_in_stream.index_done*", "u_in_stream.level_record_complete",
+             "u_in_stream.index_record_complete"]
+reason = "synthesis leaves these registers as the RTL has them; the rtl check pairs each one-bit unpacked done bit with its mirror entry (entry k with 3 - k), so the done bits and the complete bits that read them compare unequal; paired by entry each next state is equal from any state, and the equivalence checker proves the netlist equal to the RTL from reset"
+
+# release 4.0's four goals, which the derivative keeps for the same RTL in its own outline; set before its first
+# layout run
+
+# the first clock's period, core_clk in the functional mode: 1.2 GHz. The locked limit is a longest period
+# (0.909 ns, 1.1 GHz), so a layout closed at 0.833 ns also serves the 1.1 GHz part
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+# release 3.0's 7,162.6 um2 of standard cells (r36) with about 6% for the sizing, Vt swaps and register copies that a
+# 9% faster clock takes and for stage margins fitted on builds made with them: 7,162.6 x 1.06 = 7,592, rounded up
+[[goal]]
+figure = "cell_area_um2"
+max = 7600
+
+# release 3.0's standard-cell goal of 15.3 mW scaled by 1.2/1.1, since the bench's activity is per cycle and dynamic
+# power follows the clock: 15.3 x 1.2 / 1.1 = 16.69, rounded up
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.7
+
+# the cell goal, the macros' Liberty power of r36 (36.9 mW) scaled the same way (40.25 mW), and the fixed 24.0 mW
+# that sign-off adds for the ten macros whatever the clock, which is not scaled, so that extra macro power cannot
+# hide under the total: 16.7 + 40.25 + 24.0 = 80.95, rounded up
+[[goal]]
+figure = "power_mw"
+max = 81.0
