@@ -4,9 +4,9 @@ set block_design pqd
 # the name that the hand-off views carry: netlist module, abstract, Liberty cell, GDS top cell and SPEF design
 set block_cell pqd_tall
 
-# the tables that the estimates and repairs read (layer RC, layer ratios, stage margins): pqd's, until this block
-# has fitted its own
-set block_tables blocks/pqd/tables
+# the tables that the estimates and repairs read (layer RC, layer ratios, stage margins), fitted on this block's
+# own builds
+set block_tables blocks/pqd_tall/tables
 
 # functional mode, in which the repairs close setup
 set block_mode func
