@@ -713,6 +713,10 @@ headed ``project checks``, holds the targets of ``scripts/check_floorplan.py`` a
    * - ``block_place_density``
      - target density of global placement
      - ``0.60``
+   * - ``block_eco_hold_rc``
+     - the RC on which the ECO stage repairs hold: the table's (``table``) or the kit's via resistances, which
+       sign-off's extraction uses (``kit``)
+     - ``table`` (``pqd_tall``: ``kit``)
    * - ``block_black_boxes``
      - macros that the kit ships without a layout
      - ``fakeram_256x64 fakeregfile_128x64``
@@ -849,3 +853,35 @@ clock's ``period_ns`` in ``design.json`` and nothing else by hand. Both modes' c
 Makefile passes it to the project's benches. The port budgets are absolute and stay. The stage margins and the layer
 RC table are fitted again on builds at the new period, since a tighter clock leaves more endpoints in the margin
 window and more repair, and the clock gates' early clocks and the tree are rebuilt by the flow itself.
+
+What another block's tables give
+--------------------------------
+
+``pqd_tall``'s first builds (r58, seed 1, and the calibration round r59, seeds 2 to 5) were made on ``pqd``'s
+tables, as a new block is before it has its own. They show what the next block can expect from tables that are not
+its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - on ``pqd``'s tables (five builds)
+   * - each layer's capacitance estimate against OpenRCX
+     - 5%
+     - M3 +10.7 to +12.2%, M5 +25.6 to +28.2%, M6 -11.1 to -14.3%, M7 -17.9 to -20.2%; M2 and M4 within 5.5%
+   * - the 500 worst endpoints, estimate against extraction
+     - 25 ps
+     - 11.2 to 18.4 ps
+   * - each layer's ratio of global-route to routed length against the reference
+     - 3%
+     - M3 +4.9 to +6.4%, M5 +15.4 to +17.1%, M6 -6.1 to -8.7%, M7 -17.1 to -18.4%
+   * - open drift at synthesis, placement, clock tree, global route (seeds 2 to 4)
+     - the table, 205, 89, 64, 23 ps
+     - 138, 70, 83, 50 ps
+
+The total capacitance and the timing carry, while the split between layers does not: the tall block's long wires
+run north to south, and the detailed router takes 1.46 times their global-route length to M7 where ``pqd``'s takes
+1.20 times. A block whose long wires run the other way, or whose macros stand elsewhere, should expect the same:
+each layer's estimate off by up to about 30%, the ratios by up to about 20%, and the late stages' drift up to twice
+their margins, until its own calibration round has been fitted.

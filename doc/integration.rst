@@ -92,14 +92,14 @@ through the port gates.
 The hand-off also contains the design and the means to rebuild it:
 
 * the RTL, listed in ``design.json``;
-* the flow scripts in ``flow/`` and the block's settings and design scripts
-  in ``block/``;
+* the flow scripts in ``flow/`` and each level's settings and design
+  scripts in ``blocks/LEVEL/``;
 * the technology set-up, which is derived from the installed ASAP7 kit, and
   the cell lists in ``flow/cells/``;
-* the RC and stage margin tables, ``flow/tables/layer_rc.tsv`` and
-  ``flow/tables/stage_margins.tsv``;
+* each level's RC and stage margin tables, in the folder that its
+  ``block_tables`` setting names (``blocks/pqd/tables`` for ``pqd``);
 * the signed-off GDS, which ``make signoff`` builds as
-  ``build/flow/final.gds``.
+  ``build/LEVEL/flow/final.gds``.
 
 Release 1.1
 ===========

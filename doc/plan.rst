@@ -620,3 +620,220 @@ while its valid bit is set. Both copies start from all-zero storage, so
 behaviour from differing power-up contents is not covered, and neither are
 unknown values, scan mode, or record sequences that the input stage cannot
 produce.
+
+Release 5.0
+===========
+
+Release 5.0 adds a second level, ``pqd_tall``: release 4.1's RTL (top module
+``pqd``, ID 0x5051_4403), its two modes, clocks and constraints laid out in a
+2:1 outline for a slot whose stream edges are its short edges. The neighbours
+stand in the same relation as in ``pqd``'s slot, so the port budgets stay
+(360 ps at ``s_axis_*``, 450 ps at ``m_axis_*``, 5.0 ns at ``apb_*``), and so
+do release 4.0's four goals, the core period of 833 ps and every other target
+of ``pqd``. The hand-off views carry the cell name ``pqd_tall``. ``pqd``
+stays as released in 4.1 and rebuilds byte for byte.
+
+``pqd_tall`` is release 4.1's RTL, modes and constraints laid out in a 2:1
+outline with the long edges west and east. Data enters at the north edge and
+leaves at the south edge, so the units stand in bands from north to south in
+the order in which the data passes them. The block's own scripts and settings
+stand in its block folder; the stage scripts are ``pqd``'s.
+
+Outline
+-------
+
+The core is sized by the specification's rule, the first synthesis's cells and
+the macros over 0.52: (5,941.3 + 6,179.7) um2 / 0.52 = 23,310 um2. At 2:1 with
+four rows of margin on every side this is 804 rows of 1,989 sites of ASAP7
+(0.270 um by 0.054 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 107.406 x 217.080 um, 23,316 um2
+   * - die
+     - 109.566 x 219.240 um, 24,021 um2 (the specification's 23,760 to 24,240 um2)
+   * - margin for pins and strap ends
+     - 1.08 um (four rows)
+   * - synthesized cells and macros, share of the core
+     - 52.2%
+
+Regions
+-------
+
+The region table gives where placement puts each unit's registers on the
+first build (run r58-b3, the middle 80% of each unit's registers). Only the
+macros and the core reset synchronizer are placed by the block's scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, north to south
+     - contents
+   * - north end, y = 184 to 218 um
+     - the two page buffers in the middle of the edge under the input pins,
+       facing each other across a pin channel of 10 um; the input stage in
+       the channel and east of it
+   * - upper band, y = 100 to 208 um
+     - the level prepass and decoder on the west side (x = 20 to 46 um) and
+       the index prepass and decoder on the east side (x = 54 to 86 um), each
+       below its page buffer; the APB slave and core registers on the west
+       side at y = 120 to 138 um
+   * - middle, y = 40 to 94 um
+     - null alignment and the address, bitmap and read registers of all four
+       lanes
+   * - south end
+     - compaction (y = 19 to 93 um) and the output stream in the bottom
+       16 um along the output pins
+   * - west and east edges, y = 22.6 to 196.7 um
+     - the eight dictionary macros, four to a side, with the broadcast slices
+       along the columns' inner edges
+
+The dictionary macros stand in two columns against the west and east core
+edges, each with its pin edge facing the core, so the west column is mirrored
+(MY) and the east column keeps R0. Each lane's two macros stand together, lo
+above hi, 2.016 um apart, which keeps every macro origin on the M4 pitch and so
+every macro pin on an M4 track. The two lanes of a column meet at mid-height,
+2.016 um apart, and the columns are centred on the core's height, which leaves
+a band of 21.5 um of rows at each end of both columns. The broadcast slices run
+from lane 0 to lane 3, so the lanes go down the west column and up the east
+one and no slice reaches further than one pair or the width of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - orientation
+     - origin (um)
+   * - ``u_level_buf``
+     - MY
+     - 41.423, 184.560
+   * - ``u_index_buf``
+     - R0
+     - 59.783, 184.560
+   * - lane 0, hi and lo (west, north pair)
+     - MY
+     - 1.080, 110.640 and 1.080, 154.656
+   * - lane 1, hi and lo (west, south pair)
+     - MY
+     - 1.080, 22.608 and 1.080, 66.624
+   * - lane 2, hi and lo (east, south pair)
+     - R0
+     - 91.766, 22.608 and 91.766, 66.624
+   * - lane 3, hi and lo (east, north pair)
+     - R0
+     - 91.766, 110.640 and 91.766, 154.656
+
+Macros keep R0 or MY and a halo of 1 um, as in ``pqd``. The page buffers' M5
+keep-out over their pin columns before detailed routing is ``pqd``'s.
+
+The lanes' registers were first meant to stand beside their pairs. Placement
+takes them instead to the south half, next to compaction, because the
+prepasses and decoders fill the upper band from column to column. Held beside
+their pairs by placement regions (run r58-b2), the lanes pushed the index
+prepass and decoder 100 um south of their page buffer, the global route's wire
+grew from 441,010 to 515,947 um (17%) and its congestion moved into the page
+buffers' channel (110% of what detailed routing can fill there). The lanes are
+therefore left to placement. Each lane's read-select logic still stands beside
+its hi macro, and the 64 read bits of its lo macro travel about 45 um down the
+pair to it, since the two macros of a lane cannot face each other.
+
+Pins
+----
+
+Pins on the north and south edges are on M5 and the core clock is on M4, as
+``pqd``'s pins are. Every M5 pin stands on every second M5 track, clear by
+0.1 um of the core grid's M5 strap pairs, so that its wire enters the core on
+its own track. ``pin_table.py`` in the block folder writes the pin table from
+these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - span (um)
+   * - scan, test, APB, ``apb_clk``, ``apb_rst_n`` (104 pins)
+     - north, west end, east of the west column
+     - 19.98 to 36.30
+   * - input stream (77 pins) and ``core_rst_n``
+     - north, middle, over the page buffers' channel
+     - 48.92 to 60.64, ``core_rst_n`` at 54.78
+   * - output stream (355 pins), one value after another with its offset
+       and keep bits
+     - south, middle
+     - 26.75 to 83.58
+   * - ``core_clk``
+     - west, mid-height, between lane 0's and lane 1's pairs
+     - y = 109.644
+   * - none
+     - east
+     -
+
+The core reset synchronizer is held in a region 10 um wide and 5.4 um deep
+under ``core_rst_n``, which is the page buffers' channel, so its second stage
+reaches the port gate of ``s_axis_tready`` at once. Its recovery paths reach
+the south end, about 217 um away. On its first routed build (r58-b3, ``make reset-paths``,
+extracted) the port path has 132.5 ps of slack and the worst recovery path
+138.4 ps, against 89.8 ps and 137.7 ps on ``pqd``'s r56.
+
+The core clock enters between the west column's two pairs. The farthest
+register stands 132 um from the clock pin (184 um along x and y), against
+170 um (227 um) from ``pqd``'s pin at the middle of its north edge, and
+sign-off's mean insertion delay at SS is 211 ps against ``pqd``'s 235 ps.
+
+Supply grid
+-----------
+
+The grid is ``pqd``'s: M1 and M2 rails, M5 and M6 straps, M8 and M9 strap
+pairs, the same widths, pitches and offsets, and the same macro grid, cut to
+the outline. The M9 pairs run the height of the block every 7.2 um, VSS at
+4.98 um and VDD at 7.98 um from the west edge and every 7.2 um after. The bumps
+stand in three columns on three of these pairs, 36 um apart, with a bump every
+43.2 um down each column, alternating between the rails and offset by one bump
+from column to column, which gives each rail a bump about every 50 um as in
+``pqd``. Each bump is a 16 um pad on one M9 strap, fed at three points along
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - VSS strap (um)
+     - VDD strap (um)
+     - rails from the south, at y = 23.2, 66.4, 109.6, 152.8 and 196.0 um
+   * - west
+     - 19.38
+     - 22.38
+     - VDD, VSS, VDD, VSS, VDD
+   * - middle
+     - 55.38
+     - 58.38
+     - VSS, VDD, VSS, VDD, VSS
+   * - east
+     - 91.38
+     - 94.38
+     - VDD, VSS, VDD, VSS, VDD
+
+Scan chains
+-----------
+
+The nine chains (eight on core_clk, one on apb_clk) are cut along the data
+flow from the north edge and walked in bands of 5 um across it, back and forth
+in turn, with the flops behind one clock gate kept together as in ``pqd``. The
+block setting ``block_scan_flow`` (``south``) gives the stitching stage the
+direction; ``pqd`` sets ``east``, which is its former order.
+
+Hold at the macros
+------------------
+
+The ECO stage repairs hold on extraction with the kit's via resistances
+(``block_eco_hold_rc`` is ``kit``), which sign-off's extraction uses, rather
+than the layer RC table's 0.4 to 0.6 ohm a cut. The macros of a tall column are
+clocked at the end of long branches, and on the table's figures the ECO stage
+read +5.4 ps at lane 3's address pins where sign-off read -5.9 ps (run
+r58-b1). ``pqd`` keeps the table's figures (``table``), with the 5 ps margin
+that covers its own difference of 2.9 ps.
