@@ -896,3 +896,117 @@ Review of the release 4.1 plan
      - The release goes from the best routed database of the five with its
        own figures; the record says when it is a fitted build.
      - the release is the release seed r56-s1, which meets every figure; README
+
+Review of release 4.1
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R10-1
+     - medium
+     - Release 4.1 had no ``--release`` run and no release record of its
+       own, and r56's final DEF md5 was committed nowhere.
+     - Release 4.1's layout was rebuilt from a clean checkout (r57, final
+       DEF md5 70444c73..., r56's byte for byte) and ``signoff run
+       signoff/pqd.toml --release`` passed on it, 29 checks with the lock
+       and the record compared; r56 has its own record.
+     - r56 record (clean rebuild and release bars); README
+   * - R10-2
+     - medium
+     - The tree's 55 ps slew limit at the registers is set for the whole
+       tree; 22 of 145 gates stand beyond 5 ps on the release build and the
+       skew is 31.1 ps at SS, while the cause named in r51 (gates driving 36
+       registers over 100 um of wire) was not worked where it lies.
+     - Open on ``pqd``, whose layout release 5.0 keeps byte for byte. The
+       same tree checks run on ``pqd_tall``, whose tree is built by the same
+       settings, and their figures stand in its pending rows.
+     - ``make check-clocks`` on both levels; ``signoff/pending``
+   * - R10-3
+     - medium
+     - Placement's open fit exceeds its table at one clock gate's enable,
+       seven gates' trial early clocks are up to 46.8 ps off the routed tree,
+       and the trial tree is built without the 55 ps limit, so the two rows
+       may share a cause.
+     - Open on ``pqd``, as R10-2. ``make check-gate-latency`` and the open
+       fit run on ``pqd_tall`` too.
+     - ``make check-gate-latency``, ``make stage-margins-open`` on both
+       levels; ``signoff/pending``
+   * - R10-4
+     - low
+     - Synthesis's 205 ps margin is still set by one port path (236.9 ps;
+       the 99th percentile is 122.8 ps).
+     - Open on ``pqd`` for a later release. ``pqd_tall`` fits its own
+       synthesis margin from its open builds.
+     - ``make reset-paths``; r59 record
+   * - R10-5
+     - medium
+     - The claim that a new block takes the flow with its own folder had
+       never been tried.
+     - The flow takes a block from ``blocks/LEVEL`` and builds it into
+       ``build/LEVEL``; every file that named ``pqd`` reads the level's
+       settings; ``pqd`` rebuilds byte for byte; ``pqd_tall`` was built from
+       its own folder and signoff configuration alone.
+     - ``doc/flow.rst`` (Taking the flow to a new block); r58, r61; CI's two
+       layout lanes
+
+Review of the release 5.0 plan
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR5-1
+     - high
+     - The derivative's builds were held to both correlation figures, the
+       3% ratios and a 1% table freeze with no round limit, on a flow that
+       may not move ``pqd``'s layout.
+     - The freeze bound is about 1% or twice the standard error of the
+       layer's four-build mean, whichever is larger; the flow was frozen
+       before the calibration round; at most three fitted rounds; ``pqd``'s
+       listed rows are the derivative's too where its figures miss.
+     - r59 (calibration), r60 and later rounds' records; ``signoff/pending``
+   * - DR5-2
+     - medium
+     - Both levels kept the top module ``pqd``, so their views would carry
+       one name with two abstracts.
+     - The hand-off views of ``pqd_tall`` carry the cell name ``pqd_tall``
+       (``block_cell``): netlist module, LEF macro, Liberty cell, GDS top
+       cell and SPEF design are renamed at hand-off, while sign-off, the
+       equivalence checker and the benches see the RTL's module ``pqd``.
+     - ``make LEVEL=pqd_tall handoff`` (views read back under the cell
+       name at every corner); doc/integration.rst
+   * - DR5-3
+     - medium
+     - The derivative's slot, budgets and limits had no stated source.
+     - Its slot has the same neighbours in the same relation, so the
+       specification's budgets stand; its limits, with the die area, are
+       locked before any layout.
+     - the lock (``signoff lock``); ``signoff/pqd_tall.toml``
+   * - DR5-4
+     - low
+     - The outline took ``pqd``'s die area instead of the specification's
+       52% rule.
+     - The outline is sized by the rule from the first synthesis: 804 rows
+       of 1,989 sites, a die of 109.57 x 219.24 um (24,021 um2).
+     - ``make LEVEL=pqd_tall check-floorplan``; sign-off's goals
+       (die area)
+   * - DR5-5
+     - note
+     - APB, scan and ``core_clk`` on the west edge would have only M5 and
+       above over the macro column.
+     - APB, scan, test and the resets stand at the north edge's west end,
+       and ``core_clk`` enters the west edge where its two lane pairs meet.
+     - ``make LEVEL=pqd_tall check-floorplan`` (pin sides and spans)
