@@ -12,7 +12,7 @@ Views
 =====
 
 ``make handoff`` builds the views from a clean checkout, from the routed and
-signed-off layout, into ``build/handoff``. The views of releases 1.0, 1.1, 2.0,
+signed-off layout, into ``build/LEVEL/handoff``. The views of releases 1.0, 1.1, 2.0,
 2.1 and 3.0 are built the same way from their own commits, a9b3ed7, 75a0192,
 a38c940 (which builds release 2.1's into ``build/eco2/handoff``) and afb2ed3.
 None of them is committed.
@@ -256,6 +256,64 @@ Against release 4.0's views, release 4.1's (run r56) differ as follows:
   port budgets and the core period are unchanged;
 * the GDS, netlist and SPEF describe the new layout; the scan chains keep
   their ports and lengths.
+
+Release 5.0
+===========
+
+Release 5.0 adds a second hard block of the same RTL, ``pqd_tall``, for a
+slot whose stream edges are its short edges. Its function, programming
+interface, ID (0x5051_4403), clocks, modes, port budgets and behaviour at the
+ports are ``pqd``'s; only the outline and the pins' sides differ. Its views
+carry the cell name ``pqd_tall`` (netlist module, LEF macro, Liberty cell, GDS
+top cell and SPEF design), so that one chip can hold both outlines. ``make
+LEVEL=pqd_tall handoff`` builds them into ``build/pqd_tall/handoff`` and reads
+them back under that name. ``pqd`` is release 4.1's, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``pqd``
+     - ``pqd_tall``
+   * - cell name
+     - ``pqd``
+     - ``pqd_tall``
+   * - abstract size
+     - 302.616 x 77.76 um
+     - 109.566 x 219.24 um
+   * - input stream ``s_axis_*``
+     - west edge
+     - north edge, middle, over the page buffers' channel
+   * - output stream ``m_axis_*``
+     - east edge
+     - south edge, middle
+   * - APB, scan, test, ``apb_clk``, ``apb_rst_n``
+     - north edge, west end
+     - north edge, west end, east of the west macro column
+   * - ``core_rst_n``
+     - north edge, mid-length
+     - north edge, beside the input stream
+   * - ``core_clk``
+     - north edge, mid-length
+     - west edge, mid-height, on M4
+   * - edge with no pins
+     - south
+     - east
+   * - pin layers
+     - M5 on the north edge, M4 on the west and east edges
+     - M5 on the north and south edges, M4 for ``core_clk``
+   * - timing views
+     - ``pqd_SS.lib``, ``pqd_TT.lib``, ``pqd_FF.lib``
+     - ``pqd_tall_SS.lib``, ``pqd_tall_TT.lib``, ``pqd_tall_FF.lib``
+   * - constraints
+     - ``pqd_func.sdc``, ``pqd_shift.sdc``
+     - ``pqd_tall_func.sdc``, ``pqd_tall_shift.sdc``
+
+Both abstracts have 538 signal pins and the supply pins on M9. The timing
+views of ``pqd_tall`` have the same arcs as ``pqd``'s (798 clock-to-output,
+780 combinational, 126 setup, 123 hold at each corner), with its own figures.
+The pin positions stand in ``blocks/pqd_tall/pins.tsv``, which
+``blocks/pqd_tall/pin_table.py`` writes.
 
 Boundary
 ========
