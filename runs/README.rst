@@ -60,6 +60,12 @@ r43-release-4.0       sign-off   +19.4     0          +3.1       0         0    
 r44 (seeds 2 to 4)    route      +20.5     0          -3.3       0         0      13,607      45,776
 r56-release-4.1       sign-off   +18.2     0          +1.9       0         0      13,585      45,774
 r57 (= r56 rebuilt)   sign-off   +18.2     0          +1.9       0         0      13,585      45,774
+r58 (pqd_tall)        sign-off   +13.3     0          +3.8       840       0      13,586      n/r
+r59 (seeds 2 to 5)    route      -1.0      n/r        +3.4       n/r       0      n/r         n/r
+r60 (seeds 2 to 5)    route      +14.0     0          +3.7       n/r       0      n/r         n/r
+r61 (pqd rebuilt)     sign-off   +18.2     0          +1.9       0         0      13,585      45,774
+r62 (seeds 2 to 5)    route      +15.4     0          +3.1       n/r       0      n/r         n/r
+r63-release-5.0       sign-off   +34.5     0          +4.0       35        0      13,589      45,548
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
@@ -147,7 +153,11 @@ r55 the fitted rounds (seeds 2 to 5, 4 threads) and r52 and r54 release-seed bui
 slew and, r54, on hold at FF (r51 record). r56 is release 4.1, built at seed 1 and 8 threads from a clean checkout
 of commit 079600d and signed off in full. The route rows of r45 to r55 are in their records. r57 is r56 built again from a
 clean clone of commit c748bbb (the same final DEF byte for byte), on which ``signoff run --release`` passed (r56
-record).
+record). r58 to r63 are the derivative ``pqd_tall``: r58 its first
+layouts on ``pqd``'s tables, r59 its calibration round, r60 and r62 its fitted rounds (seeds 2 to 5, 4 threads; the
+figures of a round are its worst build's) and r63 its release build. The derivative's global-route overflow counts
+tracks over the flow's adjusted capacity, with free tracks left on every edge (r58 record); r61 is ``pqd`` built again at commit 8dae36c,
+byte for byte release 4.1's. r59 to r62 were not signed off.
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
 changed nets alone, and reports no overflow figure. r29 is release 2.1, the metal-only ECO on r28 with five spare
