@@ -49,3 +49,20 @@ pqd_eco2,setup_slack_ns,0.027141
 pqd_eco2,synth_cells,39959
 pqd_eco2,timed_endpoints,40897
 pqd_eco2,wire_length_um,327805
+pqd_tall,bench_cycles,15440
+pqd_tall,bench_values_per_cycle,4
+pqd_tall,bench_values_per_cycle_packed_levels,4
+pqd_tall,cell_area_um2,7323.36
+pqd_tall,cell_power_mw,14.4773
+pqd_tall,core_area_um2,23315.7
+pqd_tall,die_area_um2,24021.2
+pqd_tall,excepted_endpoints,1148
+pqd_tall,exceptions,24
+pqd_tall,hold_slack_ns,0.003986
+pqd_tall,max_delays_ns,17.499
+pqd_tall,period_ns,0.833
+pqd_tall,power_mw,78.696
+pqd_tall,setup_slack_ns,0.034455
+pqd_tall,synth_cells,40856
+pqd_tall,timed_endpoints,41162
+pqd_tall,wire_length_um,340929
