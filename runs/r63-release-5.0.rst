@@ -86,4 +86,17 @@ Project checks
   check-rc-correlation``) ends on signal 11 in its coupling pass on this layout, as on r59-s5's open build; both
   carry one router marker, which sign-off's routing and DRC checks pass. Open.
 
-Each open item stands in ``signoff/pending`` under a ``tall_`` row.
+``pqd``
+-------
+
+The same ``make -k signoff`` then built ``pqd`` from the same checkout: its final DEF is release 4.1's byte for byte
+(md5 70444c73310732d9888af5647be1391e), and its sign-off run ended SIGNOFF PASS, 29 checks, with the lock and the
+record compared (``r63-release-5.0/pqd-signoff.txt``). r61, the same target from a clean checkout of commit 8dae36c,
+gave the same DEF and the same verdict (``r61-pqd-rebuilt/signoff.txt``).
+
+Open items
+----------
+
+Each open item stands in ``signoff/pending`` under a ``tall_`` row. The tool row of the rtl check
+(``rtl_mirrored_entries``) was tried again on r63 without the ``[[retimed]]`` entry: the same ten input-stage
+registers fail (``r63-release-5.0/rtl-retry.txt``).
