@@ -61,7 +61,8 @@ routed wire                             340,902 um      340,929 um
 only ``record``, since ``runs/signoff.csv`` had no row for ``pqd_tall``
 (``r63-release-5.0/signoff.txt``). ``signoff run signoff/pqd_tall.toml --record -j 8`` on the same build then ended
 SIGNOFF PASS, 28 checks, and wrote ``pqd_tall``'s rows of ``runs/signoff.csv`` (``r63-release-5.0/record.txt``).
-RELEASE_RESULT
+``signoff run signoff/pqd_tall.toml --release -j 8`` on it then ended SIGNOFF PASS, 29 checks with the lock and the
+record compared, in 1,149 seconds (``r63-release-5.0/release.txt``).
 
 Worst paths
 -----------
