@@ -11,7 +11,6 @@ module pqd_tb;
   localparam real APB_PERIOD = 10.0;
   localparam real CORE_DRIVE = 0.1;
   localparam real APB_DRIVE = 1.0;
-  localparam real OVERLAP_MARGIN = 35.0;
   localparam real PROBE_STEP = 0.1;
 
   localparam logic [7:0] OP_END = 8'h00;
@@ -864,7 +863,9 @@ module pqd_tb;
       end
     join
     must_pass = reset_start > first_done;
-    must_fail = reset_start <= first_done - OVERLAP_MARGIN && reset_end >= first_setup;
+    // the core reset reaches the APB side through synchronizers, so one that begins in the last three apb_clk
+    // cycles and three core_clk cycles before the edge that ends the access may leave it without an error
+    must_fail = reset_start <= first_done + APB_PERIOD / 2.0 - 3.0 * (APB_PERIOD + core_period) && reset_end >= first_setup;
     if (must_pass && first_error) begin
       fail($sformatf("access to %h ended with apb_pslverr before the core reset", address));
     end
