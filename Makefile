@@ -251,7 +251,7 @@ tools-check-test:
 # layout lanes 8 threads between them
 CI_LEVELS := $(foreach level,$(LEVELS),$(if $(wildcard blocks/$(level)/block.tcl),$(level)))
 CI_LAYOUT_STEPS := flow-ci equivalence early check-floorplan check-floorplan-test netlist-checks
-CI_FUNCTION_STEPS := function rtl-checks check-header-wait-mutants check-ctrl-write
+CI_FUNCTION_STEPS := function rtl-checks check-header-wait-mutants check-ctrl-write check-page-done
 CI_STEP_COUNT := $(words tools-check-test $(CI_FUNCTION_STEPS) $(foreach level,$(CI_LEVELS),$(CI_LAYOUT_STEPS)))
 CI_SIGNOFF_JOBS := 7
 CI_FLOW_THREADS := $(if $(CI_LEVELS),$(shell expr 8 / $(words $(CI_LEVELS))),8)

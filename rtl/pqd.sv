@@ -89,7 +89,6 @@ module pqd #(
   logic        ev_dict_large;
   logic        ev_level_length;
   logic        ev_index_width;
-  logic        ev_page_done;
   logic        ev_levels_short;
   logic        ev_indices_short;
 
@@ -414,7 +413,6 @@ module pqd #(
     .issue_lane_valid (issue_lane_valid),
     .issue_index      (issue_index),
     .issue_offset     (issue_offset),
-    .ev_page_done     (ev_page_done),
     .ev_levels_short  (ev_levels_short),
     .ev_indices_short (ev_indices_short)
   );
@@ -584,7 +582,9 @@ module pqd #(
     .bm_wr_valid(bm_wr_valid),
     .bm_wr_word(bm_wr_word),
     .bm_wr_data(bm_wr_data),
-    .ev_page_done(ev_page_done),
+    // a page is done as its end group leaves the gather lanes, after every filtered and out-of-range value of
+    // the page has been counted, and before its last beat can reach the east port
+    .ev_page_done(lanes_page_done),
     .ev_drop_header(ev_drop_header),
     .ev_drop_no_dict(ev_drop_no_dict),
     .ev_levels_short(ev_levels_short),

@@ -24,7 +24,6 @@ module pqd_null_align #(
   output logic [LANES*9-1:0]    issue_index,
   output logic [LANES*16-1:0]   issue_offset,
 
-  output logic                  ev_page_done,
   output logic                  ev_levels_short,
   output logic                  ev_indices_short
 );
@@ -359,11 +358,9 @@ module pqd_null_align #(
       issue_valid <= 1'b0;
       issue_page_end <= 1'b0;
       issue_lane_valid <= '0;
-      ev_page_done <= 1'b0;
       ev_levels_short <= 1'b0;
       ev_indices_short <= 1'b0;
     end else begin
-      ev_page_done <= 1'b0;
       ev_levels_short <= 1'b0;
       ev_indices_short <= 1'b0;
       if (advance) begin
@@ -371,7 +368,6 @@ module pqd_null_align #(
           issue_valid <= 1'b1;
           issue_page_end <= page_end;
           issue_lane_valid <= lane_valid;
-          ev_page_done <= page_end;
           ev_levels_short <= page_done && level_cut;
           ev_indices_short <= index_short;
         end else begin

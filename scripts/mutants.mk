@@ -87,3 +87,57 @@ check-ctrl-write: $(RTL) tb/pqd_tb.sv tb/pqd_invariants.sv tests/cases/ctrlwrite
 	echo "test=ctrlwrite passes on the RTL and catches both mutants of the write"
 
 .PHONY: check-ctrl-write
+
+# a read of VALUES_FILTERED once EVENTS.PAGE_DONE has been seen holds every filtered value of the page, while the
+# east port is held and then drains one cycle in a hundred (test=donefiltered), at both lane counts that the project
+# builds: at LANES = 4 with the assertions of pqd_invariants around the bench, at LANES = 3 the bench alone, from a
+# copy in the run folder whose DUT has LANES = 3. The bad input is the RTL with PAGE_DONE and PAGES_DONE taken from
+# null alignment's issue of the page's end group, which the case must fail on VALUES_FILTERED (020) at both counts.
+PAGE_DONE_DIR := $(RTL_CHECKS_DIR)/page_done
+
+# folder, prefix of the RTL copy, lanes
+define page_done_run
+	mkdir -p $(1)
+	if [ $(3) = 4 ]; then
+	  top=pqd_invariants
+	  benches="tb/pqd_tb.sv tb/pqd_invariants.sv"
+	else
+	  top=pqd_tb
+	  benches=$(1)/pqd_tb.sv
+	  sed "s/^  pqd dut (/  pqd #(.LANES($(3))) dut (/" tb/pqd_tb.sv > $(1)/pqd_tb.sv
+	  grep -q "pqd #(.LANES($(3))) dut (" $(1)/pqd_tb.sv || { echo "FAIL no DUT instance found in tb/pqd_tb.sv"; exit 1; }
+	fi
+	verilator --binary --timing -j 4 --top-module $$top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ZERODLY -Wno-UNOPTFLAT --x-initial unique --x-assign unique -Mdir $(1)/build \
+	  $(addprefix $(2),$(RTL)) $(CHECK_MACROS) tb/cell_models.sv $$benches > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	$(1)/build/V$$top +verilator+seed+1 $(CHECK_PERIOD) +test=donefiltered +cases=tests/cases > $(1)/donefiltered.log 2>&1 || true
+endef
+
+check-page-done: $(RTL) tb/pqd_tb.sv tb/pqd_invariants.sv tests/cases/donefiltered.hex \
+                 tests/cases/mutants/page_done_at_issue.patch
+	rm -rf $(PAGE_DONE_DIR)
+	for lanes in 4 3; do
+	  $(call page_done_run,$(PAGE_DONE_DIR)/rtl_lanes$$lanes,,$$lanes)
+	  log=$(PAGE_DONE_DIR)/rtl_lanes$$lanes/donefiltered.log
+	  echo "LANES = $$lanes: $$(grep -E "^(BENCH|error|INVARIANTS)" $$log | tr '\n' ' ')"
+	  if ! grep -q "^BENCH PASS" $$log || grep -q "^error" $$log; then
+	    echo "FAIL test=donefiltered on the RTL at LANES = $$lanes"; exit 1
+	  fi
+	done
+	mkdir -p $(PAGE_DONE_DIR)/bad
+	cp -r rtl $(PAGE_DONE_DIR)/bad/
+	patch -p1 -s -d $(PAGE_DONE_DIR)/bad < tests/cases/mutants/page_done_at_issue.patch
+	for lanes in 4 3; do
+	  $(call page_done_run,$(PAGE_DONE_DIR)/bad_lanes$$lanes,$(PAGE_DONE_DIR)/bad/,$$lanes)
+	  log=$(PAGE_DONE_DIR)/bad_lanes$$lanes/donefiltered.log
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "^error" $$log; then
+	    echo "FAIL mutant page_done_at_issue passed test=donefiltered at LANES = $$lanes"; exit 1
+	  fi
+	  echo "page_done_at_issue, LANES = $$lanes: $$(grep -m 1 "^error" $$log)"
+	  grep -q "^error: donefiltered: .*read of 020 gave" $$log \
+	    || { echo "FAIL mutant page_done_at_issue failed test=donefiltered for another reason"; exit 1; }
+	done
+	echo "test=donefiltered passes on the RTL at LANES = 4 and 3 and catches PAGE_DONE at issue at both"
+
+.PHONY: check-page-done

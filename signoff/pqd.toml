@@ -56,6 +56,12 @@ top = "pqd_tb"
 files = ["tb/pqd_tb.sv"]
 plusargs = ["+test=ctrlwrite"]
 
+# VALUES_FILTERED read once EVENTS.PAGE_DONE has been seen, with the east port held and then draining slowly
+[[extra_bench]]
+top = "pqd_tb"
+files = ["tb/pqd_tb.sv"]
+plusargs = ["+test=donefiltered"]
+
 # byte lanes of the APB address are not decoded, as the interface specifies
 [[allow]]
 what = "unread_input"

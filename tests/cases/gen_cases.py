@@ -1591,6 +1591,56 @@ def case_leftover():
     return case
 
 
+def filtered_behind_held_port(case, spec):
+    # the east port is held while the page decodes, then drains it one cycle in a hundred; the count read once
+    # PAGE_DONE has been seen holds every filtered value of the page, however far the page has left
+    case.wait_idle()
+    case.tready(READY_LOW)
+    case.clear_events()
+    case.page(spec)
+    through = case.model.values_filtered
+    case.wait_beats()
+    case.wait_cycles(400)
+    case.tready(READY_RANDOM, 1)
+    case.wait_event(EVENT["PAGE_DONE"])
+    case.read_between(ADDRESS["VALUES_FILTERED"], through, through)
+    case.tready(READY_HIGH)
+
+
+def held_page(rng, count, filtered):
+    # a page of count values without nulls, whose last filtered values (odd indices) follow its selected ones
+    # (even indices), in one bit-packed run padded to whole groups
+    selected = [2 * rng.randrange(256) for _ in range(count - filtered)]
+    cleared = [2 * rng.randrange(256) + 1 for _ in range(filtered)]
+    order = selected + cleared
+    if rng.random() < 0.5:
+        rng.shuffle(order)
+    padding = [0] * (-count % 8)
+    return ((count, 0, 0, 0), None, bytes([9]) + model.packed_run(order + padding, 9))
+
+
+def case_donefiltered():
+    case = Case("donefiltered", 1301, 400000)
+    rng = case.rng
+    even = [entry % 2 == 0 for entry in range(512)]
+    start(case, random_entries(rng, 512), even)
+    case.step("26 values, 16 selected and then 10 filtered, behind a held east port")
+    values = ([2 * rng.randrange(256) for _ in range(16)] + [2 * rng.randrange(256) + 1 for _ in range(10)]
+              + [0] * 6)
+    filtered_behind_held_port(case, ((26, 0, 0, 0), None, bytes([9]) + model.packed_run(values, 9)))
+    case.step("22 values, 6 of them filtered, behind a held east port")
+    filtered_behind_held_port(case, held_page(rng, 22, 6))
+    case.step("pages of 20 to 64 values behind a held east port")
+    for _ in range(16):
+        count = rng.randint(20, 64)
+        filtered_behind_held_port(case, held_page(rng, count, rng.randint(1, count // 2)))
+    case.step("pages with nulls behind a held east port")
+    for _ in range(6):
+        filtered_behind_held_port(case, build_page(rng, 512, rng.randint(20, 64), 1, None, 0.2, width=9))
+    finish(case)
+    return case
+
+
 def case_ctrlwrite():
     case = Case("ctrlwrite", 1201, 200000)
     rng = case.rng
@@ -1701,7 +1751,7 @@ def case_ctrlwrite():
 def main():
     builders = [case_workload, lambda: case_random(1), lambda: case_random(2), lambda: case_random(3),
                 case_directed, case_limits, case_dict, case_apb, case_resets, case_apbcore, case_latency,
-                case_backpressure, case_leftover, case_ctrlwrite]
+                case_backpressure, case_leftover, case_ctrlwrite, case_donefiltered]
     for builder in builders:
         case = builder()
         case.write_file()
