@@ -105,9 +105,13 @@ names the bench run or flow run that covers it.
      - A core reset during an APB read ended it OKAY with cleared data, and a
        write could be performed after the reset.
      - The core reset reaches the APB domain through its own synchronizer, and
-       any access that overlaps it ends with PSLVERR; such a write may or may
-       not have taken effect.
-     - bench ``test=apbcore``
+       any access that it overlaps ends with PSLVERR; such a write may or may
+       not have taken effect. The window: a reset that begins less than three
+       apb_clk cycles plus three core_clk cycles before the edge that ends the
+       access (32.5 ns at 833 ps) may leave it without error, the access having
+       taken effect before the reset.
+     - bench ``test=apbcore``, which fails an access that ends without PSLVERR
+       when the reset overlapped it and began before that window
    * - R2-1
      - high
      - A 16-entry index descriptor queue that stalls the input starves the

@@ -58,9 +58,15 @@ APB reset alone
    asserts may or may not take effect.
 Core reset seen from APB
    The core reset also reaches the APB domain through its own synchronizer.
-   An access made while the core is in reset, or that overlaps a core reset,
-   ends with ``apb_pslverr`` high. A read that ends so returns 0; a write that
-   overlaps a core reset may or may not have taken effect.
+   An access made while the core is in reset, or that a core reset overlaps,
+   ends with ``apb_pslverr`` high, at every address (ID and addresses with no
+   register included); a read that ends so returns 0, and such a write may or
+   may not have taken effect. Two limits: an access that begins within two
+   ``core_clk`` cycles after a core reset ends may also end with
+   ``apb_pslverr``; and a core reset that begins less than three ``apb_clk``
+   cycles plus three ``core_clk`` cycles before the ``apb_clk`` edge that ends
+   an access may leave it without error, and the access then took effect
+   before the reset.
 
 Input stream
 ============
@@ -126,7 +132,8 @@ beat at the head is also held while the stage behind the buffer is full: a
 page buffer that is full, or a queue of four page records that the decoders
 have not finished. In a stream with neither waits nor such holds the buffer
 holds one beat and ``s_axis_tready`` stays high, including at every section
-change.
+change. How many pages the block takes in while the east port is held depends
+on its queues and is not specified.
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +205,12 @@ The header is checked when it is taken from the input buffer. The page is
 dropped, and counted in PAGES_DROPPED, when level_count is 0 or over 65,536,
 level_width is 3, level_bytes is over 1,024, or max_level is 0 or does not fit
 in level_width bits (EVENTS.DROP_HEADER); or when the dictionary is not valid
-(EVENTS.DROP_NO_DICT). A dropped page's beats are accepted and discarded up to and
-including the last beat of its index section, and nothing of it leaves the east
-port.
+(EVENTS.DROP_NO_DICT). A header that fails the field checks while the dictionary
+is not valid sets DROP_HEADER only. A dropped page's beats are accepted and
+discarded up to and including the last beat of its index section, or until a
+header or dictionary section arrives in its place, which is then taken as
+usual; a level section behind a dropped header of level width 0 is a section
+outside a page. Nothing of a dropped page leaves the east port.
 
 A header waits at the head of the input buffer while CTRL.BITMAP_READY is 0.
 
@@ -225,7 +235,8 @@ level_width. A run starts with an unsigned LEB128 header h of one to three
 bytes.
 
 - h even: an RLE run of h/2 copies of one value, which follows in
-  ceil(width/8) bytes, little-endian.
+  ceil(width/8) bytes, little-endian; bits of those bytes above the bit width
+  are ignored.
 - h odd: a bit-packed run of h/2 groups of eight values, width bits each,
   packed from the least significant bit of the first byte; it takes
   (h/2) x width bytes.
@@ -241,15 +252,19 @@ discarded, and so are indices left over after the last present value. The
 index section's run headers are parsed as its bytes arrive, before the page's
 present count is known, so a run header of more than three bytes among the
 indices left over after the last present value (the whole index section of a
-page without present values) also sets EVENTS.MALFORMED.
+page without present values) also sets EVENTS.MALFORMED. A page without present
+values ends, and leaves flight, once its levels are decoded; its index section
+still follows and is only parsed.
 Levels after the page's last level are not parsed and set no event. An index
 width of 0 gives index 0 to every present value, and the rest of the section is
 ignored. An index width over 9 discards the rest of the index section and sets
-EVENTS.INDEX_WIDTH. In both cases the rest of the section is not parsed and
+EVENTS.INDEX_WIDTH; the page's present values then find the section ended
+(EVENTS.INDICES_SHORT). In both cases the rest of the section is not parsed and
 sets no EVENTS.MALFORMED.
 
 A level section longer than level_bytes has its extra bytes discarded
-(EVENTS.LEVEL_LENGTH; a shorter one sets it too).
+(EVENTS.LEVEL_LENGTH; a shorter one sets it too). A missing level section sets
+EVENTS.LEVELS_SHORT and not LEVEL_LENGTH, also when level_bytes is not 0.
 
 A page ends early when its level section ends before level_count levels
 (EVENTS.LEVELS_SHORT), or when a present value finds the index section ended
@@ -314,10 +329,10 @@ it is accepted (a core reset aside).
 
 A beat never holds values of two pages. The last beat of every page that is
 not dropped has ``m_axis_tlast``; a page with no value to send gives one beat
-with ``m_axis_tkeep`` all zero and ``m_axis_tlast`` high. A page whose last sent
-value is followed by nulls, or which ends early, may also end with such an
-empty beat, because its last value has to leave within the latency bound
-before the page's end is known.
+with ``m_axis_tkeep`` all zero and ``m_axis_tlast`` high. Any page that sends
+values may also end with such an empty beat after the beat of its last value,
+because that value has to leave within the latency bound before the page's end
+is known.
 
 A beat is sent with fewer than four values only at a page's end, or when its
 oldest value would otherwise wait beyond the latency bound. With
@@ -328,8 +343,11 @@ Throughput
 ----------
 
 With ``m_axis_tready`` held high and an input that is never empty, the block
-sustains four values a cycle over pages whose level and index runs are four or
-more values long and whose values are all present and selected. The figure
+sustains four values a cycle (three with LANES = 3) over pages whose level and
+index runs are four or more values long, whose values are all present and
+selected, and whose sections need at most one input beat for every four
+values; a stream of pages of fewer than 256 values is measured from its third
+page. The figure
 ``values_per_cycle`` is the number of values leaving the east port divided by
 the cycles from the first to the last beat of the measured pages, both
 included.
@@ -371,8 +389,8 @@ which ``apb_pready`` is high. ``apb_paddr`` bits 1:0 are ignored. An address
 with no register reads 0 and ignores writes, with no error; so do writes to
 read-only registers. Register bits that the tables below do not list read 0.
 
-``apb_irq`` is high while any bit of EVENTS & IRQ_ENABLE is 1, a few
-``apb_clk`` cycles behind the registers.
+``apb_irq`` is high while any bit of EVENTS & IRQ_ENABLE is 1, at most three
+``apb_clk`` cycles and one ``core_clk`` cycle behind the registers.
 
 Registers
 ---------
@@ -467,7 +485,8 @@ give the value from before or after the count.
      - description
    * - 0
      - DICT_VALID
-     - a complete dictionary has been loaded since the core reset
+     - the dictionary is valid (0 from the first beat of a dictionary section
+       until its last, and after DICT_LARGE)
    * - 1
      - PAGE_IN_FLIGHT
      - some page is in flight
@@ -501,7 +520,9 @@ executed.
      - set when
    * - 0
      - PAGE_DONE
-     - a page that was not dropped has ended
+     - a page that was not dropped has ended; PAGE_DONE is set, and
+       PAGES_DONE counts the page, in the same core cycle, no later than the
+       cycle in which the page's last beat is accepted
    * - 1
      - DROP_HEADER
      - a page was dropped for its header fields
@@ -563,7 +584,12 @@ Requests that meet
    * - counter read while it counts
      - the value from before or after the count; the order is free
    * - APB access and a core reset
-     - ``apb_pslverr``; a write may or may not have taken effect
+     - ``apb_pslverr`` at every address; a read returns 0 and a write may or
+       may not have taken effect. An access that begins within two
+       ``core_clk`` cycles after the reset ends may also get it; a reset that
+       begins less than three ``apb_clk`` cycles plus three ``core_clk``
+       cycles before the edge that ends the access may leave it without
+       error, and the access then took effect before the reset
    * - APB access and an APB reset
      - the access is abandoned; a write may or may not have taken effect
    * - core reset while a page is leaving the east port
@@ -572,6 +598,10 @@ Requests that meet
      - the dictionary is invalid until a complete one is loaded
    * - RESYNC written while ENABLE is 0
      - the discard is armed and runs once the input is enabled
+   * - RESYNC written while a page's section is under way
+     - the discard leaves the rest of that page's values and events
+       undefined; the page still ends with ``m_axis_tlast``, and later pages
+       are not affected
    * - STATUS read in the core cycle in which a waiting header is taken
      - HEADER_WAITING reads 0 (release 2.1 on)
    * - core reset while a header waits

@@ -268,7 +268,11 @@ therefore never reaches part of a register bank inside its setup window. The
 ports are gated by the raw reset ANDed with a third flip-flop that releases one
 cycle after the functional reset, so they close at once and open last. The
 core reset also has its own synchronizer in the APB domain, through which any
-access that overlaps a core reset ends with PSLVERR. ASAP7's scan flip-flops
+access that a core reset overlaps ends with PSLVERR, at every address, but for
+two limits: an access that begins within two core_clk cycles after the reset
+ends may also end with PSLVERR, and a reset that begins less than three apb_clk
+cycles plus three core_clk cycles before the edge that ends an access may leave
+it without error, the access having taken effect before the reset. ASAP7's scan flip-flops
 have no asynchronous reset, so no register uses one.
 
 After a core reset the input stays closed until firmware sets CTRL.ENABLE.
