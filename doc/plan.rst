@@ -229,7 +229,11 @@ once and holds each macro's read by dropping its chip enable.
 the cycle that the registered stall takes to act.
 
 A page is in flight from the acceptance of its header until its page-end group
-has left the lanes, because a held read waits at a macro's output. Dictionary
+has left the lanes, because a held read waits at a macro's output. The same
+pulse sets EVENTS.PAGE_DONE and counts PAGES_DONE: the lanes count a filtered
+or out-of-range value as its group leaves G1, so by then every count of the
+page is in, whatever the east port does, and the page's last beat is still at
+least two stages (G3, G4) from the port. Dictionary
 writes wait until no page is in flight. Every dictionary section clears the
 bitmap-ready flag, and the next page header waits until firmware has loaded the
 bitmap and set the flag again. Firmware can also clear the flag itself before
