@@ -1014,3 +1014,54 @@ Review of the release 5.0 plan
      - APB, scan, test and the resets stand at the north edge's west end,
        and ``core_clk`` enters the west edge where its two lane pairs meet.
      - ``make LEVEL=pqd_tall check-floorplan`` (pin sides and spans)
+
+Review of release 5.0
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R11-1
+     - high
+     - With the east port held, a read of VALUES_FILTERED after
+       EVENTS.PAGE_DONE read 1 missed the page's last filtered values (a page
+       of 26 values, 10 filtered: 8 counted at LANES = 4, 5 at LANES = 3),
+       because PAGE_DONE and PAGES_DONE came from null alignment's issue of
+       the page's end group, while the stall held the last groups ahead of G1,
+       where the lanes count them.
+     - PAGE_DONE and PAGES_DONE come from the lanes' page-end pulse, which
+       also ends the page's flight: every count of the page is in by then, and
+       the page's last beat is at least two stages from the east port. Both
+       levels were laid out again.
+     - bench ``test=donefiltered`` (sign-off extra bench run);
+       ``make check-page-done`` at LANES = 4 and 3, which fails the earlier
+       RTL; CI
+   * - R11-2
+     - medium
+     - The bench's core-reset case let an access end without PSLVERR when the
+       reset began within 35 ns of the negative edge at which ``apb_pready``
+       is seen, a margin that no document gave, so it could not fail a design
+       that missed resets over the last four APB cycles of an access.
+     - The bench takes the synchronizers' window: an access overlapped by a
+       reset that began at least three ``apb_clk`` plus three ``core_clk``
+       cycles before the edge that ends it must end with PSLVERR.
+     - bench ``test=apbcore`` at 0.833 and 0.909 ns
+   * - R11-3
+     - medium
+     - The interface said that every access overlapped by a core reset ends
+       with PSLVERR, which the synchronizers cannot give at the end of an
+       access, and left open the empty end beat after filtered values, the
+       timing of PAGE_DONE against the last beat, DICT_VALID during a load,
+       a dropped page's discard without an index section, and other cases.
+     - The interface states each rule where a reader looks for it: the core
+       reset's window, empty end beats, DICT_VALID, PAGE_DONE and PAGES_DONE,
+       ``apb_irq``'s delay, header and section cases, RESYNC during a page,
+       pages taken in while the east port is held, and the throughput
+       figure's conditions. The RTL is unchanged by it.
+     - ``doc/interface.rst``; plan, Clocks, resets and modes; DR-11
