@@ -26,6 +26,13 @@ proc repair_hold {margin args} {
   repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
 }
 
+# setup repair of a routed design that sizes, swaps and buffers cells where they stand, a few at a time and each
+# timed, without moving other cells, taking out buffers or touching the clock tree
+proc repair_setup_in_place {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves -skip_last_gasp -skip_gate_cloning \
+    -skip_buffer_removal
+}
+
 # setup and limits on the routed design, rerouted and extracted again after each round; hold is left to the caller
 proc repair_routed_setup {setup_margin rules bottom_layer top_layer} {
   repair_routed_timing -setup_margin $setup_margin -skip_hold -all_gains -extract_args [list -ext_model_file $rules] \
