@@ -62,7 +62,7 @@ all: place
 # since the two lanes of CI may check one stamp at the same time)
 # (static pattern rules, since make uses an implicit rule only once in a chain and a clean build chains them all)
 FLOW_STAGES := floorplan macros pins taps pdn scan spares global_place stitch place cts groute route eco
-STAMPED := tech synth lanes3 lanes4 ci_check gate_tree $(FLOW_STAGES)
+STAMPED := tech synth lanes3 lanes4 ci_check gate_tree fix $(FLOW_STAGES)
 $(STAMPED:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
 	sha256sum $($*_inputs) <(echo "$($*_settings)") | sed 's#/dev/fd/[0-9]*#settings#' > $@.$$$$.new

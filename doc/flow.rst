@@ -4,12 +4,27 @@ Flow
 
 The layout flow takes the synthesized netlist of a block through floorplan, macro and pin placement, taps, the
 supply grid, scan insertion, spare cells, global placement, scan stitching, placement, clock tree synthesis, global
-route, detailed route and an ECO stage, each a Tcl script in ``flow/`` that reads the database of the stage before
-and saves its own. The technology set-up (``flow/techsetup.py``) writes layers, tracks, routing limits, corners, Vt
+route, detailed route, an ECO stage and a timing ECO on sign-off's own extraction, each a Tcl script in ``flow/``
+that reads the database of the stage before and saves its own. The technology set-up (``flow/techsetup.py``) writes layers, tracks, routing limits, corners, Vt
 libraries and cell lists into the level's ``build/LEVEL/tech`` from the installed ASAP7 kit at build time. Two
 tables in the block's tables folder (``blocks/pqd/tables`` for ``pqd``) tune the flow to the block: the layer RC
 that the estimates use, and the setup margin that each stage's repair aims past zero. Both are generated files with
 their own make targets, and the sections below give how they were made and checked.
+
+Timing ECO on sign-off's extraction
+===================================
+
+The ECO stage (``flow/eco.tcl``) times the routed wires on OpenRCX's extraction with the layer RC table's via
+resistances, which were fitted to the estimates, 0.4 to 0.6 ohm a cut against the kit's 17.2. On ``pqd``'s first
+build of release 5.1 (r64) it read +3.0 ps of setup and +5.4 ps of hold where sign-off read -2.3 ps (one endpoint,
+``u_in_stream.port_read`` to ``pages_in_flight[7]``) and -4.3 ps (three scan inputs of ``u_in_stream.index_end``).
+The timing ECO (``flow/fix.tcl``, stage ``fix``) therefore has sign-off extract the ECO stage's layout (``signoff
+run --only parasitics``, into ``build/LEVEL/signoff/fix``) and times it on that SPEF of each corner, in both modes.
+Where setup at SS or hold at FF misses 3 ps there, it sizes, swaps and buffers cells where they stand, with the
+other cells locked and the clock tree untouched, pads hold, and routes only the nets that the edits touch; where
+nothing misses, the ECO stage's layout stands byte for byte. On r64's database it read -2.8 ps and -4.3 ps, swapped
+one cell's Vt and added 18 hold buffers, and sign-off's slack and electrical checks then read +5.4 ps and +2.8 ps.
+The stage makes no setup repair in an open build (``OPEN_FROM``).
 
 Layer RC
 ========

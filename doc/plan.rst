@@ -843,5 +843,7 @@ The ECO stage repairs hold on extraction with the kit's via resistances
 than the layer RC table's 0.4 to 0.6 ohm a cut. The macros of a tall column are
 clocked at the end of long branches, and on the table's figures the ECO stage
 read +5.4 ps at lane 3's address pins where sign-off read -5.9 ps (run
-r58-b1). ``pqd`` keeps the table's figures (``table``), with the 5 ps margin
-that covers its own difference of 2.9 ps.
+r58-b1). ``pqd`` keeps the table's figures (``table``). On either level, what
+the ECO stage leaves missing on sign-off's own extraction is mended by the
+timing ECO that follows it (``doc/flow.rst``, Timing ECO on sign-off's
+extraction).

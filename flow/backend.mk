@@ -8,13 +8,33 @@ route_inputs := flow/route.tcl $(wildcard $(BLOCK_DIR)/route.tcl) $(libraries) $
 eco_inputs := flow/eco.tcl flow/stage_margin.tcl flow/groute_layers.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl $(TECH)/cells/repair.dont_use \
               $(TECH)/cells/hold.dont_use $(FLOW_DIR)/route.odb $(MODE_SDCS)
 
+fix_inputs := flow/fix.tcl $(libraries) $(TECH)/cells/repair.dont_use $(TECH)/cells/hold.dont_use $(TECH)/rc_kit.tcl \
+              $(FLOW_DIR)/eco.odb $(MODE_SDCS) $(SIGNOFF_CONFIG)
+fix_settings := FLOW_THREADS=$(FLOW_THREADS)
+
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+fix: $(FLOW_DIR)/fix.odb
 
-# the ECO stage writes the database that sign-off reads, whether or not it had anything to mend
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb
+# timing ECO on sign-off's own extraction (flow/fix.tcl): the ECO stage writes the database that sign-off reads,
+# sign-off extracts it, and the stage mends what misses on those parasitics and writes that database again; where
+# nothing misses, the ECO stage's database stands as it is
+FIX_PARASITICS := $(BUILD)/signoff/fix
+$(FLOW_DIR)/fix.odb: $(STAMPS)/fix.sha
+	cp $(FLOW_DIR)/eco.odb $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/eco.def $(FLOW_DIR)/final.def
+	rm -f $(FLOW_DIR)/fix.def
+	mkdir -p $(dir $(FIX_PARASITICS))
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(FLOW_THREADS) --out $(FIX_PARASITICS) > $(FIX_PARASITICS).log 2>&1 \
+	  || { tail -20 $(FIX_PARASITICS).log; exit 1; }
+	grep -q "^PASS  parasitics" $(FIX_PARASITICS).log || { cat $(FIX_PARASITICS).log; exit 1; }
+	FIX_SPEF_DIR=$(FIX_PARASITICS)/parasitics $(PNR_RUN) flow/fix.tcl > $(FLOW_DIR)/fix.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/fix.log; exit 1; }
+	grep "^fix" $(FLOW_DIR)/fix.log
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/fix.odb
 	test -s $@
 
 # the routed layout with the kit's cell layouts
@@ -102,7 +122,7 @@ signoff:
 	done
 	exit $$status
 
-.PHONY: cts groute route eco gds final check-clocks check-cells check-gate-latency backend-checks backend-checks-test routed-picture \
+.PHONY: cts groute route eco fix gds final check-clocks check-cells check-gate-latency backend-checks backend-checks-test routed-picture \
         signoff-run check-scan-routed signoff-level signoff
 
 # hand-off views: GDS, abstract, Liberty and SPEF of each corner, netlist, and the constraints of every mode, which
