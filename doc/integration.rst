@@ -315,6 +315,18 @@ views of ``pqd_tall`` have the same arcs as ``pqd``'s (798 clock-to-output,
 The pin positions stand in ``blocks/pqd_tall/pins.tsv``, which
 ``blocks/pqd_tall/pin_table.py`` writes.
 
+Release 5.1
+===========
+
+Release 5.1 lays out both levels again from one RTL change: EVENTS.PAGE_DONE
+and PAGES_DONE are set when a page's end group leaves the gather lanes, after
+every count of the page, so a read of VALUES_FILTERED once PAGE_DONE has been
+seen holds every value of the page while the east port is held. PAGE_DONE,
+PAGES_DONE and an interrupt enabled on PAGE_DONE now wait with the page while
+the east port is held, and come no later than the cycle in which the page's
+last beat is accepted. Names, outlines, pins, pin layers, modes and the views'
+file names are release 5.0's; the views are written from the new layouts.
+
 Boundary
 ========
 

@@ -66,6 +66,10 @@ r60 (seeds 2 to 5)    route      +14.0     0          +3.7       n/r       0    
 r61 (pqd rebuilt)     sign-off   +18.2     0          +1.9       0         0      13,585      45,774
 r62 (seeds 2 to 5)    route      +15.4     0          +3.1       n/r       0      n/r         n/r
 r63-release-5.0       sign-off   +34.5     0          +4.0       35        0      13,589      45,548
+r64 (pqd)             sign-off   -2.3      -2.3       -4.3       n/r       0      13,689      n/r
+r64 (pqd_tall)        sign-off   +40.5     0          +3.5       n/r       0      13,629      45,572
+r65-release-5.1 pqd   sign-off   +5.4      0          +2.8       n/r       0      13,690      47,292
+r65 pqd_tall          sign-off   +40.5     0          +3.5       n/r       0      13,629      45,572
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
@@ -157,7 +161,9 @@ record). r58 to r63 are the derivative ``pqd_tall``: r58 its first
 layouts on ``pqd``'s tables, r59 its calibration round, r60 and r62 its fitted rounds (seeds 2 to 5, 4 threads; the
 figures of a round are its worst build's) and r63 its release build. The derivative's global-route overflow counts
 tracks over the flow's adjusted capacity, with free tracks left on every edge (r58 record); r61 is ``pqd`` built again at commit 8dae36c,
-byte for byte release 4.1's. r59 to r62 were not signed off.
+byte for byte release 4.1's. r59 to r62 were not signed off. r64 is release 5.1's RTL laid out on both levels (commit d97fce3), whose ``pqd`` missed
+sign-off's slack by 2.3 ps of setup and 4.3 ps of hold; r65, from commit 8c5aca5 with the timing ECO on sign-off's
+extraction, is release 5.1's build of both levels (``pqd_tall``'s final DEF is r64's byte for byte).
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
 changed nets alone, and reports no overflow figure. r29 is release 2.1, the metal-only ECO on r28 with five spare
