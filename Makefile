@@ -38,6 +38,20 @@ STAMPS := $(BUILD)/stamps
 block_setting = $(shell echo 'source $(BLOCK_DIR)/block.tcl; puts [concat $(1)]' | tclsh)
 # a list setting as words for the shell, each in double quotes
 block_words = $(shell echo 'source $(BLOCK_DIR)/block.tcl; puts [join [lmap word $(1) {string cat {"} $$word {"}}]]' | tclsh)
+# a layout made as a functional ECO on a released layout: the commit that builds that layout, and the change; the
+# released layout's stage databases and reports, and its synthesis, stand in a worktree of that commit, in place of
+# the head's stages, for the checks that read a stage before the final layout
+BASE_COMMIT := $(call block_setting,$$block_base_commit)
+BASE_DEF_MD5 := $(call block_setting,$$block_base_def_md5)
+BASE_ECO := $(call block_setting,$$block_base_eco)
+ifneq ($(BASE_COMMIT),)
+BASE_DIR := $(BUILD)/base
+STAGE_DIR := $(BASE_DIR)/src/build/$(LEVEL)/flow
+STAGE_SYNTH_DIR := $(BASE_DIR)/src/build/$(LEVEL)/synth
+else
+STAGE_DIR := $(FLOW_DIR)
+STAGE_SYNTH_DIR := $(SYNTH_DIR)
+endif
 DESIGN := $(call block_setting,$$block_design)
 CELL := $(call block_setting,$$block_cell)
 TABLES := $(call block_setting,$$block_tables)
@@ -62,7 +76,7 @@ all: place
 # since the two lanes of CI may check one stamp at the same time)
 # (static pattern rules, since make uses an implicit rule only once in a chain and a clean build chains them all)
 FLOW_STAGES := floorplan macros pins taps pdn scan spares global_place stitch place cts groute route eco
-STAMPED := tech synth lanes3 lanes4 ci_check gate_tree fix $(FLOW_STAGES)
+STAMPED := tech synth lanes3 lanes4 ci_check gate_tree fix base_eco $(FLOW_STAGES)
 $(STAMPED:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
 	sha256sum $($*_inputs) <(echo "$($*_settings)") | sed 's#/dev/fd/[0-9]*#settings#' > $@.$$$$.new

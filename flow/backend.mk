@@ -34,8 +34,34 @@ $(FLOW_DIR)/fix.odb: $(STAMPS)/fix.sha
 	  || { tail -20 $(FLOW_DIR)/fix.log; exit 1; }
 	grep "^fix" $(FLOW_DIR)/fix.log
 
+ifneq ($(BASE_COMMIT),)
+# the released layout, built from its own commit in a worktree of its own at the threads and seed that it was
+# built at, and held to its final DEF
+$(STAGE_DIR)/final.def:
+	rm -rf $(BASE_DIR)/src
+	mkdir -p $(BASE_DIR)
+	git worktree prune
+	git worktree add --detach $(BASE_DIR)/src $(BASE_COMMIT)
+	$(MAKE) -C $(BASE_DIR)/src LEVEL=$(LEVEL) FLOW_THREADS=8 PLACE_SEED=1 build/$(LEVEL)/flow/final.gds \
+	  > $(BASE_DIR)/build.log 2>&1 || { tail -20 $(BASE_DIR)/build.log; exit 1; }
+	echo "$(BASE_DEF_MD5)  $@" | md5sum -c - || { echo "the released layout of $(BASE_COMMIT) did not build byte for byte"; exit 1; }
+$(addprefix $(STAGE_DIR)/,final.odb place.odb place.def groute.odb eco.odb gate_latency.tsv \
+  reports/place_endpoints.tsv reports/cts_endpoints.tsv reports/groute_endpoints.tsv) \
+  $(STAGE_SYNTH_DIR)/$(DESIGN).v $(STAGE_SYNTH_DIR)/endpoints.tsv: $(STAGE_DIR)/final.def ;
+
+# the change on the released routed layout (eco/NAME/edit.tcl), which writes the final database
+base_eco_inputs := eco/$(BASE_ECO)/edit.tcl $(libraries) $(TECH)/rc.tcl $(TECH)/rc_kit.tcl flow/groute_layers.tcl \
+                   $(STAGE_DIR)/final.def $(MODE_SDCS)
+$(FLOW_DIR)/final.def: $(STAMPS)/base_eco.sha
+	mkdir -p $(FLOW_DIR)
+	ECO_BASE_DB=$(STAGE_DIR)/final.odb $(PNR_RUN) eco/$(BASE_ECO)/edit.tcl > $(FLOW_DIR)/base_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/base_eco.log; exit 1; }
+	grep "^eco" $(FLOW_DIR)/base_eco.log
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.def ;
+else
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/fix.odb
 	test -s $@
+endif
 
 # the routed layout with the kit's cell layouts
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(TECH)/tech.tcl $(BLOCK_DIR)/block.tcl
@@ -57,8 +83,8 @@ check-cells: $(FLOW_DIR)/final.def $(TECH)/tech.tcl
 	python3 scripts/check_cells.py $< $(TECH)/tech.tcl
 
 # the early clock that placement took for each clock gate from its trial tree, against the routed tree
-check-gate-latency: $(FLOW_DIR)/gate_latency.tsv $(BACKEND_CHECKS)/clock_latency.tsv scripts/check_gate_latency.py
-	python3 scripts/check_gate_latency.py $(FLOW_DIR)/gate_latency.tsv $(BACKEND_CHECKS)/clock_latency.tsv
+check-gate-latency: $(STAGE_DIR)/gate_latency.tsv $(BACKEND_CHECKS)/clock_latency.tsv scripts/check_gate_latency.py
+	python3 scripts/check_gate_latency.py $(STAGE_DIR)/gate_latency.tsv $(BACKEND_CHECKS)/clock_latency.tsv
 backend-checks: check-clocks check-cells check-gate-latency
 
 # each check must fail on its bad input, for the reason that the input was made to show
@@ -91,7 +117,7 @@ routed-picture: $(FLOW_DIR)/final.def
 # a level from a clean checkout to GDS, then sign-off in both modes and the project's own checks; sign-off's verdict
 # is judged last, so that the checks run even where it fails, and what it leaves open stands in signoff/pending
 SIGNOFF_OUT := $(BUILD)/signoff/full
-signoff-run: $(FLOW_DIR)/final.gds
+signoff-run: $(FLOW_DIR)/final.gds $(SYNTH_DIR)/$(DESIGN).v
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || true
 	grep -E "^ *fail|^SIGNOFF" $(SIGNOFF_OUT).log || true
@@ -102,7 +128,38 @@ check-scan-routed: handoff-views
 	sed -E 's/^module $(CELL)\b/module $(DESIGN)/' $(HANDOFF)/$(CELL).v > $(CHECKS_DIR)/routed/$(DESIGN).v
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_DIR)/routed/$(DESIGN).v
 
-signoff-level: signoff-run backend-checks backend-checks-test check-floorplan check-floorplan-test checks \
+ifneq ($(BASE_COMMIT),)
+# on a layout made by a functional ECO: the floorplan check on the final layout, the netlist checks on the routed
+# netlist, and the change held to the layers that it may touch, with that check's run on a bad input
+ROUTED_NETLIST = $(CHECKS_DIR)/routed/$(DESIGN).v
+check-floorplan-final: $(FLOW_DIR)/final.def $(TECH)/tech.tcl
+	python3 scripts/check_floorplan.py --level $(LEVEL) --tech $(TECH)/tech.tcl $(FLOW_DIR)/final.def
+checks-routed: check-scan-routed
+	$(MAKE) --no-print-directory netlist-checks XPROP_NETLISTS="$(SYNTH_DIR)/$(DESIGN).v $(ROUTED_NETLIST)" \
+	  SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) --no-print-directory rtl-checks
+base-eco-layers: $(FLOW_DIR)/final.def $(STAGE_DIR)/final.def eco/check_layers.py
+	python3 eco/check_layers.py $(STAGE_DIR)/final.def $(FLOW_DIR)/final.def
+BASE_ECO_BAD_NETS := $(shell sed -n 's/^bad_layer_nets: *//p' eco/$(BASE_ECO)/settings.txt)
+base-eco-layers-test: $(FLOW_DIR)/final.def $(STAGE_DIR)/final.def eco/check_layers.py tests/cases/eco/bad_layers.py
+	mkdir -p $(CHECKS_DIR)
+	test -n "$(BASE_ECO_BAD_NETS)" || { echo "eco/$(BASE_ECO)/settings.txt names no bad_layer_nets"; exit 1; }
+	python3 tests/cases/eco/bad_layers.py $(FLOW_DIR)/final.def $(BASE_ECO_BAD_NETS) $(CHECKS_DIR)/bad_layers.def
+	if python3 eco/check_layers.py $(STAGE_DIR)/final.def $(CHECKS_DIR)/bad_layers.def > $(CHECKS_DIR)/layers_test.log; then
+	  cat $(CHECKS_DIR)/layers_test.log; echo "the layer check passed the bad layout"; exit 1
+	fi
+	for miss in "the supply nets' wiring differs" "net $(word 1,$(BASE_ECO_BAD_NETS)) has wire on M1" \
+	            "net $(word 2,$(BASE_ECO_BAD_NETS)) has a via V7"; do
+	  grep -q "^FAIL $$miss" $(CHECKS_DIR)/layers_test.log || { echo "the layer check missed: $$miss"; exit 1; }
+	done
+	echo "the layer check fails the bad layout as it should"
+LAYOUT_LEVEL_CHECKS := check-floorplan-final checks-routed base-eco-layers base-eco-layers-test
+.PHONY: check-floorplan-final checks-routed base-eco-layers base-eco-layers-test
+else
+LAYOUT_LEVEL_CHECKS := check-floorplan checks
+endif
+
+signoff-level: signoff-run backend-checks backend-checks-test $(LAYOUT_LEVEL_CHECKS) check-floorplan-test \
                check-scan-routed check-liberty-arcs check-liberty-arcs-test check-rc-correlation \
                check-rc-correlation-test layer-lengths layer-lengths-test check-layer-ratios check-layer-ratios-test \
                check-stage-margins check-stage-margins-test

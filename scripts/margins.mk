@@ -11,12 +11,13 @@ MARGIN_CHECK_DIR := $(CHECKS_DIR)/margins
 
 .PHONY: stage-margins margins-save check-stage-margins check-stage-margins-test
 
-$(MARGIN_REPORTS)/extracted_endpoints.tsv: $(RC_DIR)/check/endpoints_openrcx.tsv $(SYNTH_DIR)/$(DESIGN).v \
-                                          $(FLOW_DIR)/eco.odb
+# (a layout made as a functional ECO takes the stages of the released layout that it was made on)
+$(MARGIN_REPORTS)/extracted_endpoints.tsv: $(RC_DIR)/check/endpoints_openrcx.tsv $(STAGE_SYNTH_DIR)/$(DESIGN).v \
+                                          $(STAGE_DIR)/eco.odb
 	mkdir -p $(@D)
-	cp $(SYNTH_DIR)/endpoints.tsv $(@D)/synthesis_endpoints.tsv
-	cp $(FLOW_DIR)/reports/place_endpoints.tsv $(FLOW_DIR)/reports/cts_endpoints.tsv \
-	   $(FLOW_DIR)/reports/groute_endpoints.tsv $(@D)/
+	cp $(STAGE_SYNTH_DIR)/endpoints.tsv $(@D)/synthesis_endpoints.tsv
+	cp $(STAGE_DIR)/reports/place_endpoints.tsv $(STAGE_DIR)/reports/cts_endpoints.tsv \
+	   $(STAGE_DIR)/reports/groute_endpoints.tsv $(@D)/
 	cp $< $@
 
 margins-save: $(MARGIN_REPORTS)/extracted_endpoints.tsv

@@ -82,7 +82,7 @@ layer-lengths: $(BACKEND_CHECKS)/layer_lengths.tsv
 	cat $<
 
 # bad input: the global-route database, which has no detailed wires
-layer-lengths-test: $(FLOW_DIR)/groute.odb scripts/layer_lengths.tcl
+layer-lengths-test: $(STAGE_DIR)/groute.odb scripts/layer_lengths.tcl
 	mkdir -p $(BACKEND_CHECKS)
 	if LENGTHS_DB=$< LENGTHS_TSV=$(BACKEND_CHECKS)/layer_lengths_test.tsv $(PNR_RUN) scripts/layer_lengths.tcl \
 	     > $(BACKEND_CHECKS)/layer_lengths_test.log 2>&1; then

@@ -6,6 +6,40 @@ synth = "build/pqd/synth/pqd.v"
 def = "build/pqd/flow/final.def"
 gds = "build/pqd/flow/final.gds"
 
+# the layout is release 4.1's routed layout, as make builds it from its own commit, with release 5.1's change of the
+# RTL made on it by a functional ECO (eco/page_done/edit.tcl): the loads of null alignment's page-done register move
+# to the gather lane's page-end register, and the two nets whose pins change are routed again, so every cell, the
+# fill, the clock tree and the supply straps on M8 and M9 keep their places. M1 is not listed, since
+# the check counts each new V1 via on a pin as a change of M1; the project's own layer check holds M1 and the supply
+# grid instead
+[frozen]
+start = "build/pqd/base/src/build/pqd/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "release 5.2 makes release 5.1's change of the RTL on release 4.1's routed layout by moving the loads of one register's output to another register's output"
+
+# the change's own targets, set before its first run: no cell added, removed or moved, no cell resized, and
+# the two changed nets with room for the router's neighbours
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pqd_func.sdc"]

@@ -8,6 +8,13 @@ set block_cell pqd
 # block's tables until it has fitted its own
 set block_tables blocks/pqd/tables
 
+# the layout as a functional ECO on a released routed layout: the commit that builds that layout (release 4.1's, byte for
+# byte at 8 threads and seed 1), the md5 of its final DEF, and the change (eco/NAME/edit.tcl) that makes the head's
+# RTL on it. Where block_base_commit is empty, the head's stages build the layout from the floorplan on
+set block_base_commit 0f402b2
+set block_base_def_md5 70444c73310732d9888af5647be1391e
+set block_base_eco page_done
+
 # functional mode, in which the repairs close setup
 set block_mode func
 set block_sdc constraints/pqd_func.sdc

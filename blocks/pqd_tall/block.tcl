@@ -8,6 +8,13 @@ set block_cell pqd_tall
 # own builds
 set block_tables blocks/pqd_tall/tables
 
+# the layout as a functional ECO on a released routed layout: the commit that builds that layout (release 5.0's, byte for
+# byte at 8 threads and seed 1), the md5 of its final DEF, and the change (eco/NAME/edit.tcl) that makes the head's
+# RTL on it. Where block_base_commit is empty, the head's stages build the layout from the floorplan on
+set block_base_commit 0f402b2
+set block_base_def_md5 35d25ab2b5580b75a5f1e5bc0bec3286
+set block_base_eco page_done
+
 # functional mode, in which the repairs close setup
 set block_mode func
 set block_sdc constraints/pqd_func.sdc
