@@ -134,6 +134,8 @@ $(ECO)-rc: $(ECO_FLOW)/final.def scripts/rcx_layers.tcl scripts/check_rc_correla
 	mkdir -p $(ECO_RC)/check $(ECO_CHECKS)
 	RC_DEF=$(ECO_FLOW)/final.def RC_DIR=$(ECO_RC) $(RCX_RUN) scripts/rcx_layers.tcl > $(ECO_RC)/rcx.log 2>&1 \
 	  || { tail -20 $(ECO_RC)/rcx.log; exit 1; }
+	RC_DEF=$(ECO_FLOW)/final.def RC_DIR=$(ECO_RC) $(RCX_RUN) scripts/rcx_spef.tcl > $(ECO_RC)/rcx_spef.log 2>&1 \
+	  || { tail -20 $(ECO_RC)/rcx_spef.log; exit 1; }
 	RC_DB=$(ECO_FLOW)/final.odb RC_TCL=$(RC_TCL) RC_DIR=$(ECO_RC)/check RC_SPEF=$(ECO_RC)/rcx.spef $(PNR_RUN) \
 	  scripts/check_rc_correlation.tcl > $(ECO_RC)/check/check.log 2>&1 || { tail -20 $(ECO_RC)/check/check.log; exit 1; }
 	python3 scripts/layer_rc.py compare $(ECO_RC) $(ECO_RC)/check $(RC_TCL) $(ECO_CHECKS)/rc_correlation.rpt

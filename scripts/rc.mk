@@ -17,11 +17,12 @@ define own_tables
 	esac
 endef
 
-# OpenRCX with the kit's rules, by layer, and its SPEF; OpenROAD reads the DEF, since the router's database is
-# closed to it
-$(RC_DIR)/rcx_layers.tsv: $(FLOW_DIR)/final.def scripts/rcx_layers.tcl $(TECH)/tech.tcl
+# OpenRCX with the kit's rules, by layer, and its SPEF, each in a session of its own; OpenROAD reads the DEF, since
+# the router's database is closed to it
+$(RC_DIR)/rcx_layers.tsv: $(FLOW_DIR)/final.def scripts/rcx_layers.tcl scripts/rcx_spef.tcl $(TECH)/tech.tcl
 	mkdir -p $(@D)
 	RC_DEF=$< RC_DIR=$(@D) $(RCX_RUN) scripts/rcx_layers.tcl > $(@D)/rcx.log 2>&1 || { tail -20 $(@D)/rcx.log; exit 1; }
+	RC_DEF=$< RC_DIR=$(@D) $(RCX_RUN) scripts/rcx_spef.tcl > $(@D)/rcx_spef.log 2>&1 || { tail -20 $(@D)/rcx_spef.log; exit 1; }
 $(RC_DIR)/rcx.spef $(RC_DIR)/rcx_unwired.txt: $(RC_DIR)/rcx_layers.tsv ;
 
 # each routed build that the fit pools keeps its extraction and its global routes under RC_RUNS_DIR/NAME

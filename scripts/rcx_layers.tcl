@@ -75,6 +75,3 @@ set out [open $out_dir/rcx_unwired.txt w]
 puts $out "unwired $unwired"
 close $out
 
-# the parasitics for timing, extracted as sign-off does
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/rcx.spef
