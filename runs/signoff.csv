@@ -2,20 +2,20 @@ name,figure,value
 pqd,bench_cycles,15440
 pqd,bench_values_per_cycle,4
 pqd,bench_values_per_cycle_packed_levels,4
-pqd,cell_area_um2,7410.88
-pqd,cell_power_mw,14.7071
+pqd,cell_area_um2,7306.14
+pqd,cell_power_mw,14.7602
 pqd,core_area_um2,22714.5
 pqd,die_area_um2,23531.4
 pqd,excepted_endpoints,1144
 pqd,exceptions,24
-pqd,hold_slack_ns,0.002774
+pqd,hold_slack_ns,0.001942
 pqd,max_delays_ns,17.499
 pqd,period_ns,0.833
-pqd,power_mw,78.8687
-pqd,setup_slack_ns,0.005427
+pqd,power_mw,78.9029
+pqd,setup_slack_ns,0.018209
 pqd,synth_cells,39128
-pqd,timed_endpoints,41156
-pqd,wire_length_um,354456
+pqd,timed_endpoints,41160
+pqd,wire_length_um,340926
 pqd_eco1,bench_cycles,15151
 pqd_eco1,bench_values_per_cycle,4
 pqd_eco1,bench_values_per_cycle_packed_levels,4
@@ -52,17 +52,17 @@ pqd_eco2,wire_length_um,327805
 pqd_tall,bench_cycles,15440
 pqd_tall,bench_values_per_cycle,4
 pqd_tall,bench_values_per_cycle_packed_levels,4
-pqd_tall,cell_area_um2,7363.34
-pqd_tall,cell_power_mw,14.6634
+pqd_tall,cell_area_um2,7323.36
+pqd_tall,cell_power_mw,14.4777
 pqd_tall,core_area_um2,23315.7
 pqd_tall,die_area_um2,24021.2
 pqd_tall,excepted_endpoints,1148
 pqd_tall,exceptions,24
-pqd_tall,hold_slack_ns,0.00351
+pqd_tall,hold_slack_ns,0.003986
 pqd_tall,max_delays_ns,17.499
 pqd_tall,period_ns,0.833
-pqd_tall,power_mw,78.8803
-pqd_tall,setup_slack_ns,0.040522
+pqd_tall,power_mw,78.6964
+pqd_tall,setup_slack_ns,0.034456
 pqd_tall,synth_cells,40908
-pqd_tall,timed_endpoints,41158
-pqd_tall,wire_length_um,338350
+pqd_tall,timed_endpoints,41162
+pqd_tall,wire_length_um,340965
