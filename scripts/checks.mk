@@ -233,7 +233,8 @@ grid-drop: $(FLOW_DIR)/place.odb scripts/grid_drop.py scripts/grid_drop.tcl
 
 AREA_DIR := $(CHECKS_DIR)/area
 AREA_DEF ?= $(FLOW_DIR)/final.def
-AREA_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+# the synthesis that the layout's cells came from: the released layout's, where the layout is a functional ECO on it
+AREA_NETLIST ?= $(STAGE_SYNTH_DIR)/$(DESIGN).v
 AREA_TECH ?= $(TECH)/tech.tcl
 AREA_SIGNOFF ?=
 AREA_ECO_NETLIST ?=

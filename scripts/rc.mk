@@ -137,11 +137,12 @@ check-layer-ratios-test: $(LAYER_RATIOS) scripts/check_layer_ratios.py
 # the core reset's port path to s_axis_tready and its five worst recovery paths at every stage
 RESET_PATHS := $(CHECKS_DIR)/reset_paths.tsv
 .PHONY: reset-paths
-reset-paths: $(FLOW_DIR)/final.odb $(RC_DIR)/rcx.spef scripts/reset_paths.tcl
+reset-paths: $(FLOW_DIR)/final.odb $(STAGE_DIR)/place.odb $(RC_DIR)/rcx.spef scripts/reset_paths.tcl
 	mkdir -p $(dir $(RESET_PATHS))
 	printf 'stage\tpath\tendpoint\tslack_ps\n' > $(RESET_PATHS)
 	for stage in synthesis placement clock_tree global_route extracted; do
-	  RESET_STAGE=$$stage RESET_PATHS=$(RESET_PATHS) RESET_SPEF=$(RC_DIR)/rcx.spef $(PNR_RUN) scripts/reset_paths.tcl \
+	  RESET_STAGE=$$stage RESET_STAGE_DIR=$(STAGE_DIR) RESET_PATHS=$(RESET_PATHS) RESET_SPEF=$(RC_DIR)/rcx.spef \
+	    $(PNR_RUN) scripts/reset_paths.tcl \
 	    > $(dir $(RESET_PATHS))/reset_paths_$$stage.log 2>&1 || { tail -20 $(dir $(RESET_PATHS))/reset_paths_$$stage.log; exit 1; }
 	done
 	column -t -s $$'\t' $(RESET_PATHS)

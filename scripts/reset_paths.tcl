@@ -2,10 +2,15 @@ source flow/libraries.tcl
 
 # the core reset's port path and its worst recovery paths, from the reset synchronizer's second stage, at one stage:
 # the synthesized netlist without wires, placement, clock tree and global route on their estimates, or the routed
-# block on sign-off's extraction
+# block on sign-off's extraction. The stages before the final layout are read from RESET_STAGE_DIR, which is the
+# released layout's folder where the level's layout is a functional ECO on it
 set stage $::env(RESET_STAGE)
 array set databases {synthesis floorplan placement place clock_tree cts global_route groute extracted final}
-read_db $level_build/flow/$databases($stage).odb
+if {$stage eq "extracted"} {
+  read_db $level_build/flow/final.odb
+} else {
+  read_db $::env(RESET_STAGE_DIR)/$databases($stage).odb
+}
 if {$stage in {clock_tree global_route extracted}} {
   set ::clock_tree_built 1
 }
