@@ -11,6 +11,62 @@ tables in the block's tables folder (``blocks/pqd/tables`` for ``pqd``) tune the
 that the estimates use, and the setup margin that each stage's repair aims past zero. Both are generated files with
 their own make targets, and the sections below give how they were made and checked.
 
+Functional ECO on a released layout
+===================================
+
+A level's layout can be a change of the RTL made on a layout that was released, so that the placement, the clock
+tree and the figures that rest on them stay as they were signed off. Release 5.2 is made so on both levels: release
+5.1's change of the RTL (EVENTS.PAGE_DONE and PAGES_DONE from the gather lanes' page-end pulse) on ``pqd``'s release
+4.1 layout and on ``pqd_tall``'s release 5.0 layout. Laid out anew (release 5.1, r65), the same RTL had moved
+``pqd``'s M5 beyond its layer RC table and its length-ratio reference, which were fitted on release 4.1's
+placement, and the clock tree builder, which moves a gate's branch by a whole buffer level on small placement
+changes, had moved the clock gates' balance, their early clocks and the skew on both levels.
+
+The block's settings name the commit that builds the released layout, the md5 of its final DEF and the change
+(Taking the flow to a new block, Settings). make then:
+
+- builds that commit in a worktree of its own, ``build/LEVEL/base/src``, through its GDS at 8 threads and seed 1,
+  the settings that the release was built at, and fails unless its final DEF has the md5 given. Commit 0f402b2
+  builds both released layouts byte for byte (``pqd`` 70444c73..., ``pqd_tall`` 35d25ab2...);
+- runs the change, ``eco/NAME/edit.tcl``, on that routed database. It writes ``build/LEVEL/flow/final.odb`` and
+  ``final.def``, from which the GDS, the hand-off views, sign-off and the project's checks go on as for any
+  layout. The head's synthesis of the RTL is sign-off's ``files.synth``, which its equivalence check compares
+  with the final netlist;
+- takes the released layout's own stage files for the checks that read a stage before the final layout: the
+  trial tree's early clocks of the clock gates (``make check-gate-latency``), the stage endpoint tables and the
+  synthesis endpoint table of the stage margins (``make check-stage-margins``), and the global-route database of
+  the layer-length check's bad input;
+- runs the floorplan check on the final layout (``make check-floorplan-final``), the X-check and the scan check
+  on the synthesized and the routed netlists (``make checks-routed``), and holds the change to the layers that it
+  may touch: the supply nets' wiring as released, and every net wired anew on M2 to M7 and V1 to V6 alone
+  (``make base-eco-layers``, ``eco/check_layers.py``), a check that must fail on a copy of the final layout with
+  an M1 wire and a V7 via on the change's two nets and a supply wire moved (``make base-eco-layers-test``).
+
+Sign-off's configuration of each level holds its layout frozen to the released one (ports, pins and their order,
+outline, placement, base layers, clock tree, and the wires of M8 and M9), with goals on the cells added, removed,
+resized and moved and the nets routed again. The continuous integration runs the head's stages through global
+placement, as before; the change needs the released layout routed, which is left to ``make signoff``.
+
+The change of release 5.2 (``eco/page_done/edit.tcl``)
+------------------------------------------------------
+
+Null alignment's page-done register (``u_null_align.ev_page_done``) and gather lane 0's page-end register
+(``u_lane[0].u_gather.page_done``) are scan flip-flops with an inverting output. Every load of the first's output
+but the next flip-flop of its scan chain moves to the second's output, in the same polarity: on both levels an
+inverter and an OR3 of the core registers, which start EVENTS.PAGE_DONE and PAGES_DONE's increment. The released
+register stays where it stands, clocked and on its chain, and drives nothing else; sign-off's equivalence, RTL
+and structure checks pass with it, the RTL check pairing every register of the RTL. Two nets are routed again,
+priced by the kit's figures as in the route stage.
+
+The lane register lies 75 to 90 um from those loads. On the router's extraction with the kit's via resistances
+the moved paths read +91.9 ps of setup at SS on ``pqd`` (its lane register is an x2 flip-flop) and -16.1 ps on
+``pqd_tall``, whose x1 register drove the wire with a slew of 180 ps. A free spare buffer beside the register
+made both worse (+48.5 and -19.6 ps), since the spare is an LVT x2 buffer and the register's own delay stayed.
+Where the moved paths keep less than 10 ps of setup at SS, the script therefore gives the lane register the SLVT
+flavor of its own master, with the same pins and outline: ``pqd_tall``'s then reads +59.2 ps, and ``pqd``'s keeps
+its master. The swap is the one resized cell of ``pqd_tall`` and changes its base layers at that cell only (its
+threshold implant), which its sign-off configuration excepts.
+
 Timing ECO on sign-off's extraction
 ===================================
 
@@ -732,6 +788,11 @@ headed ``project checks``, holds the targets of ``scripts/check_floorplan.py`` a
      - the RC on which the ECO stage repairs hold: the table's (``table``) or the kit's via resistances, which
        sign-off's extraction uses (``kit``)
      - ``table`` (``pqd_tall``: ``kit``)
+   * - ``block_base_commit``, ``block_base_def_md5``, ``block_base_eco``
+     - the commit whose build gives the released routed layout that the level's layout is made on by a functional
+       ECO, the md5 of that layout's final DEF, and the change (``eco/NAME/edit.tcl``); with an empty commit the
+       head's stages build the layout
+     - ``0f402b2``, release 4.1's md5 (``pqd_tall``: release 5.0's), ``page_done``
    * - ``block_black_boxes``
      - macros that the kit ships without a layout
      - ``fakeram_256x64 fakeregfile_128x64``

@@ -327,6 +327,19 @@ the east port is held, and come no later than the cycle in which the page's
 last beat is accepted. Names, outlines, pins, pin layers, modes and the views'
 file names are release 5.0's; the views are written from the new layouts.
 
+Release 5.2
+===========
+
+Release 5.2 has release 5.1's function on the layouts released before it:
+``pqd``'s release 4.1 layout and ``pqd_tall``'s release 5.0 layout, each
+changed by a functional ECO that moves the two loads of one register's output
+to another register's output and routes those two nets again (Flow, Functional
+ECO on a released layout). Every cell stays where it stood, with its clock tree;
+on ``pqd_tall`` one flip-flop takes the SLVT flavor of its master. Names,
+outlines, pins, pin layers, modes and the views' file names are unchanged; the
+views are written from the changed layouts, whose clock trees are the released
+ones.
+
 Boundary
 ========
 

@@ -847,3 +847,33 @@ r58-b1). ``pqd`` keeps the table's figures (``table``). On either level, what
 the ECO stage leaves missing on sign-off's own extraction is mended by the
 timing ECO that follows it (``doc/flow.rst``, Timing ECO on sign-off's
 extraction).
+
+Release 5.2
+===========
+
+Release 5.2 is release 5.1's RTL (EVENTS.PAGE_DONE and PAGES_DONE from the
+gather lanes' page-end pulse; Gather lanes, compaction and output) on the
+layouts that were released before it: ``pqd``'s release 4.1 layout and
+``pqd_tall``'s release 5.0 layout, each changed by a functional ECO. Release
+5.1 had laid the change out on new placements, and on them ``pqd``'s M5 stood
+beyond its layer RC table and length-ratio reference, which were fitted on
+release 4.1's placement, and both levels' clock gates, early clocks and skew
+moved with the clock tree. A change this small needs no new placement: it moves
+two loads from one register's output to another's.
+
+Goals of the release, set before its first sign-off run:
+
+- every figure no worse than on the released layout that it is made on,
+  release 4.1's for ``pqd`` and release 5.0's for ``pqd_tall``, both
+  correlation figures met on ``pqd``, and every target of release 5.1;
+- no cell added, removed or moved; no cell resized on ``pqd``, one at most on
+  ``pqd_tall`` (the lane register's Vt, where its paths need it); at most 20
+  nets routed again, in sign-off's frozen check against the released layout;
+- the released layouts rebuilt byte for byte from their commit (0f402b2),
+  with their final DEFs' md5 checked at every build.
+
+The method and the change stand in Flow, Functional ECO on a released layout.
+The released register (null alignment's page-done register) stays on its scan
+chain and drives nothing else, so the chains, their lengths and the scan ports
+are unchanged. Outlines, pins, pin layers, modes and the views' names are those
+of the released layouts.
