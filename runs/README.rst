@@ -70,6 +70,8 @@ r64 (pqd)             sign-off   -2.3      -2.3       -4.3       n/r       0    
 r64 (pqd_tall)        sign-off   +40.5     0          +3.5       n/r       0      13,629      45,572
 r65-release-5.1 pqd   sign-off   +5.4      0          +2.8       n/r       0      13,690      47,292
 r65 pqd_tall          sign-off   +40.5     0          +3.5       n/r       0      13,629      45,572
+r66-release-5.2 pqd   sign-off   +18.2     0          +1.9       n/r       0      13,585      45,774
+r66 pqd_tall          sign-off   +34.5     0          +4.0       n/r       0      13,589      45,548
 ====================  =========  ========  =========  =========  ========  =====  ==========  =========
 
 Release 2.0's builds are judged on the layer RC correlation of each layer and, from the calibration build on, on
@@ -164,6 +166,9 @@ tracks over the flow's adjusted capacity, with free tracks left on every edge (r
 byte for byte release 4.1's. r59 to r62 were not signed off. r64 is release 5.1's RTL laid out on both levels (commit d97fce3), whose ``pqd`` missed
 sign-off's slack by 2.3 ps of setup and 4.3 ps of hold; r65, from commit 8c5aca5 with the timing ECO on sign-off's
 extraction, is release 5.1's build of both levels (``pqd_tall``'s final DEF is r64's byte for byte).
+r66 is release 5.2: release 5.1's RTL made by a functional ECO on the released layouts of both levels (r56's and
+r63's, rebuilt byte for byte from commit 0f402b2), with two nets routed again on each; its incremental global
+route gives no overflow figure, and its area and instances are the released layouts'.
 
 r16 is release 1.1, the functional ECO on release 1.0's routed database. Its global route is incremental, for the
 changed nets alone, and reports no overflow figure. r29 is release 2.1, the metal-only ECO on r28 with five spare
