@@ -40,7 +40,13 @@ The block's settings name the commit that builds the released layout, the md5 of
   on the synthesized and the routed netlists (``make checks-routed``), and holds the change to the layers that it
   may touch: the supply nets' wiring as released, and every net wired anew on M2 to M7 and V1 to V6 alone
   (``make base-eco-layers``, ``eco/check_layers.py``), a check that must fail on a copy of the final layout with
-  an M1 wire and a V7 via on the change's two nets and a supply wire moved (``make base-eco-layers-test``).
+  an M1 wire and a V7 via on the change's two nets and a supply wire moved (``make base-eco-layers-test``);
+- has the equivalence checker prove the routed netlist equal to the head's RTL, scan held off, with the head's
+  synthesis as its guide (``make equivalence-final``), a proof that must fail on the routed netlist with the
+  change's moves undone and name the read data or the interrupt among its suspects (``make
+  equivalence-final-bad``, ``tests/cases/eco/undo_moves.py``). It does so on ``pqd``; on ``pqd_tall`` the same
+  run ends inconclusive when its 300 s budget runs out, naming no suspect, so the change's settings
+  (``eco/page_done/settings.txt``) hold that bad input to ``pqd``.
 
 Sign-off's configuration of each level holds its layout frozen to the released one (ports, pins and their order,
 outline, placement, base layers, clock tree, and the wires of M8 and M9), with goals on the cells added, removed,

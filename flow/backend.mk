@@ -45,7 +45,7 @@ $(STAGE_DIR)/final.def:
 	$(MAKE) -C $(BASE_DIR)/src LEVEL=$(LEVEL) FLOW_THREADS=8 PLACE_SEED=1 build/$(LEVEL)/flow/final.gds \
 	  > $(BASE_DIR)/build.log 2>&1 || { tail -20 $(BASE_DIR)/build.log; exit 1; }
 	echo "$(BASE_DEF_MD5)  $@" | md5sum -c - || { echo "the released layout of $(BASE_COMMIT) did not build byte for byte"; exit 1; }
-$(addprefix $(STAGE_DIR)/,final.odb place.odb place.def groute.odb eco.odb gate_latency.tsv \
+$(addprefix $(STAGE_DIR)/,final.odb place.odb place.def place.v groute.odb eco.odb gate_latency.tsv \
   reports/place_endpoints.tsv reports/cts_endpoints.tsv reports/groute_endpoints.tsv) \
   $(STAGE_SYNTH_DIR)/$(DESIGN).v $(STAGE_SYNTH_DIR)/endpoints.tsv: $(STAGE_DIR)/final.def ;
 
@@ -153,8 +153,27 @@ base-eco-layers-test: $(FLOW_DIR)/final.def $(STAGE_DIR)/final.def eco/check_lay
 	  grep -q "^FAIL $$miss" $(CHECKS_DIR)/layers_test.log || { echo "the layer check missed: $$miss"; exit 1; }
 	done
 	echo "the layer check fails the bad layout as it should"
-LAYOUT_LEVEL_CHECKS := check-floorplan-final checks-routed base-eco-layers base-eco-layers-test
-.PHONY: check-floorplan-final checks-routed base-eco-layers base-eco-layers-test
+# the routed netlist proved equal to the head's RTL by the equivalence checker, scan held off, as the placed netlist
+# is in CI, with the head's synthesis as its guide
+equivalence-final: check-scan-routed
+	$(call equivalence_run,$(ROUTED_NETLIST),$(RTL),$(SYNTH_DIR),$(realpath build)/$(LEVEL)/equivalence_final)
+# bad input: the routed netlist with the change's moves undone (tests/cases/eco/undo_moves.py), whose PAGE_DONE and
+# PAGES_DONE come from null alignment again, must not be proved equal to the head's RTL, and the checker must name
+# the read data or the interrupt among its suspects
+equivalence-final-bad: check-scan-routed tests/cases/eco/undo_moves.py
+	mkdir -p $(CHECKS_DIR)/undone
+	python3 tests/cases/eco/undo_moves.py $(FLOW_DIR)/base_eco.log $(ROUTED_NETLIST) $(CHECKS_DIR)/undone/$(DESIGN).v
+	if $(call equivalence_run,$(CHECKS_DIR)/undone/$(DESIGN).v,$(RTL),$(SYNTH_DIR),$(realpath build)/$(LEVEL)/equivalence_final_bad) \
+	     > $(CHECKS_DIR)/equivalence_final_bad.log 2>&1; then
+	  echo "the equivalence checker proved the netlist without the change equal to the head's RTL"; exit 1
+	fi
+	grep -E "suspect: (apb_irq|apb_prdata)" $(CHECKS_DIR)/equivalence_final_bad.log \
+	  || { tail -5 $(CHECKS_DIR)/equivalence_final_bad.log; echo "the equivalence checker failed for another reason"; exit 1; }
+	echo "the equivalence checker does not prove the netlist without the change equal to the head's RTL, as it should"
+BASE_ECO_EQUIV_BAD := $(filter $(LEVEL),$(shell sed -n 's/^equivalence_bad_levels: *//p' eco/$(BASE_ECO)/settings.txt))
+LAYOUT_LEVEL_CHECKS := check-floorplan-final checks-routed base-eco-layers base-eco-layers-test equivalence-final \
+                       $(if $(BASE_ECO_EQUIV_BAD),equivalence-final-bad)
+.PHONY: check-floorplan-final checks-routed base-eco-layers base-eco-layers-test equivalence-final equivalence-final-bad
 else
 LAYOUT_LEVEL_CHECKS := check-floorplan checks
 endif
