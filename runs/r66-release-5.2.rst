@@ -111,7 +111,7 @@ figures are r56's: 236.9, 113.2, 87.0, 91.3 and 89.8 ps). The area split equals 
 167.17, 77.99 (1,028), 190.18.
 
 The equivalence checker then proved each level's routed netlist equal to the head's RTL from reset, scan held off
-(``make equivalence-final`` at the commit after 129a43b, 58 s on ``pqd``). With the change's two moves undone in the
+(``make equivalence-final``, with the rules of commit 906e6f5, 58 s on ``pqd``). With the change's two moves undone in the
 routed netlist (``tests/cases/eco/undo_moves.py``) the run on ``pqd`` failed after its 300 s budget and named
 ``apb_irq`` among the suspects, with 7,290 points that differ; on ``pqd_tall`` it ended inconclusive at the budget
 and named none, so that bad input stands on ``pqd`` alone. A first bad input, the released layout's placed
