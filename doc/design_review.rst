@@ -1065,3 +1065,52 @@ Review of release 5.0
        pages taken in while the east port is held, and the throughput
        figure's conditions. The RTL is unchanged by it.
      - ``doc/interface.rst``; plan, Clocks, resets and modes; DR-11
+
+Review of release 5.1
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R12-1
+     - high
+     - Release 5.1 laid its one change of the RTL out on new placements of
+       both levels. On ``pqd`` M5's capacitance estimate stood at +6.3% from
+       OpenRCX and its length ratio at +6.0% (bounds 5% and 3%), since the
+       tables were fitted on release 4.1's placement, and 54 of 145 clock
+       gates stood beyond 5 ps with 49.1 ps of skew at SS (release 4.1: 22
+       by its record, 31.1 ps); ``pqd_tall``'s gates and skew moved the same
+       way (19 against 8, 30.5 against 28.2 ps).
+     - Release 5.2 makes the same RTL on the released layouts by a functional
+       ECO (Flow, Functional ECO on a released layout): two loads move from
+       null alignment's page-done register to the lane's page-end register,
+       no cell is added, removed or moved, and every figure is the released
+       layout's (run r66).
+     - sign-off's frozen check and the change's goals;
+       ``make check-rc-correlation``, ``check-layer-ratios``,
+       ``check-clocks``, ``check-gate-latency``; ``make equivalence-final``
+   * - R12-2
+     - medium
+     - The project's OpenRCX run ended on signal 11 on ``pqd_tall``'s release
+       5.0 layout, so its correlation, stage-margin and reset-path checks did
+       not run on the released layout: the script extracted the DEF twice in
+       one session before writing the SPEF.
+     - The SPEF is written from the DEF read afresh in a session of its own
+       (``scripts/rcx_spef.tcl``); ``pqd``'s SPEF is unchanged.
+     - ``make LEVEL=pqd_tall check-rc-correlation`` on r66
+   * - R12-3
+     - low
+     - The layout made by the change keeps the released register, clocked on
+       its scan chain, with its next-state logic, though the RTL removes it;
+       and the equivalence checker's bad input (the change undone) ends
+       inconclusive on ``pqd_tall`` at its 300 s budget.
+     - None: a change that moves no cell leaves the register in place, and
+       sign-off's equivalence, RTL and structure checks pass with it. The
+       bad input stands on ``pqd``, where it fails as it should.
+     - ``make equivalence-final-bad`` (``pqd``)
